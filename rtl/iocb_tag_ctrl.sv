@@ -1,0 +1,3 @@
+// placeholder
+module iocb_tag_ctrl;
+endmodule
