@@ -1,0 +1,36 @@
+include = "signoff/iocb_tag.limits.toml"
+design = "designs/iocb_tag.json"
+
+[files]
+synth = "build/iocb_tag/synth/iocb_tag.v"
+odb = "build/iocb_tag/final/iocb_tag.odb"
+gds = "build/iocb_tag/final/iocb_tag.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iocb_tag_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iocb_tag_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the testbench of the top level is the bench of this level
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
