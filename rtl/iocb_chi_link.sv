@@ -94,4 +94,374 @@ module iocb_chi_link
   output logic                  busy
 );
 
+  localparam int SNOOP_DEPTH = 4;
+
+  typedef struct packed {
+    logic [ADDR_W-1:0]   addr;
+    logic [TXNID_W-1:0]  txnid;
+    logic [OPCODE_W-1:0] opcode;
+  } req_flit_t;
+
+  typedef struct packed {
+    logic [1:0]          state;
+    logic [TXNID_W-1:0]  txnid;
+    logic [OPCODE_W-1:0] opcode;
+  } rsp_flit_t;
+
+  typedef struct packed {
+    logic [BEAT_TAG_W-1:0] tag;
+    logic [STRB_W-1:0]     strb;
+    logic [DATA_W-1:0]     data;
+    logic [1:0]            state;
+    logic                  data_id;
+    logic [TXNID_W-1:0]    txnid;
+    logic [OPCODE_W-1:0]   opcode;
+  } dat_flit_t;
+
+  typedef struct packed {
+    logic                unique_line;
+    logic                tag_line;
+    logic [TXNID_W-1:0]  txnid;
+    logic [LINE_W-1:0]   line;
+  } snoop_t;
+
+  // receive channels, whose opcode, state and byte-enable fields go unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  rsp_flit_t             rxrsp_flit;
+  dat_flit_t             rxdat_flit;
+  /* verilator lint_on UNUSEDSIGNAL */
+  req_flit_t             rxsnp_flit;
+  logic                  rxrsp_valid_q;
+  logic [TXNID_W-1:0]    rxrsp_txnid_q;
+  logic                  rxdat_valid_q;
+  logic [TXNID_W-1:0]    rxdat_txnid_q;
+  logic                  rxdat_data_id_q;
+  logic [1:0]            rxdat_state_q;
+  logic [DATA_W-1:0]     rxdat_data_q;
+  logic [BEAT_TAG_W-1:0] rxdat_tag_q;
+  logic                  rxsnp_valid_q;
+  logic [OPCODE_W-1:0]   rxsnp_opcode_q;
+  logic [TXNID_W-1:0]    rxsnp_txnid_q;
+  logic [LINE_W-1:0]     rxsnp_line_q;
+
+  // snoop queue and always-on responder
+  snoop_t               snoop_entry [SNOOP_DEPTH];
+  logic [SNOOP_DEPTH-1:0] snoop_valid;
+  logic [SNOOP_DEPTH-1:0] snoop_kept;
+  logic [SNOOP_DEPTH-1:0] snoop_load;
+  snoop_t               snoop_in;
+  snoop_t               snoop_head;
+  logic                 snoop_pop;
+  logic                 to_tracker;
+  logic                 to_tag;
+  logic                 to_responder;
+  logic                 responder_take;
+  logic                 responder_valid;
+  logic [TXNID_W-1:0]   responder_txnid;
+
+  // transmit arbitration and credits
+  logic [2:0]           req_grant;
+  logic                 req_credit;
+  logic [2:0]           rsp_grant;
+  logic                 rsp_credit;
+  req_flit_t            txreq_next;
+  rsp_flit_t            txrsp_next;
+  dat_flit_t            txdat_next;
+  dat_flit_t            tracker_beat;
+  dat_flit_t            tag_beat;
+  logic                 tag_send;
+  logic                 txdat_lcrdv_q;
+  logic [3:0]           dat_free;
+  logic [3:0]           dat_free_next;
+  logic                 dat_free_one;
+  logic                 dat_free_three;
+
+  // register the receive channels at the ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rxrsp_valid_q <= 1'b0;
+      rxdat_valid_q <= 1'b0;
+      rxsnp_valid_q <= 1'b0;
+    end else begin
+      rxrsp_valid_q <= chi_rxrsp_flitv;
+      rxdat_valid_q <= chi_rxdat_flitv;
+      rxsnp_valid_q <= chi_rxsnp_flitv;
+    end
+  end
+
+  assign rxrsp_flit = chi_rxrsp_flit;
+  assign rxdat_flit = chi_rxdat_flit;
+  assign rxsnp_flit = chi_rxsnp_flit;
+
+  always_ff @(posedge clk) begin
+    rxrsp_txnid_q <= rxrsp_flit.txnid;
+    rxdat_txnid_q <= rxdat_flit.txnid;
+    rxdat_data_id_q <= rxdat_flit.data_id;
+    rxdat_state_q <= rxdat_flit.state;
+    rxdat_data_q <= rxdat_flit.data;
+    rxdat_tag_q <= rxdat_flit.tag;
+    rxsnp_opcode_q <= rxsnp_flit.opcode;
+    rxsnp_txnid_q <= rxsnp_flit.txnid;
+    rxsnp_line_q <= rxsnp_flit.addr[ADDR_W-1:6];
+  end
+
+  // route responses by transaction ID
+  assign rsp_valid = rxrsp_valid_q & ((rxrsp_txnid_q[7:6] == 2'b01) | (rxrsp_txnid_q[7:5] == 3'b100));
+  assign rsp_txnid = rxrsp_txnid_q;
+  assign trsp_valid = rxrsp_valid_q & (rxrsp_txnid_q[7:3] == 5'b10101);
+  assign trsp_txnid = rxrsp_txnid_q;
+
+  // route read data by transaction ID
+  assign rxd_valid = rxdat_valid_q & (rxdat_txnid_q[7:6] == 2'b00);
+  assign rxd_slot = rxdat_txnid_q[SLOT_W-1:0];
+  assign rxd_beat = rxdat_data_id_q;
+  assign rxd_data = rxdat_data_q;
+  assign rxd_tag = rxdat_tag_q;
+  assign tfill_valid = rxdat_valid_q & (rxdat_txnid_q[7:3] == 5'b10100);
+  assign tfill_txnid = rxdat_txnid_q;
+  assign tfill_state = rxdat_state_q;
+  assign tfill_data = rxdat_data_q[63:0];
+
+  // return receive credits
+  iocb_chi_link_grant #(.CREDITS(8)) u_rxrsp_grant (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .consume(rxrsp_valid_q),
+    .lcrdv  (chi_rxrsp_lcrdv)
+  );
+
+  iocb_chi_link_grant #(.CREDITS(15)) u_rxdat_grant (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .consume(rxdat_valid_q),
+    .lcrdv  (chi_rxdat_lcrdv)
+  );
+
+  iocb_chi_link_grant #(.CREDITS(4)) u_rxsnp_grant (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .consume(snoop_pop),
+    .lcrdv  (chi_rxsnp_lcrdv)
+  );
+
+  // decode the snoop type on entry
+  assign snoop_in.unique_line = rxsnp_opcode_q == SNP_UNIQUE;
+  assign snoop_in.tag_line = rxsnp_opcode_q == SNP_TAG_UNIQUE;
+  assign snoop_in.txnid = rxsnp_txnid_q;
+  assign snoop_in.line = rxsnp_line_q;
+
+  // route the head snoop as it leaves the queue
+  assign snoop_head = snoop_entry[0];
+  assign to_tracker = snoop_valid[0] & snoop_head.unique_line;
+  assign to_tag = snoop_valid[0] & snoop_head.tag_line & ~tag_snoop_ao;
+  assign to_responder = snoop_valid[0] & ~snoop_head.unique_line & ~to_tag;
+  assign responder_take = to_responder & (~responder_valid | rsp_grant[2]);
+  assign snoop_pop = (to_tracker & snp_ready) | (to_tag & tsnp_ready) | responder_take;
+
+  assign snp_valid = to_tracker;
+  assign snp_txnid = snoop_head.txnid;
+  assign snp_line = snoop_head.line;
+  assign tsnp_valid = to_tag;
+  assign tsnp_txnid = snoop_head.txnid;
+  assign tsnp_tline = snoop_head.line[LINE_W-1:2];
+
+  // shift the queue toward the head and append at the first free entry
+  for (genvar index = 0; index < SNOOP_DEPTH; index++) begin : g_snoop
+    snoop_t shift_in;
+
+    if (index < SNOOP_DEPTH - 1) begin : g_inner
+      assign snoop_kept[index] = snoop_pop ? snoop_valid[index + 1] : snoop_valid[index];
+      assign shift_in = snoop_entry[index + 1];
+    end else begin : g_last
+      assign snoop_kept[index] = ~snoop_pop & snoop_valid[index];
+      assign shift_in = snoop_in;
+    end
+
+    if (index == 0) begin : g_first
+      assign snoop_load[index] = rxsnp_valid_q & ~snoop_kept[index];
+    end else begin : g_other
+      assign snoop_load[index] = rxsnp_valid_q & ~snoop_kept[index] & snoop_kept[index - 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        snoop_valid[index] <= 1'b0;
+      end else begin
+        snoop_valid[index] <= snoop_kept[index] | snoop_load[index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (snoop_load[index]) begin
+        snoop_entry[index] <= snoop_in;
+      end else if (snoop_pop) begin
+        snoop_entry[index] <= shift_in;
+      end
+    end
+  end
+
+  // answer SnpResp from the always-on responder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      responder_valid <= 1'b0;
+    end else if (responder_take) begin
+      responder_valid <= 1'b1;
+    end else if (rsp_grant[2]) begin
+      responder_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (responder_take) begin
+      responder_txnid <= snoop_head.txnid;
+    end
+  end
+
+  // arbitrate TXREQ
+  iocb_chi_link_credit u_txreq_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .lcrdv    (chi_txreq_lcrdv),
+    .take     (|req_grant),
+    .available(req_credit)
+  );
+
+  iocb_chi_link_arbiter u_txreq_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request({treq_valid, txq_valid, rq_valid}),
+    .enable (req_credit),
+    .grant  (req_grant)
+  );
+
+  assign rq_ready = req_grant[0];
+  assign txq_ready = req_grant[1];
+  assign treq_ready = req_grant[2];
+
+  always_comb begin
+    txreq_next.opcode = rq_opcode;
+    txreq_next.txnid = rq_txnid;
+    txreq_next.addr = {rq_line, 6'd0};
+    if (req_grant[1]) begin
+      txreq_next.opcode = txq_opcode;
+      txreq_next.txnid = txq_txnid;
+      txreq_next.addr = {txq_line, 6'd0};
+    end else if (req_grant[2]) begin
+      txreq_next.opcode = treq_opcode;
+      txreq_next.txnid = treq_txnid;
+      txreq_next.addr = {treq_tline, 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chi_txreq_flitv <= 1'b0;
+    end else begin
+      chi_txreq_flitv <= |req_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chi_txreq_flit <= txreq_next;
+  end
+
+  // arbitrate TXRSP
+  iocb_chi_link_credit u_txrsp_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .lcrdv    (chi_txrsp_lcrdv),
+    .take     (|rsp_grant),
+    .available(rsp_credit)
+  );
+
+  iocb_chi_link_arbiter u_txrsp_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request({responder_valid, tsnp_resp_valid, srsp_valid}),
+    .enable (rsp_credit),
+    .grant  (rsp_grant)
+  );
+
+  assign srsp_ready = rsp_grant[0];
+  assign tsnp_resp_ready = rsp_grant[1];
+
+  always_comb begin
+    txrsp_next.opcode = RSP_SNP_RESP;
+    txrsp_next.state = STATE_I;
+    txrsp_next.txnid = srsp_txnid;
+    if (rsp_grant[1]) begin
+      txrsp_next.txnid = tsnp_resp_txnid;
+    end else if (rsp_grant[2]) begin
+      txrsp_next.txnid = responder_txnid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chi_txrsp_flitv <= 1'b0;
+    end else begin
+      chi_txrsp_flitv <= |rsp_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chi_txrsp_flit <= txrsp_next;
+  end
+
+  // count unreserved TXDAT credits, two taken by each tracker reservation
+  assign dat_free_next = dat_free + {3'd0, txdat_lcrdv_q} - {2'd0, dat_reserve, 1'b0} - {3'd0, tag_send};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txdat_lcrdv_q <= 1'b0;
+      dat_free <= 4'd0;
+      dat_free_one <= 1'b0;
+      dat_credit_ok <= 1'b0;
+      dat_free_three <= 1'b0;
+    end else begin
+      txdat_lcrdv_q <= chi_txdat_lcrdv;
+      dat_free <= dat_free_next;
+      dat_free_one <= dat_free_next >= 4'd1;
+      dat_credit_ok <= dat_free_next >= 4'd2;
+      dat_free_three <= dat_free_next >= 4'd3;
+    end
+  end
+
+  // send tag beats in cycles without a tracker beat
+  assign tdat_ready = ~dat_valid & (dat_reserve ? dat_free_three : dat_free_one);
+  assign tag_send = tdat_valid & tdat_ready;
+
+  assign tracker_beat.opcode = dat_opcode;
+  assign tracker_beat.txnid = dat_txnid;
+  assign tracker_beat.data_id = dat_beat;
+  assign tracker_beat.state = STATE_I;
+  assign tracker_beat.data = dat_data;
+  assign tracker_beat.strb = dat_strb;
+  assign tracker_beat.tag = dat_tag;
+
+  assign tag_beat.opcode = tdat_opcode;
+  assign tag_beat.txnid = tdat_txnid;
+  assign tag_beat.data_id = 1'b0;
+  assign tag_beat.state = STATE_I;
+  assign tag_beat.data = {192'd0, tdat_data};
+  assign tag_beat.strb = 32'h0000_00ff;
+  assign tag_beat.tag = 8'd0;
+
+  assign txdat_next = dat_valid ? tracker_beat : tag_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chi_txdat_flitv <= 1'b0;
+    end else begin
+      chi_txdat_flitv <= dat_valid | tag_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chi_txdat_flit <= txdat_next;
+  end
+
+  assign busy = rxrsp_valid_q | rxdat_valid_q | rxsnp_valid_q | snoop_valid[0] | responder_valid
+                | chi_txreq_flitv | chi_txrsp_flitv | chi_txdat_flitv;
+
 endmodule
