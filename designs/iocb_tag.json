@@ -44,6 +44,9 @@
       "rtl/iocb_wbuf.sv",
       "rtl/iocb_rbuf.sv",
       "rtl/iocb_tracker.sv",
+      "rtl/iocb_chi_link_arbiter.sv",
+      "rtl/iocb_chi_link_credit.sv",
+      "rtl/iocb_chi_link_grant.sv",
       "rtl/iocb_chi_link.sv",
       "rtl/iocb.sv",
       "model/iocb_ref_pkg.sv",

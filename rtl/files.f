@@ -19,6 +19,9 @@ rtl/iocb_axi_slave.sv
 rtl/iocb_wbuf.sv
 rtl/iocb_rbuf.sv
 rtl/iocb_tracker.sv
+rtl/iocb_chi_link_arbiter.sv
+rtl/iocb_chi_link_credit.sv
+rtl/iocb_chi_link_grant.sv
 rtl/iocb_chi_link.sv
 rtl/iocb_tag_lookup.sv
 rtl/iocb_tag_ctrl.sv

@@ -94,8 +94,12 @@ module iocb
   output logic [RING_W-1:0]      ring_out_data
 );
 
-  localparam int AND_WIDTH = 4 + 1 + 1 + 1 + 1 + SLOT_W + 1 + LINE_TAG_W + 2 + 1 + 1 + ENTRY_W + 1 + 1
-                             + 1 + DATA_W + 1 + OPCODE_W + TXNID_W + (ADDR_W - 8) + 1 + OPCODE_W + TXNID_W + 64
+  localparam int AND_WIDTH = 4 + 1
+                             + 1 + 1 + SLOT_W + 1 + LINE_TAG_W + 2
+                             + 1 + 1 + ENTRY_W + 1 + 1
+                             + 1 + DATA_W
+                             + 1 + OPCODE_W + TXNID_W + (ADDR_W - 8)
+                             + 1 + OPCODE_W + TXNID_W + 64
                              + 1 + 1 + TXNID_W;
   localparam int OR_WIDTH = 1 + 1 + 5;
 
@@ -411,7 +415,7 @@ module iocb
   );
 
   // tag domain is idle when nothing waits on it
-  assign tag_idle = idle & ~rbuf_tag_busy & ~tracker_tag_busy;
+  assign tag_idle = idle & ~rbuf_tag_busy & ~tracker_tag_busy & ~tsnp_valid;
 
   // BIST controller
   iocb_bist u_bist (
