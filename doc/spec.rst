@@ -1,0 +1,662 @@
+==================
+IOCB specification
+==================
+
+The IOCB is the memory-tagging I/O coherency bridge of the mobile SoC, one for each I/O cluster. It takes AXI4 traffic from the I/O fabric, checks the device's tags against the allocation tags held in memory, merges partial writes, and sends coherent traffic to the interconnect over a credited link. The tag engine runs on VDD_TAG, which the SoC removes when software runs without tagging, and the bridge then carries untagged traffic at the same rate. The block is built in ASAP7 at 1.1 GHz with about 48,000 placed cells and 11 SRAM macros.
+
+This document is the plan of the design, with the arithmetic behind each size and margin. What you see at the ports and registers is specified in the IOCB interface, which is the authority wherever the two documents meet. The notes for chip integration are in the IOCB integration notes.
+
+Nothing in this document has been measured yet. The unit RTL, the testbench, the protocol models and the physical flow are being built, and every figure below is a planned value or an estimate until a run records it. Figures that rest on the typical-only SRAM views stay estimates after sign-off.
+
+Levels and units
+================
+
+The block is hardened in two levels. The tag domain is a partition of its own, so that it gets its own grid, its own rows and no always-on cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Unit
+     - Level
+     - Function
+     - Planned cells
+   * - ``iocb_axi_slave``
+     - ``iocb``
+     - AXI4 slave, bursts split into 64-byte lines, responses in address order
+     - 4,500
+   * - ``iocb_chi_link``
+     - ``iocb``
+     - Six credited channels, flit packing, snoop routing, always-on snoop responder
+     - 3,500
+   * - ``iocb_tracker``
+     - ``iocb``
+     - Line tracker of ``TRACKER_ENTRIES`` entries, write-back queue of 24, address match in flops
+     - 14,000
+   * - ``iocb_wbuf``, ``iocb_rbuf``
+     - ``iocb``
+     - Write buffer (64 lines and masks) and read buffer (64 lines), slot allocation
+     - 5,000
+   * - ``iocb_ring_node``, ``iocb_regs``, ``iocb_bist``
+     - ``iocb``
+     - Ring node on ``ring_clk``, registers on ``clk``, march BIST controller
+     - 4,000
+   * - ``iocb_iso``, ``iocb_passthru``
+     - ``iocb``
+     - Clamps on every ``iocb_tag`` output, two-stage 288-bit display pass-through
+     - 3,000
+   * - ``iocb_tag_lookup``, ``iocb_tag_ctrl``
+     - ``iocb_tag``
+     - Tag cache pipeline and check, fill table, write-backs, tag-line snoops, directory initialisation
+     - 9,000
+   * - ``iocb_merge``
+     - ``iocb_tag``
+     - Byte-mask merge of a partial write into the fetched line, one beat a cycle
+     - 5,000
+
+The top level is planned at 34,000 cells and the partition at 14,000, counted as placed without fill, decap and taps. Synthesis does not count the port buffers (about 2,400 at the top and 1,300 in ``iocb_tag``), the hold buffers on SRAM inputs and the clock trees, which together add 6,000 to 10,000 cells, so the synthesized count is expected near 40,000. ``TRACKER_ENTRIES`` is planned at 32 and is set from the first placed count. The payload register file has 32 rows, so 24 to 32 entries need no change of macro.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is sized for 54% utilisation from an estimated 0.11 um\ :sup:`2` a cell and the macros' sizes in the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um\ :sup:`2`)
+     - Count
+     - Total (um\ :sup:`2`)
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.2
+     - 4
+     - 2,809.0
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404.5
+     - 1
+     - 1,404.5
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1,556.1
+     - 4
+     - 6,224.4
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.1
+     - 1
+     - 234.1
+   * - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 102.1
+     - 1
+     - 102.1
+   * - All macros
+     -
+     -
+     - 11
+     - 10,774.1
+
+The cells take 48,000 x 0.11 = 5,280 um\ :sup:`2`. Cells and macros together take 16,054 um\ :sup:`2`, so the core needs 16,054 / 0.54 = 29,730 um\ :sup:`2`. At 1.6:1 the height is the square root of 29,730 / 1.6, which is 136.3 um, and the width is 218.1 um. Rounded to 505 rows of 0.27 um and 4,040 sites of 0.054 um, the core is 218.16 by 136.35 um (29,746 um\ :sup:`2`, 54.0%). The die adds the flow's margin for pins around it.
+
+The area per cell is the weakest input. At 0.13 um\ :sup:`2` a cell the core would grow by 6%, so the first synthesis replaces the estimate and fixes the outline.
+
+``iocb_tag`` takes the east third at full height: 1,347 sites, 72.74 um wide, from x = 145.42 um to the east edge. The two parts then fill as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - Cells (um\ :sup:`2`)
+     - Utilisation
+   * - Always-on, west two thirds
+     - 19,828
+     - 6,561
+     - 34,000 x 0.11 = 3,740
+     - 51.9%
+   * - ``iocb_tag``, east third
+     - 9,918
+     - 4,213
+     - 14,000 x 0.11 = 1,540
+     - 58.0%
+
+The partition's cells fill only 27% of the area beside its macros. It is kept at full width because its west edge must hold its pins, and because the display bus crosses it on M6.
+
+Drawing
+-------
+
+The drawing is to rough scale, with x and y in micrometres from the core's lower left corner.
+
+.. code-block:: text
+
+                              north: chi_ pins (x < 145)
+    x: 0               58.9       92.2       125.4  145.4  166.7  183.4  201.4  218.2
+ 136 +-----------------+---------------------+------+------+--------------------+
+     | CHI link        | tracker and         |      |      |  north gap, 10.4   |
+     | ring node, regs | buffer control      |      |      +------+      +------+
+ 122 | BIST, resets    |                +----+      |      |      |      |      |
+     | disp stage 1    +-----+          |mask|  AO  | tag  | way2 |      | way3 |
+     |                 |payld|          | -> | chan-| pins |  ->  | look-|  <-  |
+  94 | tracker         +-----+----+-----+----+ nel  | and  +------+  up  +------+
+     |                 | rbuf     | wbuf     |      | merge| way1 | chan-|      |
+     |                 | data1 <- | data1 -> |clamps|      |  ->  | nel  | dir  |
+  47 |                 +----------+----------+ disp |      +------+      |  <-  |
+     | AXI slave       | rbuf     | wbuf     | st. 2|      | way0 |      |      |
+     |                 | data0 <- | data0 -> | TXDAT|      |  ->  |      |      |
+   0 +-----------------+----------+----------+------+------+------+------+------+
+                           south: axi_ pins (x < 145)       iocb_tag on VDD_TAG
+
+The arrows show where each macro's pins face, AO is the always-on channel and payld the tracker payload. Every fakeram pin lies on M4 along the macro's west edge in R0, and M1 to M4 are blocked over the macro, so a macro's pins must face open rows.
+
+Macro placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - ``u_rbuf/u_data0``
+     - 58.9, 0
+     - R0
+     - West, to the AXI and link logic
+   * - ``u_rbuf/u_data1``
+     - 58.9, 46.8
+     - R0
+     - West
+   * - ``u_tracker/u_payload``
+     - 58.9, 93.6
+     - R0
+     - West, to the tracker
+   * - ``u_wbuf/u_data0``
+     - 92.2, 0
+     - MY
+     - East, to the always-on channel
+   * - ``u_wbuf/u_data1``
+     - 92.2, 46.8
+     - MY
+     - East
+   * - ``u_wbuf/u_mask``
+     - 117.1, 93.6
+     - MY
+     - East
+   * - ``u_tag/u_way0``
+     - 166.7, 0
+     - MY
+     - East, to the lookup channel
+   * - ``u_tag/u_way1``
+     - 166.7, 42.0
+     - MY
+     - East
+   * - ``u_tag/u_way2``
+     - 166.7, 84.0
+     - MY
+     - East
+   * - ``u_tag/u_dir``
+     - 201.4, 0
+     - R0
+     - West, to the lookup channel
+   * - ``u_tag/u_way3``
+     - 201.4, 84.0
+     - R0
+     - West
+
+The write-buffer column is 46.8 + 46.8 + 28.0 = 121.6 um tall and stands against the always-on channel of 20 um along the partition. That channel holds the clamps, the buffer read registers, the TXDAT select and the second pass-through stage. The read buffer stands in a second column west of the first, and its merge reads cross the write-buffer column on M6 and M7 to a register in the channel. The write data from the AXI slave crosses the macros on M5 to M7 as well.
+
+Inside ``iocb_tag`` the two columns are 126 um tall and face a lookup channel of 18 um, which holds cycle 3 of the tag check, the write-side register and the directory read-modify-write. The strip of 21.3 um between the west edge and the first column holds the input and output registers, the fill table and the merge engine. Signals between the strip and the lookup channel pass the 10.4 um gap at the north end of the columns, which holds 287 tracks on M2 and 215 on M4. The plan puts about 150 signals there. Every macro is flush with a core edge or at least 14 um from it, so that no row segment is too short for a tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Capacity at two-track spacing
+   * - North, x < 145.4
+     - ``chi_*``
+     - 766
+     - 145.4 / 0.096 = 1,514 on M5
+   * - South, x < 145.4
+     - ``axi_*``
+     - 725
+     - 1,514 on M5
+   * - West
+     - ``disp_in``, ``ring_*``, clocks, resets, scan and test
+     - 420
+     - 136.35 / 0.096 = 1,420 on M4
+   * - East
+     - ``disp_out``
+     - 288
+     - 136.35 / 0.128 = 1,065 on M6
+   * - West edge of ``iocb_tag``
+     - Every port of ``iocb_tag``
+     - 1,345
+     - 136.35 / 0.096 = 1,420 on M4
+
+The top's north and south pins stay off the partition's span. The partition's 1,345 pins are its declared ports, ``clk``, ``rst_n`` and the scan ports included, and they take 95% of its west edge with 75 sites to spare. The merge moves one beat a cycle and takes 857 of those pins, which keeps the count under the edge. A whole-line merge would need about 2,100 pins and does not fit.
+
+The display bus registers its first stage at the west edge and its second in the always-on channel. From there each bit runs unbuffered on M6 over ``iocb_tag`` to its east pin, about 73 um, because no always-on cell may sit in the tag region. ``iocb_tag`` therefore routes its signals on M2 to M5 and leaves M6 and M7 free, apart from the supply vias that the top drops onto its M5 straps.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 0.909 ns at SS, 0.63 V, 100 C
+     - Every functional register except the ring node, and the SRAMs
+   * - Tag clock
+     - ``clk`` through ``u_tag_clock_gate``
+     - ``iocb_tag``, enabled by ``TAG_CTRL.TAG_CLOCK_ON`` or by ``scan_en``
+   * - ``ring_clk``
+     - 5 ns, asynchronous to ``clk``
+     - The ring node
+   * - Both clocks in shift
+     - 10 ns
+     - Every scan chain
+
+Register accesses cross between ``ring_clk`` and ``clk`` by a request and acknowledge handshake whose data is held while it is sampled. Each crossing is bounded to one ``clk`` period of wire delay and has no hold check. Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets.
+
+SRAM clocking
+-------------
+
+The SRAMs and register files have typical-only views, so their timing carries a 10% derate. Their clock-to-output of 218 ps becomes 240 ps, and their setup and hold of 50 ps become 55 ps. The macros are clocked about 40 ps ahead of the registers around them, which serves both their inputs and their outputs.
+
+The hold margin at a macro input is worked at the fast corner as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - On time
+     - 40 ps early
+   * - Launch clock-to-output of a register, fast corner
+     - 37 ps
+     - 37 ps
+   * - Hold of the macro input, derated
+     - 55 ps
+     - 55 ps
+   * - Macro clock ahead of the register clock
+     - 0 ps
+     - 40 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Hold slack, 37 - (55 - early) - 8
+     - -26 ps
+     - +14 ps
+
+Clocked on time, every one of the 1,736 macro inputs (434 in ``iocb_tag`` and 1,302 at the top) would need about 26 ps of hold buffering. With the early clock the 14 ps that remain cover the variation on the two clock branches that the register and the macro do not share, and the flow repairs what is left.
+
+The early clock costs the input paths 40 ps of setup. A register to a macro input still has 909 - 40 - 55 - 27 = 787 ps, less the register's clock-to-output. It gives the read paths 40 ps, since the data leaves the macro 240 - 40 = 200 ps after the register clock, which leaves 909 - 27 - 200 = 682 ps for the logic, wire and setup of the capturing register. Every figure in this section rests on the typical-only views and is an estimate.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each enters a reset synchronizer of three stages in its own domain, and ``iocb_regs`` also takes each into the other domain, so that either reset clears both sides of the register handshake. Every register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Wide data registers have no reset, and the two pass-through stages have none at all, because the display bus cannot refuse a beat.
+
+The tag domain is reset by ``TAG_CTRL.TAG_RESET``, a ``clk`` register that only ``rst_n`` resets, and only while the tag clock runs. What each reset clears, and its minimum length, are given in the IOCB interface, section Clocks, resets and test. The lengths follow from the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it needs
+     - Stated minimum
+   * - ``rst_n``
+     - Three synchronizer edges and one edge to act, in ``clk`` (4 cycles) and in ``ring_clk`` for the handshake (4 cycles, 20 ns, or 22 ``clk`` cycles at the nominal ratio)
+     - 32 ``clk`` cycles or 4 ``ring_clk`` cycles, whichever is longer
+   * - ``ring_rst_n``
+     - Three edges and one to act in ``ring_clk`` (4 cycles) and in ``clk`` for the handshake (4 cycles)
+     - 4 ``ring_clk`` cycles or 8 ``clk`` cycles, whichever is longer
+   * - Tag reset
+     - The clock gate's enable and the first edges of the tag clock, then one edge to act
+     - 16 ``clk`` cycles with the tag clock on
+
+The 32 cycles of ``clk`` leave ten cycles of margin over the ring side at the nominal clock ratio, and the second term covers a slower ``ring_clk``. A ring reset alone changes no ``clk`` register, so tagging and traffic go on through it.
+
+Tag power sequence
+==================
+
+Software turns the tag domain off and on through ``TAG_CTRL``, in the steps that the IOCB interface gives in section Tag power sequence. The hardware adds two rules that no software delay could replace.
+
+- The clamps close only when the tag domain is idle. A close request first flushes every dirty tag line. The bridge then waits until no tracker or write-back queue entry waits on a check, fill or merge, the tag and snoop pipelines are empty, and no tag transaction is outstanding. In the cycle in which the clamps close, tag-line snoops move to the always-on responder.
+- Tag-line snoops stay with the always-on responder from the close until TAG_ENABLE is set after DIR_INIT_DONE. Snoops that arrive while the domain is restored are answered SnpResp, which is correct because the directory is empty.
+
+A full flush writes back at most 4 x 256 = 1,024 dirty tag lines. Each WriteBackTag holds one of its 8 transaction IDs for about 38 cycles (three cycles to the port, a round trip of 32, and three for the response and the data beat), so the flush takes about 1,024 x 38 / 8 = 4,900 cycles, or 4.4 us. The directory walk of 256 sets runs under it. After the tag reset is released the directory is cleared in 256 cycles, one set a cycle, before DIR_INIT_DONE is set.
+
+Every ``iocb_tag`` output passes an AND clamp to 0 or an OR clamp to 1 in the always-on channel. That is 431 AND clamps and 7 OR clamps, one for each of the 438 output bits. ``idle``, ``flush_done`` and the five BIST fail flags clamp to 1, so a closed domain reports each tag memory as failing. The clamps are driven by the clamp-enable register gated with ``test_mode``, so they stay open in test.
+
+Data flow and pipelines
+=======================
+
+A line is 64 bytes, two beats of 256 bits. The downstream round trip R in this document counts from a request flit leaving at the TXREQ port to the first response or data flit for it arriving at the receive port.
+
+Reads
+-----
+
+A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, a lookup goes to the tag partition at the same time. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
+
+Full-line writes
+----------------
+
+The data waits in the write buffer while a tracker entry orders the line against other writes and snoops. After a passed check the line leaves as WriteUniqueFull and, after CompDBIDResp, two data beats. A full-line write with a tag update holds the tag line unique from its check, and commits its tags to the cached word in the cycle in which its first data beat goes to TXDAT.
+
+Tagged partial writes
+---------------------
+
+The tracker checks the line, takes ownership with ReadUnique into a read-buffer slot, and when the line has arrived passes it to a write-back queue entry and frees itself. The queue entry sends WriteBackFull and, after CompDBIDResp, reads the fetched line and the write-buffer line and mask one beat a cycle through ``iocb_merge`` to TXDAT. The tags commit to the cached word with beat 1. A snoop of the line before CompDBIDResp is answered at once with the line as fetched. The write-back's data is then cancelled with two WriteDataCancel beats, the line is fetched again with ReadUnique into the same slot, and the write-back is repeated. With tagging off, partial writes go downstream as WriteUniquePtl, and nothing is merged.
+
+Buffer interleave
+-----------------
+
+Both buffers keep beat 0 of every line in ``u_data0`` and beat 1 in ``u_data1``. The home returns a line's two beats in order on consecutive cycles, so the writes alternate between the two macros and each macro has every other cycle free for a read. At full rate each single-ported macro then serves one write and one read every two cycles. In the read buffer the reads go to AXI R, or to the merge in the partial-write phase. In the write buffer they go to TXDAT or to the merge.
+
+Tag check
+---------
+
+The check takes five cycles from the registered AXI address to the registered result, and its last cycle holds only the clamp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Work
+     - Limiting path
+   * - 1
+     - AXI address register to the ``iocb_tag`` input register at its west edge
+     - Wire from the always-on logic across the channel
+   * - 2
+     - Input register to the address pins of all five tag macros
+     - Set index to the lookup channel, 40 ps less for the early macro clock
+   * - 3
+     - Macro read, address compare of the four ways, hit vector and four tag words registered
+     - 200 ps macro output, 24-bit compare
+   * - 4
+     - Way select, granule tags against the device tag, result registered at the ``iocb_tag`` output
+     - 4:1 select of 16 bits, north gap to the west edge
+   * - 5
+     - Output register, clamp gate, result register in the always-on domain
+     - Wire to the read buffer or tracker through one AND or OR gate
+
+The clamp adds a gate to every result, which the other four cycles could not absorb, so cycle 5 carries nothing else. A lookup held back by a macro cycle of higher priority counts as contention and is outside the 5-cycle bound.
+
+Tag cache
+---------
+
+The cache has 4 ways and 256 sets of 64-bit tag words, one word for each aligned 256-byte block. Set index is address bits 15 to 8 and the address tag is bits 39 to 16. A lookup reads all five macros once and writes nothing on a hit. The macros have no write mask, so a change of a set is a read-modify-write of the whole row, interlocked per set. Macro cycles go first to snoops, then to fills, write-backs and tag updates, then to new lookups.
+
+Each direction keeps its last tag word, way and state in a register, and a line of the same 256-byte block uses it without a macro read. Commits to one tag line collect in a write-side register, which is written to its way once per block and which lookups, snoops and evictions see. Both last-word registers are updated or invalidated on every commit, snoop, eviction and tag reset, lookups in flight included. A passing lookup with a tag update pins its way until the commit. Pinned ways are not chosen as victims, and a snooped pinned line keeps its way reserved.
+
+A sequential stream in each direction then needs few macro cycles. In eight cycles each direction moves one 256-byte block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work in eight cycles
+     - With the registers
+     - Without them
+   * - Read lookups
+     - 1
+     - 4
+   * - Write lookups
+     - 1
+     - 4
+   * - Tag commits of four lines
+     - 1 row write
+     - 4 read-modify-writes, 8 cycles
+   * - Total
+     - 3 of 8
+     - 16 of 8
+
+The first commit to a clean unique line also rewrites the directory row to make it dirty, which takes two more cycles once per block. The rest of the macro cycles serve snoops and fills.
+
+Fills go through a fill table of 8 entries, matched on the tag-line address in cycle 3. A second miss to a line being filled waits on that fill, and the victim way is chosen and reserved at the first miss, so no tag line is ever valid in two ways.
+
+Tracker match
+-------------
+
+A new line address and a snoop address are each compared with every tracker entry, every write-back queue entry and the line allocated in the previous cycle. The compare runs in one cycle, from a register to a registered hit vector of 32 + 24 + 1 = 57 bits, and encoding and state updates follow in the next cycle. The previous-cycle compare closes the gap left by the one-cycle update, so two writes to one line on consecutive cycles meet in one entry's order. A new line that matches waits behind the youngest matching entry and starts when that entry has retired, so writes to one line take effect in AW order, tags included.
+
+Throughput and sizing
+=====================
+
+The target is one 64-byte tag-checked line every two cycles each way, 500 lines per kcycle, at a round trip of up to the tracker depth, 32 cycles. By Little's law a resource that each line holds for L cycles needs L / 2 entries at that rate. The hold times below are the planned pipeline depths around one round trip, and the workload run measures the rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 10 10 10 8
+
+   * - Resource
+     - Hold time in cycles, at R = 32
+     - L
+     - Needed
+     - Size
+     - Largest R
+   * - Read-buffer slot, read
+     - 3 to the port, R, 3 for two beats in, 4 for two beats out on AXI R
+     - 42
+     - 21
+     - 64
+     - 118
+   * - Tracker entry, full-line write
+     - 2 match, 6 check, 3 to the port, R, 2 response, 5 data out, 1 completion
+     - 51
+     - 26
+     - 32
+     - 45
+   * - Tracker entry, partial write
+     - 2 match, 6 check, 3 to the port, R, 3 for two beats in
+     - 46
+     - 23
+     - 32
+     - 50
+   * - Write-back queue entry
+     - 3 to the port, R, 2 response, 7 read, merge and data out, 1 completion
+     - 45
+     - 23
+     - 24
+     - 35
+   * - Write-buffer slot, partial write
+     - 3 to take the line, then the tracker and the queue entry
+     - 94
+     - 47
+     - 64
+     - 49
+   * - Read-buffer slot, fetch
+     - From the fetch to the end of the queue entry
+     - 83
+     - 42
+     - 64
+     - 54
+   * - Fill-table entry
+     - 3 to the port, R, 1 beat, 2 directory and way write, at one fill per four lines
+     - 38
+     - 5
+     - 8
+     - 58
+
+The largest R is where each resource stops holding full rate, from L rising by one cycle (two, for the slots that span two round trips) for each cycle of R. The write-back queue is the tightest. It holds tagged partial writes at full rate up to a round trip of 35 cycles, three cycles over the target, so the queue must not be made smaller than 24 and its pipeline must not grow by more than three cycles. The tracker's 32 entries hold full-line writes up to R = 45. The table assumes that a partial write fetches only after its check has passed, so that a failing line takes no ownership. Overlapping the two would save six cycles of each tracker entry.
+
+Link load
+---------
+
+Each row gives the flits on a channel for four lines each way, and the rate follows from the busiest channel, which carries one flit a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, four lines each way
+     - TXREQ
+     - RXDAT
+     - TXDAT
+     - Rate, lines per kcycle each way
+   * - Tag-checked reads and full-line writes, tag lines resident
+     - 4 + 4 = 8
+     - 8
+     - 8
+     - 500
+   * - The same with the write stream missing in the tag cache
+     - 8 + 1 fill = 9
+     - 8 + 1 fill beat = 9
+     - 8
+     - 4 / 9 x 1000 = 444
+   * - The same, every fill also writing back a dirty victim
+     - 10
+     - 9
+     - 9
+     - 4 / 10 x 1000 = 400
+   * - Tagged partial writes alone, tag lines resident
+     - 4 fetches + 4 write-backs = 8
+     - 8
+     - 8
+     - 500
+
+A tag fill costs one RXDAT beat for each 256-byte block, because reads take their tags from the data and only writes fill. The target in both directions at once is therefore met with the write stream's tag lines resident, and a missing write stream beside a full read stream runs at 444 lines per kcycle each way, or 400 when each fill also evicts a dirty tag line. The 444 holds for a check-only write stream, whose victims are clean.
+
+Tagged partial writes alone are the peak phase. They fill AXI W, TXREQ (a fetch and a write-back for each line), RXDAT (the fetched beats) and TXDAT (the merged beats). Their tag updates fit because of the write-side register, which needs one row write for each 256-byte block. In the peak phase these channels have no spare cycle, so a tag fill or write-back lowers the rate in the same way as above.
+
+Full rate on a credited channel also needs its credit loop to be short. With C credits and a loop of L cycles from a flit leaving to its credit being usable again, a channel carries C / L flits a cycle at most. The bridge needs about three cycles of the loop on a transmit channel and two on a receive channel, so the 15 credits of TXREQ, TXDAT and RXDAT hold full rate while the home takes at most 12 and 13 cycles of the loop. RXRSP carries one response every two cycles and needs its 8 credits back within 16 cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Supply
+     - Power (mW)
+     - BIST number
+     - Contents
+   * - ``u_tag/u_way0`` to ``u_way3``
+     - fakeram_256x64
+     - VDD_TAG
+     - 2.5 each
+     - 0 to 3
+     - Tag word of each way, 16 tags of 4 bits covering 256 bytes
+   * - ``u_tag/u_dir``
+     - fakeram_256x128
+     - VDD_TAG
+     - 4
+     - 4
+     - Address tag and state of the four ways and the replacement pointer of each set
+   * - ``u_wbuf/u_data0``, ``u_data1``
+     - fakeram7_64x256
+     - VDD
+     - 4 each
+     - 5, 6
+     - Write-buffer beat 0 and beat 1 of each line
+   * - ``u_wbuf/u_mask``
+     - fakeregfile_64x64
+     - VDD
+     - 1.5
+     - 7
+     - Byte mask of each write-buffer line
+   * - ``u_rbuf/u_data0``, ``u_data1``
+     - fakeram7_64x256
+     - VDD
+     - 4 each
+     - 8, 9
+     - Read-buffer beat 0 and beat 1 of each line, reads and fetches
+   * - ``u_tracker/u_payload``
+     - fakeregfile_32x46
+     - VDD
+     - 1.5
+     - 10
+     - Tracker fields that the address match does not need
+
+The directory row holds, for each way, a 2-bit state (invalid, shared clean, unique clean, unique dirty) and a 24-bit address tag, and a 2-bit replacement pointer. The macros draw 14 mW on VDD_TAG and 19 mW on VDD, the figures that the IR analysis adds to the cells' power. Every memory sits behind a wrapper that holds its BIST multiplexer and read comparator. The kit ships no usable simulation model of fakeram7_64x256 and the two register files, so the project writes them.
+
+Power intent
+============
+
+The block has two domains with a shared VSS and no switch on the die. PD_AON on VDD holds everything except ``u_tag``, which forms PD_TAG on VDD_TAG. Inputs to ``iocb_tag`` are not clamped. Both supplies are timed at the same corner, 0.63 V at SS, so no level shifters are needed. The IOCB integration notes give the intent in full.
+
+IR budget
+---------
+
+The limit is 3% of static drop at 1.25 times peak power on each supply. Static drop is linear in current, so the limit at peak is 3% / 1.25 = 2.4%. On VDD_TAG the drops of the two levels add, and the split is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Top level
+     - ``iocb_tag``
+     - Total at peak
+   * - VDD_TAG
+     - 2.0%
+     - 0.4%
+     - 2.4%
+   * - VDD
+     - 2.0%
+     - none
+     - 2.0%
+
+VDD exists only at the top and is held to the top's 2.0%, which leaves it 0.4% of margin. Peak is the workload's partial-write phase, with every line tag-checked, both ports at full rate and the pass-through toggling half its bits each cycle. The full-rate read and full-line write phase is measured too, and the window that draws more power is signed off.
+
+The grid carries signals on M1 to M7 and power on M8 and M9. The top has M1 and M2 rails, M5, M6 and M7 straps in the always-on area, and an M8 and M9 mesh over the whole die, which carries VDD_TAG and VSS over the partition and steps down to its M5 pins. Bumps stand at a 40 um pitch, alternating supply and ground, with two full columns over the tag region. With a single column, each VDD_TAG bump would carry about 5 mW and the top's share would not hold.
+
+Test
+====
+
+Scan chains stay within one power domain and one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock
+   * - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - PD_AON
+     - ``clk``
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - PD_AON
+     - ``ring_clk``
+   * - ``scan_in[12:9]`` to ``scan_out[12:9]``
+     - PD_TAG
+     - Tag clock
+
+Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists.
+
+The march BIST controller runs on ``clk`` and is started and read from the ring. March C- makes 10 accesses to each address, and the 11 memories hold 4 x 256 + 256 + 4 x 64 + 64 + 32 = 1,632 addresses, so a full run takes about 16,300 cycles, 15 us, at one access a cycle. The tag memories are tested only with the tag domain on.
+
+The exit test is a four-state simulation of the final netlist in Icarus. It isolates the tag domain, forces it unknown, and runs 10,000 cycles of untagged traffic with no always-on register or output unknown, then restores the domain and passes tagged traffic.
+
+Open points and weaknesses
+==========================
+
+These points were found while the budgets above were derived. They are not yet fixed in the design.
+
+- **Tag beats starve on TXDAT.** Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream fills TXDAT in every cycle, so the response to a snoop of a dirty tag line, and the data of a tag write-back, can wait as long as the stream runs. One fix is to hold back the next tracker credit reservation while a tag beat waits, which costs one TXDAT cycle for each tag beat.
+- **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit.
+- **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
+- **Ports accept transfers for up to three cycles after rst_n falls.** The ports see the reset through the three-stage synchronizer, while the IOCB interface states that they are idle from the cycle in which ``rst_n`` is low. The transfers accepted in that window are dropped by the reset like any other.
+
+Protocol models
+===============
+
+The downstream messages and the tracker pipeline are checked in Murphi before the tracker RTL is written. The models' document follows.
+
+.. include:: protocol_models.rst
