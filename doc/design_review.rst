@@ -149,10 +149,10 @@ Second review
      - Commits to one tag line collect in a write-side register that is written once per 256-byte block and that lookups, snoops and evictions see, so a stream needs 3 macro cycles in 8 (Tag cache).
      - ``+test=workload``, partial-write phase at 500 lines per kcycle (planned)
 
-Open from the budgets
----------------------
+Found after the reviews
+-----------------------
 
-These faults were found while the specification's budgets were derived. They stand open until a fix is in the design.
+These faults were found while the specification's budgets were derived and the units were joined. Those marked open stand until a fix is in the design.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,17 @@ These faults were found while the specification's budgets were derived. They sta
      - Open. Proposed: a lookup that matches a fill with a pending commit waits for the commit.
      - Run of a tag-line snoop between a partial write's check and commit, then a checked read after B (planned)
    * - N3
-     - ``rst_n`` reaches the ports through a three-stage synchronizer, so they can accept transfers for up to three cycles after the pin falls, while the IOCB interface states that they are idle from that cycle.
+     - ``rst_n`` reaches the ports through a three-stage synchronizer, so they could accept transfers for up to three cycles after the pin fell, while the interface stated that they were idle from that cycle.
      - Low
-     - Open. Either the interface states the three cycles or the raw pin gates the port handshakes.
+     - The IOCB interface now states that the internal reset is asserted from the third rising edge of ``clk`` with ``rst_n`` low, and the ports are idle from then.
      - Runs of each reset in mid-traffic (planned)
    * - N4
      - A missing write stream with tag updates evicts a dirty tag line with each fill, which adds a WriteBackTag to TXREQ and brings the rate to 400 lines per kcycle, not 444.
      - Low
      - None needed. The specification states both rates, and 444 holds for check-only writes (Link load).
      - ``+test=workload``, missing-stream phase (planned)
+   * - N5
+     - A tag-line snoop handed to the partition in the cycle in which the clamps closed lost its response, and the home waited for it.
+     - High
+     - The close also waits until the link holds no tag-line snoop for the partition (Tag power sequence).
+     - The L1 run, with a tag-line snoop arriving at the close (planned)

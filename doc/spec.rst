@@ -337,7 +337,7 @@ Tag power sequence
 
 Software turns the tag domain off and on through ``TAG_CTRL``, in the steps that the IOCB interface gives in section Tag power sequence. The hardware adds two rules that no software delay could replace.
 
-- The clamps close only when the tag domain is idle. A close request first flushes every dirty tag line. The bridge then waits until no tracker or write-back queue entry waits on a check, fill or merge, the tag and snoop pipelines are empty, and no tag transaction is outstanding. In the cycle in which the clamps close, tag-line snoops move to the always-on responder.
+- The clamps close only when the tag domain is idle. A close request first flushes every dirty tag line. The bridge then waits until no tracker or write-back queue entry waits on a check, fill or merge, the tag and snoop pipelines are empty, no tag-line snoop is in hand at the link, and no tag transaction is outstanding. In the cycle in which the clamps close, tag-line snoops move to the always-on responder.
 - Tag-line snoops stay with the always-on responder from the close until TAG_ENABLE is set after DIR_INIT_DONE. Snoops that arrive while the domain is restored are answered SnpResp, which is correct because the directory is empty.
 
 A full flush writes back at most 4 x 256 = 1,024 dirty tag lines. Each WriteBackTag holds one of its 8 transaction IDs for about 38 cycles (three cycles to the port, a round trip of 32, and three for the response and the data beat), so the flush takes about 1,024 x 38 / 8 = 4,900 cycles, or 4.4 us. The directory walk of 256 sets runs under it. After the tag reset is released the directory is cleared in 256 cycles, one set a cycle, before DIR_INIT_DONE is set.
@@ -652,7 +652,6 @@ These points were found while the budgets above were derived. They are not yet f
 - **Tag beats starve on TXDAT.** Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream fills TXDAT in every cycle, so the response to a snoop of a dirty tag line, and the data of a tag write-back, can wait as long as the stream runs. One fix is to hold back the next tracker credit reservation while a tag beat waits, which costs one TXDAT cycle for each tag beat.
 - **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit.
 - **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
-- **Ports accept transfers for up to three cycles after rst_n falls.** The ports see the reset through the three-stage synchronizer, while the IOCB interface states that they are idle from the cycle in which ``rst_n`` is low. The transfers accepted in that window are dropped by the reset like any other.
 
 Protocol models
 ===============
