@@ -1,7 +1,7 @@
 IOCB design review
 ==================
 
-The plan of the IOCB was reviewed before design work against the requirements alone, and again when the micro-architecture of the units was fixed. Each finding below gives the failing case, its severity, the fix now in the design, and the test or run that covers it. A section of the IOCB specification is named where the fix is derived there. Runs of the testbench, the protocol models and the flow checks are not built yet and are marked planned.
+The plan of the IOCB was reviewed before design work against the requirements alone, and again when the micro-architecture of the units was fixed. Each finding below gives the failing case, its severity, the fix now in the design, and the test or run that covers it. A section of the IOCB specification is named where the fix is derived there. Testbench runs are named by their plusarg. The testbench, the protocol models and the flow checks are still being built and have not yet passed on the RTL, so every entry is marked planned until they do.
 
 First review
 ------------
@@ -24,12 +24,12 @@ First review
      - Two writes to one line on consecutive cycles both missed the one-cycle match, because the first entry's address was written a cycle later. Both fetched and merged, and the later write-back erased the earlier one's bytes.
      - High
      - The new line is also compared with the line allocated in the previous cycle, and a matching line waits behind the youngest matching entry (Tracker match).
-     - Pipeline model. Run of back-to-back writes to one line, same and different IDs (planned)
+     - Pipeline model, and ``+test=same_line`` with the same and with different IDs (planned)
    * - O3
      - With no table of pending fills, four lines of one block sent four fills, one tag line could fill two ways, and a set was rewritten from a copy 40 cycles old.
      - High
      - A fill table of 8 entries is matched on the tag-line address. A second miss waits on the fill, the victim is reserved at the first miss, and every set change is a read-modify-write interlocked per set.
-     - Cold-cache streaming and set-conflict runs, and an assertion that the bridge never holds one tag line twice (planned)
+     - ``+test=cache`` (cold streams and set conflicts), and the home model's assertion that the bridge writes back or gives up only tag lines it holds unique (planned)
    * - O4
      - The peak mixed full-rate reads with full-rate partial writes, which needs 200% of RXDAT and 150% of TXREQ, and the fetched line had no place to stay.
      - High
@@ -39,12 +39,12 @@ First review
      - The cached tag word and the tags on data beats were two copies with separate owners, so a tag-only store could be undone by a later merge or contradicted on RUSER.
      - High
      - Tags change at the home only by WriteBackTag, write data never updates tags, and a tag line held by the bridge is the only copy that checks, RUSER and merges use.
-     - Message model. Runs of tag-only store, read, partial write and eviction in each order (planned)
+     - Message model, and ``+test=tag_order`` (planned)
    * - O6
      - At full rate the tag macros had no free cycle, so a tag-line snoop could wait for the length of a DMA, and fills and updates had no slot.
      - Medium
      - Each direction reuses its last tag word within a 256-byte block. Macro cycles go to snoops, then fills, write-backs and updates, then lookups (Tag cache).
-     - Run with a tag-line snoop inside a full-rate stream and a bound on its response time (planned)
+     - ``+test=snoops``, tag-line snoops inside full-rate streams with a bound of 64 cycles (planned)
    * - O7
      - A missing write stream beside a full read stream needs more than RXDAT carries, since each tag fill takes a beat.
      - Medium
@@ -54,22 +54,22 @@ First review
      - RXDAT beats of two lines interleaved (A0, B0, A1, B1) broke the two-macro interleave of the read buffer and halved AXI R.
      - Medium
      - The home must send a line's two beats in order on consecutive cycles.
-     - Testbench assertion on RXDAT beat order (planned)
+     - Testbench assertion on RXDAT beat order, in every run (planned)
    * - L1
      - Closing the clamps under a merge, fill or snoop in flight lost its result, left a line owned and hung the next snoop. No software delay covers an unbounded round trip.
      - High
      - The hardware closes the clamps only when the tag domain is idle, moves tag-line snoops to the always-on responder in the same cycle, and reports CLAMPS_CLOSED.
-     - Run that requests the close with a partial write, a fill and a tag-line snoop outstanding at a long round trip (planned)
+     - ``+test=power``, close requested with a partial write, a fill and a tag-line snoop outstanding (planned)
    * - L2
      - The restore waited for DIR_INIT_DONE behind a closed clamp, and no step released the tag reset. An OR clamp would report ready at once, and tagging would start on a random directory.
      - High
      - Software holds the tag reset with the clock running, opens the clamps with tagging disabled, releases the reset, polls DIR_INIT_DONE and then enables tagging. Every output has a clamp value, and a BIST flag clamps to fail.
-     - Run of the tag power sequence off, on and restored, and the four-state exit simulation (planned)
+     - ``+test=power``, and the four-state exit simulation (planned)
    * - L3
      - The power-state controls were ring registers, so a ring reset alone in mid-traffic closed the clamps under a merge and reset the tag domain with dirty tag lines.
      - High
      - The controls are ``clk`` registers reset only by ``rst_n``, written through a handshake that either reset clears on both sides.
-     - Run of ``ring_rst_n`` alone in mid-traffic with dirty tag lines, and in each cycle of a register transfer (planned)
+     - ``+test=resets``, ``ring_rst_n`` alone in mid-traffic with dirty tag lines and in each cycle of a register transfer (planned)
    * - L4
      - The clamp enable is a scan flop, so in shift it toggled and clamped the tag chains' outputs, and the tag clock gate's enable came from scan flops too.
      - High
@@ -79,7 +79,7 @@ First review
      - ``rst_n`` cleared the pass-through stages, so the display bus lost beats during a reset although it cannot refuse them.
      - High
      - The two stages have no reset, and neither reset affects ``disp_``.
-     - Run with ``rst_n`` during display traffic, every beat checked at two cycles, and a latency assertion (planned)
+     - ``+test=resets`` with display traffic, and the pass-through latency assertion in every run (planned)
    * - B1
      - With fakeram pins on one M4 edge, two tag columns facing west put 417 way signals through a 12 um gap (81% of its tracks), and four buffer macros facing one channel needed 215 um of edge in a 138 um core.
      - High
@@ -122,27 +122,27 @@ Second review
      - A snoop that hits a line whose write-back waits for CompDBIDResp either deadlocks, when the bridge holds the snoop until the grant that the home holds back, or loses data, when the merged line is given away and the write-back then overwrites the other agent's write.
      - High
      - The bridge answers at once with SnpRespData of the line as fetched. When CompDBIDResp comes it sends two WriteDataCancel beats, fetches the line again with ReadUnique into the same slot and repeats the write-back (IOCB interface, Snoops).
-     - Message and pipeline models. Run of a data-line snoop on a pending partial-write write-back in which both writes survive (planned)
+     - Message and pipeline models, and ``+test=snoops``, data-line snoops on pending write-backs with another agent's write (planned)
    * - S2
      - The allocation tags that a full-line write carries with a tag update were never stored, because write data never updates tags and no commit was made.
      - High
      - A full-line write with a tag update holds the tag line unique from its check and commits its tags to the cached word in the cycle in which its first data beat goes to TXDAT.
-     - Message model. Run of a full-line tag update followed by a checked read (planned)
+     - Message model, and ``+test=tag_order`` (planned)
    * - S3
      - A tag line could be evicted between a partial write's check and its tag commit, so the commit had no line to go to.
      - High
      - Pinned ways are not chosen as victims. A snooped pinned line keeps its way reserved, and the commit fetches it again with ReadTagUnique first. The data and tags of that line then become visible at different times at the home, which stands as a weakness (see N2).
-     - Message and pipeline models. Run of a tag-line snoop between a partial write's check and its commit (planned)
+     - Message and pipeline models, and ``+test=tag_order``, a tag-line snoop between a partial write's check and its commit (planned)
    * - S4
      - Tag-line snoops could be lost while the tag domain was restored, when they reached a domain whose clamps were closed or whose directory was still being cleared.
      - High
      - The always-on responder stays selected from the close until TAG_ENABLE is set after DIR_INIT_DONE.
-     - Run of the tag power sequence with tag-line snoops during the restore (planned)
+     - ``+test=power`` with snoops during the restore (planned)
    * - S5
      - The last-tag-word registers could pass a check against stale tags after a commit, snoop, eviction or tag reset had changed the line.
      - High
      - Both registers are updated or invalidated on every commit, snoop, eviction and tag reset, lookups in flight included.
-     - Runs of a snoop and of an eviction inside a sequential stream, each followed by a checked access (planned)
+     - ``+test=tag_order`` (snoop and eviction, then a checked read) and ``+test=snoops`` (planned)
    * - S6
      - Tag updates used every tag-macro cycle. Four commits to one block made four read-modify-writes, 8 macro cycles in every 8, with the lookups still to serve.
      - Medium
@@ -167,17 +167,17 @@ These faults were found while the specification's budgets were derived and the u
      - Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream takes every cycle, so the response to a snoop of a dirty tag line and the data of a tag write-back wait as long as the stream runs.
      - Medium
      - Open. Proposed: hold back the next tracker credit reservation while a tag beat waits, at one TXDAT cycle for each tag beat.
-     - The O6 run with a dirty tag line (planned)
+     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (planned)
    * - N2
      - After a snoop takes a pinned tag line, the write completes once its data is sent, before the refetched line has its tags. A read or checked access issued after the B response can then miss and take the home's old tags.
      - High
      - Open. Proposed: a lookup that matches a fill with a pending commit waits for the commit.
-     - Run of a tag-line snoop between a partial write's check and commit, then a checked read after B (planned)
+     - ``+test=tag_order``, a tag-line snoop between a partial write's check and commit, then a checked read after B (planned)
    * - N3
      - ``rst_n`` reaches the ports through a three-stage synchronizer, so they could accept transfers for up to three cycles after the pin fell, while the interface stated that they were idle from that cycle.
      - Low
      - The IOCB interface now states that the internal reset is asserted from the third rising edge of ``clk`` with ``rst_n`` low, and the ports are idle from then.
-     - Runs of each reset in mid-traffic (planned)
+     - ``+test=resets``, with the port checks in every run (planned)
    * - N4
      - A missing write stream with tag updates evicts a dirty tag line with each fill, which adds a WriteBackTag to TXREQ and brings the rate to 400 lines per kcycle, not 444.
      - Low
@@ -187,4 +187,4 @@ These faults were found while the specification's budgets were derived and the u
      - A tag-line snoop handed to the partition in the cycle in which the clamps closed lost its response, and the home waited for it.
      - High
      - The close also waits until the link holds no tag-line snoop for the partition (Tag power sequence).
-     - The L1 run, with a tag-line snoop arriving at the close (planned)
+     - ``+test=power``, close requested with a tag-line snoop outstanding (planned)
