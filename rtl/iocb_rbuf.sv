@@ -89,4 +89,687 @@ module iocb_rbuf
   output logic [1:0]            bist_fail
 );
 
+  // Slots 0 to 31 are read positions taken in request order, so a read's slot is its place
+  // in the return order. Fetches take slots 32 to 63 first and use free read positions
+  // only when those run out. Reads skip a position that a fetch holds.
+  localparam int POSITIONS = 32;
+  localparam int POSITION_W = 5;
+
+  // read line at its position
+  typedef struct packed {
+    logic              error;
+    logic [1:0]        beats;
+    logic              last;
+    logic [ID_W-1:0]   id;
+    logic              tagging;
+    logic              check;
+    logic [TAG_W-1:0]  devtag;
+  } read_line_t;
+
+  // request to the link
+  typedef struct packed {
+    logic [OPCODE_W-1:0] opcode;
+    logic [SLOT_W-1:0]   slot;
+    logic [LINE_W-1:0]   line;
+  } request_t;
+
+  // tag lookup
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [LINE_W-1:0] line;
+    logic [TAG_W-1:0]  devtag;
+    logic              check;
+  } lookup_t;
+
+  // AXI read beat
+  typedef struct packed {
+    logic [DATA_W-1:0]     data;
+    logic [ID_W-1:0]       id;
+    logic [1:0]            resp;
+    logic                  last;
+    logic [BEAT_TAG_W-1:0] user;
+  } read_beat_t;
+
+  // free slots of both halves
+  logic [POSITIONS-1:0]  low_free;
+  logic [POSITIONS-1:0]  high_free;
+  logic [POSITIONS-1:0]  low_take;
+  logic [POSITIONS-1:0]  high_take;
+  logic [POSITIONS-1:0]  low_release;
+  logic [POSITIONS-1:0]  high_release;
+  logic [POSITION_W:0]   low_first;
+  logic [POSITION_W:0]   low_after_tail;
+  logic [POSITION_W:0]   low_after_spare;
+  logic [POSITION_W:0]   high_first;
+  logic [POSITION_W:0]   high_after_spare;
+  logic                  low_spare_valid;
+  logic [POSITION_W-1:0] low_spare;
+  logic                  high_spare_valid;
+  logic [POSITION_W-1:0] high_spare;
+  logic                  fetch_slot_valid;
+  logic                  fetch_low;
+
+  // read positions in return order
+  logic [POSITION_W-1:0] tail;
+  logic [POSITION_W-1:0] head;
+  logic [POSITION_W:0]   used;
+  logic [POSITION_W:0]   waiting;
+  logic                  tail_free;
+  logic                  window_space;
+  logic                  skip_new;
+  logic                  skip_pop;
+
+  // slot allocation
+  logic                  rq_space;
+  logic                  lookup_space;
+  logic                  read_room;
+  logic                  read_wants_slot;
+  logic                  fetch_room;
+  logic                  fetch_wants;
+  logic                  read_go;
+  logic                  fetch_go;
+  logic                  fetch_new;
+  logic                  fetch_again_go;
+  logic                  prio_fetch;
+
+  // request queue
+  request_t              rq_entry [2];
+  request_t              rq_in;
+  logic [1:0]            rq_count;
+  logic                  rq_wr_ptr;
+  logic                  rq_rd_ptr;
+  logic                  rq_push;
+  logic                  rq_pop;
+
+  // lookup queue
+  lookup_t               lookup_entry [2];
+  logic [1:0]            lookup_count;
+  logic                  lookup_wr_ptr;
+  logic                  lookup_rd_ptr;
+  logic                  lookup_push;
+  logic                  lookup_pop;
+  logic [SLOT_W:0]       lookups_open;
+
+  // per-position state, where a fetch keeps its tracker entry in the tag bits
+  read_line_t            line_at [POSITIONS];
+  logic                  line_skip [POSITIONS];
+  logic [1:0]            low_arrived [POSITIONS];
+  logic                  low_fetch [POSITIONS];
+  logic                  line_result [POSITIONS];
+  logic                  line_hit [POSITIONS];
+  logic [1:0]            line_fail [POSITIONS];
+  logic [LINE_TAG_W-1:0] line_tags [POSITIONS];
+
+  // per-slot state of the fetch half
+  logic [1:0]            high_arrived [POSITIONS];
+  logic [ENTRY_W-1:0]    high_entry [POSITIONS];
+
+  // head line
+  read_line_t            head_line;
+  logic                  head_valid;
+  logic                  head_ready;
+  logic                  head_pop;
+
+  // link data in each half
+  logic                  rxd_low;
+  logic [POSITION_W-1:0] rxd_position;
+  logic                  rxd_fetch;
+  logic                  rxd_both;
+  logic [ENTRY_W-1:0]    rxd_entry;
+  logic [POSITION_W-1:0] result_position;
+  logic [POSITION_W-1:0] again_position;
+
+  // line being read out
+  read_line_t            cur;
+  logic [POSITION_W-1:0] cur_position;
+  logic                  cur_valid;
+  logic                  cur_hit;
+  logic [1:0]            cur_fail;
+  logic [LINE_TAG_W-1:0] cur_tags;
+  logic                  cur_failed;
+  logic                  cur_beat;
+  logic [BEAT_TAG_W-1:0] cur_beat_tags;
+  logic                  cur_mismatch;
+  logic                  cur_beat_fail;
+  logic                  credit_ok;
+  logic                  issue;
+  logic                  cur_finish;
+  logic                  check_fail_q;
+
+  // macro ports
+  logic                  write0;
+  logic                  write1;
+  logic                  aux_go;
+  logic                  aux0;
+  logic                  aux1;
+  logic                  read0;
+  logic                  read1;
+  logic                  macro_free;
+  logic [SLOT_W-1:0]     data0_addr;
+  logic [SLOT_W-1:0]     data1_addr;
+  logic [DATA_W-1:0]     data0_rdata;
+  logic [DATA_W-1:0]     data1_rdata;
+  logic                  aux0_q;
+  logic                  aux1_q;
+  logic [DATA_W-1:0]     aux_data_q;
+
+  // beat in the macro read cycle
+  logic                  flight_valid;
+  logic                  flight_read0;
+  logic                  flight_read1;
+  logic                  flight_zero;
+  logic [ID_W-1:0]       flight_id;
+  logic [1:0]            flight_resp;
+  logic                  flight_last;
+  logic [BEAT_TAG_W-1:0] flight_user;
+  read_beat_t            arrival;
+
+  // AXI read output and its two-entry skid queue
+  read_beat_t            out_beat;
+  logic                  out_valid;
+  logic                  out_take;
+  logic                  out_free;
+  read_beat_t            skid_entry [2];
+  logic [1:0]            skid_count;
+  logic                  skid_wr_ptr;
+  logic                  skid_rd_ptr;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic [1:0]            out_count;
+
+  // fetch completion
+  logic                  fetch_done_q;
+  logic [ENTRY_W-1:0]    fetch_done_entry_q;
+
+  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+    first_of_eight = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of_eight = 3'(i);
+      end
+    end
+  endfunction
+
+  // lowest set bit of 32 as {found, index}
+  function automatic logic [POSITION_W:0] first_free(input logic [POSITIONS-1:0] mask);
+    logic [3:0] group_any;
+    logic [2:0] group_first [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |mask[8*g +: 8];
+      group_first[g] = first_of_eight(mask[8*g +: 8]);
+    end
+    group = 2'd0;
+    for (int g = 3; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 2'(g);
+      end
+    end
+    first_free = {|group_any, group, group_first[group]};
+  endfunction
+
+  // offer a spare slot of each half for fetches, the next one while it is taken
+  assign low_first = first_free(low_free);
+  assign low_after_tail = first_free(low_free & ~(POSITIONS'(1) << tail));
+  assign low_after_spare = first_free(low_free & ~(POSITIONS'(1) << low_spare));
+  assign high_first = first_free(high_free);
+  assign high_after_spare = first_free(high_free & ~(POSITIONS'(1) << high_spare));
+
+  assign fetch_low = ~high_spare_valid;
+  assign fetch_slot_valid = high_spare_valid | low_spare_valid;
+  assign fetch_slot = fetch_low ? {1'b0, low_spare} : {1'b1, high_spare};
+
+  assign low_take = (read_go ? (POSITIONS'(1) << tail) : '0) | (fetch_new && fetch_low ? (POSITIONS'(1) << low_spare) : '0);
+  assign high_take = fetch_new && !fetch_low ? (POSITIONS'(1) << high_spare) : '0;
+  assign low_release = (cur_finish ? (POSITIONS'(1) << cur_position) : '0)
+                       | (aux_free_valid && !aux_free_slot[SLOT_W-1] ? (POSITIONS'(1) << aux_free_slot[POSITION_W-1:0]) : '0);
+  assign high_release = aux_free_valid && aux_free_slot[SLOT_W-1] ? (POSITIONS'(1) << aux_free_slot[POSITION_W-1:0]) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_free <= '1;
+      high_free <= '1;
+      low_spare_valid <= 1'b0;
+      high_spare_valid <= 1'b0;
+    end else begin
+      low_free <= (low_free & ~low_take) | low_release;
+      high_free <= (high_free & ~high_take) | high_release;
+      if (read_go) begin
+        low_spare_valid <= low_after_tail[POSITION_W];
+      end else if (fetch_new && fetch_low) begin
+        low_spare_valid <= low_after_spare[POSITION_W];
+      end else begin
+        low_spare_valid <= low_first[POSITION_W];
+      end
+      if (fetch_new && !fetch_low) begin
+        high_spare_valid <= high_after_spare[POSITION_W];
+      end else begin
+        high_spare_valid <= high_first[POSITION_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      low_spare <= low_after_tail[POSITION_W-1:0];
+    end else if (fetch_new && fetch_low) begin
+      low_spare <= low_after_spare[POSITION_W-1:0];
+    end else begin
+      low_spare <= low_first[POSITION_W-1:0];
+    end
+    if (fetch_new && !fetch_low) begin
+      high_spare <= high_after_spare[POSITION_W-1:0];
+    end else begin
+      high_spare <= high_first[POSITION_W-1:0];
+    end
+  end
+
+  // take read positions in order, skipping one that a fetch holds
+  assign tail_free = low_free[tail];
+  assign window_space = used != (POSITION_W+1)'(POSITIONS);
+  assign skip_new = rd_req_valid & window_space & ~tail_free;
+
+  // share slots and requests between reads and fetches, alternating when both wait
+  assign rq_space = rq_count != 2'd2;
+  assign lookup_space = lookup_count != 2'd2;
+  assign read_room = window_space & tail_free & (rd_req_error | (rq_space & (~rd_req_tagged | lookup_space)));
+  assign read_wants_slot = rd_req_valid & read_room;
+  assign fetch_room = rq_space & (fetch_again | fetch_slot_valid);
+  assign fetch_wants = fetch_valid & fetch_room;
+
+  assign rd_req_ready = read_room & ~(fetch_wants & prio_fetch);
+  assign fetch_ready = fetch_room & ~(read_wants_slot & ~prio_fetch);
+
+  assign read_go = rd_req_valid & rd_req_ready;
+  assign fetch_go = fetch_valid & fetch_ready;
+  assign fetch_new = fetch_go & ~fetch_again;
+  assign fetch_again_go = fetch_go & fetch_again;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prio_fetch <= 1'b0;
+    end else if (read_go) begin
+      prio_fetch <= 1'b1;
+    end else if (fetch_go) begin
+      prio_fetch <= 1'b0;
+    end
+  end
+
+  // queue ReadOnce and ReadUnique for the link
+  assign rq_push = (read_go & ~rd_req_error) | fetch_go;
+  assign rq_pop = (rq_count != 2'd0) & rq_ready;
+  assign rq_in.opcode = fetch_go ? REQ_READ_UNIQUE : REQ_READ_ONCE;
+  assign rq_in.slot = ~fetch_go ? {1'b0, tail} : (fetch_again ? fetch_again_slot : fetch_slot);
+  assign rq_in.line = fetch_go ? fetch_line : rd_req_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_count <= 2'd0;
+      rq_wr_ptr <= 1'b0;
+      rq_rd_ptr <= 1'b0;
+    end else begin
+      rq_count <= rq_count + {1'b0, rq_push} - {1'b0, rq_pop};
+      rq_wr_ptr <= rq_wr_ptr ^ rq_push;
+      rq_rd_ptr <= rq_rd_ptr ^ rq_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (rq_push && rq_wr_ptr == 1'(e)) begin
+        rq_entry[e] <= rq_in;
+      end
+    end
+  end
+
+  assign rq_valid = rq_count != 2'd0;
+  assign rq_opcode = rq_entry[rq_rd_ptr].opcode;
+  assign rq_txnid = {{(TXNID_W-SLOT_W){1'b0}}, rq_entry[rq_rd_ptr].slot};
+  assign rq_line = rq_entry[rq_rd_ptr].line;
+
+  // queue tag lookups of tagged reads
+  assign lookup_push = read_go & ~rd_req_error & rd_req_tagged;
+  assign lookup_pop = (lookup_count != 2'd0) & lookup_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_count <= 2'd0;
+      lookup_wr_ptr <= 1'b0;
+      lookup_rd_ptr <= 1'b0;
+      lookups_open <= '0;
+    end else begin
+      lookup_count <= lookup_count + {1'b0, lookup_push} - {1'b0, lookup_pop};
+      lookup_wr_ptr <= lookup_wr_ptr ^ lookup_push;
+      lookup_rd_ptr <= lookup_rd_ptr ^ lookup_pop;
+      lookups_open <= lookups_open + (SLOT_W+1)'(lookup_push) - (SLOT_W+1)'(result_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (lookup_push && lookup_wr_ptr == 1'(e)) begin
+        lookup_entry[e].slot <= {1'b0, tail};
+        lookup_entry[e].line <= rd_req_line;
+        lookup_entry[e].devtag <= rd_req_devtag;
+        lookup_entry[e].check <= rd_req_check;
+      end
+    end
+  end
+
+  assign lookup_valid = lookup_count != 2'd0;
+  assign lookup_slot = lookup_entry[lookup_rd_ptr].slot;
+  assign lookup_line = lookup_entry[lookup_rd_ptr].line;
+  assign lookup_devtag = lookup_entry[lookup_rd_ptr].devtag;
+  assign lookup_check = lookup_entry[lookup_rd_ptr].check;
+  assign tag_busy = lookups_open != '0;
+
+  // advance the return order, keeping a position until its line has been read out
+  assign head_line = line_at[head];
+  assign head_valid = waiting != '0;
+  assign skip_pop = head_valid & line_skip[head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      head <= '0;
+      used <= '0;
+      waiting <= '0;
+    end else begin
+      tail <= tail + POSITION_W'(read_go | skip_new);
+      head <= head + POSITION_W'(head_pop | skip_pop);
+      used <= used + (POSITION_W+1)'(read_go | skip_new) - (POSITION_W+1)'(cur_finish) - (POSITION_W+1)'(skip_pop);
+      waiting <= waiting + (POSITION_W+1)'(read_go | skip_new) - (POSITION_W+1)'(head_pop | skip_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if ((read_go || skip_new) && tail == POSITION_W'(p)) begin
+        line_skip[p] <= skip_new;
+        line_at[p].error <= rd_req_error;
+        line_at[p].beats <= rd_req_beats;
+        line_at[p].last <= rd_req_last;
+        line_at[p].id <= rd_req_id;
+        line_at[p].tagging <= rd_req_tagged & ~rd_req_error;
+        line_at[p].check <= rd_req_check;
+        line_at[p].devtag <= rd_req_devtag;
+      end
+    end
+  end
+
+  // track data beats and lookup results
+  assign rxd_low = ~rxd_slot[SLOT_W-1];
+  assign rxd_position = rxd_slot[POSITION_W-1:0];
+  assign result_position = result_slot[POSITION_W-1:0];
+  assign again_position = fetch_again_slot[POSITION_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        low_arrived[p] <= 2'b00;
+        low_fetch[p] <= 1'b0;
+        line_result[p] <= 1'b0;
+        line_hit[p] <= 1'b0;
+        high_arrived[p] <= 2'b00;
+      end
+    end else begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (low_take[p]) begin
+          low_arrived[p] <= 2'b00;
+          low_fetch[p] <= ~read_go;
+          line_result[p] <= 1'b0;
+          line_hit[p] <= 1'b0;
+        end else if (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p)) begin
+          low_arrived[p] <= 2'b00;
+        end else begin
+          if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p)) begin
+            low_arrived[p][rxd_beat] <= 1'b1;
+          end
+          if (result_valid && !result_slot[SLOT_W-1] && result_position == POSITION_W'(p)) begin
+            line_result[p] <= 1'b1;
+            line_hit[p] <= result_hit;
+          end
+        end
+        if (high_take[p] || (fetch_again_go && fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
+          high_arrived[p] <= 2'b00;
+        end else if (rxd_valid && !rxd_low && rxd_position == POSITION_W'(p)) begin
+          high_arrived[p][rxd_beat] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A hit replaces the tags of the data beats, whichever comes first.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if ((low_take[p] && !read_go) || (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
+        line_tags[p][ENTRY_W-1:0] <= fetch_entry;
+      end else begin
+        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p] && !line_hit[p]) begin
+          if (rxd_beat) begin
+            line_tags[p][2*BEAT_TAG_W-1:BEAT_TAG_W] <= rxd_tag;
+          end else begin
+            line_tags[p][BEAT_TAG_W-1:0] <= rxd_tag;
+          end
+        end
+        if (result_valid && !result_slot[SLOT_W-1] && result_position == POSITION_W'(p)) begin
+          line_fail[p] <= result_hit ? result_fail : 2'b00;
+          if (result_hit) begin
+            line_tags[p] <= result_tags;
+          end
+        end
+      end
+      if (high_take[p] || (fetch_again_go && fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
+        high_entry[p] <= fetch_entry;
+      end
+    end
+  end
+
+  // report a fetched line once both beats are in
+  assign rxd_fetch = rxd_low ? low_fetch[rxd_position] : 1'b1;
+  assign rxd_both = rxd_low ? low_arrived[rxd_position][~rxd_beat] : high_arrived[rxd_position][~rxd_beat];
+  assign rxd_entry = rxd_low ? line_tags[rxd_position][ENTRY_W-1:0] : high_entry[rxd_position];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_done_q <= 1'b0;
+    end else begin
+      fetch_done_q <= rxd_valid & rxd_fetch & rxd_both;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_done_entry_q <= rxd_entry;
+  end
+
+  assign fetch_done_valid = fetch_done_q;
+  assign fetch_done_entry = fetch_done_entry_q;
+
+  // start the head line once its data and tags are in
+  assign head_ready = head_line.error
+                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | line_result[head]));
+  assign head_pop = head_valid & ~line_skip[head] & head_ready & (~cur_valid | cur_finish);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+    end else if (head_pop) begin
+      cur_valid <= 1'b1;
+    end else if (cur_finish) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      cur <= head_line;
+      cur_position <= head;
+      cur_hit <= line_hit[head];
+      cur_fail <= line_fail[head];
+      cur_tags <= line_tags[head];
+      cur_failed <= 1'b0;
+    end else if (issue) begin
+      cur.beats[cur_beat] <= 1'b0;
+      cur_failed <= cur_failed | cur_beat_fail;
+    end
+  end
+
+  // check each beat: the cached tags on a hit, the returned tags on a miss
+  assign cur_beat = ~cur.beats[0];
+  assign cur_beat_tags = cur_tags[BEAT_TAG_W*cur_beat +: BEAT_TAG_W];
+  assign cur_mismatch = (cur_beat_tags[3:0] != cur.devtag) | (cur_beat_tags[7:4] != cur.devtag);
+  assign cur_beat_fail = cur.tagging & cur.check & (cur_hit ? cur_fail[cur_beat] : cur_mismatch);
+
+  // Issue a beat only while the output and skid queue can take every beat in flight,
+  // because axi_rready is not known when the macro is read.
+  assign out_count = {1'b0, out_valid} + skid_count;
+  assign credit_ok = (out_count + {1'b0, flight_valid}) <= 2'd2;
+  assign issue = cur_valid & credit_ok & (cur.error | macro_free);
+  assign cur_finish = issue & (cur_beat | ~cur.beats[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_fail_q <= 1'b0;
+    end else begin
+      check_fail_q <= cur_finish & (cur_failed | cur_beat_fail);
+    end
+  end
+
+  assign check_fail = check_fail_q;
+
+  // give link writes the macro, then fetched-line reads, then AXI reads
+  assign write0 = rxd_valid & ~rxd_beat;
+  assign write1 = rxd_valid & rxd_beat;
+  assign aux_rd_ready = ~(rxd_valid & (rxd_beat == aux_rd_beat));
+  assign aux_go = aux_rd_valid & aux_rd_ready;
+  assign aux0 = aux_go & ~aux_rd_beat;
+  assign aux1 = aux_go & aux_rd_beat;
+  assign macro_free = cur_beat ? ~(write1 | aux1) : ~(write0 | aux0);
+  assign read0 = issue & ~cur.error & ~cur_beat;
+  assign read1 = issue & ~cur.error & cur_beat;
+
+  assign data0_addr = write0 ? rxd_slot : (aux0 ? aux_rd_slot : {1'b0, cur_position});
+  assign data1_addr = write1 ? rxd_slot : (aux1 ? aux_rd_slot : {1'b0, cur_position});
+
+  iocb_sram_64x256 u_data0 (
+    .clk         (clk),
+    .ce          (write0 | aux0 | read0),
+    .we          (write0),
+    .addr        (data0_addr),
+    .wdata       (rxd_data),
+    .rdata       (data0_rdata),
+    .bist_enable (bist_active & bist_select[0]),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail[0])
+  );
+
+  iocb_sram_64x256 u_data1 (
+    .clk         (clk),
+    .ce          (write1 | aux1 | read1),
+    .we          (write1),
+    .addr        (data1_addr),
+    .wdata       (rxd_data),
+    .rdata       (data1_rdata),
+    .bist_enable (bist_active & bist_select[1]),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail[1])
+  );
+
+  // register fetched-line beats in the cycle after the macro read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aux0_q <= 1'b0;
+      aux1_q <= 1'b0;
+    end else begin
+      aux0_q <= aux0;
+      aux1_q <= aux1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aux_data_q <= (data0_rdata & {DATA_W{aux0_q}}) | (data1_rdata & {DATA_W{aux1_q}});
+  end
+
+  assign aux_rd_data = aux_data_q;
+
+  // carry each issued beat through the macro read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= 1'b0;
+      flight_read0 <= 1'b0;
+      flight_read1 <= 1'b0;
+    end else begin
+      flight_valid <= issue;
+      flight_read0 <= read0;
+      flight_read1 <= read1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_zero <= cur.error | cur_beat_fail;
+    flight_id <= cur.id;
+    flight_resp <= (cur.error | cur_beat_fail) ? RESP_SLVERR : RESP_OKAY;
+    flight_last <= cur.last & cur_finish;
+    flight_user <= cur.tagging ? cur_beat_tags : '0;
+  end
+
+  // Failing and error beats return zero data, and an idle macro's unknown output is masked.
+  assign arrival.data = (data0_rdata & {DATA_W{flight_read0 & ~flight_zero}})
+                        | (data1_rdata & {DATA_W{flight_read1 & ~flight_zero}});
+  assign arrival.id = flight_id;
+  assign arrival.resp = flight_resp;
+  assign arrival.last = flight_last;
+  assign arrival.user = flight_user;
+
+  // drive R from a register, with the skid queue behind it
+  assign out_take = out_valid & axi_rready;
+  assign out_free = ~out_valid | out_take;
+  assign skid_pop = out_free & (skid_count != 2'd0);
+  assign skid_push = flight_valid & ~(out_free & (skid_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_wr_ptr <= 1'b0;
+      skid_rd_ptr <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= (skid_count != 2'd0) | flight_valid;
+      end
+      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+      skid_wr_ptr <= skid_wr_ptr ^ skid_push;
+      skid_rd_ptr <= skid_rd_ptr ^ skid_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_beat <= (skid_count != 2'd0) ? skid_entry[skid_rd_ptr] : arrival;
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (skid_push && skid_wr_ptr == 1'(e)) begin
+        skid_entry[e] <= arrival;
+      end
+    end
+  end
+
+  assign axi_rvalid = out_valid;
+  assign axi_rid = out_beat.id;
+  assign axi_rdata = out_beat.data;
+  assign axi_rresp = out_beat.resp;
+  assign axi_rlast = out_beat.last;
+  assign axi_ruser = out_beat.user;
+
+  assign busy = ~&low_free | ~&high_free | head_valid | cur_valid | flight_valid | out_valid
+                | (rq_count != 2'd0) | (lookup_count != 2'd0) | fetch_done_q;
+
 endmodule

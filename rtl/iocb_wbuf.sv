@@ -38,4 +38,188 @@ module iocb_wbuf
   output logic [2:0]            bist_fail
 );
 
+  // free list
+  logic [WBUF_SLOTS-1:0] free_mask;
+  logic [WBUF_SLOTS-1:0] take_onehot;
+  logic [WBUF_SLOTS-1:0] release_onehot;
+  logic [WBUF_SLOTS-1:0] search_mask;
+  logic [7:0]            group_any;
+  logic [2:0]            group_first [8];
+  logic [2:0]            search_group;
+  logic                  alloc_valid_q;
+  logic [SLOT_W-1:0]     alloc_slot_q;
+
+  // beats written per slot
+  logic [1:0]            written [WBUF_SLOTS];
+
+  // macro ports
+  logic                  write0;
+  logic                  write1;
+  logic                  read_go;
+  logic                  read0;
+  logic                  read1;
+  logic                  data0_ce;
+  logic                  data1_ce;
+  logic [SLOT_W-1:0]     data0_addr;
+  logic [SLOT_W-1:0]     data1_addr;
+  logic [DATA_W-1:0]     data0_rdata;
+  logic [DATA_W-1:0]     data1_rdata;
+  logic [63:0]           mask_wmask;
+  logic [63:0]           mask_rdata;
+
+  // read pipeline
+  logic                  read0_q;
+  logic                  read1_q;
+  logic                  read_written_q;
+  logic [DATA_W-1:0]     rd_data_q;
+  logic [STRB_W-1:0]     rd_strb_q;
+
+  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+    first_of_eight = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of_eight = 3'(i);
+      end
+    end
+  endfunction
+
+  // find the lowest free slot, leaving out the one taken now
+  assign take_onehot = alloc_take ? (WBUF_SLOTS'(1) << alloc_slot_q) : '0;
+  assign release_onehot = free_valid ? (WBUF_SLOTS'(1) << free_slot) : '0;
+  assign search_mask = free_mask & ~take_onehot;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |search_mask[8*g +: 8];
+      group_first[g] = first_of_eight(search_mask[8*g +: 8]);
+    end
+  end
+
+  assign search_group = first_of_eight(group_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_mask <= '1;
+      alloc_valid_q <= 1'b0;
+    end else begin
+      free_mask <= search_mask | release_onehot;
+      alloc_valid_q <= |group_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot_q <= {search_group, group_first[search_group]};
+  end
+
+  assign alloc_valid = alloc_valid_q;
+  assign alloc_slot = alloc_slot_q;
+
+  // track the beats written since allocation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < WBUF_SLOTS; s++) begin
+        written[s] <= 2'b00;
+      end
+    end else begin
+      for (int s = 0; s < WBUF_SLOTS; s++) begin
+        if (take_onehot[s]) begin
+          written[s] <= 2'b00;
+        end else if (wr_valid && wr_slot == SLOT_W'(s)) begin
+          written[s][wr_beat] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // give writes the macro, reads the other cycles
+  assign write0 = wr_valid & ~wr_beat;
+  assign write1 = wr_valid & wr_beat;
+  assign rd_ready = ~(wr_valid & (wr_beat == rd_beat));
+  assign read_go = rd_valid & rd_ready;
+  assign read0 = read_go & ~rd_beat;
+  assign read1 = read_go & rd_beat;
+
+  assign data0_ce = write0 | read0;
+  assign data1_ce = write1 | read1;
+  assign data0_addr = write0 ? wr_slot : rd_slot;
+  assign data1_addr = write1 ? wr_slot : rd_slot;
+
+  iocb_sram_64x256 u_data0 (
+    .clk         (clk),
+    .ce          (data0_ce),
+    .we          (write0),
+    .addr        (data0_addr),
+    .wdata       (wr_data),
+    .rdata       (data0_rdata),
+    .bist_enable (bist_active & bist_select[0]),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail[0])
+  );
+
+  iocb_sram_64x256 u_data1 (
+    .clk         (clk),
+    .ce          (data1_ce),
+    .we          (write1),
+    .addr        (data1_addr),
+    .wdata       (wr_data),
+    .rdata       (data1_rdata),
+    .bist_enable (bist_active & bist_select[1]),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail[1])
+  );
+
+  // strobes of beat 0 in bits 31:0, beat 1 in bits 63:32
+  assign mask_wmask = wr_beat ? {{STRB_W{1'b1}}, {STRB_W{1'b0}}} : {{STRB_W{1'b0}}, {STRB_W{1'b1}}};
+
+  iocb_rf_64x64 u_mask (
+    .clk         (clk),
+    .we          (wr_valid),
+    .waddr       (wr_slot),
+    .wdata       ({wr_strb, wr_strb}),
+    .wmask       (mask_wmask),
+    .re          (read_go),
+    .raddr       (rd_slot),
+    .rdata       (mask_rdata),
+    .bist_enable (bist_active & bist_select[2]),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail[2])
+  );
+
+  // register the read beat in the cycle after the macro read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read0_q <= 1'b0;
+      read1_q <= 1'b0;
+    end else begin
+      read0_q <= read0;
+      read1_q <= read1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_written_q <= written[rd_slot][rd_beat];
+  end
+
+  // An idle macro drives unknown data, so each output is gated by its own read flag.
+  always_ff @(posedge clk) begin
+    rd_data_q <= (data0_rdata & {DATA_W{read0_q}}) | (data1_rdata & {DATA_W{read1_q}});
+    rd_strb_q <= ((mask_rdata[STRB_W-1:0] & {STRB_W{read0_q}}) | (mask_rdata[2*STRB_W-1:STRB_W] & {STRB_W{read1_q}}))
+                 & {STRB_W{read_written_q}};
+  end
+
+  assign rd_data = rd_data_q;
+  assign rd_strb = rd_strb_q;
+
 endmodule
