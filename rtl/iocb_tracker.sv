@@ -132,4 +132,1302 @@ module iocb_tracker
   output logic                  bist_fail
 );
 
+
+  localparam int QUEUE = WBQ_ENTRIES;
+  localparam int PORTS = TRACKER_ENTRIES + WBQ_ENTRIES;
+
+  // a snoop meets a fetch whose data may already be inside the bridge
+  // at most this many times before it is answered as a miss
+  localparam int SNOOP_RETRIES = 4;
+
+  typedef enum logic [3:0] {
+    E_FREE,
+    E_WAIT,
+    E_LOOKUP,
+    E_LOOKUP_WAIT,
+    E_FETCH,
+    E_FETCH_WAIT,
+    E_MOVE,
+    E_MOVING,
+    E_REQ,
+    E_GRANT_WAIT,
+    E_DATA,
+    E_SENDING,
+    E_FAIL,
+    E_FAILING
+  } entry_state_t;
+
+  typedef enum logic [2:0] {
+    Q_FREE,
+    Q_WB_REQ,
+    Q_WB_WAIT,
+    Q_DATA,
+    Q_CANCEL,
+    Q_SENDING,
+    Q_REFETCH,
+    Q_REFETCH_WAIT
+  } queue_state_t;
+
+  typedef enum logic [1:0] {
+    READ_MOVE,
+    READ_DATA,
+    READ_FAIL
+  } payload_kind_t;
+
+  // tracker entries
+  entry_state_t          entry_state [TRACKER_ENTRIES];
+  logic [LINE_W-1:0]     entry_line [TRACKER_ENTRIES];
+  logic [TAG_W-1:0]      entry_devtag [TRACKER_ENTRIES];
+  logic [3:0]            entry_gmask [TRACKER_ENTRIES];
+  logic                  entry_check [TRACKER_ENTRIES];
+  logic                  entry_update [TRACKER_ENTRIES];
+  logic                  entry_lookup [TRACKER_ENTRIES];
+  logic                  entry_merge [TRACKER_ENTRIES];
+  logic                  entry_commit [TRACKER_ENTRIES];
+  logic                  entry_full [TRACKER_ENTRIES];
+  logic                  entry_tag_work [TRACKER_ENTRIES];
+  logic [SLOT_W-1:0]     entry_rslot [TRACKER_ENTRIES];
+  logic                  entry_lost [TRACKER_ENTRIES];
+  logic                  entry_tail [TRACKER_ENTRIES];
+  logic                  entry_has_successor [TRACKER_ENTRIES];
+  logic [4:0]            entry_successor [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] entry_valid;
+
+  // write-back queue
+  queue_state_t          queue_state [QUEUE];
+  logic [LINE_W-1:0]     queue_line [QUEUE];
+  logic [SLOT_W-1:0]     queue_wslot [QUEUE];
+  logic [SLOT_W-1:0]     queue_rslot [QUEUE];
+  logic [LINE_TAG_W-1:0] queue_tags [QUEUE];
+  logic [3:0]            queue_tmask [QUEUE];
+  logic [BQ_W-1:0]       queue_bidx [QUEUE];
+  logic                  queue_lost [QUEUE];
+  logic                  queue_tail [QUEUE];
+  logic                  queue_has_successor [QUEUE];
+  logic [4:0]            queue_successor [QUEUE];
+  logic [QUEUE-1:0]      queue_valid;
+
+  // allocation pipeline
+  logic                  running;
+  logic [5:0]            credits;
+  logic                  accept;
+  logic                  first_valid;
+  logic [LINE_W-1:0]     first_line;
+  logic [SLOT_W-1:0]     first_wslot;
+  logic                  first_full;
+  logic [3:0]            first_gmask;
+  logic [LINE_TAG_W-1:0] first_tags;
+  logic [3:0]            first_tmask;
+  logic                  first_tagged;
+  logic                  first_check;
+  logic                  first_update;
+  logic [TAG_W-1:0]      first_devtag;
+  logic [BQ_W-1:0]       first_bidx;
+  logic                  second_valid;
+  logic [LINE_W-1:0]     second_line;
+  logic [SLOT_W-1:0]     second_wslot;
+  logic                  second_full;
+  logic [3:0]            second_gmask;
+  logic [LINE_TAG_W-1:0] second_tags;
+  logic [3:0]            second_tmask;
+  logic                  second_tagged;
+  logic                  second_check;
+  logic                  second_update;
+  logic [TAG_W-1:0]      second_devtag;
+  logic [BQ_W-1:0]       second_bidx;
+  logic [TRACKER_ENTRIES-1:0] second_entry_hit;
+  logic [QUEUE-1:0]      second_queue_hit;
+  logic                  second_previous_hit;
+  logic [4:0]            last_entry;
+  logic [TRACKER_ENTRIES-1:0] first_entry_match;
+  logic [QUEUE-1:0]      first_queue_match;
+
+  // allocation decisions
+  logic [4:0]            free_index;
+  logic                  second_lookup;
+  logic                  second_merge;
+  logic                  second_commit;
+  entry_state_t          second_start;
+  logic [TRACKER_ENTRIES-1:0] hit_entry_live;
+  logic [QUEUE-1:0]      hit_queue_live;
+  logic                  followed_move;
+  logic                  predecessor_entry;
+  logic [4:0]            predecessor_entry_index;
+  logic                  predecessor_queue;
+  logic [4:0]            predecessor_queue_index;
+  logic                  chain_entry;
+  logic                  chain_queue;
+  logic [4:0]            chain_index;
+  logic                  moved_valid;
+  logic [4:0]            moved_entry;
+  logic [4:0]            moved_slot;
+
+  // payload reads
+  logic [TRACKER_ENTRIES-1:0] payload_request;
+  logic [TRACKER_ENTRIES-1:0] payload_grant;
+  logic [4:0]            payload_grant_index;
+  logic                  payload_go;
+  logic                  payload_valid;
+  payload_kind_t         payload_kind;
+  logic [4:0]            payload_entry;
+  logic [4:0]            payload_slot;
+  // bits 45 to 31 of the payload row are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [45:0]           payload_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLOT_W-1:0]     payload_wslot;
+  logic [LINE_TAG_W-1:0] payload_tags;
+  logic [3:0]            payload_tmask;
+  logic [BQ_W-1:0]       payload_bidx;
+  logic                  move_finish;
+  logic                  queue_available;
+  logic [4:0]            queue_free_index;
+  logic                  write_job_room;
+  logic                  fail_room;
+
+  // pending write job and failed check
+  logic                  write_job_valid;
+  logic [4:0]            write_job_index;
+  logic [LINE_W-1:0]     write_job_line;
+  logic [SLOT_W-1:0]     write_job_wslot;
+  logic [LINE_TAG_W-1:0] write_job_tags;
+  logic [3:0]            write_job_tmask;
+  logic [BQ_W-1:0]       write_job_bidx;
+  logic                  write_job_commit;
+  logic                  write_job_take;
+  logic                  fail_valid;
+  logic [4:0]            fail_index;
+  logic [SLOT_W-1:0]     fail_wslot;
+  logic [BQ_W-1:0]       fail_bidx;
+
+  // completions
+  logic                  done_valid;
+  logic                  done_queue;
+  logic [4:0]            done_index;
+  logic [BQ_W-1:0]       done_bidx;
+  logic [SLOT_W-1:0]     done_wslot;
+  logic [SLOT_W-1:0]     done_rslot;
+  logic                  cancel_done_valid;
+  logic [4:0]            cancel_done_index;
+  logic                  commit_waiting;
+  logic                  fail_go;
+  logic                  complete_entry;
+  logic                  complete_queue;
+  logic [4:0]            complete_index;
+  logic                  release_valid;
+  logic [4:0]            release_index;
+  logic [1:0]            entries_freed;
+
+  // lookup port
+  logic [TRACKER_ENTRIES-1:0] lookup_request;
+  logic [TRACKER_ENTRIES-1:0] lookup_grant;
+  logic                  lookup_go;
+  logic                  lookup_held;
+  logic [4:0]            lookup_held_index;
+  logic                  lookup_out_valid;
+  logic                  lookup_move;
+  logic                  lookup_fire;
+  logic [4:0]            lookup_grant_index;
+
+  // fetch port
+  logic [PORTS-1:0]      fetch_request;
+  logic [PORTS-1:0]      fetch_grant;
+  logic                  fetch_go;
+  logic                  fetch_held;
+  logic                  fetch_held_queue;
+  logic [4:0]            fetch_held_index;
+  logic                  fetch_move;
+  logic                  fetch_fire;
+  logic                  fetch_grant_queue;
+  logic [4:0]            fetch_grant_index;
+
+  // request port
+  logic [PORTS-1:0]      txq_request;
+  logic [PORTS-1:0]      txq_grant;
+  logic                  txq_go;
+  logic                  txq_held;
+  logic                  txq_held_queue;
+  logic [4:0]            txq_held_index;
+  logic                  txq_move;
+  logic                  txq_grant_queue;
+  logic [4:0]            txq_grant_index;
+
+  // write-back queue jobs for the engine
+  logic [QUEUE-1:0]      queue_job_request;
+  logic [QUEUE-1:0]      queue_job_grant;
+  logic                  queue_job_go;
+  logic                  queue_job_held;
+  logic [4:0]            queue_job_held_index;
+  logic                  queue_job_move;
+  logic [4:0]            queue_job_grant_index;
+  logic                  queue_job_valid;
+  logic                  queue_job_cancel;
+  logic [4:0]            queue_job_index;
+  logic [LINE_W-1:0]     queue_job_line;
+  logic [SLOT_W-1:0]     queue_job_wslot;
+  logic [SLOT_W-1:0]     queue_job_rslot;
+  logic [LINE_TAG_W-1:0] queue_job_tags;
+  logic [3:0]            queue_job_tmask;
+  logic [BQ_W-1:0]       queue_job_bidx;
+  logic                  queue_job_take;
+
+  // link responses
+  logic                  rsp_entry;
+  logic                  rsp_queue;
+  logic                  fetch_done_queue;
+  logic                  result_valid;
+
+  // snoops
+  logic                  snoop_first_valid;
+  logic                  snoop_second_valid;
+  logic [LINE_W-1:0]     snoop_line;
+  logic [TXNID_W-1:0]    snoop_txnid;
+  logic [2:0]            snoop_tries;
+  logic [TRACKER_ENTRIES-1:0] snoop_entry_hit;
+  logic [QUEUE-1:0]      snoop_queue_hit;
+  logic [TRACKER_ENTRIES-1:0] snoop_entry_holds;
+  logic [TRACKER_ENTRIES-1:0] snoop_entry_fetching;
+  logic [TRACKER_ENTRIES-1:0] snoop_entry_gone;
+  logic [QUEUE-1:0]      snoop_queue_holds;
+  logic [QUEUE-1:0]      snoop_queue_fetching;
+  logic [SLOT_W-1:0]     snoop_rslot;
+  logic                  snoop_data;
+  logic                  snoop_retry;
+  logic                  snoop_miss;
+  logic                  snoop_job_valid;
+  logic [SLOT_W-1:0]     snoop_job_rslot;
+  logic [TXNID_W-1:0]    snoop_job_txnid;
+  logic                  snoop_job_take;
+  logic [TRACKER_ENTRIES-1:0] snoop_lose_entry;
+  logic [QUEUE-1:0]      snoop_lose_queue;
+
+  logic                  engine_busy;
+  logic [TRACKER_ENTRIES-1:0] entry_tag_busy;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      entry_valid[i] = entry_state[i] != E_FREE;
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_valid[q] = queue_state[q] != Q_FREE;
+    end
+  end
+
+  // accept a line while an entry is left for it
+  assign wq_ready = running & credits != 6'd0;
+  assign accept = wq_valid & wq_ready;
+  assign entries_freed = {1'b0, move_finish} + {1'b0, complete_entry};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      credits <= 6'(TRACKER_ENTRIES);
+    end else begin
+      running <= 1'b1;
+      credits <= credits - {5'b0, accept} + {4'b0, entries_freed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      first_line <= wq_line;
+      first_wslot <= wq_slot;
+      first_full <= wq_full;
+      first_gmask <= wq_gmask;
+      first_tags <= wq_tags;
+      first_tmask <= wq_tmask;
+      first_tagged <= wq_tagged;
+      first_check <= wq_check;
+      first_update <= wq_update;
+      first_devtag <= wq_devtag;
+      first_bidx <= wq_bidx;
+    end
+  end
+
+  // compare the new line with the tail of every line in flight
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      first_entry_match[i] = entry_valid[i] & entry_tail[i] & (entry_line[i] == first_line);
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      first_queue_match[q] = queue_valid[q] & queue_tail[q] & (queue_line[q] == first_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      second_line <= first_line;
+      second_wslot <= first_wslot;
+      second_full <= first_full;
+      second_gmask <= first_gmask;
+      second_tags <= first_tags;
+      second_tmask <= first_tmask;
+      second_tagged <= first_tagged;
+      second_check <= first_check;
+      second_update <= first_update;
+      second_devtag <= first_devtag;
+      second_bidx <= first_bidx;
+      second_entry_hit <= first_entry_match;
+      second_queue_hit <= first_queue_match;
+      second_previous_hit <= second_valid & (second_line == first_line);
+    end
+  end
+
+  // choose the lowest free entry
+  always_comb begin
+    free_index = '0;
+    for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_index = 5'(i);
+      end
+    end
+  end
+
+  // decide the path of the new line
+  assign second_lookup = second_tagged & (second_check | second_update);
+  assign second_merge = second_tagged & !second_full;
+  assign second_commit = second_tagged & second_full & second_update;
+
+  always_comb begin
+    if (second_lookup) begin
+      second_start = E_LOOKUP;
+    end else if (second_merge) begin
+      second_start = E_FETCH;
+    end else begin
+      second_start = E_REQ;
+    end
+  end
+
+  // find the predecessor from last cycle's hit vector
+  // The vector is a cycle old, so an entry that retired since then is
+  // dropped and one that moved into the queue is followed there.
+  assign followed_move = moved_valid & second_entry_hit[moved_entry];
+
+  always_comb begin
+    hit_entry_live = second_entry_hit & entry_valid;
+    hit_queue_live = second_queue_hit & queue_valid;
+    if (followed_move) begin
+      hit_queue_live[moved_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    predecessor_entry = |hit_entry_live;
+    predecessor_entry_index = '0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (hit_entry_live[i]) begin
+        predecessor_entry_index = 5'(i);
+      end
+    end
+    predecessor_queue = |hit_queue_live;
+    predecessor_queue_index = '0;
+    for (int q = 0; q < QUEUE; q++) begin
+      if (hit_queue_live[q]) begin
+        predecessor_queue_index = 5'(q);
+      end
+    end
+
+    // the line allocated last cycle is the youngest of its line
+    if (second_previous_hit) begin
+      predecessor_entry = 1'b1;
+      predecessor_entry_index = last_entry;
+      predecessor_queue = 1'b0;
+    end
+  end
+
+  // follow a predecessor that moves or retires in this cycle
+  always_comb begin
+    chain_entry = 1'b0;
+    chain_queue = 1'b0;
+    chain_index = predecessor_entry_index;
+    if (predecessor_entry) begin
+      if (move_finish && payload_entry == predecessor_entry_index) begin
+        chain_queue = 1'b1;
+        chain_index = payload_slot;
+      end else if (!(complete_entry && complete_index == predecessor_entry_index)) begin
+        chain_entry = 1'b1;
+      end
+    end else if (predecessor_queue) begin
+      chain_index = predecessor_queue_index;
+      chain_queue = !(complete_queue && complete_index == predecessor_queue_index);
+    end
+    if (!second_valid) begin
+      chain_entry = 1'b0;
+      chain_queue = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid) begin
+      last_entry <= free_index;
+    end
+  end
+
+  // write the payload row of the new entry
+  iocb_rf_32x46 u_payload (
+    .clk         (clk),
+    .we          (second_valid),
+    .waddr       (free_index),
+    .wdata       ({15'b0, second_bidx, second_tmask & {4{second_update}}, second_tags, second_wslot}),
+    .wmask       ({46{1'b1}}),
+    .re          (payload_go),
+    .raddr       (payload_grant_index),
+    .rdata       (payload_rdata),
+    .bist_enable (bist_active & bist_select),
+    .bist_addr   (bist_addr),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_pattern(bist_pattern),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail)
+  );
+
+  assign payload_wslot = payload_rdata[5:0];
+  assign payload_tags = payload_rdata[21:6];
+  assign payload_tmask = payload_rdata[25:22];
+  assign payload_bidx = payload_rdata[30:26];
+
+  // pick a free queue entry for a move
+  always_comb begin
+    queue_free_index = '0;
+    queue_available = 1'b0;
+    for (int q = QUEUE - 1; q >= 0; q--) begin
+      if (!queue_valid[q] && !(move_finish && payload_slot == 5'(q))) begin
+        queue_free_index = 5'(q);
+        queue_available = 1'b1;
+      end
+    end
+  end
+
+  // read one payload row a cycle for a move, a write job or a failed check
+  assign write_job_room = (!write_job_valid | write_job_take) & !(payload_valid & payload_kind == READ_DATA);
+  assign fail_room = !fail_valid & !(payload_valid & payload_kind == READ_FAIL);
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      payload_request[i] = (entry_state[i] == E_MOVE & queue_available)
+                         | (entry_state[i] == E_DATA & write_job_room)
+                         | (entry_state[i] == E_FAIL & fail_room);
+    end
+  end
+
+  iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_payload_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(payload_request),
+    .advance(1'b1),
+    .grant  (payload_grant)
+  );
+
+  assign payload_go = |payload_request;
+
+  always_comb begin
+    payload_grant_index = '0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (payload_grant[i]) begin
+        payload_grant_index = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_valid <= 1'b0;
+    end else begin
+      payload_valid <= payload_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload_go) begin
+      payload_entry <= payload_grant_index;
+      payload_slot <= queue_free_index;
+      if (entry_state[payload_grant_index] == E_MOVE) begin
+        payload_kind <= READ_MOVE;
+      end else if (entry_state[payload_grant_index] == E_DATA) begin
+        payload_kind <= READ_DATA;
+      end else begin
+        payload_kind <= READ_FAIL;
+      end
+    end
+  end
+
+  assign move_finish = payload_valid & payload_kind == READ_MOVE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved_valid <= 1'b0;
+    end else begin
+      moved_valid <= move_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_entry <= payload_entry;
+    moved_slot <= payload_slot;
+  end
+
+  // hold a write job for the engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_job_valid <= 1'b0;
+    end else if (payload_valid && payload_kind == READ_DATA) begin
+      write_job_valid <= 1'b1;
+    end else if (write_job_take) begin
+      write_job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload_valid && payload_kind == READ_DATA) begin
+      write_job_index <= payload_entry;
+      write_job_line <= entry_line[payload_entry];
+      write_job_wslot <= payload_wslot;
+      write_job_tags <= payload_tags;
+      write_job_tmask <= payload_tmask;
+      write_job_bidx <= payload_bidx;
+      write_job_commit <= entry_commit[payload_entry];
+    end
+  end
+
+  // hold a failed check until the completion port is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_valid <= 1'b0;
+    end else if (payload_valid && payload_kind == READ_FAIL) begin
+      fail_valid <= 1'b1;
+    end else if (fail_go) begin
+      fail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload_valid && payload_kind == READ_FAIL) begin
+      fail_index <= payload_entry;
+      fail_wslot <= payload_wslot;
+      fail_bidx <= payload_bidx;
+    end
+  end
+
+  // complete one line a cycle, engine first
+  assign fail_go = fail_valid & !done_valid;
+  assign complete_entry = (done_valid & !done_queue) | fail_go;
+  assign complete_queue = done_valid & done_queue;
+  assign complete_index = done_valid ? done_index : fail_index;
+
+  always_comb begin
+    release_valid = 1'b0;
+    release_index = '0;
+    if (complete_entry) begin
+      release_valid = entry_has_successor[complete_index];
+      release_index = entry_successor[complete_index];
+    end else if (complete_queue) begin
+      release_valid = queue_has_successor[complete_index];
+      release_index = queue_successor[complete_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wc_valid <= 1'b0;
+      wb_free_valid <= 1'b0;
+      aux_free_valid <= 1'b0;
+      check_fail <= 1'b0;
+    end else begin
+      wc_valid <= done_valid | fail_go;
+      wb_free_valid <= done_valid | fail_go;
+      aux_free_valid <= done_valid & done_queue;
+      check_fail <= fail_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wc_bidx <= done_valid ? done_bidx : fail_bidx;
+    wc_error <= !done_valid;
+    wb_free_slot <= done_valid ? done_wslot : fail_wslot;
+    aux_free_slot <= done_rslot;
+  end
+
+  // lookup port
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      lookup_request[i] = entry_state[i] == E_LOOKUP;
+    end
+  end
+
+  // A lookup waits while a full line's tag commit is held back, so that
+  // it cannot pass the commit of an earlier write to its line.
+  assign wr_lookup_valid = lookup_out_valid & !commit_waiting;
+  assign lookup_fire = wr_lookup_valid & wr_lookup_ready;
+  assign lookup_move = lookup_held & (!lookup_out_valid | lookup_fire);
+  assign lookup_go = |lookup_request & (!lookup_held | lookup_move);
+
+  iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_lookup_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(lookup_request),
+    .advance(lookup_go),
+    .grant  (lookup_grant)
+  );
+
+  always_comb begin
+    lookup_grant_index = '0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (lookup_grant[i]) begin
+        lookup_grant_index = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_held <= 1'b0;
+      lookup_out_valid <= 1'b0;
+    end else begin
+      lookup_held <= lookup_go | (lookup_held & !lookup_move);
+      lookup_out_valid <= lookup_move | (lookup_out_valid & !lookup_fire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_go) begin
+      lookup_held_index <= lookup_grant_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_move) begin
+      wr_lookup_entry <= {1'b0, lookup_held_index};
+      wr_lookup_line <= entry_line[lookup_held_index];
+      wr_lookup_devtag <= entry_devtag[lookup_held_index];
+      wr_lookup_check <= entry_check[lookup_held_index];
+      wr_lookup_update <= entry_update[lookup_held_index];
+      wr_lookup_gmask <= entry_gmask[lookup_held_index];
+    end
+  end
+
+  assign result_valid = wr_result_valid & wr_result_entry < ENTRY_W'(TRACKER_ENTRIES);
+
+  // fetch port, queue refetches above the tracker entries
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      fetch_request[i] = entry_state[i] == E_FETCH;
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      fetch_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_REFETCH;
+    end
+  end
+
+  assign fetch_fire = fetch_valid & fetch_ready;
+  assign fetch_move = fetch_held & (!fetch_valid | fetch_fire);
+  assign fetch_go = |fetch_request & (!fetch_held | fetch_move);
+
+  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_fetch_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(fetch_request),
+    .advance(fetch_go),
+    .grant  (fetch_grant)
+  );
+
+  always_comb begin
+    fetch_grant_queue = 1'b0;
+    fetch_grant_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (fetch_grant[p]) begin
+        fetch_grant_queue = p >= TRACKER_ENTRIES;
+        fetch_grant_index = (p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_held <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_held <= fetch_go | (fetch_held & !fetch_move);
+      fetch_valid <= fetch_move | (fetch_valid & !fetch_fire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_go) begin
+      fetch_held_queue <= fetch_grant_queue;
+      fetch_held_index <= fetch_grant_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_move) begin
+      fetch_again <= fetch_held_queue;
+      if (fetch_held_queue) begin
+        fetch_entry <= ENTRY_W'(32) + ENTRY_W'(fetch_held_index);
+        fetch_line <= queue_line[fetch_held_index];
+        fetch_again_slot <= queue_rslot[fetch_held_index];
+      end else begin
+        fetch_entry <= ENTRY_W'(fetch_held_index);
+        fetch_line <= entry_line[fetch_held_index];
+        fetch_again_slot <= '0;
+      end
+    end
+  end
+
+  assign fetch_done_queue = fetch_done_entry[5];
+
+  // request port, queue write-backs above the tracker entries
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      txq_request[i] = entry_state[i] == E_REQ;
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      txq_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_WB_REQ & !queue_lost[q];
+    end
+  end
+
+  assign txq_move = txq_held & (!txq_valid | txq_ready);
+  assign txq_go = |txq_request & (!txq_held | txq_move);
+
+  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_txq_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(txq_request),
+    .advance(txq_go),
+    .grant  (txq_grant)
+  );
+
+  always_comb begin
+    txq_grant_queue = 1'b0;
+    txq_grant_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (txq_grant[p]) begin
+        txq_grant_queue = p >= TRACKER_ENTRIES;
+        txq_grant_index = (p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txq_held <= 1'b0;
+      txq_valid <= 1'b0;
+    end else begin
+      txq_held <= txq_go | (txq_held & !txq_move);
+      txq_valid <= txq_move | (txq_valid & !txq_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (txq_go) begin
+      txq_held_queue <= txq_grant_queue;
+      txq_held_index <= txq_grant_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (txq_move) begin
+      if (txq_held_queue) begin
+        txq_opcode <= REQ_WRITE_BACK_FULL;
+        txq_txnid <= TXNID_WBQ | TXNID_W'(txq_held_index);
+        txq_line <= queue_line[txq_held_index];
+      end else begin
+        txq_opcode <= entry_full[txq_held_index] ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
+        txq_txnid <= TXNID_TRACKER | TXNID_W'(txq_held_index);
+        txq_line <= entry_line[txq_held_index];
+      end
+    end
+  end
+
+  assign rsp_entry = rsp_valid & rsp_txnid[7:6] == 2'b01;
+  assign rsp_queue = rsp_valid & rsp_txnid[7:5] == 3'b100;
+
+  // write-back queue jobs: merges and cancels after the grant
+  always_comb begin
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_job_request[q] = queue_state[q] == Q_DATA | queue_state[q] == Q_CANCEL;
+    end
+  end
+
+  assign queue_job_move = queue_job_held & (!queue_job_valid | queue_job_take);
+  assign queue_job_go = |queue_job_request & (!queue_job_held | queue_job_move);
+
+  iocb_tracker_arbiter #(.WIDTH(QUEUE)) u_queue_job_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(queue_job_request),
+    .advance(queue_job_go),
+    .grant  (queue_job_grant)
+  );
+
+  always_comb begin
+    queue_job_grant_index = '0;
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_job_grant[q]) begin
+        queue_job_grant_index = 5'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_job_held <= 1'b0;
+      queue_job_valid <= 1'b0;
+    end else begin
+      queue_job_held <= queue_job_go | (queue_job_held & !queue_job_move);
+      queue_job_valid <= queue_job_move | (queue_job_valid & !queue_job_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_job_go) begin
+      queue_job_held_index <= queue_job_grant_index;
+      queue_job_cancel <= queue_state[queue_job_grant_index] == Q_CANCEL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_job_move) begin
+      queue_job_index <= queue_job_held_index;
+      queue_job_line <= queue_line[queue_job_held_index];
+      queue_job_wslot <= queue_wslot[queue_job_held_index];
+      queue_job_rslot <= queue_rslot[queue_job_held_index];
+      queue_job_tags <= queue_tags[queue_job_held_index];
+      queue_job_tmask <= queue_tmask[queue_job_held_index];
+      queue_job_bidx <= queue_bidx[queue_job_held_index];
+    end
+  end
+
+  // snoops: compare, then answer from the fetched line or at once
+  assign snp_ready = running & !snoop_first_valid & !snoop_second_valid & !srsp_valid & !snoop_job_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_first_valid <= 1'b0;
+      snoop_second_valid <= 1'b0;
+      snoop_tries <= '0;
+    end else begin
+      snoop_first_valid <= (snp_valid & snp_ready) | snoop_retry;
+      snoop_second_valid <= snoop_first_valid;
+      if (snp_valid && snp_ready) begin
+        snoop_tries <= '0;
+      end else if (snoop_retry && snoop_tries != 3'(SNOOP_RETRIES)) begin
+        snoop_tries <= snoop_tries + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_valid && snp_ready) begin
+      snoop_line <= snp_line;
+      snoop_txnid <= snp_txnid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE | entry_state[i] == E_MOVING)
+                          & (entry_line[i] == snoop_line);
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      snoop_queue_hit[q] <= queue_valid[q] & (queue_line[q] == snoop_line);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      snoop_entry_holds[i] = snoop_entry_hit[i] & !entry_lost[i]
+                           & (entry_state[i] == E_MOVE | entry_state[i] == E_MOVING);
+      snoop_entry_fetching[i] = snoop_entry_hit[i] & entry_state[i] == E_FETCH_WAIT;
+      snoop_entry_gone[i] = snoop_entry_hit[i] & entry_state[i] == E_FREE;
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      snoop_queue_holds[q] = snoop_queue_hit[q] & !queue_lost[q]
+                           & (queue_state[q] == Q_WB_REQ | queue_state[q] == Q_WB_WAIT);
+      snoop_queue_fetching[q] = snoop_queue_hit[q] & queue_state[q] == Q_REFETCH_WAIT;
+    end
+  end
+
+  always_comb begin
+    snoop_rslot = '0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (snoop_entry_holds[i]) begin
+        snoop_rslot = entry_rslot[i];
+      end
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      if (snoop_queue_holds[q]) begin
+        snoop_rslot = queue_rslot[q];
+      end
+    end
+  end
+
+  // A fetch whose data reached the pins before the snoop is done within
+  // a few cycles, so the snoop is compared again until then. An entry
+  // that left for the queue since the compare is looked up again there.
+  assign snoop_data = snoop_second_valid & (|snoop_entry_holds | |snoop_queue_holds);
+  assign snoop_retry = snoop_second_valid & !snoop_data
+                     & ((snoop_tries != 3'(SNOOP_RETRIES) & (|snoop_entry_fetching | |snoop_queue_fetching))
+                        | |snoop_entry_gone);
+  assign snoop_miss = snoop_second_valid & !snoop_data & !snoop_retry;
+  assign snoop_lose_entry = snoop_data ? snoop_entry_holds : '0;
+  assign snoop_lose_queue = snoop_data ? snoop_queue_holds : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_job_valid <= 1'b0;
+      srsp_valid <= 1'b0;
+    end else begin
+      snoop_job_valid <= snoop_data | (snoop_job_valid & !snoop_job_take);
+      srsp_valid <= snoop_miss | (srsp_valid & !srsp_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_data) begin
+      snoop_job_rslot <= snoop_rslot;
+      snoop_job_txnid <= snoop_txnid;
+    end
+    if (snoop_miss) begin
+      srsp_txnid <= snoop_txnid;
+    end
+  end
+
+  // tracker entry states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        entry_state[i] <= E_FREE;
+      end
+    end else begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        case (entry_state[i])
+          E_FREE: begin
+            if (second_valid && free_index == 5'(i)) begin
+              entry_state[i] <= (chain_entry | chain_queue) ? E_WAIT : second_start;
+            end
+          end
+          E_WAIT: begin
+            if (release_valid && release_index == 5'(i)) begin
+              if (entry_lookup[i]) begin
+                entry_state[i] <= E_LOOKUP;
+              end else if (entry_merge[i]) begin
+                entry_state[i] <= E_FETCH;
+              end else begin
+                entry_state[i] <= E_REQ;
+              end
+            end
+          end
+          E_LOOKUP: begin
+            if (lookup_go && lookup_grant[i]) begin
+              entry_state[i] <= E_LOOKUP_WAIT;
+            end
+          end
+          E_LOOKUP_WAIT: begin
+            if (result_valid && wr_result_entry == ENTRY_W'(i)) begin
+              if (!wr_result_pass) begin
+                entry_state[i] <= E_FAIL;
+              end else if (entry_merge[i]) begin
+                entry_state[i] <= E_FETCH;
+              end else begin
+                entry_state[i] <= E_REQ;
+              end
+            end
+          end
+          E_FETCH: begin
+            if (fetch_go && fetch_grant[i]) begin
+              entry_state[i] <= E_FETCH_WAIT;
+            end
+          end
+          E_FETCH_WAIT: begin
+            if (fetch_done_valid && !fetch_done_queue && fetch_done_entry == ENTRY_W'(i)) begin
+              entry_state[i] <= E_MOVE;
+            end
+          end
+          E_MOVE: begin
+            if (payload_go && payload_grant[i]) begin
+              entry_state[i] <= E_MOVING;
+            end
+          end
+          E_MOVING: begin
+            if (move_finish && payload_entry == 5'(i)) begin
+              entry_state[i] <= E_FREE;
+            end
+          end
+          E_REQ: begin
+            if (txq_go && txq_grant[i]) begin
+              entry_state[i] <= E_GRANT_WAIT;
+            end
+          end
+          E_GRANT_WAIT: begin
+            if (rsp_entry && rsp_txnid[5:0] == 6'(i)) begin
+              entry_state[i] <= E_DATA;
+            end
+          end
+          E_DATA: begin
+            if (payload_go && payload_grant[i]) begin
+              entry_state[i] <= E_SENDING;
+            end
+          end
+          E_FAIL: begin
+            if (payload_go && payload_grant[i]) begin
+              entry_state[i] <= E_FAILING;
+            end
+          end
+          default: begin
+            if (complete_entry && complete_index == 5'(i)) begin
+              entry_state[i] <= E_FREE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // tracker entry chaining and ownership flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        entry_tail[i] <= 1'b0;
+        entry_has_successor[i] <= 1'b0;
+        entry_lost[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        if (second_valid && free_index == 5'(i)) begin
+          entry_tail[i] <= 1'b1;
+          entry_has_successor[i] <= 1'b0;
+          entry_lost[i] <= 1'b0;
+        end else begin
+          if (chain_entry && chain_index == 5'(i)) begin
+            entry_tail[i] <= 1'b0;
+            entry_has_successor[i] <= 1'b1;
+          end
+          if (snoop_lose_entry[i]) begin
+            entry_lost[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (second_valid && free_index == 5'(i)) begin
+        entry_line[i] <= second_line;
+        entry_devtag[i] <= second_devtag;
+        entry_gmask[i] <= second_gmask;
+        entry_check[i] <= second_check;
+        entry_update[i] <= second_update;
+        entry_lookup[i] <= second_lookup;
+        entry_merge[i] <= second_merge;
+        entry_commit[i] <= second_commit;
+        entry_full[i] <= second_full;
+        entry_tag_work[i] <= second_lookup | second_merge;
+      end
+      if (chain_entry && chain_index == 5'(i)) begin
+        entry_successor[i] <= free_index;
+      end
+      if (fetch_fire && !fetch_again && fetch_entry == ENTRY_W'(i)) begin
+        entry_rslot[i] <= fetch_slot;
+      end
+    end
+  end
+
+  // write-back queue states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUE; q++) begin
+        queue_state[q] <= Q_FREE;
+        queue_lost[q] <= 1'b0;
+        queue_tail[q] <= 1'b0;
+        queue_has_successor[q] <= 1'b0;
+      end
+    end else begin
+      for (int q = 0; q < QUEUE; q++) begin
+        case (queue_state[q])
+          Q_FREE: begin
+            if (move_finish && payload_slot == 5'(q)) begin
+              queue_state[q] <= Q_WB_REQ;
+            end
+          end
+          Q_WB_REQ: begin
+            if (queue_lost[q]) begin
+              // lost before the write-back left: fetch again at once
+              queue_state[q] <= Q_REFETCH;
+            end else if (txq_go && txq_grant[TRACKER_ENTRIES + q]) begin
+              queue_state[q] <= Q_WB_WAIT;
+            end
+          end
+          Q_WB_WAIT: begin
+            if (rsp_queue && rsp_txnid[4:0] == 5'(q)) begin
+              queue_state[q] <= queue_lost[q] ? Q_CANCEL : Q_DATA;
+            end
+          end
+          Q_DATA, Q_CANCEL: begin
+            if (queue_job_go && queue_job_grant[q]) begin
+              queue_state[q] <= Q_SENDING;
+            end
+          end
+          Q_SENDING: begin
+            if (complete_queue && complete_index == 5'(q)) begin
+              queue_state[q] <= Q_FREE;
+            end else if (cancel_done_valid && cancel_done_index == 5'(q)) begin
+              queue_state[q] <= Q_REFETCH;
+            end
+          end
+          Q_REFETCH: begin
+            if (fetch_go && fetch_grant[TRACKER_ENTRIES + q]) begin
+              queue_state[q] <= Q_REFETCH_WAIT;
+            end
+          end
+          default: begin
+            if (fetch_done_valid && fetch_done_queue && fetch_done_entry[4:0] == 5'(q)) begin
+              queue_state[q] <= Q_WB_REQ;
+            end
+          end
+        endcase
+
+        // ownership: a snoop took the line, and a grant or refetch ends that
+        if (move_finish && payload_slot == 5'(q)) begin
+          queue_lost[q] <= entry_lost[payload_entry] | snoop_lose_entry[payload_entry];
+        end else if (snoop_lose_queue[q]) begin
+          queue_lost[q] <= 1'b1;
+        end else if ((queue_state[q] == Q_WB_REQ && queue_lost[q])
+                     || (queue_state[q] == Q_WB_WAIT && rsp_queue && rsp_txnid[4:0] == 5'(q))) begin
+          queue_lost[q] <= 1'b0;
+        end
+
+        // chaining: a move carries the entry's successor, a new line overrides it
+        if (chain_queue && chain_index == 5'(q)) begin
+          queue_tail[q] <= 1'b0;
+          queue_has_successor[q] <= 1'b1;
+        end else if (move_finish && payload_slot == 5'(q)) begin
+          queue_tail[q] <= entry_tail[payload_entry];
+          queue_has_successor[q] <= entry_has_successor[payload_entry];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUE; q++) begin
+      if (move_finish && payload_slot == 5'(q)) begin
+        queue_line[q] <= entry_line[payload_entry];
+        queue_rslot[q] <= entry_rslot[payload_entry];
+        queue_wslot[q] <= payload_wslot;
+        queue_tags[q] <= payload_tags;
+        queue_tmask[q] <= payload_tmask;
+        queue_bidx[q] <= payload_bidx;
+      end
+      if (chain_queue && chain_index == 5'(q)) begin
+        queue_successor[q] <= free_index;
+      end else if (move_finish && payload_slot == 5'(q)) begin
+        queue_successor[q] <= entry_successor[payload_entry];
+      end
+    end
+  end
+
+  // data beats, merges and commits
+  iocb_tracker_engine u_engine (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .snoop_job_valid  (snoop_job_valid),
+    .snoop_job_rslot  (snoop_job_rslot),
+    .snoop_job_txnid  (snoop_job_txnid),
+    .snoop_job_take   (snoop_job_take),
+    .queue_job_valid  (queue_job_valid),
+    .queue_job_cancel (queue_job_cancel),
+    .queue_job_index  (queue_job_index),
+    .queue_job_line   (queue_job_line),
+    .queue_job_wslot  (queue_job_wslot),
+    .queue_job_rslot  (queue_job_rslot),
+    .queue_job_tags   (queue_job_tags),
+    .queue_job_tmask  (queue_job_tmask),
+    .queue_job_bidx   (queue_job_bidx),
+    .queue_job_take   (queue_job_take),
+    .write_job_valid  (write_job_valid),
+    .write_job_index  (write_job_index),
+    .write_job_line   (write_job_line),
+    .write_job_wslot  (write_job_wslot),
+    .write_job_tags   (write_job_tags),
+    .write_job_tmask  (write_job_tmask),
+    .write_job_bidx   (write_job_bidx),
+    .write_job_commit (write_job_commit),
+    .write_job_take   (write_job_take),
+    .done_valid       (done_valid),
+    .done_queue       (done_queue),
+    .done_index       (done_index),
+    .done_bidx        (done_bidx),
+    .done_wslot       (done_wslot),
+    .done_rslot       (done_rslot),
+    .cancel_done_valid(cancel_done_valid),
+    .cancel_done_index(cancel_done_index),
+    .commit_waiting   (commit_waiting),
+    .wb_rd_valid      (wb_rd_valid),
+    .wb_rd_ready      (wb_rd_ready),
+    .wb_rd_slot       (wb_rd_slot),
+    .wb_rd_beat       (wb_rd_beat),
+    .wb_rd_data       (wb_rd_data),
+    .wb_rd_strb       (wb_rd_strb),
+    .aux_rd_valid     (aux_rd_valid),
+    .aux_rd_ready     (aux_rd_ready),
+    .aux_rd_slot      (aux_rd_slot),
+    .aux_rd_beat      (aux_rd_beat),
+    .aux_rd_data      (aux_rd_data),
+    .commit_valid     (commit_valid),
+    .commit_ready     (commit_ready),
+    .commit_line      (commit_line),
+    .commit_tags      (commit_tags),
+    .commit_tmask     (commit_tmask),
+    .merge_valid      (merge_valid),
+    .merge_beat       (merge_beat),
+    .merge_fetch      (merge_fetch),
+    .merge_data       (merge_data),
+    .merge_strb       (merge_strb),
+    .merge_line       (merge_line),
+    .merge_tags       (merge_tags),
+    .merge_tmask      (merge_tmask),
+    .merge_out_valid  (merge_out_valid),
+    .merge_out_data   (merge_out_data),
+    .dat_credit_ok    (dat_credit_ok),
+    .dat_reserve      (dat_reserve),
+    .dat_valid        (dat_valid),
+    .dat_opcode       (dat_opcode),
+    .dat_txnid        (dat_txnid),
+    .dat_beat         (dat_beat),
+    .dat_data         (dat_data),
+    .dat_strb         (dat_strb),
+    .dat_tag          (dat_tag),
+    .busy             (engine_busy)
+  );
+
+  // activity
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      entry_tag_busy[i] = entry_valid[i] & entry_tag_work[i];
+    end
+  end
+
+  assign busy = |entry_valid | |queue_valid | first_valid | second_valid | engine_busy
+              | snoop_first_valid | snoop_second_valid | snoop_job_valid | srsp_valid
+              | wc_valid;
+  assign tag_busy = |entry_tag_busy | |queue_valid | commit_waiting
+                  | (first_valid & first_tagged) | (second_valid & second_tagged);
+
 endmodule
