@@ -18,6 +18,8 @@ rtl/iocb_bist.sv
 rtl/iocb_axi_slave.sv
 rtl/iocb_wbuf.sv
 rtl/iocb_rbuf.sv
+rtl/iocb_tracker_arbiter.sv
+rtl/iocb_tracker_engine.sv
 rtl/iocb_tracker.sv
 rtl/iocb_chi_link_arbiter.sv
 rtl/iocb_chi_link_credit.sv
