@@ -241,6 +241,9 @@ module iocb_tracker
   logic [4:0]            last_entry;
   logic [TRACKER_ENTRIES-1:0] first_entry_match;
   logic [QUEUE-1:0]      first_queue_match;
+  logic [LINE_W-1:0]     compare_line;
+  logic [TRACKER_ENTRIES-1:0] entry_equal;
+  logic [QUEUE-1:0]      queue_equal;
 
   // allocation decisions
   logic [4:0]            free_index;
@@ -379,6 +382,7 @@ module iocb_tracker
 
   // snoops
   logic                  snoop_first_valid;
+  logic                  snoop_compare;
   logic                  snoop_second_valid;
   logic [LINE_W-1:0]     snoop_line;
   logic [TXNID_W-1:0]    snoop_txnid;
@@ -413,8 +417,8 @@ module iocb_tracker
     end
   end
 
-  // accept a line while an entry is left for it
-  assign wq_ready = running & credits != 6'd0;
+  // accept a line while an entry is left for it and no snoop waits to compare
+  assign wq_ready = running & credits != 6'd0 & !snoop_first_valid;
   assign accept = wq_valid & wq_ready;
   assign entries_freed = {1'b0, move_finish} + {1'b0, complete_entry};
 
@@ -452,13 +456,25 @@ module iocb_tracker
     end
   end
 
-  // compare the new line with the tail of every line in flight
+  // compare one line a cycle with every entry, a new line before a snoop
+  assign compare_line = first_valid ? first_line : snoop_line;
+
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      first_entry_match[i] = entry_valid[i] & entry_tail[i] & (entry_line[i] == first_line);
+      entry_equal[i] = entry_line[i] == compare_line;
     end
     for (int q = 0; q < QUEUE; q++) begin
-      first_queue_match[q] = queue_valid[q] & queue_tail[q] & (queue_line[q] == first_line);
+      queue_equal[q] = queue_line[q] == compare_line;
+    end
+  end
+
+  // find the tail of the new line's chain
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      first_entry_match[i] = entry_valid[i] & entry_tail[i] & entry_equal[i];
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      first_queue_match[q] = queue_valid[q] & queue_tail[q] & queue_equal[q];
     end
   end
 
@@ -1016,14 +1032,16 @@ module iocb_tracker
   // snoops: compare, then answer from the fetched line or at once
   assign snp_ready = running & !snoop_first_valid & !snoop_second_valid & !srsp_valid & !snoop_job_valid;
 
+  assign snoop_compare = snoop_first_valid & !first_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snoop_first_valid <= 1'b0;
       snoop_second_valid <= 1'b0;
       snoop_tries <= '0;
     end else begin
-      snoop_first_valid <= (snp_valid & snp_ready) | snoop_retry;
-      snoop_second_valid <= snoop_first_valid;
+      snoop_first_valid <= (snp_valid & snp_ready) | snoop_retry | (snoop_first_valid & !snoop_compare);
+      snoop_second_valid <= snoop_compare;
       if (snp_valid && snp_ready) begin
         snoop_tries <= '0;
       end else if (snoop_retry && snoop_tries != 3'(SNOOP_RETRIES)) begin
@@ -1042,10 +1060,10 @@ module iocb_tracker
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE | entry_state[i] == E_MOVING)
-                          & (entry_line[i] == snoop_line);
+                          & entry_equal[i];
     end
     for (int q = 0; q < QUEUE; q++) begin
-      snoop_queue_hit[q] <= queue_valid[q] & (queue_line[q] == snoop_line);
+      snoop_queue_hit[q] <= queue_valid[q] & queue_equal[q];
     end
   end
 
