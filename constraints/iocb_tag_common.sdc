@@ -1,0 +1,32 @@
+# iocb_tag clocks and interfaces
+
+# Clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Loads on the partition's outputs
+set_load 4 [all_outputs]
+
+# Drive the data inputs
+# The clock port gets no driving cell, because the abstract's Liberty would count it into every arc.
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+
+# Interface to the always-on logic
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max $port_in_delay $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $port_out_delay [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the tag memories twice as much, since their views are typical-only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]

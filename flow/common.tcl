@@ -1,0 +1,106 @@
+# OpenROAD session set-up
+
+source flow/libraries.tcl
+set level $::env(LEVEL)
+set out build/$level
+set reports $out/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+suppress_message STA 1212
+
+# Modes and their constraints
+set level_modes [dict create \
+  iocb_tag {func constraints/iocb_tag_func.sdc shift constraints/iocb_tag_shift.sdc} \
+  iocb {tag_on constraints/iocb_tag_on.sdc tag_off constraints/iocb_tag_off.sdc shift constraints/iocb_shift.sdc}]
+set modes [dict get $level_modes $level]
+set main_mode [lindex [dict keys $modes] 0]
+
+# Partition views for the top
+set tag_abstract build/iocb_tag/abstract
+
+proc level_macros {} {
+  global level tag_macros top_macros
+  if {$level eq "iocb_tag"} {
+    return $tag_macros
+  }
+  return $top_macros
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs level tag_abstract
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef [macro_lefs [level_macros]] {
+    read_lef $lef
+  }
+  if {$level eq "iocb"} {
+    read_lef $tag_abstract/iocb_tag.lef
+  }
+}
+
+# Read one corner's Liberty; cells first, so that units are ps and fF
+proc read_timing {{corner slow}} {
+  global vt_flavours level tag_abstract
+  foreach library [cell_libraries $corner $vt_flavours] {
+    read_liberty $library
+  }
+  foreach library [macro_libraries [level_macros]] {
+    read_liberty $library
+  }
+  if {$level eq "iocb"} {
+    read_liberty $tag_abstract/iocb_tag_$corner.lib
+  }
+}
+
+# Stop on any port, pin, cell or clock that a constraint names and that does not exist
+proc read_constraints {mode} {
+  global modes
+  utl::teeStringBegin
+  set failed [catch {
+    foreach file [dict get $modes $mode] {
+      read_sdc $file
+    }
+  } message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "constraints of mode $mode: $message"
+  }
+  set misses [regexp -all -inline -line {^.*STA-.* not found.*$} $text]
+  if {[llength $misses]} {
+    error "constraints of mode $mode name [llength $misses] objects that do not exist"
+  }
+}
+
+# Checkpoints: build/LEVEL/STAGE/LEVEL.odb
+proc load_checkpoint {stage} {
+  global out level
+  read_timing
+  read_db $out/$stage/$level.odb
+}
+
+proc save_checkpoint {stage} {
+  global out level
+  file mkdir $out/$stage
+  write_db $out/$stage/$level.odb
+  puts "checkpoint: $out/$stage/$level.odb"
+}
+
+# Signal layers: the partition keeps M6 and M7 free for the pass-through
+proc set_level_layers {} {
+  global level
+  if {$level eq "iocb_tag"} {
+    set_routing_layers -signal M2-M5 -clock M4-M5
+  } else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+}
+
+# Wire parasitics from the platform, clock wires on M5
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}

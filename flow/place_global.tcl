@@ -1,0 +1,35 @@
+# Global placement
+source flow/common.tcl
+load_checkpoint scan
+read_constraints $main_mode
+set_parasitics
+set_level_layers
+
+# Hold SLVT back for timing repair
+set_dont_use [concat $dont_use_cells $slvt_cells]
+
+# Aim ten points above the cells' share of the free area
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [expr {min(0.95, $cell_area / ($core_area - $macro_area) + 0.10)}]
+puts [format "place: cells %.1f um2, macros %.1f um2, core %.1f um2, density %.2f" $cell_area $macro_area $core_area $density]
+
+global_placement -timing_driven -density $density
+
+# Buffer long and heavy nets
+estimate_parasitics -placement
+repair_design
+report_design_area
+
+save_checkpoint place_global

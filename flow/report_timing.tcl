@@ -1,0 +1,33 @@
+# Timing of one mode after placement
+source flow/common.tcl
+load_checkpoint $::env(STAGE)
+set mode $::env(MODE)
+read_constraints $mode
+set_parasitics
+estimate_parasitics -placement
+
+# Report setup and hold at the slow corner
+set report $reports/timing_$::env(STAGE)_$mode.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+
+# Fail on any endpoint that no constraint reaches
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+set unconstrained [utl::teeStringEnd]
+set stream [open $reports/check_setup_$::env(STAGE)_$mode.txt w]
+puts $stream $unconstrained
+close $stream
+
+set summary [format "%-8s %-12s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" \
+  $level $mode [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}]]
+puts "timing: $summary"
+set stream [open $reports/timing_$::env(STAGE)_$mode.summary w]
+puts $stream $summary
+close $stream
+if {[string trim $unconstrained] ne ""} {
+  error "mode $mode has unconstrained or unclocked endpoints, see $reports/check_setup_$::env(STAGE)_$mode.txt"
+}
