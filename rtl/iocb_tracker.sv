@@ -171,21 +171,17 @@ module iocb_tracker
   typedef enum logic [1:0] {
     READ_MOVE,
     READ_DATA,
-    READ_FAIL
+    READ_FAIL,
+    READ_LOOKUP
   } payload_kind_t;
 
   // tracker entries
   entry_state_t          entry_state [TRACKER_ENTRIES];
   logic [LINE_W-1:0]     entry_line [TRACKER_ENTRIES];
-  logic [TAG_W-1:0]      entry_devtag [TRACKER_ENTRIES];
-  logic [3:0]            entry_gmask [TRACKER_ENTRIES];
-  logic                  entry_check [TRACKER_ENTRIES];
-  logic                  entry_update [TRACKER_ENTRIES];
   logic                  entry_lookup [TRACKER_ENTRIES];
   logic                  entry_merge [TRACKER_ENTRIES];
   logic                  entry_commit [TRACKER_ENTRIES];
   logic                  entry_full [TRACKER_ENTRIES];
-  logic                  entry_tag_work [TRACKER_ENTRIES];
   logic [SLOT_W-1:0]     entry_rslot [TRACKER_ENTRIES];
   logic                  entry_lost [TRACKER_ENTRIES];
   logic                  entry_tail [TRACKER_ENTRIES];
@@ -274,7 +270,7 @@ module iocb_tracker
   payload_kind_t         payload_kind;
   logic [4:0]            payload_entry;
   logic [4:0]            payload_slot;
-  // bits 45 to 31 of the payload row are spare
+  // bits 45 to 41 of the payload row are spare
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0]           payload_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -282,11 +278,17 @@ module iocb_tracker
   logic [LINE_TAG_W-1:0] payload_tags;
   logic [3:0]            payload_tmask;
   logic [BQ_W-1:0]       payload_bidx;
+  logic [TAG_W-1:0]      payload_devtag;
+  logic [3:0]            payload_gmask;
+  logic                  payload_check;
+  logic                  payload_update;
+  logic                  payload_lookup;
   logic                  move_finish;
   logic                  queue_available;
   logic [4:0]            queue_free_index;
   logic                  write_job_room;
   logic                  fail_room;
+  logic                  lookup_room;
 
   // pending write job and failed check
   logic                  write_job_valid;
@@ -322,15 +324,10 @@ module iocb_tracker
   logic [1:0]            entries_freed;
 
   // lookup port
-  logic [TRACKER_ENTRIES-1:0] lookup_request;
-  logic [TRACKER_ENTRIES-1:0] lookup_grant;
-  logic                  lookup_go;
-  logic                  lookup_held;
-  logic [4:0]            lookup_held_index;
   logic                  lookup_out_valid;
-  logic                  lookup_move;
+  logic                  lookup_out_free;
   logic                  lookup_fire;
-  logic [4:0]            lookup_grant_index;
+  logic                  lookup_direct;
 
   // fetch port
   logic [PORTS-1:0]      fetch_request;
@@ -522,7 +519,7 @@ module iocb_tracker
 
   always_comb begin
     if (second_lookup) begin
-      second_start = E_LOOKUP;
+      second_start = lookup_direct ? E_LOOKUP_WAIT : E_LOOKUP;
     end else if (second_merge) begin
       second_start = E_FETCH;
     end else begin
@@ -600,7 +597,8 @@ module iocb_tracker
     .clk         (clk),
     .we          (second_valid),
     .waddr       (free_index),
-    .wdata       ({15'b0, second_bidx, second_tmask & {4{second_update}}, second_tags, second_wslot}),
+    .wdata       ({5'b0, second_update, second_check, second_gmask, second_devtag,
+                   second_bidx, second_tmask & {4{second_update}}, second_tags, second_wslot}),
     .wmask       ({46{1'b1}}),
     .re          (payload_go),
     .raddr       (payload_grant_index),
@@ -618,6 +616,10 @@ module iocb_tracker
   assign payload_tags = payload_rdata[21:6];
   assign payload_tmask = payload_rdata[25:22];
   assign payload_bidx = payload_rdata[30:26];
+  assign payload_devtag = payload_rdata[34:31];
+  assign payload_gmask = payload_rdata[38:35];
+  assign payload_check = payload_rdata[39];
+  assign payload_update = payload_rdata[40];
 
   // pick a free queue entry for a move
   always_comb begin
@@ -631,15 +633,17 @@ module iocb_tracker
     end
   end
 
-  // read one payload row a cycle for a move, a write job or a failed check
+  // read one payload row a cycle for a move, a write job, a failed check or a lookup
   assign write_job_room = (!write_job_valid | write_job_take) & !(payload_valid & payload_kind == READ_DATA);
   assign fail_room = !fail_valid & !(payload_valid & payload_kind == READ_FAIL);
+  assign lookup_room = lookup_out_free & !lookup_direct & !payload_lookup;
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       payload_request[i] = (entry_state[i] == E_MOVE & queue_available)
                          | (entry_state[i] == E_DATA & write_job_room)
-                         | (entry_state[i] == E_FAIL & fail_room);
+                         | (entry_state[i] == E_FAIL & fail_room)
+                         | (entry_state[i] == E_LOOKUP & lookup_room);
     end
   end
 
@@ -678,13 +682,16 @@ module iocb_tracker
         payload_kind <= READ_MOVE;
       end else if (entry_state[payload_grant_index] == E_DATA) begin
         payload_kind <= READ_DATA;
-      end else begin
+      end else if (entry_state[payload_grant_index] == E_FAIL) begin
         payload_kind <= READ_FAIL;
+      end else begin
+        payload_kind <= READ_LOOKUP;
       end
     end
   end
 
   assign move_finish = payload_valid & payload_kind == READ_MOVE;
+  assign payload_lookup = payload_valid & payload_kind == READ_LOOKUP;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -780,61 +787,39 @@ module iocb_tracker
     aux_free_slot <= done_rslot;
   end
 
-  // lookup port
-  always_comb begin
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      lookup_request[i] = entry_state[i] == E_LOOKUP;
-    end
-  end
-
+  // lookup port: a new line without a predecessor goes straight from the
+  // allocation stage, every other lookup takes its fields from the payload
   // A lookup waits while a full line's tag commit is held back, so that
   // it cannot pass the commit of an earlier write to its line.
   assign wr_lookup_valid = lookup_out_valid & !commit_waiting;
   assign lookup_fire = wr_lookup_valid & wr_lookup_ready;
-  assign lookup_move = lookup_held & (!lookup_out_valid | lookup_fire);
-  assign lookup_go = |lookup_request & (!lookup_held | lookup_move);
-
-  iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_lookup_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(lookup_request),
-    .advance(lookup_go),
-    .grant  (lookup_grant)
-  );
-
-  always_comb begin
-    lookup_grant_index = '0;
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (lookup_grant[i]) begin
-        lookup_grant_index = 5'(i);
-      end
-    end
-  end
+  assign lookup_out_free = !lookup_out_valid | lookup_fire;
+  assign lookup_direct = second_valid & second_lookup & !chain_entry & !chain_queue
+                       & lookup_out_free & !payload_lookup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_held <= 1'b0;
       lookup_out_valid <= 1'b0;
     end else begin
-      lookup_held <= lookup_go | (lookup_held & !lookup_move);
-      lookup_out_valid <= lookup_move | (lookup_out_valid & !lookup_fire);
+      lookup_out_valid <= lookup_direct | payload_lookup | (lookup_out_valid & !lookup_fire);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_go) begin
-      lookup_held_index <= lookup_grant_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup_move) begin
-      wr_lookup_entry <= {1'b0, lookup_held_index};
-      wr_lookup_line <= entry_line[lookup_held_index];
-      wr_lookup_devtag <= entry_devtag[lookup_held_index];
-      wr_lookup_check <= entry_check[lookup_held_index];
-      wr_lookup_update <= entry_update[lookup_held_index];
-      wr_lookup_gmask <= entry_gmask[lookup_held_index];
+    if (payload_lookup) begin
+      wr_lookup_entry <= {1'b0, payload_entry};
+      wr_lookup_line <= entry_line[payload_entry];
+      wr_lookup_devtag <= payload_devtag;
+      wr_lookup_check <= payload_check;
+      wr_lookup_update <= payload_update;
+      wr_lookup_gmask <= payload_gmask;
+    end else if (lookup_direct) begin
+      wr_lookup_entry <= {1'b0, free_index};
+      wr_lookup_line <= second_line;
+      wr_lookup_devtag <= second_devtag;
+      wr_lookup_check <= second_check;
+      wr_lookup_update <= second_update;
+      wr_lookup_gmask <= second_gmask;
     end
   end
 
@@ -1152,7 +1137,7 @@ module iocb_tracker
             end
           end
           E_LOOKUP: begin
-            if (lookup_go && lookup_grant[i]) begin
+            if (payload_go && payload_grant[i]) begin
               entry_state[i] <= E_LOOKUP_WAIT;
             end
           end
@@ -1248,15 +1233,10 @@ module iocb_tracker
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       if (second_valid && free_index == 5'(i)) begin
         entry_line[i] <= second_line;
-        entry_devtag[i] <= second_devtag;
-        entry_gmask[i] <= second_gmask;
-        entry_check[i] <= second_check;
-        entry_update[i] <= second_update;
         entry_lookup[i] <= second_lookup;
         entry_merge[i] <= second_merge;
         entry_commit[i] <= second_commit;
         entry_full[i] <= second_full;
-        entry_tag_work[i] <= second_lookup | second_merge;
       end
       if (chain_entry && chain_index == 5'(i)) begin
         entry_successor[i] <= free_index;
@@ -1438,7 +1418,7 @@ module iocb_tracker
   // activity
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      entry_tag_busy[i] = entry_valid[i] & entry_tag_work[i];
+      entry_tag_busy[i] = entry_valid[i] & (entry_lookup[i] | entry_merge[i]);
     end
   end
 
