@@ -70,7 +70,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=power",
+      "+test=resets",
+      "+test=same_line",
+      "+test=cache",
+      "+test=tag_order",
+      "+test=snoops",
+      "+test=errors",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

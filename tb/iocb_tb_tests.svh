@@ -1,0 +1,865 @@
+// Tests
+
+  // keep reset edges clear of both clocks' edges, so that the bench and the bridge agree on the edge
+  realtime last_clk_edge = 0.0;
+  realtime last_ring_edge = 0.0;
+
+  always @(posedge clk) last_clk_edge = $realtime;
+  always @(posedge ring_clk) last_ring_edge = $realtime;
+
+  task automatic away_from_edges();
+    while ($realtime - last_clk_edge < 0.05 || last_clk_edge + clk_period_ns - $realtime < 0.05 ||
+           $realtime - last_ring_edge < 0.05 || last_ring_edge + ring_period_ns - $realtime < 0.05) begin
+      #(0.1);
+    end
+  endtask
+
+  // assert resets at a random phase, each for its minimum length
+  task automatic apply_reset(bit clk_domain, bit ring_domain);
+    real clk_length;
+    real ring_length;
+    clk_length = 32.0 * clk_period_ns > 4.0 * ring_period_ns ? 32.0 * clk_period_ns : 4.0 * ring_period_ns;
+    ring_length = 4.0 * ring_period_ns > 8.0 * clk_period_ns ? 4.0 * ring_period_ns : 8.0 * clk_period_ns;
+    @(posedge clk);
+    #(clk_period_ns * randint(20, 80) / 100.0);
+    away_from_edges();
+    if (clk_domain) begin
+      rst_n = 1'b0;
+      axi_clear();
+      home_link_reset();
+      ring_drop_access();
+      resync_model();
+      bench_tag_mode = TAGS_OFF;
+      tag_domain_open = 1'b0;
+    end
+    if (ring_domain) begin
+      ring_rst_n = 1'b0;
+    end
+    if (clk_domain && ring_domain) begin
+      #(ring_length);
+      away_from_edges();
+      ring_rst_n = 1'b1;
+      #(clk_length - ring_length);
+      away_from_edges();
+      rst_n = 1'b1;
+    end else if (clk_domain) begin
+      #(clk_length);
+      away_from_edges();
+      rst_n = 1'b1;
+    end else begin
+      #(ring_length);
+      away_from_edges();
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  // Both resets are low from time zero; release them after their minimum length.
+  task automatic power_up_reset();
+    home_link_reset();
+    repeat (32) @(posedge clk);
+    while (ring_cycle < 4) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.5);
+    away_from_edges();
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up(bit tagging);
+    if (!rst_n && cycle < 8) begin
+      power_up_reset();
+    end else begin
+      apply_reset(1'b1, 1'b1);
+    end
+    wait_ring_cycles(4);
+    reg_expect(REG_ID, '1, 32'h10cb0001, "ID");
+    if (tagging) begin
+      tag_power_on();
+    end
+  endtask
+
+  task automatic start_random_traffic();
+    gen_base = 40'h00_2000_0000;
+    gen_lines = 512;
+    gen_set_blocks = 0;
+    gen_read_pct = 30;
+    gen_write_pct = 30;
+    gen_max_reads = 6;
+    gen_max_writes = 6;
+    gen_len_max = 7;
+    gen_on = 1'b1;
+  endtask
+
+  task automatic finish_test();
+    int waited;
+    say("finish: drain traffic");
+    gen_on = 1'b0;
+    stream_reads = 1'b0;
+    stream_writes = 1'b0;
+    home_snoop_permille = 0;
+    ring_forward_pct = 0;
+    wait_axi_idle(30000);
+    wait_home_idle(5000);
+    if (tag_domain_open) begin
+      tag_power_off();
+      wait_home_idle(5000);
+    end
+    compare_memory(1'b1, 1'b1);
+    waited = 0;
+    while (ring_forward_expect.size() > 0 && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_forward_expect.size() > 0) begin
+      fail($sformatf("%0d forwarded ring packets never came out", ring_forward_expect.size()));
+    end
+    say($sformatf("checked %0d R beats, %0d write bursts, %0d display beats, %0d forwarded ring packets, %0d snoops (%0d with line data, %0d with tags, %0d write-backs cancelled)",
+                  count_read_beats, count_write_bursts, disp_beats_checked, ring_forwarded, home_snoops_sent,
+                  home_snoop_data_lines, home_snoop_data_tags, home_cancels));
+    end_run();
+  endtask
+
+  task automatic measure_window(int ramp, int window, output real read_rate, output real write_rate,
+                                output real start_ns, output real end_ns);
+    wait_cycles(ramp);
+    measure_r_beats = 0;
+    measure_b_count = 0;
+    measure_b_lines = 0;
+    home_rt_min = 0;
+    home_latency_sum = 0;
+    home_latency_count = 0;
+    measure_w_offered = 0;
+    measure_w_taken = 0;
+    measure_b_open = 0;
+    home_measure = 1'b1;
+    measure_on = 1'b1;
+    start_ns = $realtime;
+    wait_cycles(window);
+    measure_on = 1'b0;
+    home_measure = 1'b0;
+    end_ns = $realtime;
+    read_rate = 0.0;
+    write_rate = 0.0;
+    if (measure_r_beats > 1 && measure_r_last > measure_r_first) begin
+      read_rate = 1000.0 * real'(measure_r_beats - 1) / 2.0 / real'(measure_r_last - measure_r_first);
+    end
+    if (measure_b_count > 1 && measure_b_last > measure_b_first) begin
+      write_rate = 1000.0 * real'(measure_b_lines) / real'(measure_b_last - measure_b_first);
+    end
+    say($sformatf("window of %0d cycles: %0.1f read and %0.1f write lines per kcycle, round trip %0d cycles, read data %0.1f cycles after its request",
+                  window, read_rate, write_rate, home_rt_min,
+                  home_latency_count > 0 ? real'(home_latency_sum) / real'(home_latency_count) : 0.0));
+    say($sformatf("W valid in %0d and taken in %0d of %0d cycles, %0.1f write bursts waiting for B on average",
+                  measure_w_offered, measure_w_taken, window, real'(measure_b_open) / real'(window)));
+  endtask
+
+  task automatic wait_streams(int reads, int writes, int limit);
+    int waited;
+    waited = 0;
+    while ((stream_read_issued < reads || stream_write_issued < writes) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // throughput and power phases
+  task automatic test_workload();
+    real read_rate;
+    real write_rate;
+    real missing_read;
+    real missing_write;
+    real partial_rate;
+    real unused_rate;
+    real start_ns;
+    real end_ns;
+    watchdog_cycles = 40000;
+    disp_mode = DISP_HALF_TOGGLE;
+    bring_up(1'b1);
+    home_round_trip = 32;
+
+    say("workload: warm the tag lines of the read and write regions");
+    stream_read_base = 40'h00_1000_0000;
+    stream_write_base = 40'h00_1001_0000;
+    stream_read_blocks = 256;
+    stream_write_blocks = 256;
+    stream_write_style = STROBE_FULL;
+    stream_reads = 1'b1;
+    stream_writes = 1'b1;
+    wait_streams(256, 256, 8000);
+    stream_reads = 1'b0;
+    stream_writes = 1'b0;
+    wait_axi_idle(5000);
+
+    say("workload: tag-checked reads and full-line writes at full rate, round trip 32");
+    stream_reads = 1'b1;
+    stream_writes = 1'b1;
+    measure_window(600, 2000, read_rate, write_rate, start_ns, end_ns);
+    figure("read_lines_per_kcycle", read_rate);
+    figure("write_lines_per_kcycle", write_rate);
+    figure("round_trip_cycles", real'(home_rt_min));
+
+    say("workload: write stream whose tag lines are missing");
+    stream_write_base = 40'h00_1002_0000;
+    stream_write_next = 0;
+    measure_window(400, 1500, missing_read, missing_write, start_ns, end_ns);
+    figure("missing_read_lines_per_kcycle", missing_read);
+    figure("missing_write_lines_per_kcycle", missing_write);
+
+    say("workload: peak of tagged partial writes alone, pass-through toggling half its bits");
+    stream_reads = 1'b0;
+    stream_write_base = 40'h00_1001_0000;
+    stream_write_next = 0;
+    stream_write_style = STROBE_PARTIAL;
+    measure_window(600, 2000, unused_rate, partial_rate, start_ns, end_ns);
+    figure("partial_lines_per_kcycle", partial_rate);
+    figure("peak_start_ns", start_ns);
+    figure("peak_end_ns", end_ns);
+    finish_test();
+  endtask
+
+  // tag power off and on under traffic, snoops and dirty tag lines
+  task automatic test_power();
+    axi_burst write;
+    axi_burst read;
+    axi_burst store;
+    bit [39:0] dirty_address;
+    bit [39:0] write_address;
+    bit [39:0] cold_address;
+    longint fetches_before;
+    longint fills_before;
+    bit [31:0] status;
+    int polls;
+    watchdog_cycles = 60000;
+    bring_up(1'b0);
+
+    say("power: register map after reset");
+    reg_expect(REG_TAG_CTRL, '1, CTRL_RESET, "TAG_CTRL after reset");
+    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_DIR_INIT_DONE | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS after reset");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, 32'h10cb0001, "ID after a write");
+    reg_write(8'h09, 32'hffffffff);
+    reg_expect(8'h09, '1, 32'h0, "unused address after a write");
+    reg_expect(8'h80, '1, 32'h0, "unused address");
+
+    say("power: untagged traffic with snoops while the tag domain is off");
+    start_random_traffic();
+    home_snoop_permille = 20;
+    ring_forward_pct = 20;
+    wait_cycles(1500);
+
+    say("power: turn tagging on under traffic");
+    tag_power_on();
+    gen_update_pct = 30;
+    wait_cycles(3000);
+
+    say("power: turn tagging off with dirty tag lines, traffic and snoops in flight");
+    tag_power_off();
+    compare_memory(1'b0, 1'b1);
+    wait_cycles(1000);
+
+    say("power: restore and check the tags kept at the home");
+    tag_power_on();
+    wait_cycles(2000);
+
+    say("power: close requested with a partial write, a fill and a tag-line snoop outstanding");
+    gen_on = 1'b0;
+    home_snoop_permille = 0;
+    wait_axi_idle(20000);
+    wait_home_idle(5000);
+    dirty_address = 40'h00_2000_0000;
+    write_address = 40'h00_2000_1040;
+    cold_address = 40'h00_2f00_0000;
+    store = write_burst(dirty_address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, 4'h9);
+    read = read_burst(write_address, 1, 1'b0, 4'h0);
+    wait_axi_idle(5000);
+    home_round_trip = 300;
+    fetches_before = home_requests[REQ_READ_UNIQUE];
+    fills_before = home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE];
+    write = write_burst(write_address, 0, 1'b1, 1'b0, current_tag(write_address), STROBE_PARTIAL, 4'h0);
+    read = read_burst(cold_address, 1, 1'b1, current_tag(cold_address));
+    polls = 0;
+    while ((home_requests[REQ_READ_UNIQUE] == fetches_before ||
+            home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE] == fills_before) && polls < 2000) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (polls >= 2000) begin
+      fail("the partial write's fetch or the read's tag fill never reached the home");
+    end
+    snoop_tag_line(dirty_address);
+    foreach (r_expected[index]) begin
+      r_expected[index].mode = TAGS_EITHER;
+    end
+    bench_tag_mode = TAGS_EITHER;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_CLAMP_OPEN);
+    bench_tag_mode = TAGS_OFF;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON);
+    polls = 0;
+    do begin
+      wait_cycles(40);
+      reg_read(REG_TAG_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 100);
+    if (!status[0]) begin
+      fail("clamps never closed after the close request");
+    end
+    foreach (home_writes[txnid]) begin
+      if (home_writes[txnid].opcode == REQ_WRITE_BACK_FULL) begin
+        fail("clamps closed before a tagged partial write was merged");
+      end
+    end
+    foreach (home_reads[txnid]) begin
+      if (home_reads[txnid].opcode == REQ_READ_TAG_SHARED || home_reads[txnid].opcode == REQ_READ_TAG_UNIQUE ||
+          home_reads[txnid].opcode == REQ_READ_UNIQUE) begin
+        fail("clamps closed with a tag fill or a partial write's fetch outstanding");
+      end
+    end
+    reg_write(REG_TAG_CTRL, CTRL_RESET);
+    tag_domain_open = 1'b0;
+    wait_burst(write, 3000);
+    wait_burst(read, 3000);
+    wait_home_idle(3000);
+    compare_memory(1'b1, 1'b1);
+    home_round_trip = 32;
+    finish_test();
+  endtask
+
+  // resets alone, together, at their minimum length, and within register transfers
+  localparam int SWEEP_RING = 0;
+  localparam int SWEEP_CLK = 1;
+  localparam int SWEEP_BOTH = 2;
+
+  task automatic first_accesses();
+    void'(read_burst(40'h00_2000_0040, 1, 1'b0, 4'h0));
+    void'(write_burst(40'h00_2000_0080, 1, 1'b0, 1'b0, 4'h0, STROBE_RANDOM, 4'h0));
+  endtask
+
+  task automatic sweep_transfer(int kind);
+    bit [31:0] data;
+    bit ok;
+    longint span;
+    bit [31:0] bist_value;
+    bit [31:0] written;
+    bit [31:0] expected_ctrl;
+    bit use_ctrl;
+    int waited;
+    reg_read(REG_TAG_CTRL, expected_ctrl);
+    ring_start(1'b1, REG_BIST_CTRL, 32'h1);
+    ring_finish(data, ok);
+    bist_value = 32'h1;
+    span = ring_access_answered - ring_access_accepted;
+    say($sformatf("resets: %s in each of the %0d clk cycles of a register transfer",
+                  kind == SWEEP_RING ? "ring_rst_n" : kind == SWEEP_CLK ? "rst_n" : "both resets", span));
+    for (int offset = 0; offset <= int'(span) + 1; offset++) begin
+      use_ctrl = kind == SWEEP_RING && offset % 2 == 0;
+      written = use_ctrl ? expected_ctrl : 32'((offset + 2) & 32'h7ff);
+      ring_start(1'b1, use_ctrl ? REG_TAG_CTRL : REG_BIST_CTRL, written);
+      waited = 0;
+      while (ring_access_state != 2 && ring_access_result == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(offset);
+      apply_reset(kind != SWEEP_RING, kind != SWEEP_CLK);
+      if (kind != SWEEP_RING) begin
+        expected_ctrl = CTRL_RESET;
+        first_accesses();
+      end
+      ring_start(1'b0, REG_TAG_CTRL, 32'd0);
+      ring_finish(data, ok);
+      if (ok && data != expected_ctrl) begin
+        fail($sformatf("TAG_CTRL reads %08h after a reset at offset %0d, expected %08h", data, offset, expected_ctrl));
+      end
+      reg_read(REG_BIST_CTRL, data);
+      if (kind == SWEEP_RING && !use_ctrl && data[10:0] != bist_value[10:0] && data[10:0] != written[10:0]) begin
+        fail($sformatf("BIST_CTRL reads %03h after a ring reset in its write, neither the old %03h nor the new %03h",
+                       data[10:0], bist_value[10:0], written[10:0]));
+      end
+      bist_value = data;
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit ok;
+    watchdog_cycles = 150000;
+
+    say("resets: random start, then both resets together at their minimum length");
+    garbage = 1'b1;
+    wait_cycles(60);
+    garbage = 1'b0;
+    valid_early = 1'b1;
+    apply_reset(1'b1, 1'b1);
+    first_accesses();
+    ring_start(1'b0, REG_ID, 32'd0);
+    ring_finish(data, ok);
+    if (data != 32'h10cb0001) begin
+      fail($sformatf("ID reads %08h in the first access after reset", data));
+    end
+    wait_axi_idle(3000);
+    reg_expect(REG_TAG_CTRL, '1, CTRL_RESET, "TAG_CTRL after reset");
+
+    say("resets: traffic with dirty tag lines, snoops, ring and display traffic");
+    tag_power_on();
+    start_random_traffic();
+    gen_update_pct = 30;
+    home_snoop_permille = 10;
+    ring_forward_pct = 30;
+    wait_cycles(1500);
+
+    say("resets: ring_rst_n alone in mid-traffic");
+    apply_reset(1'b0, 1'b1);
+    ring_start(1'b0, REG_TAG_CTRL, 32'd0);
+    ring_finish(data, ok);
+    if (data != (CTRL_CLOCK_ON | CTRL_CLAMP_OPEN | CTRL_ENABLE)) begin
+      fail($sformatf("TAG_CTRL reads %08h after a ring reset alone", data));
+    end
+    reg_expect(REG_TAG_STATUS, STATUS_TAGGING | STATUS_CLAMPS_CLOSED, STATUS_TAGGING, "tagging after a ring reset alone");
+    wait_cycles(1000);
+
+    say("resets: rst_n alone in mid-traffic");
+    apply_reset(1'b1, 1'b0);
+    first_accesses();
+    reg_expect(REG_TAG_CTRL, '1, CTRL_RESET, "TAG_CTRL after rst_n alone");
+    wait_cycles(800);
+
+    say("resets: both in mid-traffic");
+    apply_reset(1'b1, 1'b1);
+    first_accesses();
+    ring_start(1'b0, REG_TAG_STATUS, 32'd0);
+    ring_finish(data, ok);
+    if ((data & (STATUS_CLAMPS_CLOSED | STATUS_TAGGING)) != STATUS_CLAMPS_CLOSED) begin
+      fail($sformatf("TAG_STATUS reads %08h in the first access after both resets", data));
+    end
+    wait_cycles(800);
+    valid_early = 1'b0;
+
+    tag_power_on();
+    gen_update_pct = 30;
+    sweep_transfer(SWEEP_RING);
+    sweep_transfer(SWEEP_CLK);
+    sweep_transfer(SWEEP_BOTH);
+
+    say("resets: tagged traffic after the sweeps");
+    tag_power_on();
+    wait_cycles(1000);
+    finish_test();
+  endtask
+
+  // back-to-back writes to one line
+  task automatic same_line_pattern(int pattern, bit [39:0] address);
+    axi_burst first;
+    axi_burst second;
+    axi_burst third;
+    bit [3:0] tag;
+    tag = current_tag(address);
+    case (pattern)
+      0: begin
+        first = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second.id = first.id;
+      end
+      1: begin
+        first = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second.id = first.id ^ 8'h1;
+      end
+      2: begin
+        first = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_FULL, 4'h0);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second.id = first.id ^ 8'h2;
+      end
+      3: begin
+        first = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_FULL, 4'h0);
+        second.id = first.id;
+      end
+      4: begin
+        first = write_burst(address, 1, 1'b1, 1'b1, tag, STROBE_PARTIAL, tag + 4'h3);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag + 4'h3, STROBE_PARTIAL, 4'h0);
+        second.id = first.id ^ 8'h4;
+      end
+      5: begin
+        first = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second = write_burst(address, 1, 1'b1, 1'b0, tag ^ 4'h5, STROBE_PARTIAL, 4'h0);
+        third = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second.id = first.id;
+        third.id = first.id ^ 8'h1;
+      end
+      default: begin
+        first = write_burst(address, 0, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        second = write_burst(address + 40'd32, 0, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+        third = write_burst(address, 1, 1'b0, 1'b1, tag, STROBE_NONE, tag + 4'h1);
+        second.id = first.id;
+        third.id = first.id;
+      end
+    endcase
+  endtask
+
+  task automatic test_same_line();
+    bit [39:0] address;
+    watchdog_cycles = 60000;
+    bring_up(1'b1);
+    w_before_aw = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      say(round == 0 ? "same line: writes in AW order with tagging on" : "same line: writes in AW order with tagging off");
+      for (int group = 0; group < 10; group++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          address = 40'h00_3000_0000 + 40'(320 * (4 * group + slot)) + 40'(round * 32'h10000);
+          address[5:0] = 6'd0;
+          same_line_pattern((4 * group + slot) % 7, address);
+        end
+        wait_axi_idle(5000);
+        for (int slot = 0; slot < 4; slot++) begin
+          address = 40'h00_3000_0000 + 40'(320 * (4 * group + slot)) + 40'(round * 32'h10000);
+          address[5:0] = 6'd0;
+          void'(read_burst(address, 1, 1'b1, current_tag(address)));
+        end
+        wait_axi_idle(5000);
+      end
+      if (round == 0) begin
+        tag_power_off();
+        compare_memory(1'b1, 1'b1);
+      end
+    end
+    finish_test();
+  endtask
+
+  // cold-cache streams and set conflicts
+  task automatic test_cache();
+    watchdog_cycles = 60000;
+    bring_up(1'b1);
+
+    say("cache: cold streams over 512 KB each way, with tag updates");
+    stream_read_base = 40'h00_4000_0000;
+    stream_write_base = 40'h00_4008_0000;
+    stream_read_blocks = 2048;
+    stream_write_blocks = 2048;
+    stream_update_pct = 30;
+    stream_write_style = STROBE_FULL;
+    stream_reads = 1'b1;
+    stream_writes = 1'b1;
+    wait_cycles(3000);
+    stream_reads = 1'b0;
+    stream_writes = 1'b0;
+    wait_axi_idle(10000);
+
+    say("cache: twelve 256-byte blocks in one set");
+    start_random_traffic();
+    gen_base = 40'h00_5000_0500;
+    gen_set_blocks = 12;
+    gen_len_max = 3;
+    gen_update_pct = 40;
+    gen_check_pct = 60;
+    gen_mismatch_pct = 5;
+    home_snoop_permille = 5;
+    wait_cycles(3000);
+
+    say("cache: six blocks in another set, mostly partial writes");
+    gen_base = 40'h00_5100_0a00;
+    gen_set_blocks = 6;
+    gen_partial_pct = 80;
+    wait_cycles(1500);
+    finish_test();
+  endtask
+
+  // tag-only stores, reads, partial writes and evictions in each order
+  task automatic check_read(bit [39:0] address, bit [3:0] tag);
+    axi_burst b;
+    b = read_burst(address, 1, 1'b1, tag);
+    wait_burst(b, 4000);
+  endtask
+
+  task automatic store_tags(bit [39:0] address, bit [3:0] tag);
+    axi_burst b;
+    b = write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, tag);
+    wait_burst(b, 4000);
+  endtask
+
+  task automatic evict_set(bit [39:0] address, bit wait_done);
+    for (int other = 1; other <= 5; other++) begin
+      void'(write_burst(address + (40'(other) << 16), 1, 1'b0, 1'b1, 4'h0, STROBE_FULL, 4'(randint(0, 15))));
+    end
+    if (wait_done) begin
+      wait_axi_idle(8000);
+    end
+  endtask
+
+  task automatic tag_sequences(bit [39:0] address);
+    axi_burst b;
+    bit [3:0] tag;
+    tag = current_tag(address) + 4'h1;
+
+    store_tags(address, tag);
+    check_read(address, tag);
+
+    b = write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0);
+    wait_burst(b, 4000);
+    check_read(address, tag);
+
+    b = write_burst(address, 1, 1'b1, 1'b1, tag, STROBE_PARTIAL, tag + 4'h1);
+    wait_burst(b, 4000);
+    tag = tag + 4'h1;
+    check_read(address, tag);
+
+    tag = tag + 4'h1;
+    void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, tag));
+    void'(write_burst(address, 1, 1'b1, 1'b0, tag, STROBE_PARTIAL, 4'h0));
+    wait_axi_idle(4000);
+    check_read(address, tag);
+
+    b = write_burst(address + 40'd32, 0, 1'b0, 1'b1, 4'h0, STROBE_NONE, tag + 4'h7);
+    wait_burst(b, 4000);
+    check_read(address, tag);
+
+    tag = tag + 4'h1;
+    store_tags(address, tag);
+    evict_set(address, 1'b1);
+    check_read(address, tag);
+
+    tag = tag + 4'h1;
+    store_tags(address, tag);
+    snoop_tag_line(address);
+    wait_home_idle(2000);
+    check_read(address, tag);
+
+    // a tag-line snoop between the check of a partial write and its commit
+    tag = tag + 4'h1;
+    store_tags(address, tag);
+    home_round_trip = 100;
+    home_fetch_tag_snoop_block = block_of(line_of(address));
+    home_fetch_tag_snoop_armed = 1'b1;
+    b = write_burst(address, 1, 1'b1, 1'b1, tag, STROBE_PARTIAL, tag + 4'h1);
+    wait_burst(b, 4000);
+    home_round_trip = 32;
+    home_fetch_tag_snoop_armed = 1'b0;
+    tag = tag + 4'h1;
+    check_read(address, tag);
+
+    b = write_burst(address, 1, 1'b1, 1'b1, tag, STROBE_PARTIAL, tag + 4'h1);
+    evict_set(address, 1'b1);
+    tag = tag + 4'h1;
+    check_read(address, tag);
+
+    tag = tag + 4'h1;
+    void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, tag));
+    void'(read_burst(address, 1, 1'b1, tag));
+    wait_axi_idle(4000);
+    check_read(address, tag);
+  endtask
+
+  task automatic test_tag_order();
+    watchdog_cycles = 50000;
+    bring_up(1'b1);
+    for (int index = 0; index < 4; index++) begin
+      say($sformatf("tag order: sequences on block %0d", index));
+      tag_sequences(40'h00_6000_0000 + 40'(index) * 40'h1_0140);
+    end
+    finish_test();
+  endtask
+
+  // snoops of tag lines in a full-rate stream, and of lines owned by partial writes
+  task automatic test_snoops();
+    bit [39:0] address;
+    bit [63:0] strobes;
+    axi_burst b;
+    longint cancels_before;
+    int delays[8] = '{1, 3, 8, 20, 40, 60, 75, 90};
+    watchdog_cycles = 60000;
+    bring_up(1'b1);
+
+    say("snoops: warm the stream regions");
+    stream_read_base = 40'h00_7000_0000;
+    stream_write_base = 40'h00_7001_0000;
+    stream_read_blocks = 64;
+    stream_write_blocks = 64;
+    stream_reads = 1'b1;
+    stream_writes = 1'b1;
+    wait_streams(64, 64, 4000);
+    stream_reads = 1'b0;
+    stream_writes = 1'b0;
+    wait_axi_idle(5000);
+
+    say("snoops: tag-line snoops inside full-rate streams, bound 64 cycles");
+    stream_update_pct = 50;
+    home_tag_snoop_bound = 64;
+    home_tag_snoop_max = 0;
+    stream_reads = 1'b1;
+    stream_writes = 1'b1;
+    for (int index = 0; index < 60; index++) begin
+      wait_cycles(50);
+      snoop_tag_line((index % 2 == 0 ? stream_read_base : stream_write_base) + 40'(256 * randint(0, 63)));
+    end
+    stream_reads = 1'b0;
+    stream_writes = 1'b0;
+    wait_axi_idle(5000);
+    wait_home_idle(2000);
+    figure("tag_snoop_max_cycles", real'(home_tag_snoop_max));
+    home_tag_snoop_bound = 0;
+
+    say("snoops: data-line snoop on a partial write waiting for its write-back, with another agent's write");
+    home_round_trip = 80;
+    cancels_before = home_cancels;
+    foreach (delays[index]) begin
+      address = 40'h00_7100_0000 + 40'(index * 32'h1040);
+      b = write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_PARTIAL, 4'h0);
+      strobes = {b.strobes[1], b.strobes[0]};
+      home_fetch_snoop_line = line_of(address);
+      home_fetch_snoop_delay = delays[index];
+      home_fetch_snoop_data = {rand256(), rand256()};
+      home_fetch_snoop_strobes = ~strobes & {rand32(), rand32()};
+      home_fetch_snoop_armed = 1'b1;
+      wait_burst(b, 4000);
+      wait_home_idle(2000);
+      home_fetch_snoop_armed = 1'b0;
+      check_read(address, current_tag(address));
+    end
+    if (home_cancels - cancels_before < 3) begin
+      fail($sformatf("only %0d of %0d snoops hit a pending write-back", home_cancels - cancels_before, 8));
+    end
+    home_round_trip = 32;
+
+    say("snoops: random snoops among random traffic");
+    start_random_traffic();
+    home_snoop_permille = 30;
+    wait_cycles(3000);
+    finish_test();
+  endtask
+
+  // tag mismatches, error bursts and the line counters
+  task automatic test_errors();
+    watchdog_cycles = 60000;
+    bring_up(1'b1);
+
+    say("errors: tag mismatches one burst at a time, with the line counters");
+    reg_write(REG_READ_LINES, 32'h0);
+    reg_write(REG_WRITE_LINES, 32'h0);
+    reg_write(REG_CHECK_FAILS, 32'h0);
+    count_read_lines = 0;
+    count_write_lines = 0;
+    count_check_fails = 0;
+    gen_base = 40'h00_8000_0000;
+    gen_lines = 64;
+    gen_set_blocks = 0;
+    gen_check_pct = 90;
+    gen_mismatch_pct = 40;
+    gen_mixed_tag_pct = 50;
+    gen_update_pct = 40;
+    gen_len_max = 15;
+    gen_error_pct = 0;
+    for (int index = 0; index < 80; index++) begin
+      gen_burst(chance(50));
+      wait_axi_idle(3000);
+    end
+    reg_expect(REG_READ_LINES, '1, 32'(count_read_lines), "READ_LINES");
+    reg_expect(REG_WRITE_LINES, '1, 32'(count_write_lines), "WRITE_LINES");
+    reg_expect(REG_CHECK_FAILS, '1, 32'(count_check_fails), "CHECK_FAILS");
+    say($sformatf("errors: %0d read lines, %0d write lines, %0d failed checks", count_read_lines, count_write_lines, count_check_fails));
+
+    say("errors: error bursts among served bursts, WLAST random");
+    gen_error_pct = 30;
+    wlast_random = 1'b1;
+    gen_max_reads = 6;
+    gen_max_writes = 6;
+    gen_read_pct = 30;
+    gen_write_pct = 30;
+    gen_on = 1'b1;
+    wait_cycles(2000);
+    gen_on = 1'b0;
+    wait_axi_idle(10000);
+    wlast_random = 1'b0;
+
+    say("errors: checks ignored with tagging off");
+    tag_power_off();
+    gen_error_pct = 10;
+    gen_on = 1'b1;
+    wait_cycles(1000);
+    finish_test();
+  endtask
+
+  // BIST of all eleven memories through the ring
+  task automatic test_bist();
+    watchdog_cycles = 150000;
+    bring_up(1'b0);
+    say("bist: a tag memory behind closed clamps fails, an always-on one passes");
+    bist_run(11'h021, 11'h001);
+    tag_power_on();
+    say("bist: all eleven memories with the tag domain on");
+    bist_run(11'h7ff, 11'h000);
+    say("bist: reset, restore and traffic");
+    apply_reset(1'b1, 1'b0);
+    tag_power_on();
+    start_random_traffic();
+    home_snoop_permille = 5;
+    wait_cycles(1500);
+    finish_test();
+  endtask
+
+  // random traffic, snoops, round trips and stalls
+  task automatic test_random();
+    watchdog_cycles = 80000;
+    bring_up(1'b1);
+    home_round_trip = randint(16, 64);
+    home_jitter = randint(0, 24);
+    home_rxdat_gap_pct = 10;
+    home_credit_gap_pct = 10;
+    aw_gap_pct = 20;
+    w_gap_pct = 20;
+    ar_gap_pct = 20;
+    r_stall_pct = 20;
+    b_stall_pct = 20;
+    w_before_aw = chance(50);
+    ring_forward_pct = 20;
+    ring_stall_pct = 20;
+    say($sformatf("random: round trip %0d plus up to %0d, W before AW %0b", home_round_trip, home_jitter, w_before_aw));
+    start_random_traffic();
+    gen_lines = 256;
+    gen_len_max = 15;
+    gen_update_pct = 25;
+    gen_error_pct = 5;
+    home_snoop_permille = 15;
+    if (seed % 2 == 0) begin
+      for (int round = 0; round < 2; round++) begin
+        wait_cycles(2000);
+        tag_power_off();
+        wait_cycles(1000);
+        tag_power_on();
+      end
+    end else begin
+      wait_cycles(6000);
+    end
+    finish_test();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_link = $test$plusargs("trace");
+    prng_state = prng_state ^ (64'(seed) * 64'h9e3779b97f4a7c15);
+
+    // The reset test starts with both resets high and random inputs.
+    if (test_name == "resets") begin
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
+    @(posedge clk);
+    say($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "power": test_power();
+      "resets": test_resets();
+      "same_line": test_same_line();
+      "cache": test_cache();
+      "tag_order": test_tag_order();
+      "snoops": test_snoops();
+      "errors": test_errors();
+      "bist": test_bist();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
