@@ -1,0 +1,57 @@
+#!/bin/bash
+# Floorplan check on clean and broken inputs
+set -u
+cd "$(dirname "$0")/.."
+scratch=$(mktemp -d build/check_floorplan_test.XXXXXX)
+trap 'rm -rf "$scratch"' EXIT
+openroad="openroad -no_init -threads 4 -exit"
+failed=0
+passed=0
+
+# Run the check and expect a verdict and a line of its output
+expect() {
+  local name=$1 verdict=$2 line=$3
+  shift 3
+  echo "case $name: expecting $verdict"
+  env "$@" $openroad scripts/check_floorplan.tcl > "$scratch/$name.log" 2>&1
+  local status=$?
+  if [[ $verdict == pass && $status -ne 0 ]] || [[ $verdict == fail && $status -eq 0 ]]; then
+    echo "  wrong verdict, exit $status"
+    tail -5 "$scratch/$name.log"
+    failed=$((failed + 1))
+  elif ! grep -q -- "$line" "$scratch/$name.log"; then
+    echo "  missing line: $line"
+    failed=$((failed + 1))
+  else
+    echo "  $(grep -m1 -- "$line" "$scratch/$name.log")"
+    passed=$((passed + 1))
+  fi
+}
+
+# Clean partition floorplan
+expect clean pass "check_floorplan: passed" LEVEL=iocb_tag STAGE=pdn
+
+# Settings with a square die
+sed 's/^set aspect_ratio .*/set aspect_ratio 1.0/' flow/outline.tcl > "$scratch/outline.tcl"
+expect square_settings fail "FAIL outline .* settings give" LEVEL=iocb_tag STAGE=pdn SETTINGS="$scratch/outline.tcl"
+
+# Settings that size the core for 70%
+sed 's/^set target_utilisation .*/set target_utilisation 0.70/' flow/outline.tcl > "$scratch/outline_dense.tcl"
+expect dense_settings fail "FAIL starting utilisation .* target 70.0%" LEVEL=iocb STAGE=pdn SETTINGS="$scratch/outline_dense.tcl"
+
+# Database with a tag way turned away from the lookup channel and moved off the edge
+cat > "$scratch/break.tcl" <<TCL
+read_db build/iocb_tag/pdn/iocb_tag.odb
+set way [[ord::get_db_block] findInst u_way2.u_ram]
+\$way setPlacementStatus PLACED
+\$way setOrient R0
+\$way setLocation [[\$way getBBox] xMin] [expr {[[\$way getBBox] yMin] + [ord::microns_to_dbu 5.0]}]
+\$way setPlacementStatus FIRM
+write_db $scratch/broken.odb
+TCL
+$openroad "$scratch/break.tcl" > "$scratch/break.log" 2>&1 || { echo "could not write the broken database"; tail -5 "$scratch/break.log"; exit 1; }
+expect turned_macro fail "FAIL macro u_way2.u_ram is R0" LEVEL=iocb_tag STAGE=pdn DATABASE="$scratch/broken.odb"
+expect moved_macro fail "FAIL macro u_way2.u_ram stands 5.00 um from the south core edge" LEVEL=iocb_tag STAGE=pdn DATABASE="$scratch/broken.odb"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
