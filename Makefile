@@ -28,7 +28,7 @@ define run
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth place abstract ci-flow check-floorplan test-flow clean-flow \
+.PHONY: all synth place abstract bumps ci-flow check-floorplan test-flow clean-flow \
 	synth-iocb_tag synth-iocb place-iocb_tag place-iocb
 
 all: place
@@ -60,6 +60,10 @@ $(TOP)/floorplan/iocb.odb: $(OUTLINE) $(TAG)/abstract/iocb_tag.lef flow/iocb/flo
 
 $(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb flow/iocb/pdn.tcl
 	$(call run,pdn iocb,$(TOP)/logs/pdn.log,env LEVEL=iocb $(OPENROAD) flow/iocb/pdn.tcl)
+
+# Bump feed points for sign-off's IR analysis, a committed file generated from the grid
+bumps: $(TOP)/pdn/iocb.odb flow/iocb/bumps.tcl
+	$(call run,bumps iocb,$(TOP)/logs/bumps.log,env LEVEL=iocb $(OPENROAD) flow/iocb/bumps.tcl)
 
 # Stages common to both levels
 define level_stages
