@@ -462,9 +462,12 @@
           home_tags[w.block] = flit.data[63:0];
           home_write_done(w);
         end else if (w.beats_seen == 2'b11) begin
+          // A write-back that sends data after losing its line has been reported; its data is still taken.
           if (w.opcode == REQ_WRITE_BACK_FULL && w.cancel) begin
-            home_cancels++;
             home_lost[w.line] = 1'b0;
+          end
+          if (flit.opcode == DAT_WRITE_CANCEL) begin
+            home_cancels++;
           end else begin
             bit [511:0] data;
             data = home_line(w.line);

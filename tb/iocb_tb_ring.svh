@@ -35,6 +35,8 @@
   longint ring_access_answered = 0;
   bit ring_presenting_access = 1'b0;
   bit ring_drop_watch = 1'b0;
+  int ring_drop_edges = 0;
+  longint ring_late_responses = 0;
   ring_packet_t ring_dropped;
   ring_packet_t ring_forward_expect[$];
   int ring_forward_pct = 0;
@@ -78,8 +80,15 @@
       ring_drop_watch = 1'b0;
       return;
     end
+    // The ring side sees rst_n through its own three-stage synchronizer, so a response may still
+    // leave within four ring_clk edges of the pin falling.
     if (ring_drop_watch && packet.node == ring_in_node && packet.address == ring_dropped.address && packet.kind >= KIND_READ_RESPONSE) begin
-      fail_once("response to a dropped register access", $sformatf("response to register access %02h, which a reset dropped", packet.address));
+      if (ring_drop_edges > 4) begin
+        fail_once("response to a dropped register access",
+                  $sformatf("response to register access %02h %0d ring_clk edges after rst_n fell, which drops it", packet.address, ring_drop_edges));
+      end else begin
+        ring_late_responses++;
+      end
       ring_drop_watch = 1'b0;
       return;
     end
@@ -112,6 +121,7 @@
           ring_forward_expect.push_back(ring_in_data);
         end
       end
+      ring_drop_edges++;
       if (ring_up_now() && ring_out_valid && ring_out_ready) begin
         ring_take(ring_out_data);
       end
@@ -138,6 +148,7 @@
     if (ring_access_state == 2) begin
       ring_dropped = ring_access;
       ring_drop_watch = 1'b1;
+      ring_drop_edges = 0;
       ring_access_state = 0;
       ring_access_result = 2;
     end

@@ -102,20 +102,12 @@
     return rst_n && clk_reset_seen && clk_release_edges >= 2;
   endfunction
 
-  function automatic bit clk_reset_window();
-    return !rst_n || (clk_reset_seen && clk_release_edges < 3);
-  endfunction
-
   function automatic bit ring_up_now();
     return ring_rst_n && ring_reset_seen && ring_release_edges >= 3;
   endfunction
 
   function automatic bit ring_up_next();
     return ring_rst_n && ring_reset_seen && ring_release_edges >= 2;
-  endfunction
-
-  function automatic bit ring_reset_window();
-    return !ring_rst_n || (ring_reset_seen && ring_release_edges < 3);
   endfunction
 
   // pseudo-random numbers, seeded from the command line
