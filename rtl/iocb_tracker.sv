@@ -300,6 +300,20 @@ module iocb_tracker
   logic [BQ_W-1:0]       write_job_bidx;
   logic                  write_job_commit;
   logic                  write_job_take;
+  logic                  write_job_push;
+  logic                  spare_valid;
+  logic [4:0]            spare_index;
+  logic [LINE_W-1:0]     spare_line;
+  logic [SLOT_W-1:0]     spare_wslot;
+  logic [LINE_TAG_W-1:0] spare_tags;
+  logic [3:0]            spare_tmask;
+  logic [BQ_W-1:0]       spare_bidx;
+  logic                  spare_commit;
+  logic                  second_any_hit;
+  logic [TRACKER_ENTRIES-1:0] entry_needs_move;
+  logic [TRACKER_ENTRIES-1:0] entry_needs_data;
+  logic [TRACKER_ENTRIES-1:0] entry_needs_fail;
+  logic [TRACKER_ENTRIES-1:0] entry_needs_lookup;
   logic                  fail_valid;
   logic [4:0]            fail_index;
   logic [SLOT_W-1:0]     fail_wslot;
@@ -315,6 +329,7 @@ module iocb_tracker
   logic                  cancel_done_valid;
   logic [4:0]            cancel_done_index;
   logic                  commit_waiting;
+  logic                  commit_conflict;
   logic                  fail_go;
   logic                  complete_entry;
   logic                  complete_queue;
@@ -499,6 +514,7 @@ module iocb_tracker
       second_entry_hit <= first_entry_match;
       second_queue_hit <= first_queue_match;
       second_previous_hit <= second_valid & (second_line == first_line);
+      second_any_hit <= |first_entry_match | |first_queue_match | (second_valid & (second_line == first_line));
     end
   end
 
@@ -634,18 +650,24 @@ module iocb_tracker
   end
 
   // read one payload row a cycle for a move, a write job, a failed check or a lookup
-  assign write_job_room = (!write_job_valid | write_job_take) & !(payload_valid & payload_kind == READ_DATA);
+  assign write_job_room = !(write_job_valid & spare_valid)
+                        & !((write_job_valid | spare_valid) & payload_valid & payload_kind == READ_DATA);
   assign fail_room = !fail_valid & !(payload_valid & payload_kind == READ_FAIL);
   assign lookup_room = lookup_out_free & !lookup_direct & !payload_lookup;
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      payload_request[i] = (entry_state[i] == E_MOVE & queue_available)
-                         | (entry_state[i] == E_DATA & write_job_room)
-                         | (entry_state[i] == E_FAIL & fail_room)
-                         | (entry_state[i] == E_LOOKUP & lookup_room);
+      entry_needs_move[i] = entry_state[i] == E_MOVE;
+      entry_needs_data[i] = entry_state[i] == E_DATA;
+      entry_needs_fail[i] = entry_state[i] == E_FAIL;
+      entry_needs_lookup[i] = entry_state[i] == E_LOOKUP;
     end
   end
+
+  assign payload_request = (entry_needs_move & {TRACKER_ENTRIES{queue_available}})
+                         | (entry_needs_data & {TRACKER_ENTRIES{write_job_room}})
+                         | (entry_needs_fail & {TRACKER_ENTRIES{fail_room}})
+                         | (entry_needs_lookup & {TRACKER_ENTRIES{lookup_room}});
 
   iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_payload_arbiter (
     .clk    (clk),
@@ -678,11 +700,11 @@ module iocb_tracker
     if (payload_go) begin
       payload_entry <= payload_grant_index;
       payload_slot <= queue_free_index;
-      if (entry_state[payload_grant_index] == E_MOVE) begin
+      if (|(payload_grant & entry_needs_move)) begin
         payload_kind <= READ_MOVE;
-      end else if (entry_state[payload_grant_index] == E_DATA) begin
+      end else if (|(payload_grant & entry_needs_data)) begin
         payload_kind <= READ_DATA;
-      end else if (entry_state[payload_grant_index] == E_FAIL) begin
+      end else if (|(payload_grant & entry_needs_fail)) begin
         payload_kind <= READ_FAIL;
       end else begin
         payload_kind <= READ_LOOKUP;
@@ -706,19 +728,43 @@ module iocb_tracker
     moved_slot <= payload_slot;
   end
 
-  // hold a write job for the engine
+  // hold up to two write jobs for the engine
+  assign write_job_push = payload_valid & payload_kind == READ_DATA;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_job_valid <= 1'b0;
-    end else if (payload_valid && payload_kind == READ_DATA) begin
-      write_job_valid <= 1'b1;
-    end else if (write_job_take) begin
-      write_job_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      write_job_valid <= (write_job_valid & !write_job_take) | spare_valid | write_job_push;
+      spare_valid <= (spare_valid & !write_job_take)
+                   | (write_job_push & write_job_valid & !write_job_take)
+                   | (write_job_push & spare_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (payload_valid && payload_kind == READ_DATA) begin
+    if (write_job_push) begin
+      spare_index <= payload_entry;
+      spare_line <= entry_line[payload_entry];
+      spare_wslot <= payload_wslot;
+      spare_tags <= payload_tags;
+      spare_tmask <= payload_tmask;
+      spare_bidx <= payload_bidx;
+      spare_commit <= entry_commit[payload_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_valid && (write_job_take || !write_job_valid)) begin
+      write_job_index <= spare_index;
+      write_job_line <= spare_line;
+      write_job_wslot <= spare_wslot;
+      write_job_tags <= spare_tags;
+      write_job_tmask <= spare_tmask;
+      write_job_bidx <= spare_bidx;
+      write_job_commit <= spare_commit;
+    end else if (write_job_push && (write_job_take || !write_job_valid)) begin
       write_job_index <= payload_entry;
       write_job_line <= entry_line[payload_entry];
       write_job_wslot <= payload_wslot;
@@ -789,13 +835,12 @@ module iocb_tracker
 
   // lookup port: a new line without a predecessor goes straight from the
   // allocation stage, every other lookup takes its fields from the payload
-  // A lookup waits while a full line's tag commit is held back, so that
-  // it cannot pass the commit of an earlier write to its line.
-  assign wr_lookup_valid = lookup_out_valid & !commit_waiting;
+  // A lookup waits while a full line's tag commit to its line is held
+  // back, so that it cannot pass the commit of an earlier write.
+  assign wr_lookup_valid = lookup_out_valid & !commit_conflict;
   assign lookup_fire = wr_lookup_valid & wr_lookup_ready;
   assign lookup_out_free = !lookup_out_valid | lookup_fire;
-  assign lookup_direct = second_valid & second_lookup & !chain_entry & !chain_queue
-                       & lookup_out_free & !payload_lookup;
+  assign lookup_direct = second_valid & second_lookup & !second_any_hit & lookup_out_free & !payload_lookup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1377,6 +1422,8 @@ module iocb_tracker
     .cancel_done_valid(cancel_done_valid),
     .cancel_done_index(cancel_done_index),
     .commit_waiting   (commit_waiting),
+    .lookup_line      (wr_lookup_line),
+    .commit_conflict  (commit_conflict),
     .wb_rd_valid      (wb_rd_valid),
     .wb_rd_ready      (wb_rd_ready),
     .wb_rd_slot       (wb_rd_slot),

@@ -44,6 +44,8 @@ module iocb_tracker_engine
   output logic                  cancel_done_valid,
   output logic [4:0]            cancel_done_index,
   output logic                  commit_waiting,
+  input  logic [LINE_W-1:0]     lookup_line,
+  output logic                  commit_conflict,
 
   // write-buffer reads
   output logic                  wb_rd_valid,
@@ -201,7 +203,7 @@ module iocb_tracker_engine
   assign load_snoop = snoop_job_valid;
   assign load_queue = !snoop_job_valid & queue_job_valid;
   assign load_write = !snoop_job_valid & !queue_job_valid & write_job_valid
-                    & (!write_job_commit | commits_owed != 2'd2);
+                    & (!write_job_commit | commits_owed != 2'd2 | commit_pop);
   assign load = job_free & dat_credit_ok & jobs_in_flight != 3'd4
               & (load_snoop | load_queue | load_write);
   assign snoop_job_take = load & load_snoop;
@@ -352,15 +354,25 @@ module iocb_tracker_engine
     endcase
   end
 
-  // finish the job with its last beat
-  assign done_valid = dat_valid & out_last & (out_kind == JOB_WRITE | out_kind == JOB_MERGE);
-  assign done_queue = out_kind == JOB_MERGE;
-  assign done_index = record_index[out_id];
-  assign done_bidx = record_bidx[out_id];
-  assign done_wslot = record_wslot[out_id];
-  assign done_rslot = record_rslot[out_id];
-  assign cancel_done_valid = dat_valid & out_last & out_kind == JOB_CANCEL;
-  assign cancel_done_index = record_index[out_id];
+  // finish the job in the cycle after its last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      cancel_done_valid <= 1'b0;
+    end else begin
+      done_valid <= dat_valid & out_last & (out_kind == JOB_WRITE | out_kind == JOB_MERGE);
+      cancel_done_valid <= dat_valid & out_last & out_kind == JOB_CANCEL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_queue <= out_kind == JOB_MERGE;
+    done_index <= record_index[out_id];
+    done_bidx <= record_bidx[out_id];
+    done_wslot <= record_wslot[out_id];
+    done_rslot <= record_rslot[out_id];
+    cancel_done_index <= record_index[out_id];
+  end
 
   // commit the tags of a full line as its first beat leaves
   assign commit_push = dat_valid & !out_beat & out_kind == JOB_WRITE & record_commit[out_id];
@@ -370,6 +382,10 @@ module iocb_tracker_engine
   assign commit_tags = commit_fifo_tags[0];
   assign commit_tmask = commit_fifo_tmask[0];
   assign commit_waiting = commit_valid;
+
+  // hold a lookup of a line whose commit still waits in the queue
+  assign commit_conflict = (commit_full[0] & commit_fifo_line[0] == lookup_line)
+                         | (commit_full[1] & commit_fifo_line[1] == lookup_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
