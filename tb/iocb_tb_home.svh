@@ -462,12 +462,13 @@
           home_tags[w.block] = flit.data[63:0];
           home_write_done(w);
         end else if (w.beats_seen == 2'b11) begin
-          // A write-back that sends data after losing its line has been reported; its data is still taken.
+          // A wrong cancel or data after a lost line has been reported; the line is then taken as given up or written.
           if (w.opcode == REQ_WRITE_BACK_FULL && w.cancel) begin
             home_lost[w.line] = 1'b0;
           end
           if (flit.opcode == DAT_WRITE_CANCEL) begin
             home_cancels++;
+            home_own[w.line] = OWN_NONE;
           end else begin
             bit [511:0] data;
             data = home_line(w.line);
