@@ -45,7 +45,7 @@ Both clocks must run while their reset is asserted, because every register has a
      - Minimum length
      - What it clears
    * - ``rst_n``
-     - 32 cycles of ``clk`` and 4 cycles of ``ring_clk``, whichever is longer
+     - 48 cycles of ``clk`` and 8 cycles of ``ring_clk``, whichever is longer
      - Every ``clk`` register, the tag power controls included, and the ``ring_clk`` side of the register handshake
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk`` and 8 cycles of ``clk``, whichever is longer
@@ -56,10 +56,10 @@ Both clocks must run while their reset is asserted, because every register has a
 
 A reset of one domain alone does the following.
 
-- ``rst_n`` alone returns the bridge to its state after power-up: tagging disabled, clamps closed, tag clock stopped, tag reset held, no transaction in flight and no link credit held or granted. Transactions in flight are dropped without a response, so the AXI master and the interconnect must be reset with it. The ring node keeps forwarding packets, and a register access in flight is dropped without a response.
+- ``rst_n`` alone returns the bridge to its state after power-up: tagging disabled, clamps closed, tag clock stopped, tag reset held, no transaction in flight and no link credit held or granted. Transactions in flight are dropped without a response, so the AXI master and the interconnect must be reset with it. The ring node keeps forwarding packets. A register access in flight is dropped without a response, unless its response leaves the ring node within eight rising edges of ``ring_clk`` after ``rst_n`` falls, which is the time the reset takes to reach the ring side of the handshake.
 - ``ring_rst_n`` alone resets the ring node and drops a register access in flight, without a response. Every ``clk`` register keeps its value, so tagging and traffic go on unchanged.
 
-No port accepts a transfer while the logic behind it is in reset. The internal reset follows ``rst_n`` through three register stages, so it is asserted from the third rising edge of ``clk`` with ``rst_n`` low. From then until the third rising edge of ``clk`` after ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, ``axi_bvalid``, ``axi_rvalid`` and every ``chi_*_flitv`` are low, and no ``chi_*_lcrdv`` is pulsed. Likewise ``ring_in_ready`` and ``ring_out_valid`` are low while the ring node is in reset and until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The first transfer can therefore be accepted on the fourth edge after the release.
+No port accepts a transfer while the logic behind it is in reset. The internal reset follows ``rst_n`` through three register stages, and the port signals are driven from registers, so the ports are quiet from the fourth rising edge of ``clk`` with ``rst_n`` low. From then until the third rising edge of ``clk`` after ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, ``axi_bvalid``, ``axi_rvalid`` and every ``chi_*_flitv`` are low, and no ``chi_*_lcrdv`` is pulsed. Likewise ``ring_in_ready`` and ``ring_out_valid`` are low from the fourth rising edge of ``ring_clk`` with ``ring_rst_n`` low until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The first transfer can therefore be accepted on the fourth edge after the release.
 
 AXI4 slave
 ----------
