@@ -243,13 +243,15 @@ module iocb_tracker
 
   // allocation decisions
   logic [4:0]            free_index;
+  logic [TRACKER_ENTRIES-1:0] entry_free;
+  logic [TRACKER_ENTRIES-1:0] free_onehot;
   logic                  second_lookup;
   logic                  second_merge;
   logic                  second_commit;
   entry_state_t          second_start;
-  logic [TRACKER_ENTRIES-1:0] hit_entry_live;
-  logic [QUEUE-1:0]      hit_queue_live;
-  logic                  followed_move;
+  logic [TRACKER_ENTRIES-1:0] retiring_entry;
+  logic [QUEUE-1:0]      retiring_queue;
+  logic [QUEUE-1:0]      moved_hit;
   logic                  predecessor_entry;
   logic [4:0]            predecessor_entry_index;
   logic                  predecessor_queue;
@@ -257,9 +259,7 @@ module iocb_tracker
   logic                  chain_entry;
   logic                  chain_queue;
   logic [4:0]            chain_index;
-  logic                  moved_valid;
-  logic [4:0]            moved_entry;
-  logic [4:0]            moved_slot;
+  logic [4:0]            queue_free_count;
 
   // payload reads
   logic [TRACKER_ENTRIES-1:0] payload_request;
@@ -286,6 +286,8 @@ module iocb_tracker
   logic                  move_finish;
   logic                  queue_available;
   logic [4:0]            queue_free_index;
+  logic [QUEUE-1:0]      queue_free;
+  logic [QUEUE-1:0]      queue_free_onehot;
   logic                  write_job_room;
   logic                  fail_room;
   logic                  lookup_room;
@@ -343,6 +345,21 @@ module iocb_tracker
   logic                  lookup_out_free;
   logic                  lookup_fire;
   logic                  lookup_direct;
+  logic                  lookup_write;
+  logic                  lookup_advance;
+  logic                  lookup_next_valid;
+  logic [4:0]            lookup_write_entry;
+  logic [LINE_W-1:0]     lookup_write_line;
+  logic [TAG_W-1:0]      lookup_write_devtag;
+  logic                  lookup_write_check;
+  logic                  lookup_write_update;
+  logic [3:0]            lookup_write_gmask;
+  logic [4:0]            lookup_next_entry;
+  logic [LINE_W-1:0]     lookup_next_line;
+  logic [TAG_W-1:0]      lookup_next_devtag;
+  logic                  lookup_next_check;
+  logic                  lookup_next_update;
+  logic [3:0]            lookup_next_gmask;
 
   // fetch port
   logic [PORTS-1:0]      fetch_request;
@@ -511,20 +528,21 @@ module iocb_tracker
       second_update <= first_update;
       second_devtag <= first_devtag;
       second_bidx <= first_bidx;
-      second_entry_hit <= first_entry_match;
-      second_queue_hit <= first_queue_match;
+      second_entry_hit <= first_entry_match & ~retiring_entry;
+      second_queue_hit <= (first_queue_match & ~retiring_queue) | moved_hit;
       second_previous_hit <= second_valid & (second_line == first_line);
       second_any_hit <= |first_entry_match | |first_queue_match | (second_valid & (second_line == first_line));
     end
   end
 
   // choose the lowest free entry
+  assign entry_free = ~entry_valid;
+  assign free_onehot = entry_free & (~entry_free + 1'b1);
+
   always_comb begin
     free_index = '0;
-    for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i]) begin
-        free_index = 5'(i);
-      end
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      free_index = free_index | ({5{free_onehot[i]}} & 5'(i));
     end
   end
 
@@ -543,33 +561,28 @@ module iocb_tracker
     end
   end
 
-  // find the predecessor from last cycle's hit vector
-  // The vector is a cycle old, so an entry that retired since then is
-  // dropped and one that moved into the queue is followed there.
-  assign followed_move = moved_valid & second_entry_hit[moved_entry];
-
+  // drop hits on entries that retire as the hit vector is written, and
+  // follow an entry that moves into the queue in that cycle
   always_comb begin
-    hit_entry_live = second_entry_hit & entry_valid;
-    hit_queue_live = second_queue_hit & queue_valid;
-    if (followed_move) begin
-      hit_queue_live[moved_slot] = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      retiring_entry[i] = (complete_entry & complete_index == 5'(i)) | (move_finish & payload_entry == 5'(i));
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      retiring_queue[q] = complete_queue & complete_index == 5'(q);
+      moved_hit[q] = move_finish & payload_slot == 5'(q) & first_entry_match[payload_entry];
     end
   end
 
   always_comb begin
-    predecessor_entry = |hit_entry_live;
+    predecessor_entry = |second_entry_hit;
     predecessor_entry_index = '0;
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (hit_entry_live[i]) begin
-        predecessor_entry_index = 5'(i);
-      end
+      predecessor_entry_index = predecessor_entry_index | ({5{second_entry_hit[i]}} & 5'(i));
     end
-    predecessor_queue = |hit_queue_live;
+    predecessor_queue = |second_queue_hit;
     predecessor_queue_index = '0;
     for (int q = 0; q < QUEUE; q++) begin
-      if (hit_queue_live[q]) begin
-        predecessor_queue_index = 5'(q);
-      end
+      predecessor_queue_index = predecessor_queue_index | ({5{second_queue_hit[q]}} & 5'(q));
     end
 
     // the line allocated last cycle is the youngest of its line
@@ -639,13 +652,27 @@ module iocb_tracker
 
   // pick a free queue entry for a move
   always_comb begin
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_free[q] = !queue_valid[q] & !(move_finish & payload_slot == 5'(q));
+    end
+  end
+
+  // count free queue entries, so that a move is granted on registered state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_free_count <= 5'(QUEUE);
+    end else begin
+      queue_free_count <= queue_free_count + {4'b0, complete_queue} - {4'b0, move_finish};
+    end
+  end
+
+  assign queue_available = queue_free_count > {4'b0, move_finish};
+  assign queue_free_onehot = queue_free & (~queue_free + 1'b1);
+
+  always_comb begin
     queue_free_index = '0;
-    queue_available = 1'b0;
-    for (int q = QUEUE - 1; q >= 0; q--) begin
-      if (!queue_valid[q] && !(move_finish && payload_slot == 5'(q))) begin
-        queue_free_index = 5'(q);
-        queue_available = 1'b1;
-      end
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_free_index = queue_free_index | ({5{queue_free_onehot[q]}} & 5'(q));
     end
   end
 
@@ -653,7 +680,7 @@ module iocb_tracker
   assign write_job_room = !(write_job_valid & spare_valid)
                         & !((write_job_valid | spare_valid) & payload_valid & payload_kind == READ_DATA);
   assign fail_room = !fail_valid & !(payload_valid & payload_kind == READ_FAIL);
-  assign lookup_room = lookup_out_free & !lookup_direct & !payload_lookup;
+  assign lookup_room = !lookup_out_valid & !lookup_next_valid & !lookup_direct & !payload_lookup;
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
@@ -682,9 +709,7 @@ module iocb_tracker
   always_comb begin
     payload_grant_index = '0;
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (payload_grant[i]) begin
-        payload_grant_index = 5'(i);
-      end
+      payload_grant_index = payload_grant_index | ({5{payload_grant[i]}} & 5'(i));
     end
   end
 
@@ -714,19 +739,6 @@ module iocb_tracker
 
   assign move_finish = payload_valid & payload_kind == READ_MOVE;
   assign payload_lookup = payload_valid & payload_kind == READ_LOOKUP;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      moved_valid <= 1'b0;
-    end else begin
-      moved_valid <= move_finish;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    moved_entry <= payload_entry;
-    moved_slot <= payload_slot;
-  end
 
   // hold up to two write jobs for the engine
   assign write_job_push = payload_valid & payload_kind == READ_DATA;
@@ -839,32 +851,69 @@ module iocb_tracker
   // back, so that it cannot pass the commit of an earlier write.
   assign wr_lookup_valid = lookup_out_valid & !commit_conflict;
   assign lookup_fire = wr_lookup_valid & wr_lookup_ready;
-  assign lookup_out_free = !lookup_out_valid | lookup_fire;
-  assign lookup_direct = second_valid & second_lookup & !second_any_hit & lookup_out_free & !payload_lookup;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_out_valid <= 1'b0;
+  // Sources see only the registered fill of the two lookup registers, so
+  // that no ready reaches the entry states in the same cycle.
+  assign lookup_out_free = !(lookup_out_valid & lookup_next_valid);
+  assign lookup_direct = second_valid & second_lookup & !second_any_hit & lookup_out_free & !payload_lookup;
+  assign lookup_write = lookup_direct | payload_lookup;
+  assign lookup_advance = !lookup_out_valid | lookup_fire;
+
+  always_comb begin
+    if (payload_lookup) begin
+      lookup_write_entry = payload_entry;
+      lookup_write_line = entry_line[payload_entry];
+      lookup_write_devtag = payload_devtag;
+      lookup_write_check = payload_check;
+      lookup_write_update = payload_update;
+      lookup_write_gmask = payload_gmask;
     end else begin
-      lookup_out_valid <= lookup_direct | payload_lookup | (lookup_out_valid & !lookup_fire);
+      lookup_write_entry = free_index;
+      lookup_write_line = second_line;
+      lookup_write_devtag = second_devtag;
+      lookup_write_check = second_check;
+      lookup_write_update = second_update;
+      lookup_write_gmask = second_gmask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (payload_lookup) begin
-      wr_lookup_entry <= {1'b0, payload_entry};
-      wr_lookup_line <= entry_line[payload_entry];
-      wr_lookup_devtag <= payload_devtag;
-      wr_lookup_check <= payload_check;
-      wr_lookup_update <= payload_update;
-      wr_lookup_gmask <= payload_gmask;
-    end else if (lookup_direct) begin
-      wr_lookup_entry <= {1'b0, free_index};
-      wr_lookup_line <= second_line;
-      wr_lookup_devtag <= second_devtag;
-      wr_lookup_check <= second_check;
-      wr_lookup_update <= second_update;
-      wr_lookup_gmask <= second_gmask;
+    if (!rst_n) begin
+      lookup_out_valid <= 1'b0;
+      lookup_next_valid <= 1'b0;
+    end else begin
+      lookup_out_valid <= (lookup_out_valid & !lookup_fire) | lookup_next_valid | lookup_write;
+      lookup_next_valid <= (lookup_next_valid & !lookup_advance)
+                         | (lookup_write & ((lookup_out_valid & !lookup_fire) | lookup_next_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_advance && lookup_next_valid) begin
+      wr_lookup_entry <= {1'b0, lookup_next_entry};
+      wr_lookup_line <= lookup_next_line;
+      wr_lookup_devtag <= lookup_next_devtag;
+      wr_lookup_check <= lookup_next_check;
+      wr_lookup_update <= lookup_next_update;
+      wr_lookup_gmask <= lookup_next_gmask;
+    end else if (lookup_advance && lookup_write) begin
+      wr_lookup_entry <= {1'b0, lookup_write_entry};
+      wr_lookup_line <= lookup_write_line;
+      wr_lookup_devtag <= lookup_write_devtag;
+      wr_lookup_check <= lookup_write_check;
+      wr_lookup_update <= lookup_write_update;
+      wr_lookup_gmask <= lookup_write_gmask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_write) begin
+      lookup_next_entry <= lookup_write_entry;
+      lookup_next_line <= lookup_write_line;
+      lookup_next_devtag <= lookup_write_devtag;
+      lookup_next_check <= lookup_write_check;
+      lookup_next_update <= lookup_write_update;
+      lookup_next_gmask <= lookup_write_gmask;
     end
   end
 
@@ -893,13 +942,11 @@ module iocb_tracker
   );
 
   always_comb begin
-    fetch_grant_queue = 1'b0;
+    fetch_grant_queue = |fetch_grant[PORTS-1:TRACKER_ENTRIES];
     fetch_grant_index = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (fetch_grant[p]) begin
-        fetch_grant_queue = p >= TRACKER_ENTRIES;
-        fetch_grant_index = (p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p);
-      end
+      fetch_grant_index = fetch_grant_index
+                         | ({5{fetch_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
     end
   end
 
@@ -959,13 +1006,11 @@ module iocb_tracker
   );
 
   always_comb begin
-    txq_grant_queue = 1'b0;
+    txq_grant_queue = |txq_grant[PORTS-1:TRACKER_ENTRIES];
     txq_grant_index = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (txq_grant[p]) begin
-        txq_grant_queue = p >= TRACKER_ENTRIES;
-        txq_grant_index = (p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p);
-      end
+      txq_grant_index = txq_grant_index
+                         | ({5{txq_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
     end
   end
 
@@ -1024,9 +1069,7 @@ module iocb_tracker
   always_comb begin
     queue_job_grant_index = '0;
     for (int q = 0; q < QUEUE; q++) begin
-      if (queue_job_grant[q]) begin
-        queue_job_grant_index = 5'(q);
-      end
+      queue_job_grant_index = queue_job_grant_index | ({5{queue_job_grant[q]}} & 5'(q));
     end
   end
 
@@ -1114,14 +1157,10 @@ module iocb_tracker
   always_comb begin
     snoop_rslot = '0;
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (snoop_entry_holds[i]) begin
-        snoop_rslot = entry_rslot[i];
-      end
+      snoop_rslot = snoop_rslot | ({SLOT_W{snoop_entry_holds[i]}} & entry_rslot[i]);
     end
     for (int q = 0; q < QUEUE; q++) begin
-      if (snoop_queue_holds[q]) begin
-        snoop_rslot = queue_rslot[q];
-      end
+      snoop_rslot = snoop_rslot | ({SLOT_W{snoop_queue_holds[q]}} & queue_rslot[q]);
     end
   end
 
