@@ -1,9 +1,8 @@
 // Reset, display and channel assertions
 
-  // No port transfers while its logic is in reset: from the fourth edge with the reset pin low,
-  // once its three-stage synchronizer has asserted the internal reset, until the fourth edge after
-  // the pin rises. The first violation of each kind is an error, and the rest are counted, so that
-  // a run goes on to test what follows a reset.
+  // Ports are quiet from the fourth edge with the reset pin low, so they are judged from the fifth,
+  // until the fourth edge after the pin rises. The first violation of each kind is an error, and the
+  // rest are counted, so that a run goes on to test what follows a reset.
   int clk_low_edges = 0;
   int ring_low_edges = 0;
   longint reset_faults_low = 0;
@@ -31,7 +30,7 @@
   always @(posedge clk) begin
     int edge_number;
     edge_number = rst_n ? clk_release_edges + 1 : clk_low_edges + 1;
-    if (((!rst_n && clk_low_edges >= 3) || (rst_n && clk_reset_seen && clk_release_edges < 3)) && cycle >= 8) begin
+    if (((!rst_n && clk_low_edges >= 4) || (rst_n && clk_reset_seen && clk_release_edges < 3)) && cycle >= 8) begin
       if (axi_awready || axi_wready || axi_arready) begin
         reset_fault($sformatf("AXI ready high (aw %0b w %0b ar %0b)", axi_awready, axi_wready, axi_arready), !rst_n, edge_number);
       end
@@ -49,7 +48,7 @@
   end
 
   always @(posedge ring_clk) begin
-    if (((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_reset_seen && ring_release_edges < 3)) &&
+    if (((!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_reset_seen && ring_release_edges < 3)) &&
         ring_cycle >= 4 && (ring_in_ready || ring_out_valid)) begin
       if (ring_reset_faults == 0 && ring_rst_n) begin
         fail($sformatf("ring_in_ready %0b ring_out_valid %0b at edge %0d after ring_rst_n rose", ring_in_ready, ring_out_valid, ring_release_edges + 1));

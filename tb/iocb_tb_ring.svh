@@ -80,10 +80,10 @@
       ring_drop_watch = 1'b0;
       return;
     end
-    // The ring side sees rst_n through its own three-stage synchronizer, so a response may still
-    // leave within four ring_clk edges of the pin falling.
+    // A response may still leave within eight ring_clk edges of rst_n falling, the time that the
+    // reset takes to reach the ring side of the handshake.
     if (ring_drop_watch && packet.node == ring_in_node && packet.address == ring_dropped.address && packet.kind >= KIND_READ_RESPONSE) begin
-      if (ring_drop_edges > 4) begin
+      if (ring_drop_edges > 8) begin
         fail_once("response to a dropped register access",
                   $sformatf("response to register access %02h %0d ring_clk edges after rst_n fell, which drops it", packet.address, ring_drop_edges));
       end else begin

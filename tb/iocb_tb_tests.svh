@@ -18,7 +18,7 @@
   task automatic apply_reset(bit clk_domain, bit ring_domain);
     real clk_length;
     real ring_length;
-    clk_length = 32.0 * clk_period_ns > 4.0 * ring_period_ns ? 32.0 * clk_period_ns : 4.0 * ring_period_ns;
+    clk_length = 48.0 * clk_period_ns > 8.0 * ring_period_ns ? 48.0 * clk_period_ns : 8.0 * ring_period_ns;
     ring_length = 4.0 * ring_period_ns > 8.0 * clk_period_ns ? 4.0 * ring_period_ns : 8.0 * clk_period_ns;
     @(posedge clk);
     #(clk_period_ns * randint(20, 80) / 100.0);
@@ -56,8 +56,8 @@
   // Both resets are low from time zero; release them after their minimum length.
   task automatic power_up_reset();
     home_link_reset();
-    repeat (32) @(posedge clk);
-    while (ring_cycle < 4) begin
+    repeat (48) @(posedge clk);
+    while (ring_cycle < 8) begin
       @(posedge clk);
     end
     #(clk_period_ns * 0.5);
