@@ -1,3 +1,831 @@
-// placeholder
-module iocb_tag_ctrl;
+// Tag cache control
+module iocb_tag_ctrl
+  import iocb_pkg::*;
+#(
+  parameter int PIN_ENTRIES = 8,
+  parameter int PIN_W = 3
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // control and status
+  input  logic                                 flush_req,
+  output logic                                 flush_done,
+  output logic                                 idle,
+  output logic                                 dir_init_done,
+  input  logic                                 lookup_busy,
+
+  // tag-line requests to the home
+  output logic                                 treq_valid,
+  input  logic                                 treq_ready,
+  output logic [OPCODE_W-1:0]                  treq_opcode,
+  output logic [TXNID_W-1:0]                   treq_txnid,
+  output logic [ADDR_W-9:0]                    treq_tline,
+
+  // tag-line responses from the home
+  input  logic                                 trsp_valid,
+  input  logic [TXNID_W-1:0]                   trsp_txnid,
+  input  logic                                 tfill_valid,
+  input  logic [TXNID_W-1:0]                   tfill_txnid,
+  input  logic [1:0]                           tfill_state,
+  input  logic [63:0]                          tfill_data,
+
+  // tag-line data to the home
+  output logic                                 tdat_valid,
+  input  logic                                 tdat_ready,
+  output logic [OPCODE_W-1:0]                  tdat_opcode,
+  output logic [TXNID_W-1:0]                   tdat_txnid,
+  output logic [63:0]                          tdat_data,
+
+  // tag-line snoops
+  input  logic                                 tsnp_valid,
+  output logic                                 tsnp_ready,
+  input  logic [TXNID_W-1:0]                   tsnp_txnid,
+  input  logic [ADDR_W-9:0]                    tsnp_tline,
+  output logic                                 tsnp_resp_valid,
+  input  logic                                 tsnp_resp_ready,
+  output logic [TXNID_W-1:0]                   tsnp_resp_txnid,
+
+  // maintenance requests to the lookup pipeline
+  output logic                                 mnt_valid,
+  output logic [7:0]                           mnt_set,
+  output logic [23:0]                          mnt_tag,
+  input  logic                                 mnt_go,
+  output logic                                 mnt_p2_valid,
+  output logic [7:0]                           mnt_p2_set,
+  output logic                                 mnt_p3_valid,
+  output logic [7:0]                           mnt_p3_set,
+  output logic                                 write_valid,
+  output logic [7:0]                           write_set,
+  output logic [127:0]                         write_row,
+  output logic [3:0]                           write_way,
+  output logic [63:0]                          write_word,
+  output logic                                 lw_kill,
+  output logic [7:0]                           lw_kill_set,
+  input  logic [3:0][63:0]                     macro_words,
+  input  logic [3:0][1:0]                      macro_states,
+  input  logic [3:0][23:0]                     macro_tags,
+  input  logic [3:0]                           macro_tag_equal,
+  input  logic [1:0]                           macro_pointer,
+
+  // fill table
+  output logic [FILL_ENTRIES-1:0]              fill_busy,
+  output logic [FILL_ENTRIES-1:0]              fill_target,
+  output logic [FILL_ENTRIES-1:0][31:0]        fill_tline,
+  output logic [FILL_ENTRIES-1:0][1:0]         fill_way,
+  output logic [FILL_ENTRIES-1:0]              fill_wb,
+  output logic [FILL_ENTRIES-1:0][63:0]        fill_data,
+  output logic                                 fill_any_free,
+  output logic [2:0]                           fill_free_index,
+  output logic [FILL_ENTRIES-1:0]              fill_wake,
+  output logic                                 wake_any,
+  input  logic                                 fill_new_valid,
+  input  logic [31:0]                          fill_new_tline,
+  input  logic [1:0]                           fill_new_way,
+  input  logic                                 fill_new_unique,
+
+  // pins
+  input  logic [PIN_ENTRIES-1:0]               pin_valid,
+  input  logic [PIN_ENTRIES-1:0][31:0]         pin_tline,
+  input  logic [PIN_ENTRIES-1:0][1:0]          pin_way,
+  input  logic [PIN_ENTRIES-1:0][63:0]         pin_tags,
+  input  logic [PIN_ENTRIES-1:0][15:0]         pin_mask,
+  input  logic                                 pin_drain_valid,
+  input  logic [PIN_W-1:0]                     pin_drain_index,
+  input  logic                                 pin_freed,
+  input  logic                                 pin_empty,
+  input  logic                                 commit_busy,
+  output logic                                 drain_take,
+  output logic                                 drain_done,
+  output logic [PIN_ENTRIES-1:0]               drain_hit,
+  output logic                                 drain_clear,
+  output logic                                 drain_refetch,
+  output logic                                 lost_done,
+  output logic [PIN_ENTRIES-1:0]               lost_hit,
+  output logic                                 lost_clear,
+  output logic                                 install_done,
+  output logic [PIN_ENTRIES-1:0]               install_hit,
+  output logic                                 install_held
+);
+
+  // fill-table phases
+  localparam logic [2:0] PH_FREE = 3'd0;
+  localparam logic [2:0] PH_REQ = 3'd1;
+  localparam logic [2:0] PH_WAIT = 3'd2;
+  localparam logic [2:0] PH_ARRIVED = 3'd3;
+  localparam logic [2:0] PH_INSTALL = 3'd4;
+  localparam logic [2:0] PH_WB_REQ = 3'd5;
+  localparam logic [2:0] PH_WB_WAIT = 3'd6;
+  localparam logic [2:0] PH_WB_DATA = 3'd7;
+
+  // maintenance kinds
+  localparam logic [1:0] K_SNOOP = 2'd0;
+  localparam logic [1:0] K_INSTALL = 2'd1;
+  localparam logic [1:0] K_DRAIN = 2'd2;
+  localparam logic [1:0] K_FLUSH = 2'd3;
+
+  // fill table
+  logic [FILL_ENTRIES-1:0][2:0]  fill_phase;
+  logic [FILL_ENTRIES-1:0]       fill_unique;
+  logic [FILL_ENTRIES-1:0]       fill_taken;
+  logic [FILL_ENTRIES-1:0][1:0]  fill_state;
+  logic [FILL_ENTRIES-1:0]       fill_sending;
+  logic                          tdat_from_fill;
+  logic [2:0]                    tdat_fill_index;
+  logic [FILL_ENTRIES-1:0]       fill_arrived;
+  logic [FILL_ENTRIES-1:0]       fill_sendable;
+  logic [FILL_ENTRIES-1:0]       fill_wb_data;
+  logic [2:0]                    arrived_index;
+  logic [2:0]                    send_index;
+  logic [2:0]                    wb_data_index;
+
+  // registered link inputs
+  logic                          tfill_in_valid;
+  logic [2:0]                    tfill_in_index;
+  logic [1:0]                    tfill_in_state;
+  logic [63:0]                   tfill_in_data;
+  logic                          trsp_in_valid;
+  logic [2:0]                    trsp_in_index;
+  logic                          snoop_valid;
+  logic [TXNID_W-1:0]            snoop_txnid;
+  logic [31:0]                   snoop_tline;
+  logic                          snoop_accept;
+  logic                          snoop_issue;
+  logic                          snoop_valid_next;
+  logic                          snoop_in_flight_next;
+  logic                          snoop_resp_next;
+  logic                          snoop_data_next;
+
+  // snoop data waiting for the data channel
+  logic                          snoop_data_valid;
+  logic [TXNID_W-1:0]            snoop_data_txnid;
+  logic [63:0]                   snoop_data_word;
+
+  // maintenance candidate and pipeline
+  logic                          cand_valid;
+  logic [1:0]                    cand_kind;
+  logic [2:0]                    cand_index;
+  logic [31:0]                   cand_tline;
+  logic                          cand_install;
+  logic                          cand_drain;
+  logic                          cand_flush;
+  logic                          p2_valid;
+  logic [1:0]                    p2_kind;
+  logic [2:0]                    p2_index;
+  logic [31:0]                   p2_tline;
+  logic [TXNID_W-1:0]            p2_txnid;
+  logic                          p3_valid;
+  logic [1:0]                    p3_kind;
+  logic [2:0]                    p3_index;
+  logic [31:0]                   p3_tline;
+  logic [TXNID_W-1:0]            p3_txnid;
+  logic [PIN_ENTRIES-1:0]        p2_pin_match;
+  logic [FILL_ENTRIES-1:0]       p2_fill_match;
+  logic [PIN_ENTRIES-1:0]        p3_pin_match;
+  logic [FILL_ENTRIES-1:0]       p3_fill_match;
+
+  // stage 3 decisions
+  logic [7:0]                    p3_set;
+  logic [23:0]                   p3_atag;
+  logic [3:0]                    hit;
+  logic                          held;
+  logic [1:0]                    hit_way;
+  logic [1:0]                    hit_state;
+  logic [1:0]                    sel_way;
+  logic [63:0]                   sel_word;
+  logic [31:0]                   sel_tline;
+  logic [FILL_ENTRIES-1:0]       entry_cur;
+  logic [63:0]                   entry_word;
+  logic [1:0]                    entry_state;
+  logic [PIN_ENTRIES-1:0]        pin_cur;
+  logic [63:0]                   pend_tags;
+  logic [15:0]                   pend_mask;
+  logic [FILL_ENTRIES-1:0]       arrived_cur;
+  logic [FILL_ENTRIES-1:0]       wb_cur;
+  logic                          own;
+  logic [1:0]                    own_state;
+  logic [63:0]                   own_word;
+  logic                          own_pend;
+  logic                          own_dirty;
+  logic [63:0]                   wb_word;
+  logic                          snoop_dirty;
+  logic [63:0]                   snoop_word;
+  logic                          is_snoop;
+  logic                          is_install;
+  logic                          is_drain;
+  logic                          is_flush;
+  logic [1:0]                    target;
+  logic                          victim_dirty;
+  logic [1:0]                    drain_way;
+  logic [1:0]                    drain_state;
+  logic                          drain_owned;
+  logic                          drain_busy;
+  logic                          drain_write;
+  logic                          drain_alloc;
+  logic [3:0]                    dirty_ways;
+  logic                          flush_found;
+  logic [1:0]                    flush_way;
+  logic                          flush_write;
+  logic [PIN_ENTRIES-1:0]        flush_pin;
+  logic                          write_load;
+  logic [3:0][1:0]               row_states;
+  logic [1:0]                    row_pointer;
+  logic [3:0]                    row_way;
+  logic [63:0]                   row_word;
+  logic                          dirty_event;
+  logic                          ctrl_alloc;
+  logic [31:0]                   ctrl_alloc_tline;
+  logic [1:0]                    ctrl_alloc_way;
+  logic                          ctrl_alloc_fill;
+  logic                          install_wb;
+
+  // directory initialisation
+  logic                          init_active;
+  logic [7:0]                    init_set;
+
+  // flush
+  logic                          flush_req_in;
+  logic                          flush_active;
+  logic                          flush_dirtied;
+  logic                          flush_swept;
+  logic                          flush_inflight;
+  logic [7:0]                    flush_set;
+
+  function automatic logic [2:0] first8(input logic [7:0] vector);
+    first8 = '0;
+    for (int index = 7; index >= 0; index--) begin
+      if (vector[index]) begin
+        first8 = 3'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] encode4(input logic [3:0] vector);
+    encode4 = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (vector[index]) begin
+        encode4 = 2'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] apply_pending(input logic [63:0] word, input logic [63:0] tags, input logic [15:0] mask);
+    for (int granule = 0; granule < 16; granule++) begin
+      apply_pending[4*granule +: 4] = mask[granule] ? tags[4*granule +: 4] : word[4*granule +: 4];
+    end
+  endfunction
+
+  // decode the fill table
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_phase
+    assign fill_busy[entry] = fill_phase[entry] != PH_FREE;
+    assign fill_target[entry] = (fill_phase[entry] == PH_REQ) | (fill_phase[entry] == PH_WAIT)
+                              | (fill_phase[entry] == PH_ARRIVED) | (fill_phase[entry] == PH_INSTALL);
+    assign fill_arrived[entry] = fill_phase[entry] == PH_ARRIVED;
+    assign fill_sendable[entry] = (fill_phase[entry] == PH_REQ) | (fill_phase[entry] == PH_WB_REQ);
+    assign fill_wb_data[entry] = (fill_phase[entry] == PH_WB_DATA) & ~fill_sending[entry];
+    assign fill_wb[entry] = ~fill_taken[entry] & ((fill_phase[entry] == PH_WB_REQ) | (fill_phase[entry] == PH_WB_WAIT)
+                                                 | (fill_phase[entry] == PH_WB_DATA));
+  end
+
+  assign fill_any_free = ~&fill_busy;
+  assign fill_free_index = first8(~fill_busy);
+  assign arrived_index = first8(fill_arrived);
+  assign send_index = first8(fill_sendable);
+  assign wb_data_index = first8(fill_wb_data);
+
+  // register the link inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tfill_in_valid <= 1'b0;
+      trsp_in_valid <= 1'b0;
+    end else begin
+      tfill_in_valid <= tfill_valid;
+      trsp_in_valid <= trsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tfill_in_index <= tfill_txnid[2:0];
+    tfill_in_state <= tfill_state;
+    tfill_in_data <= tfill_data;
+    trsp_in_index <= trsp_txnid[2:0];
+  end
+
+  // hold one snoop at the edge
+  assign snoop_accept = tsnp_valid & tsnp_ready;
+  assign snoop_valid_next = (snoop_valid & ~(mnt_go & snoop_issue)) | snoop_accept;
+
+  // decide a cycle ahead whether the held snoop may issue: one snoop at a time, with both of its response
+  // registers free, so that the macro request comes straight from registers
+  assign snoop_in_flight_next = (mnt_go & snoop_issue) | (p2_valid & (p2_kind == K_SNOOP));
+  assign snoop_resp_next = (is_snoop & ~snoop_dirty) | (tsnp_resp_valid & ~tsnp_resp_ready);
+  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid & ~tdat_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_valid <= 1'b0;
+      snoop_issue <= 1'b0;
+      tsnp_ready <= 1'b0;
+    end else begin
+      snoop_valid <= snoop_valid_next;
+      snoop_issue <= snoop_valid_next & ~snoop_in_flight_next & ~snoop_resp_next & ~snoop_data_next;
+      tsnp_ready <= dir_init_done & ~snoop_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_accept) begin
+      snoop_txnid <= tsnp_txnid;
+      snoop_tline <= tsnp_tline;
+    end
+  end
+
+  // choose the next installation, pending-word write or flush step
+  assign cand_install = |fill_arrived;
+  assign cand_drain = pin_drain_valid & fill_any_free;
+  assign cand_flush = flush_active & ~flush_inflight & fill_any_free;
+  assign drain_take = ~cand_valid & ~cand_install & cand_drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      flush_inflight <= 1'b0;
+    end else begin
+      if (~cand_valid) begin
+        cand_valid <= cand_install | cand_drain | cand_flush;
+      end else if (mnt_go & ~snoop_issue) begin
+        cand_valid <= 1'b0;
+      end
+      if (~cand_valid & ~cand_install & ~cand_drain & cand_flush) begin
+        flush_inflight <= 1'b1;
+      end else if (p3_valid & is_flush) begin
+        flush_inflight <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~cand_valid) begin
+      if (cand_install) begin
+        cand_kind <= K_INSTALL;
+        cand_index <= arrived_index;
+        cand_tline <= fill_tline[arrived_index];
+      end else if (cand_drain) begin
+        cand_kind <= K_DRAIN;
+        cand_index <= 3'(pin_drain_index);
+        cand_tline <= pin_tline[pin_drain_index];
+      end else begin
+        cand_kind <= K_FLUSH;
+        cand_index <= '0;
+        cand_tline <= {24'd0, flush_set};
+      end
+    end
+  end
+
+  // snoops go first
+  assign mnt_valid = snoop_issue | cand_valid;
+  assign mnt_set = snoop_issue ? snoop_tline[7:0] : cand_tline[7:0];
+  assign mnt_tag = snoop_issue ? snoop_tline[31:8] : cand_tline[31:8];
+
+  // carry the maintenance op down the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+    end else begin
+      p2_valid <= mnt_go;
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p2_kind <= snoop_issue ? K_SNOOP : cand_kind;
+    p2_index <= cand_index;
+    p2_tline <= snoop_issue ? snoop_tline : cand_tline;
+    p2_txnid <= snoop_txnid;
+  end
+
+  for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_p2_pin
+    assign p2_pin_match[entry] = pin_valid[entry] & (pin_tline[entry] == p2_tline);
+  end
+
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_p2_fill
+    assign p2_fill_match[entry] = fill_busy[entry] & (fill_tline[entry] == p2_tline);
+  end
+
+  always_ff @(posedge clk) begin
+    p3_kind <= p2_kind;
+    p3_index <= p2_index;
+    p3_tline <= p2_tline;
+    p3_txnid <= p2_txnid;
+    p3_pin_match <= p2_pin_match;
+    p3_fill_match <= p2_fill_match;
+  end
+
+  assign mnt_p2_valid = p2_valid;
+  assign mnt_p2_set = p2_tline[7:0];
+  assign mnt_p3_valid = p3_valid;
+  assign mnt_p3_set = p3_tline[7:0];
+
+  // stage 3: the way that holds the tag line
+  assign p3_set = p3_tline[7:0];
+  assign p3_atag = p3_tline[31:8];
+  assign is_snoop = p3_valid & (p3_kind == K_SNOOP);
+  assign is_install = p3_valid & (p3_kind == K_INSTALL);
+  assign is_drain = p3_valid & (p3_kind == K_DRAIN);
+  assign is_flush = p3_valid & (p3_kind == K_FLUSH);
+
+  for (genvar way = 0; way < 4; way++) begin : g_hit
+    assign hit[way] = macro_tag_equal[way] & (macro_states[way] != STATE_I);
+  end
+
+  assign held = |hit;
+  assign hit_way = encode4(hit);
+  assign hit_state = macro_states[hit_way];
+
+  // one way word serves every kind: the snooped way, the install target, the drained way or the flushed way
+  assign sel_way = is_snoop ? hit_way : (is_install ? target : (is_drain ? drain_way : flush_way));
+  assign sel_word = macro_words[sel_way];
+  assign sel_tline = {macro_tags[sel_way], p3_set};
+
+  // pending granules of the tag line, or of the drained entry
+  for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_pin_cur
+    assign pin_cur[entry] = is_drain ? (p3_index == 3'(entry)) : (p3_pin_match[entry] & pin_valid[entry]);
+  end
+
+  always_comb begin
+    pend_tags = '0;
+    pend_mask = '0;
+    for (int entry = 0; entry < PIN_ENTRIES; entry++) begin
+      pend_tags = pend_tags | (pin_cur[entry] ? pin_tags[entry] : 64'd0);
+      pend_mask = pend_mask | (pin_cur[entry] ? pin_mask[entry] : 16'd0);
+    end
+  end
+
+  // snoop: the line may sit in a way, in an arrived fill or in a write-back whose data has not left
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_snoop_fill
+    assign arrived_cur[entry] = p3_fill_match[entry] & ~fill_taken[entry]
+                              & ((fill_phase[entry] == PH_ARRIVED) | (fill_phase[entry] == PH_INSTALL));
+    assign wb_cur[entry] = p3_fill_match[entry] & ~fill_taken[entry] & ~fill_sending[entry]
+                         & ((fill_phase[entry] == PH_WB_REQ) | (fill_phase[entry] == PH_WB_WAIT) | (fill_phase[entry] == PH_WB_DATA));
+  end
+
+  // one fill-table entry serves every kind: the snooped line's arrived fill or write-back, or the installed fill
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_entry_cur
+    assign entry_cur[entry] = is_snoop ? (arrived_cur[entry] | wb_cur[entry]) : (p3_index == 3'(entry));
+  end
+
+  always_comb begin
+    entry_word = '0;
+    entry_state = STATE_I;
+    for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
+      entry_word = entry_word | (entry_cur[entry] ? fill_data[entry] : 64'd0);
+      entry_state = entry_state | (entry_cur[entry] ? fill_state[entry] : STATE_I);
+    end
+  end
+
+  assign own_state = held ? hit_state : (|arrived_cur ? entry_state : STATE_I);
+  assign own_word = held ? sel_word : entry_word;
+  assign wb_word = entry_word;
+  assign own = held | |arrived_cur;
+  assign own_pend = (pend_mask != '0) & own_state[1];
+  assign own_dirty = own & ((own_state == STATE_UD) | own_pend);
+  assign snoop_dirty = own_dirty | |wb_cur;
+  assign snoop_word = own_dirty ? apply_pending(own_word, pend_tags, pend_mask) : wb_word;
+
+  // install: the target way's old line leaves, dirty ones by write-back
+  assign target = fill_way[p3_index];
+  assign victim_dirty = (macro_states[target] == STATE_UD) & (macro_tags[target] != p3_atag);
+  assign install_wb = is_install & ~fill_taken[p3_index] & victim_dirty;
+
+  // pending-word write: straight into a way held unique, else fetch the line again
+  assign drain_way = pin_way[p3_index];
+  assign drain_state = macro_states[drain_way];
+  assign drain_owned = macro_tag_equal[drain_way] & ((drain_state == STATE_UC) | (drain_state == STATE_UD));
+  assign drain_busy = |(p3_fill_match & fill_busy);
+  assign drain_write = is_drain & (pend_mask != '0) & drain_owned;
+  assign drain_alloc = is_drain & (pend_mask != '0) & ~drain_owned & ~drain_busy & fill_any_free;
+
+  // flush step: write back the first dirty way of the set and give it up, as the home takes a write-back as
+  // the end of ownership; a pinned way stays reserved and its pin refetches the line
+  for (genvar way = 0; way < 4; way++) begin : g_dirty
+    assign dirty_ways[way] = macro_states[way] == STATE_UD;
+  end
+
+  assign flush_found = |dirty_ways;
+  assign flush_way = dirty_ways[0] ? 2'd0 : (dirty_ways[1] ? 2'd1 : (dirty_ways[2] ? 2'd2 : 2'd3));
+  assign flush_write = is_flush & flush_found & fill_any_free;
+
+  for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_flush_pin
+    assign flush_pin[entry] = pin_valid[entry] & (pin_tline[entry][7:0] == p3_set) & (pin_way[entry] == flush_way);
+  end
+
+  // build the new row
+  always_comb begin
+    row_states = macro_states;
+    row_pointer = macro_pointer;
+    row_way = '0;
+    row_word = '0;
+    write_load = 1'b0;
+    if (is_snoop & held) begin
+      row_states[hit_way] = STATE_I;
+      write_load = 1'b1;
+    end
+    if (is_install & ~fill_taken[p3_index]) begin
+      row_states[target] = fill_state[p3_index];
+      row_pointer = target + 2'd1;
+      row_way = 4'b0001 << target;
+      row_word = entry_word;
+      write_load = 1'b1;
+    end
+    if (drain_write) begin
+      row_states[drain_way] = STATE_UD;
+      row_way = 4'b0001 << drain_way;
+      row_word = apply_pending(sel_word, pend_tags, pend_mask);
+      write_load = 1'b1;
+    end
+    if (flush_write) begin
+      row_states[flush_way] = STATE_I;
+      write_load = 1'b1;
+    end
+  end
+
+  assign dirty_event = drain_write | (is_install & ~fill_taken[p3_index] & (fill_state[p3_index] == STATE_UD));
+
+  // register the row write, or clear the directory after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      init_active <= 1'b1;
+      init_set <= '0;
+      dir_init_done <= 1'b0;
+    end else begin
+      write_valid <= init_active | write_load;
+      if (init_active) begin
+        init_set <= init_set + 8'd1;
+        if (init_set == 8'hFF) begin
+          init_active <= 1'b0;
+        end
+      end
+      dir_init_done <= ~init_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active) begin
+      write_set <= init_set;
+      write_row <= '0;
+      write_way <= '0;
+      write_word <= '0;
+    end else begin
+      write_set <= p3_set;
+      write_way <= row_way;
+      write_word <= row_word;
+      write_row <= '0;
+      for (int way = 0; way < 4; way++) begin
+        write_row[26*way +: 26] <= {row_states[way], (is_install & (2'(way) == target)) ? p3_atag : macro_tags[way]};
+      end
+      write_row[105:104] <= row_pointer;
+    end
+  end
+
+  assign lw_kill = write_load;
+  assign lw_kill_set = p3_set;
+
+  // report to the pin table
+  assign drain_done = is_drain;
+  assign drain_hit = pin_cur;
+  assign drain_clear = drain_write;
+  assign drain_refetch = drain_alloc;
+  assign lost_done = (is_snoop & |pin_cur) | (flush_write & |flush_pin);
+  assign lost_hit = is_snoop ? pin_cur : flush_pin;
+  assign lost_clear = is_snoop & own_dirty;
+  assign install_done = is_install;
+  assign install_hit = pin_cur;
+  assign install_held = ~fill_taken[p3_index] & (fill_state[p3_index] != STATE_I);
+
+  // new fill-table entries from a refetch or a flush write-back
+  assign ctrl_alloc = drain_alloc | flush_write;
+  assign ctrl_alloc_fill = drain_alloc;
+  assign ctrl_alloc_tline = drain_alloc ? p3_tline : sel_tline;
+  assign ctrl_alloc_way = drain_way;
+
+  // update the fill table
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_fill
+    logic alloc_lookup;
+    logic alloc_ctrl;
+    logic sent;
+    logic filled;
+    logic granted;
+    logic loaded;
+    logic delivered;
+    logic dropped;
+    logic installed;
+
+    assign alloc_lookup = fill_new_valid & (fill_free_index == 3'(entry));
+    assign alloc_ctrl = ctrl_alloc & (fill_free_index == 3'(entry));
+    assign sent = (~treq_valid | treq_ready) & |fill_sendable & (send_index == 3'(entry));
+    assign filled = tfill_in_valid & (tfill_in_index == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
+    assign granted = trsp_in_valid & (trsp_in_index == 3'(entry)) & (fill_phase[entry] == PH_WB_WAIT);
+    assign loaded = (~tdat_valid | tdat_ready) & ~snoop_data_valid & |fill_wb_data & (wb_data_index == 3'(entry));
+    assign delivered = tdat_valid & tdat_ready & tdat_from_fill & (tdat_fill_index == 3'(entry));
+    assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ) & ~sent;
+    assign installed = is_install & (p3_index == 3'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_phase[entry] <= PH_FREE;
+        fill_taken[entry] <= 1'b0;
+        fill_sending[entry] <= 1'b0;
+      end else begin
+        if (alloc_ctrl) begin
+          fill_phase[entry] <= ctrl_alloc_fill ? PH_REQ : PH_WB_REQ;
+          fill_taken[entry] <= 1'b0;
+        end else if (alloc_lookup) begin
+          fill_phase[entry] <= PH_REQ;
+          fill_taken[entry] <= 1'b0;
+        end else if (sent) begin
+          fill_phase[entry] <= (fill_phase[entry] == PH_REQ) ? PH_WAIT : PH_WB_WAIT;
+        end else if (dropped) begin
+          fill_phase[entry] <= PH_FREE;
+        end else if (filled) begin
+          fill_phase[entry] <= PH_ARRIVED;
+        end else if (~cand_valid & cand_install & (arrived_index == 3'(entry))) begin
+          fill_phase[entry] <= PH_INSTALL;
+        end else if (installed) begin
+          fill_phase[entry] <= install_wb ? PH_WB_REQ : PH_FREE;
+          fill_taken[entry] <= 1'b0;
+        end else if (granted) begin
+          fill_phase[entry] <= PH_WB_DATA;
+        end else if (delivered) begin
+          fill_phase[entry] <= PH_FREE;
+        end
+
+        // keep a write-back until the link takes its data, so that reads still find the word
+        if (loaded) begin
+          fill_sending[entry] <= 1'b1;
+        end else if (delivered) begin
+          fill_sending[entry] <= 1'b0;
+        end
+
+        // a snoop takes an arrived line or the word of a write-back whose data has not left; a write-back
+        // not yet requested is dropped, and one already requested still sends its data, since the home
+        // expects the data of every write-back it granted
+        if (is_snoop & (arrived_cur[entry] | wb_cur[entry])) begin
+          fill_taken[entry] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_ctrl) begin
+        fill_tline[entry] <= ctrl_alloc_tline;
+        fill_way[entry] <= ctrl_alloc_way;
+        fill_unique[entry] <= 1'b1;
+        fill_data[entry] <= sel_word;
+      end else if (alloc_lookup) begin
+        fill_tline[entry] <= fill_new_tline;
+        fill_way[entry] <= fill_new_way;
+        fill_unique[entry] <= fill_new_unique;
+      end else if (filled) begin
+        fill_state[entry] <= tfill_in_state;
+        fill_data[entry] <= tfill_in_data;
+      end else if (installed & install_wb) begin
+        fill_tline[entry] <= sel_tline;
+        fill_data[entry] <= sel_word;
+      end
+    end
+
+    assign fill_wake[entry] = installed | delivered | dropped;
+  end
+
+  assign wake_any = (|fill_wake) | pin_freed;
+
+  // send fill and write-back requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      treq_valid <= 1'b0;
+    end else if (~treq_valid | treq_ready) begin
+      treq_valid <= |fill_sendable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((~treq_valid | treq_ready) & |fill_sendable) begin
+      treq_tline <= fill_tline[send_index];
+      if (fill_phase[send_index] == PH_REQ) begin
+        treq_opcode <= fill_unique[send_index] ? REQ_READ_TAG_UNIQUE : REQ_READ_TAG_SHARED;
+        treq_txnid <= TXNID_TAG_FILL + {5'd0, send_index};
+      end else begin
+        treq_opcode <= REQ_WRITE_BACK_TAG;
+        treq_txnid <= TXNID_TAG_WB + {5'd0, send_index};
+      end
+    end
+  end
+
+  // answer each snoop, with the tag word when it was dirty
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tsnp_resp_valid <= 1'b0;
+      snoop_data_valid <= 1'b0;
+    end else begin
+      if (is_snoop & ~snoop_dirty) begin
+        tsnp_resp_valid <= 1'b1;
+      end else if (tsnp_resp_ready) begin
+        tsnp_resp_valid <= 1'b0;
+      end
+      if (is_snoop & snoop_dirty) begin
+        snoop_data_valid <= 1'b1;
+      end else if (~tdat_valid | tdat_ready) begin
+        snoop_data_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_snoop) begin
+      tsnp_resp_txnid <= p3_txnid;
+      snoop_data_txnid <= p3_txnid;
+      snoop_data_word <= snoop_word;
+    end
+  end
+
+  // send snoop data first, then write-back data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tdat_valid <= 1'b0;
+      tdat_from_fill <= 1'b0;
+    end else if (~tdat_valid | tdat_ready) begin
+      tdat_valid <= snoop_data_valid | |fill_wb_data;
+      tdat_from_fill <= ~snoop_data_valid & |fill_wb_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~tdat_valid | tdat_ready) begin
+      if (snoop_data_valid) begin
+        tdat_opcode <= DAT_SNP_RESP_DATA;
+        tdat_txnid <= snoop_data_txnid;
+        tdat_data <= snoop_data_word;
+      end else if (|fill_wb_data) begin
+        tdat_opcode <= DAT_COPY_BACK;
+        tdat_txnid <= TXNID_TAG_WB + {5'd0, wb_data_index};
+        tdat_data <= fill_data[wb_data_index];
+        tdat_fill_index <= wb_data_index;
+      end
+    end
+  end
+
+  // sweep every set for dirty lines while a flush is requested, again if a line turned dirty meanwhile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_req_in <= 1'b0;
+      flush_active <= 1'b0;
+      flush_dirtied <= 1'b0;
+      flush_swept <= 1'b0;
+      flush_set <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_req_in <= flush_req;
+      if (~flush_req_in) begin
+        flush_active <= 1'b0;
+        flush_swept <= 1'b0;
+      end else if (~flush_active & (~flush_swept | dirty_event)) begin
+        flush_active <= 1'b1;
+        flush_swept <= 1'b0;
+        flush_dirtied <= 1'b0;
+        flush_set <= '0;
+      end else if (is_flush & ~flush_found) begin
+        if (flush_set == 8'hFF) begin
+          flush_set <= '0;
+          flush_dirtied <= 1'b0;
+          if (~flush_dirtied & ~dirty_event) begin
+            flush_active <= 1'b0;
+            flush_swept <= 1'b1;
+          end
+        end else begin
+          flush_set <= flush_set + 8'd1;
+          if (dirty_event) begin
+            flush_dirtied <= 1'b1;
+          end
+        end
+      end else if (dirty_event) begin
+        flush_dirtied <= 1'b1;
+      end
+      flush_done <= flush_req_in & flush_swept & ~flush_active & ~dirty_event & ~|fill_busy;
+    end
+  end
+
+  // report the partition idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= dir_init_done & ~lookup_busy & ~|fill_busy & pin_empty & ~commit_busy
+            & ~snoop_valid & ~p2_valid & ~p3_valid & ~write_valid & ~cand_valid
+            & ~tsnp_resp_valid & ~snoop_data_valid & ~tdat_valid & ~treq_valid
+            & ~tfill_in_valid & ~trsp_in_valid & ~flush_active;
+    end
+  end
+
 endmodule
