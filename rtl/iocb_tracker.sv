@@ -386,6 +386,7 @@ module iocb_tracker
 
   // write-back queue jobs for the engine
   logic [QUEUE-1:0]      queue_job_request;
+  logic [QUEUE-1:0]      queue_cancel;
   logic [QUEUE-1:0]      queue_job_grant;
   logic                  queue_job_go;
   logic                  queue_job_held;
@@ -725,15 +726,8 @@ module iocb_tracker
     if (payload_go) begin
       payload_entry <= payload_grant_index;
       payload_slot <= queue_free_index;
-      if (|(payload_grant & entry_needs_move)) begin
-        payload_kind <= READ_MOVE;
-      end else if (|(payload_grant & entry_needs_data)) begin
-        payload_kind <= READ_DATA;
-      end else if (|(payload_grant & entry_needs_fail)) begin
-        payload_kind <= READ_FAIL;
-      end else begin
-        payload_kind <= READ_LOOKUP;
-      end
+      payload_kind <= payload_kind_t'({|(payload_grant & (entry_needs_fail | entry_needs_lookup)),
+                                       |(payload_grant & (entry_needs_data | entry_needs_lookup))});
     end
   end
 
@@ -1051,7 +1045,8 @@ module iocb_tracker
   // write-back queue jobs: merges and cancels after the grant
   always_comb begin
     for (int q = 0; q < QUEUE; q++) begin
-      queue_job_request[q] = queue_state[q] == Q_DATA | queue_state[q] == Q_CANCEL;
+      queue_cancel[q] = queue_state[q] == Q_CANCEL;
+      queue_job_request[q] = queue_state[q] == Q_DATA | queue_cancel[q];
     end
   end
 
@@ -1086,7 +1081,7 @@ module iocb_tracker
   always_ff @(posedge clk) begin
     if (queue_job_go) begin
       queue_job_held_index <= queue_job_grant_index;
-      queue_job_cancel <= queue_state[queue_job_grant_index] == Q_CANCEL;
+      queue_job_cancel <= |(queue_job_grant & queue_cancel);
     end
   end
 

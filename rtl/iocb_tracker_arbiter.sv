@@ -9,6 +9,7 @@ module iocb_tracker_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
+  logic [WIDTH-1:0] last_grant;
   logic [WIDTH-1:0] above_last;
   logic [WIDTH-1:0] upper_request;
   logic [WIDTH-1:0] upper_grant;
@@ -20,12 +21,20 @@ module iocb_tracker_arbiter #(
   assign lower_grant = request & (~request + 1'b1);
   assign grant = (|upper_request) ? upper_grant : lower_grant;
 
-  // move the priority past the granted request
+  // move the priority past the granted request, a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+    end else if (advance && |request) begin
+      last_grant <= grant;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_last <= '0;
-    end else if (advance && |request) begin
-      above_last <= ~(grant | (grant - 1'b1));
+    end else begin
+      above_last <= ~(last_grant | (last_grant - 1'b1));
     end
   end
 
