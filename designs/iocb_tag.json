@@ -5,6 +5,7 @@
     "rtl/iocb_bist_compare.sv",
     "rtl/iocb_sram_256x64.sv",
     "rtl/iocb_sram_256x128.sv",
+    "rtl/iocb_tag_pin.sv",
     "rtl/iocb_tag_lookup.sv",
     "rtl/iocb_tag_ctrl.sv",
     "rtl/iocb_merge.sv",

@@ -25,6 +25,7 @@ rtl/iocb_chi_link_arbiter.sv
 rtl/iocb_chi_link_credit.sv
 rtl/iocb_chi_link_grant.sv
 rtl/iocb_chi_link.sv
+rtl/iocb_tag_pin.sv
 rtl/iocb_tag_lookup.sv
 rtl/iocb_tag_ctrl.sv
 rtl/iocb_merge.sv
