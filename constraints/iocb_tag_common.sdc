@@ -9,9 +9,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_load 4 [all_outputs]
 
 # Drive the data inputs
-# The clock port gets no driving cell, because the abstract's Liberty would count it into every arc.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+
+# Drive the clock too, except for the partition's timing views
+# write_timing_model would count the clock's driver into every arc of the abstract.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # Interface to the always-on logic
 source /opt/signoff/sdc.tcl

@@ -6,7 +6,9 @@ set axi_delay 365
 set chi_delay 455
 set disp_delay 455
 set ring_delay 2000
-set scan_delay 3000
+
+# Scan ports carry nothing in this mode; half a period keeps their paths timed
+set scan_delay 455
 
 # Hold scan off
 set_case_analysis 0 [get_ports {scan_en test_mode}]

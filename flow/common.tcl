@@ -72,6 +72,22 @@ proc read_constraints {mode} {
   if {[llength $misses]} {
     error "constraints of mode $mode name [llength $misses] objects that do not exist"
   }
+  if {$mode eq "shift"} {
+    free_scan_enable
+  }
+}
+
+# Leave scan_en free in the flow's own sessions
+# OpenSTA passes no edge through an ICG whose SE is held at 1 and leaves the registers behind
+# it unclocked, which sign-off does not; and repair skips a net under case analysis, so the
+# scan enable would get no buffer tree. With scan_en free, shift paths are timed together
+# with the functional ones, and the enable's tree is built.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  foreach clock [get_clocks *] {
+    set_input_delay 0 -clock $clock -add_delay [get_ports scan_en]
+  }
+  puts "timing: scan_en left free"
 }
 
 # Checkpoints: build/LEVEL/STAGE/LEVEL.odb

@@ -27,7 +27,9 @@ puts [format "place: cells %.1f um2, macros %.1f um2, core %.1f um2, density %.2
 
 global_placement -timing_driven -density $density
 
-# Buffer long and heavy nets
+# Buffer the ports, the scan enable and long and heavy nets
+free_scan_enable
+buffer_ports
 estimate_parasitics -placement
 repair_design
 report_design_area

@@ -28,6 +28,20 @@ puts "timing: $summary"
 set stream [open $reports/timing_$::env(STAGE)_$mode.summary w]
 puts $stream $summary
 close $stream
-if {[string trim $unconstrained] ne ""} {
-  error "mode $mode has unconstrained or unclocked endpoints, see $reports/check_setup_$::env(STAGE)_$mode.txt"
+
+# Accept only the partition's scan outputs in shift
+# The partition ties its scan outputs until its chains are stitched, so its abstract gives
+# them no arc, and in shift the open clamps pass nothing else to those ports.
+set accepted {}
+if {$level eq "iocb" && $mode eq "shift"} {
+  set accepted {scan_out[9] scan_out[10] scan_out[11] scan_out[12]}
+}
+set findings {}
+foreach line [split $unconstrained "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || $line in $accepted || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+  lappend findings $line
+}
+if {[llength $findings]} {
+  error "mode $mode: [llength $findings] findings of check_setup, see $reports/check_setup_$::env(STAGE)_$mode.txt"
 }

@@ -219,7 +219,10 @@ if {$level eq "iocb_tag"} {
 # Supplies: every supply pin on a net of its kind, the partition on VDD_TAG
 set supply_nets [expr {$level eq "iocb_tag" ? {VDD_TAG VSS} : {VDD VDD_TAG VSS}}]
 set loose 0
-foreach inst [$block getInsts] {
+if {$stage eq "floorplan"} {
+  puts "note supplies are connected from the grid stage on, so they are not judged at the floorplan"
+}
+foreach inst [expr {$stage eq "floorplan" ? {} : [$block getInsts]}] {
   foreach iterm [$inst getITerms] {
     set kind [[$iterm getMTerm] getSigType]
     if {$kind ni {POWER GROUND}} continue
@@ -304,6 +307,9 @@ if {$level eq "iocb"} {
       fail "u_tag/$name drives [$clamp getName] ([[$clamp getMaster] getName]), not a clamp gate"
       continue
     }
+    if {![$clamp isDoNotTouch]} {
+      fail "clamp [$clamp getName] is not kept as it is (dont_touch)"
+    }
     if {[$clamp isPlaced]} {
       set distance [um [expr {$tag_west - [[$clamp getBBox] xMax]}]]
       if {$distance < 0 || $distance > 25.0} {
@@ -312,6 +318,20 @@ if {$level eq "iocb"} {
     }
   }
   pass "$outputs partition outputs checked for their clamp gates"
+}
+
+# Threshold mix: SLVT in at most a quarter of the cells
+set slvt 0
+foreach inst $cells {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 0.0}]
+if {$share > 25.0} {
+  fail [format "SLVT in %.1f%% of the cells, at most 25%%" $share]
+} else {
+  pass [format "SLVT in %.1f%% of the cells (%d of %d)" $share $slvt [llength $cells]]
 }
 
 # Scan: every flop a scan flop, its enable on scan_en; chains by clock once stitched

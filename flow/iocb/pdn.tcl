@@ -46,6 +46,7 @@ pdngen
 # pdngen keeps an instance grid apart from the core grid, which would leave the tag mesh's
 # VSS an island; both grids put VSS on the same M8 tracks, so each gap is bridged in line.
 set ground [[ord::get_db_block] findNet VSS]
+set tag_west [[[[ord::get_db_block] findInst u_tag] getBBox] xMin]
 set rows {}
 foreach swire [$ground getSWires] {
   foreach box [$swire getWires] {
@@ -61,7 +62,8 @@ dict for {span pieces} $rows {
   for {set index 1} {$index < [llength $pieces]} {incr index} {
     set left [lindex $pieces [expr {$index - 1}] 1]
     set right [lindex $pieces $index 0]
-    if {$right > $left && $right - $left < [ord::microns_to_dbu 5.0]} {
+    if {$right > $left && $left < $tag_west && $right > $tag_west - [ord::microns_to_dbu 2.0] && \
+        $right - $left < [ord::microns_to_dbu 15.0]} {
       odb::dbSBox_create $bridge [[ord::get_db_tech] findLayer M8] $left $bottom $right $top STRIPE
       incr bridges
     }

@@ -6,6 +6,7 @@ set corner $::env(CORNER)
 set stage $::env(ABSTRACT_SOURCE)
 read_timing $corner
 read_db $out/$stage/$level.odb
+set timing_view 1
 read_constraints $main_mode
 set_parasitics
 if {$stage ne "floorplan"} {

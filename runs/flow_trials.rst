@@ -1,0 +1,124 @@
+Flow trials through placement
+=============================
+
+These runs brought the flow of both levels from synthesis to placement. Each entry gives
+the tool's own lines, the cause, the fix and the figures before and after. Figures that
+rest on the fakeram views or on the partition's early abstract are estimates.
+
+Sizes from the first synthesis
+------------------------------
+
+The first synthesis of the full RTL, with the hierarchy kept for the reports and the
+slow-corner LVT and RVT libraries, gave these counts (``build/*/reports/synth_stat_hierarchy.txt``).
+
+============ ========== =========== ===================================
+Level        Cells      Planned     Largest units
+============ ========== =========== ===================================
+``iocb``     92,147     34,000      tracker 46,592, read buffer 18,960
+``iocb_tag`` 41,226     14,000      tag control 16,700, lookup 13,565
+============ ========== =========== ===================================
+
+Both levels are about three times their plan. The outline follows the synthesis, so the
+die came out at 290.3 by 181.4 um (core 286.0 by 177.1 um) instead of the planned 220 by
+138 um::
+
+    outline: synthesis area 26784.3 um2 (top cells 10993.4, top macros 6560.6, tag cells 5016.8, tag macros 4213.4)
+    outline: die 290.304 x 181.440 um, core 285.984 x 177.120 um, iocb_tag 95.364 x 177.120 um at (192.780, 2.160)
+    outline: starting utilisation 52.9%
+
+The east third holds 9,231 um2 of the 26,784, so the partition starts at 56% of its own
+core while the always-on area starts near 50%. Timing-driven placement then brought the
+partition to 77%, where the placer warned of a uniform density above one::
+
+    [INFO GPL-1004] Minimum Feasible Density        1.0000 (cell_area / free_area)
+    [WARNING GPL-1015] High uniform density (>1.00) may cause congestion or legalization issues.
+
+Detailed placement still legalized it (maximum displacement 16.1 um). The partition's
+share of the outline must be revisited when the tag RTL settles, since a third at full
+height leaves it no room for the clock tree and hold buffers.
+
+Partition rails at its outline
+------------------------------
+
+With the partition's rows running to its outline, pdngen dropped the vias of the outer
+rails, which lie half outside the die, and the grid check failed::
+
+    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (6.7800 um, 0.0010 um) for VSS
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The rows now stand 2.16 um inside the partition's outline at the top and bottom. That
+margin is a multiple of both the row height and the M4 pitch, so tag macros flush with the
+core edge keep their pins on the M4 tracks. The partition spans the top's full core
+height, and the top's core margin is the same 2.16 um, so the partition's M4 pins also
+fall on the top's tracks.
+
+Macro placement on the track grid
+---------------------------------
+
+``place_macro`` without ``-exact`` moved the top tag way up to the next track and into
+its neighbour::
+
+    [ERROR MPL-0041] Couldn't place u_way1.u_ram. Found overlap with other macros: u_way0.u_ram.
+
+The flow now rounds each macro's y to the 0.048 um M4 pitch itself and places it exactly,
+and the core height is a multiple of 2.16 um, so a macro flush with the top edge is on
+track too.
+
+The partition's parameters on the black box
+-------------------------------------------
+
+Yosys kept the partition's RTL parameters on the black-box instance, and OpenSTA's
+Verilog reader stopped on them::
+
+    [ERROR STA-0171] build/iocb/synth/iocb.v line 559113, syntax error
+
+Synthesis of the top now removes every parameter from the ``iocb_tag`` instance, since its
+abstract has none.
+
+Joining the two meshes' ground
+------------------------------
+
+The tag mesh is an instance grid over ``u_tag``. pdngen keeps it apart from the core
+grid, so its VSS straps formed an island and the partition's ground pin was left open::
+
+    [WARNING PSM-0039] Unconnected instance u_tag/VSS at location (213.074um, 86.777um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Both grids put VSS on the same M8 tracks, so the flow bridges each gap in line on M8 at
+the partition's west edge (17 bridges). Afterwards::
+
+    pdn: 17 VSS bridges on M8
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VDD_TAG are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+The first version named the grid's instance as ``-instances u_tag``, which pdngen also
+matched against ``u_tag_clock_gate.u_icg`` (PDN-1050). The grid now names the master,
+``-cells iocb_tag``.
+
+Partition timing after placement
+--------------------------------
+
+After detailed placement of ``iocb_tag``, at SS with 5% derates, 10% on the tag
+memories, 27 ps of setup and 8 ps of hold uncertainty, and no timing repair yet:
+
+======== ============ ============== ============
+Mode     Setup WNS    Setup TNS      Hold WNS
+======== ============ ============== ============
+func     -193.8 ps    -130,685 ps    11.7 ps
+shift    6,328.7 ps   0 ps           11.7 ps
+======== ============ ============== ============
+
+Early sign-off on the partition
+-------------------------------
+
+``signoff run signoff/iocb_tag.toml --early`` on the partition's grid passed lock,
+exceptions and constrained. It failed the tap rule, because the grid stage has no taps
+yet, and the port checks, because ``signoff/iocb_tag.toml`` gives no ``[[timing.port]]``
+entry for the partition's ports::
+
+    fail input_delay/func: bist_active, bist_addr[0], bist_addr[1] and 887 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.364] ns as written at SS)
+
+The same run showed that the clock port needs a driver in the sign-off SDC, while the
+timing views must be written without one. The SDC now drives ``clk`` unless the session
+sets ``timing_view``, which only the abstract step does.
