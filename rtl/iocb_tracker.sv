@@ -136,8 +136,9 @@ module iocb_tracker
   localparam int QUEUE = WBQ_ENTRIES;
   localparam int PORTS = TRACKER_ENTRIES + WBQ_ENTRIES;
 
-  // a snoop meets a fetch whose data may already be inside the bridge
-  // at most this many times before it is answered as a miss
+  // A snoop that meets a fetch in flight is compared again up to this many
+  // times, two cycles each, before it is answered as a miss. The read buffer
+  // must report fetch_done within eight cycles of the last data beat.
   localparam int SNOOP_RETRIES = 4;
 
   typedef enum logic [3:0] {
@@ -167,13 +168,6 @@ module iocb_tracker
     Q_REFETCH,
     Q_REFETCH_WAIT
   } queue_state_t;
-
-  typedef enum logic [1:0] {
-    READ_MOVE,
-    READ_DATA,
-    READ_FAIL,
-    READ_LOOKUP
-  } payload_kind_t;
 
   // tracker entries
   entry_state_t          entry_state [TRACKER_ENTRIES];
@@ -266,8 +260,7 @@ module iocb_tracker
   logic [TRACKER_ENTRIES-1:0] payload_grant;
   logic [4:0]            payload_grant_index;
   logic                  payload_go;
-  logic                  payload_valid;
-  payload_kind_t         payload_kind;
+  logic                  payload_fail;
   logic [4:0]            payload_entry;
   logic [4:0]            payload_slot;
   // bits 45 to 41 of the payload row are spare
@@ -679,8 +672,8 @@ module iocb_tracker
 
   // read one payload row a cycle for a move, a write job, a failed check or a lookup
   assign write_job_room = !(write_job_valid & spare_valid)
-                        & !((write_job_valid | spare_valid) & payload_valid & payload_kind == READ_DATA);
-  assign fail_room = !fail_valid & !(payload_valid & payload_kind == READ_FAIL);
+                        & !((write_job_valid | spare_valid) & write_job_push);
+  assign fail_room = !fail_valid & !payload_fail;
   assign lookup_room = !lookup_out_valid & !lookup_next_valid & !lookup_direct & !payload_lookup;
 
   always_comb begin
@@ -714,11 +707,18 @@ module iocb_tracker
     end
   end
 
+  // note the kind of the read, one flag each
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      payload_valid <= 1'b0;
+      move_finish <= 1'b0;
+      write_job_push <= 1'b0;
+      payload_fail <= 1'b0;
+      payload_lookup <= 1'b0;
     end else begin
-      payload_valid <= payload_go;
+      move_finish <= |(payload_grant & entry_needs_move);
+      write_job_push <= |(payload_grant & entry_needs_data);
+      payload_fail <= |(payload_grant & entry_needs_fail);
+      payload_lookup <= |(payload_grant & entry_needs_lookup);
     end
   end
 
@@ -726,16 +726,10 @@ module iocb_tracker
     if (payload_go) begin
       payload_entry <= payload_grant_index;
       payload_slot <= queue_free_index;
-      payload_kind <= payload_kind_t'({|(payload_grant & (entry_needs_fail | entry_needs_lookup)),
-                                       |(payload_grant & (entry_needs_data | entry_needs_lookup))});
     end
   end
 
-  assign move_finish = payload_valid & payload_kind == READ_MOVE;
-  assign payload_lookup = payload_valid & payload_kind == READ_LOOKUP;
-
   // hold up to two write jobs for the engine
-  assign write_job_push = payload_valid & payload_kind == READ_DATA;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -785,7 +779,7 @@ module iocb_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail_valid <= 1'b0;
-    end else if (payload_valid && payload_kind == READ_FAIL) begin
+    end else if (payload_fail) begin
       fail_valid <= 1'b1;
     end else if (fail_go) begin
       fail_valid <= 1'b0;
@@ -793,7 +787,7 @@ module iocb_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (payload_valid && payload_kind == READ_FAIL) begin
+    if (payload_fail) begin
       fail_index <= payload_entry;
       fail_wslot <= payload_wslot;
       fail_bidx <= payload_bidx;
@@ -839,10 +833,11 @@ module iocb_tracker
     aux_free_slot <= done_rslot;
   end
 
-  // lookup port: a new line without a predecessor goes straight from the
-  // allocation stage, every other lookup takes its fields from the payload
-  // A lookup waits while a full line's tag commit to its line is held
-  // back, so that it cannot pass the commit of an earlier write.
+  // lookup port, fed from allocation or from the payload
+  // A new line without a predecessor goes straight from the allocation
+  // stage, and every other lookup reads its fields from the payload. A
+  // lookup waits while a full line's tag commit to its line is held back,
+  // so that it cannot pass the commit of an earlier write.
   assign wr_lookup_valid = lookup_out_valid & !commit_conflict;
   assign lookup_fire = wr_lookup_valid & wr_lookup_ready;
 

@@ -177,7 +177,8 @@ module iocb_tracker_engine
           fire = !collide & wb_rd_ready;
         end
         JOB_MERGE: begin
-          // read both buffers in one cycle, so that their data meet
+          // Each valid waits for the other buffer's ready, so that both reads
+          // are taken in one cycle and their data meet at the merge.
           wb_rd_valid = aux_rd_ready;
           aux_rd_valid = wb_rd_ready;
           fire = wb_rd_ready & aux_rd_ready;
