@@ -676,12 +676,30 @@ module iocb_tracker
   assign fail_room = !fail_valid & !payload_fail;
   assign lookup_room = !lookup_out_valid & !lookup_next_valid & !lookup_direct & !payload_lookup;
 
-  always_comb begin
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      entry_needs_move[i] = entry_state[i] == E_MOVE;
-      entry_needs_data[i] = entry_state[i] == E_DATA;
-      entry_needs_fail[i] = entry_state[i] == E_FAIL;
-      entry_needs_lookup[i] = entry_state[i] == E_LOOKUP;
+  // Keep a flag for each state that waits on a payload read, set by the
+  // same events as the state, so that the arbiter starts from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_needs_move <= '0;
+      entry_needs_data <= '0;
+      entry_needs_fail <= '0;
+      entry_needs_lookup <= '0;
+    end else begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        entry_needs_move[i] <= (entry_state[i] == E_FETCH_WAIT & fetch_done_valid & !fetch_done_queue
+                                & fetch_done_entry == ENTRY_W'(i))
+                             | (entry_needs_move[i] & !payload_grant[i]);
+        entry_needs_data[i] <= (entry_state[i] == E_GRANT_WAIT & rsp_entry & rsp_txnid[5:0] == 6'(i))
+                             | (entry_needs_data[i] & !payload_grant[i]);
+        entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_valid & !wr_result_pass
+                                & wr_result_entry == ENTRY_W'(i))
+                             | (entry_needs_fail[i] & !payload_grant[i]);
+        entry_needs_lookup[i] <= (second_valid & free_index == 5'(i) & second_lookup & !lookup_direct
+                                  & !chain_entry & !chain_queue)
+                               | (entry_state[i] == E_WAIT & release_valid & release_index == 5'(i)
+                                  & entry_lookup[i])
+                               | (entry_needs_lookup[i] & !payload_grant[i]);
+      end
     end
   end
 
