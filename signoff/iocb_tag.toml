@@ -6,6 +6,23 @@ synth = "build/iocb_tag/synth/iocb_tag.v"
 odb = "build/iocb_tag/final/iocb_tag.odb"
 gds = "build/iocb_tag/final/iocb_tag.gds"
 
+# budgets at the partition's edge, set by the top's register-to-register split
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iocb_tag_func.sdc"]
