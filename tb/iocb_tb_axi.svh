@@ -259,6 +259,9 @@
       return;
     end
     b = b_expected.pop_front();
+    if (trace_link) begin
+      say($sformatf("axi: B id %02h resp %0d for the write at %010h", bid, bresp, b.address));
+    end
     if (bid != b.id || bresp != b.resp) begin
       fail($sformatf("B of write %02h at %010h len %0d: got id %02h resp %0d, expected id %02h resp %0d (%0d of %0d lines failed their check)",
                      b.id, b.address, b.len, bid, bresp, b.id, b.resp, b.failed_lines, b.lines.size()));

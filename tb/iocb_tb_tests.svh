@@ -221,7 +221,7 @@
   // tag power off and on under traffic, snoops and dirty tag lines
   task automatic test_power();
     axi_burst write;
-    axi_burst read;
+    axi_burst cold_write;
     axi_burst store;
     bit [39:0] dirty_address;
     bit [39:0] write_address;
@@ -272,13 +272,14 @@
     write_address = 40'h00_2000_1040;
     cold_address = 40'h00_2f00_0000;
     store = write_burst(dirty_address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, 4'h9);
-    read = read_burst(write_address, 1, 1'b0, 4'h0);
+    void'(write_burst(write_address, 1, 1'b1, 1'b0, current_tag(write_address), STROBE_FULL, 4'h0));
     wait_axi_idle(5000);
     home_round_trip = 300;
     fetches_before = home_requests[REQ_READ_UNIQUE];
     fills_before = home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE];
+    // A checked write to a cold block leaves its tag fill outstanding.
     write = write_burst(write_address, 0, 1'b1, 1'b0, current_tag(write_address), STROBE_PARTIAL, 4'h0);
-    read = read_burst(cold_address, 1, 1'b1, current_tag(cold_address));
+    cold_write = write_burst(cold_address, 1, 1'b1, 1'b0, current_tag(cold_address), STROBE_FULL, 4'h0);
     polls = 0;
     while ((home_requests[REQ_READ_UNIQUE] == fetches_before ||
             home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE] == fills_before) && polls < 2000) begin
@@ -286,7 +287,7 @@
       polls++;
     end
     if (polls >= 2000) begin
-      fail("the partial write's fetch or the read's tag fill never reached the home");
+      fail("the partial write's fetch or the cold write's tag fill never reached the home");
     end
     snoop_tag_line(dirty_address);
     foreach (r_expected[index]) begin
@@ -319,7 +320,7 @@
     reg_write(REG_TAG_CTRL, CTRL_RESET);
     tag_domain_open = 1'b0;
     wait_burst(write, 3000);
-    wait_burst(read, 3000);
+    wait_burst(cold_write, 3000);
     wait_home_idle(3000);
     compare_memory(1'b1, 1'b1);
     home_round_trip = 32;
