@@ -1,0 +1,62 @@
+# IOCB
+
+The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for each I/O cluster. It takes AXI4 traffic from the I/O fabric with 4-bit allocation tags on every 16-byte granule, checks device tags against the allocation tags held in memory, merges byte-masked partial writes into the fetched line and its tags, and issues credited CHI-style traffic to the coherent interconnect. The tag engine (`iocb_tag`) is a hardened partition on its own supply, VDD_TAG, which the SoC removes when software runs without tagging; the bridge then carries untagged traffic. A 288-bit display bus passes through in exactly two cycles, and a register ring node on `ring_clk` runs the tag power sequence and a march BIST of all 11 SRAM macros. The target is ASAP7 at 1.1 GHz (clk 0.909 ns at SS, 0.63 V, 100 C).
+
+![Top level after global placement](runs/iocb_place_global.png)
+
+The picture is the top level after global placement in the first flow trial (`runs/flow_trials.rst`): the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit.
+
+## State
+
+The design is not signed off. Both levels synthesize at full size and place, and the testbench runs on the integrated RTL, but several bench runs fail, the design is far over its planned size, and placed timing misses the clock. No clock tree, routing or GDS exists yet. Every miss is listed below and in `signoff/pending`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Read lines per kcycle, round trip 32 | at least 500 | 488.7 | bench `+test=workload`, `runs/trial_bench.rst` |
+| Write lines per kcycle, round trip 32 | at least 500 | 97.6 | bench `+test=workload`, `runs/trial_bench.rst` |
+| Tagged partial writes per kcycle | 500 | 386.3 | bench `+test=workload`, `runs/trial_bench.rst` |
+| Bench runs passing | 10 of 10 | 5 of 10 | `runs/trial_bench.rst` |
+| Synthesized cells, top level | plan 34,000 (placed) | 84,902 | `runs/flow_trials.rst` |
+| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | `runs/flow_trials.rst` |
+| Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | `runs/flow_trials.rst` |
+| Setup WNS after global placement, `iocb` tag_on | about -45 ps | -2,399.7 ps | `runs/flow_trials.rst` |
+| Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
+| SLVT share, IR drop, skew, utilisation | see `signoff/*.limits.toml` | not measured | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` is the file list |
+| `tb/` | Self-checking top-level testbench; `tb/models/` holds the simulation models of the five macro types |
+| `model/` | Reference model used by the bench (`iocb_ref_pkg.sv`) and the Murphi protocol models (`model/murphi/`) |
+| `doc/` | Specification, interface, integration notes and the design review table (reStructuredText) |
+| `constraints/` | SDC of both levels by mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | Sign-off configurations, the locked limits and the open items |
+| `scripts/`, `tests/` | The project's own checks and the test that the floorplan check fails on bad inputs |
+| `runs/` | Run records, the run table and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD, Verilator, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and rumur for the protocol models (`apt-get install rumur`; outside CI).
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command that CI runs: the lock, design and bench checks of both levels, the flow through global placement of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check's test on bad inputs |
+| `make synth`, `make place` | Synthesis and placement of both levels |
+| `make ci-flow` | What CI runs of the flow |
+| `model/run_models.sh` | Both Murphi models (outside CI) |
+| `signoff run signoff/iocb.toml --only bench` | The bench on the RTL |
+
+CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its grid and taps. Mutants join CI once every bench run passes, and coverage at RTL freeze.
+
+## Open items
+
+- Bench runs `power`, `resets`, `cache`, `errors` and `random` fail (stale read tags after commits, and a snoop on a pending partial-write write-back answered without data).
+- The full-line write rate is 97.6 lines per kcycle against 500.
+- Both levels are two to three times their planned cell count: the tracker, the read buffer and the tag control hold most of it.
+- Placed timing misses the clock at both levels; shift mode at the top has a broken path.
+- No clock tree, routing, GDS, scan stitching, power or IR analysis yet.
