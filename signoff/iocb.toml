@@ -61,3 +61,9 @@ name = "iocb_tag"
 lef = "build/iocb_tag/abstract/iocb_tag.lef"
 gds = "build/iocb_tag/final/iocb_tag.gds"
 lib = { slow = "build/iocb_tag/abstract/iocb_tag_slow.lib", typical = "build/iocb_tag/abstract/iocb_tag_typical.lib", fast = "build/iocb_tag/abstract/iocb_tag_fast.lib" }
+
+# the peak window: tagged partial writes at full rate, pass-through at half toggle
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

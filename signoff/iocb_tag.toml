@@ -51,3 +51,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+# the peak window: tagged partial writes at full rate, pass-through at half toggle
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
