@@ -540,10 +540,14 @@ module iocb_tracker
     end
   end
 
-  // decide the path of the new line
-  assign second_lookup = second_tagged & (second_check | second_update);
-  assign second_merge = second_tagged & !second_full;
-  assign second_commit = second_tagged & second_full & second_update;
+  // decide the path of the new line a cycle ahead
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      second_lookup <= first_tagged & (first_check | first_update);
+      second_merge <= first_tagged & !first_full;
+      second_commit <= first_tagged & first_full & first_update;
+    end
+  end
 
   always_comb begin
     if (second_lookup) begin
@@ -674,7 +678,7 @@ module iocb_tracker
   assign write_job_room = !(write_job_valid & spare_valid)
                         & !((write_job_valid | spare_valid) & write_job_push);
   assign fail_room = !fail_valid & !payload_fail;
-  assign lookup_room = !lookup_out_valid & !lookup_next_valid & !lookup_direct & !payload_lookup;
+  assign lookup_room = !lookup_out_valid & !lookup_next_valid & !payload_lookup;
 
   // Keep a flag for each state that waits on a payload read, set by the
   // same events as the state, so that the arbiter starts from flops.
