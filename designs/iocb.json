@@ -91,7 +91,8 @@
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "iocb_tag"
   ],
   "platform": "asap7",
   "flow": {
