@@ -254,6 +254,7 @@ module iocb_tracker
   logic                  chain_queue;
   logic [4:0]            chain_index;
   logic [4:0]            queue_free_count;
+  logic [4:0]            queue_free_next;
 
   // payload reads
   logic [TRACKER_ENTRIES-1:0] payload_request;
@@ -655,16 +656,19 @@ module iocb_tracker
     end
   end
 
-  // count free queue entries, so that a move is granted on registered state
+  // count free queue entries, and decide a cycle ahead whether a move can
+  // be granted, so that the payload arbiter starts from flops
+  assign queue_free_next = queue_free_count + {4'b0, complete_queue} - {4'b0, move_finish};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_free_count <= 5'(QUEUE);
+      queue_available <= 1'b1;
     end else begin
-      queue_free_count <= queue_free_count + {4'b0, complete_queue} - {4'b0, move_finish};
+      queue_free_count <= queue_free_next;
+      queue_available <= queue_free_next > {4'b0, |(payload_grant & entry_needs_move)};
     end
   end
-
-  assign queue_available = queue_free_count > {4'b0, move_finish};
   assign queue_free_onehot = queue_free & (~queue_free + 1'b1);
 
   always_comb begin
