@@ -161,7 +161,6 @@ module iocb_rbuf
 
   // slot allocation
   logic                  rq_space;
-  logic                  lookup_space;
   logic                  read_room;
   logic                  read_wants_slot;
   logic                  fetch_room;
@@ -181,17 +180,21 @@ module iocb_rbuf
   logic                  rq_push;
   logic                  rq_pop;
 
-  // lookup queue
-  lookup_t               lookup_entry [2];
-  logic [1:0]            lookup_count;
-  logic                  lookup_wr_ptr;
-  logic                  lookup_rd_ptr;
+  // tag lookups in return order
+  lookup_t               lookup_out;
+  logic                  lookup_out_valid;
+  logic [POSITION_W-1:0] look;
+  logic [POSITION_W:0]   look_count;
+  logic                  look_due;
+  logic                  look_tagged;
+  logic                  look_step;
   logic                  lookup_push;
-  logic                  lookup_pop;
+  logic                  lookup_open;
   logic [SLOT_W:0]       lookups_open;
 
   // per-position state, where a fetch keeps its tracker entry in the tag bits
   read_line_t            line_at [POSITIONS];
+  logic [LINE_W-1:0]     line_addr [POSITIONS];
   logic                  line_skip [POSITIONS];
   logic [1:0]            low_arrived [POSITIONS];
   logic                  low_fetch [POSITIONS];
@@ -366,13 +369,12 @@ module iocb_rbuf
 
   // take read positions in order, skipping one that a fetch holds
   assign tail_free = low_free[tail];
-  assign window_space = used != (POSITION_W+1)'(POSITIONS);
+  assign window_space = (used != (POSITION_W+1)'(POSITIONS)) & (look_count != (POSITION_W+1)'(POSITIONS));
   assign skip_new = rd_req_valid & window_space & ~tail_free;
 
   // share slots and requests between reads and fetches, alternating when both wait
   assign rq_space = rq_count != 2'd2;
-  assign lookup_space = lookup_count != 2'd2;
-  assign read_room = window_space & tail_free & (rd_req_error | (rq_space & (~rd_req_tagged | lookup_space)));
+  assign read_room = window_space & tail_free & (rd_req_error | rq_space);
   assign read_wants_slot = rd_req_valid & read_room;
   assign fetch_room = rq_space & (fetch_again | fetch_slot_valid);
   assign fetch_wants = fetch_valid & fetch_room;
@@ -427,40 +429,45 @@ module iocb_rbuf
   assign rq_txnid = {{(TXNID_W-SLOT_W){1'b0}}, rq_entry[rq_rd_ptr].slot};
   assign rq_line = rq_entry[rq_rd_ptr].line;
 
-  // queue tag lookups of tagged reads
-  assign lookup_push = read_go & ~rd_req_error & rd_req_tagged;
-  assign lookup_pop = (lookup_count != 2'd0) & lookup_ready;
+  // Send a tagged line's lookup only once its first data beat is in, in return order. The home orders the
+  // read's data after every write request of the line ahead of it, whose tags commit only when its data
+  // leaves, so a lookup made when the data arrives sees the tags that belong to that data.
+  assign look_tagged = line_at[look].tagging & ~line_skip[look];
+  assign look_due = (look_count != '0) & (~look_tagged | low_arrived[look][0]);
+  assign look_step = look_due & (~lookup_out_valid | lookup_ready);
+  assign lookup_push = look_step & look_tagged;
+  assign lookup_open = read_go & ~rd_req_error & rd_req_tagged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_count <= 2'd0;
-      lookup_wr_ptr <= 1'b0;
-      lookup_rd_ptr <= 1'b0;
+      look <= '0;
+      look_count <= '0;
+      lookup_out_valid <= 1'b0;
       lookups_open <= '0;
     end else begin
-      lookup_count <= lookup_count + {1'b0, lookup_push} - {1'b0, lookup_pop};
-      lookup_wr_ptr <= lookup_wr_ptr ^ lookup_push;
-      lookup_rd_ptr <= lookup_rd_ptr ^ lookup_pop;
-      lookups_open <= lookups_open + (SLOT_W+1)'(lookup_push) - (SLOT_W+1)'(result_valid);
+      look <= look + POSITION_W'(look_step);
+      look_count <= look_count + (POSITION_W+1)'(read_go | skip_new) - (POSITION_W+1)'(look_step);
+      if (~lookup_out_valid | lookup_ready) begin
+        lookup_out_valid <= lookup_push;
+      end
+      lookups_open <= lookups_open + (SLOT_W+1)'(lookup_open) - (SLOT_W+1)'(result_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (lookup_push && lookup_wr_ptr == 1'(e)) begin
-        lookup_entry[e].slot <= {1'b0, tail};
-        lookup_entry[e].line <= rd_req_line;
-        lookup_entry[e].devtag <= rd_req_devtag;
-        lookup_entry[e].check <= rd_req_check;
-      end
+    if (lookup_push) begin
+      lookup_out.slot <= {1'b0, look};
+      lookup_out.line <= line_addr[look];
+      lookup_out.devtag <= line_at[look].devtag;
+      lookup_out.check <= line_at[look].check;
     end
   end
 
-  assign lookup_valid = lookup_count != 2'd0;
-  assign lookup_slot = lookup_entry[lookup_rd_ptr].slot;
-  assign lookup_line = lookup_entry[lookup_rd_ptr].line;
-  assign lookup_devtag = lookup_entry[lookup_rd_ptr].devtag;
-  assign lookup_check = lookup_entry[lookup_rd_ptr].check;
+  assign lookup_valid = lookup_out_valid;
+  assign lookup_slot = lookup_out.slot;
+  assign lookup_line = lookup_out.line;
+  assign lookup_devtag = lookup_out.devtag;
+  assign lookup_check = lookup_out.check;
   assign tag_busy = lookups_open != '0;
 
   // advance the return order, keeping a position until its line has been read out
@@ -493,6 +500,7 @@ module iocb_rbuf
         line_at[p].tagging <= rd_req_tagged & ~rd_req_error;
         line_at[p].check <= rd_req_check;
         line_at[p].devtag <= rd_req_devtag;
+        line_addr[p] <= rd_req_line;
       end
     end
   end
@@ -770,6 +778,6 @@ module iocb_rbuf
   assign axi_ruser = out_beat.user;
 
   assign busy = ~&low_free | ~&high_free | head_valid | cur_valid | flight_valid | out_valid
-                | (rq_count != 2'd0) | (lookup_count != 2'd0) | fetch_done_q;
+                | (rq_count != 2'd0) | (look_count != '0) | lookup_out_valid | fetch_done_q;
 
 endmodule
