@@ -73,7 +73,7 @@ build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb flow/tapcell.tcl
 build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb flow/scan_swap.tcl
 	$$(call run,scan swap $(1),build/$(1)/logs/scan.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl)
 
-build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb flow/place_global.tcl $$(CONSTRAINTS)
+build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl) $$(CONSTRAINTS)
 	$$(call run,global placement $(1),build/$(1)/logs/place_global.log,env LEVEL=$(1) $$(OPENROAD) flow/place_global.tcl)
 
 build/$(1)/place_detail/$(1).odb: build/$(1)/place_global/$(1).odb flow/place_detail.tcl
@@ -119,19 +119,20 @@ check-floorplan:
 	$(call run,check floorplan iocb_tag,$(TAG)/logs/check_floorplan.log,env LEVEL=iocb_tag STAGE=place_detail $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call run,check floorplan iocb,$(TOP)/logs/check_floorplan.log,env LEVEL=iocb STAGE=place_detail $(OPENROAD) scripts/check_floorplan.tcl)
 
-# What CI runs: the top through global placement on an early abstract of the partition
+# What CI runs: the top through global placement on an early abstract of the partition,
+# written from its grid and taps
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(THREADS) synth && \
-	$(MAKE) --no-print-directory ABSTRACT_SOURCE=pdn abstract && \
-	$(MAKE) --no-print-directory ABSTRACT_SOURCE=pdn $(TOP)/reports/timing_place_global.txt && \
-	env LEVEL=iocb_tag STAGE=pdn $(OPENROAD) scripts/check_floorplan.tcl > $(TAG)/logs/check_floorplan_ci.log 2>&1 && \
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=tap abstract && \
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=tap $(TOP)/reports/timing_place_global.txt && \
+	env LEVEL=iocb_tag STAGE=tap $(OPENROAD) scripts/check_floorplan.tcl > $(TAG)/logs/check_floorplan_ci.log 2>&1 && \
 	env LEVEL=iocb STAGE=place_global $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan_ci.log 2>&1 || \
 	{ echo "ci-flow failed"; exit 1; }; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # The floorplan check must fail on broken settings
-test-flow:
+test-flow: $(TAG)/pdn/iocb_tag.odb $(TOP)/pdn/iocb.odb
 	bash tests/check_floorplan_catches.sh
 
 clean-flow:

@@ -2,6 +2,13 @@
 source flow/common.tcl
 load_checkpoint place_global
 
+# Release the cells that the floorplan placed beside their pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[odb::dbBoolProperty_find $inst preplaced] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,11 @@ read_constraints $main_mode
 set_parasitics
 set_level_layers
 
+# Place the clamps and the pass-through registers beside their pins, on whole rails
+if {$level eq "iocb"} {
+  source flow/iocb/preplace.tcl
+}
+
 # Hold SLVT back for timing repair
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
@@ -32,6 +37,20 @@ free_scan_enable
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Keep the clamp gates as they are from here on
+# Repair must buffer the clamp-enable nets, which it refuses at a dont_touch pin, so the
+# gates are marked only now, each back on the cell that the RTL instantiates.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_iso\..*u_clamp_(and|or)$} [$inst getName] -> kind]} continue
+  set master [[ord::get_db] findMaster [string toupper $kind]2x2_ASAP7_75t_R]
+  if {[$inst getMaster] ne $master} {
+    puts "place: [$inst getName] back from [[$inst getMaster] getName]"
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch 1
+}
+
 report_design_area
 
 save_checkpoint place_global

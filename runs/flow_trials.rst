@@ -122,3 +122,54 @@ entry for the partition's ports::
 The same run showed that the clock port needs a driver in the sign-off SDC, while the
 timing views must be written without one. The SDC now drives ``clk`` unless the session
 sets ``timing_view``, which only the abstract step does.
+
+Placement regions for the clamps
+--------------------------------
+
+The clamps and the second pass-through stage were first held to the always-on channel by
+inclusive regions, with the first stage in a strip at the west edge. The placer diverged
+at once on the small clamp region::
+
+    [INFO GPL-0032] ---- Initialize Region: clamps
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan. Re-run with a smaller init_density_penalty value.
+
+The floorplan now places each clamp gate beside the partition output that it clamps, and
+each pass-through register level with its pin, fixed through global placement. Detailed
+placement releases and legalizes them. The tracker payload moved from the west edge to the
+south edge, flush, to leave the west edge to the first stage.
+
+The ground bridge after an outline change
+-----------------------------------------
+
+When the RTL shrank, the outline moved the partition's west edge, and the always-on mesh
+then ended 6 um short of it instead of 3 um. The bridge rule, which took gaps under 5 um,
+found none, and ``u_tag/VSS`` was open again (PSM-0039). A bridge is now drawn wherever a
+VSS gap on one M8 track spans the partition's west edge, up to 15 um.
+
+Scan enable in the flow's sessions
+----------------------------------
+
+In the shift mode, with ``scan_en`` held at 1, OpenSTA passed no clock through the tag
+clock gate, and the check of the first top placement found unconstrained endpoints. A
+generated clock on the gate's output made ``report_checks`` run for over 30 minutes
+without an end, so it was dropped. The flow's own sessions now leave ``scan_en`` free
+(shift timing only, and the placement repair, which otherwise skips a net under case
+analysis and left the enable unbuffered at 70 ns). The committed constraints still hold it
+by case analysis, as sign-off does.
+
+The partition's four scan outputs stay unconstrained in shift, because the partition ties
+them until its chains are stitched and its abstract gives them no arc. The timing step
+accepts exactly those four ports in that mode.
+
+First top placement
+-------------------
+
+The first top placement (before the fixes above) took 1,157 s in global placement, most of
+it in the two timing-driven repair passes over 92,000 cells. Its worst paths were:
+
+* ``u_regs.clamp_close`` through the clamps to ``scan_out[9]``, -2,400 ps, because the
+  functional modes gave the scan ports the 3 ns shift budget. They now get half a period.
+* ``u_tracker.u_engine.job_beat`` to ``u_tracker.payload_kind[0]``, -1,022 ps, a logic
+  depth in the tracker that placement cannot close.
+* ``ring_clk`` in the ring port group, which gave the clock port an input delay
+  (STA-0441). The group now names ``ring_in_*`` and ``ring_out_*`` only.

@@ -307,7 +307,7 @@ if {$level eq "iocb"} {
       fail "u_tag/$name drives [$clamp getName] ([[$clamp getMaster] getName]), not a clamp gate"
       continue
     }
-    if {![$clamp isDoNotTouch]} {
+    if {$stage ni {floorplan pdn tap scan} && ![$clamp isDoNotTouch]} {
       fail "clamp [$clamp getName] is not kept as it is (dont_touch)"
     }
     if {[$clamp isPlaced]} {
@@ -318,6 +318,31 @@ if {$level eq "iocb"} {
     }
   }
   pass "$outputs partition outputs checked for their clamp gates"
+
+  # Pass-through: first stage at the west edge, second in the channel
+  set strays 0
+  foreach inst $cells {
+    if {![$inst isPlaced] || ![string match DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[regexp {^u_passthru\.stage1} [$inst getName]]} {
+      set distance [um [expr {[$box xMin] - [$core xMin]}]]
+    } elseif {[regexp {^u_passthru\.disp_out} [$inst getName]]} {
+      set distance [um [expr {$tag_west - [$box xMax]}]]
+    } else {
+      continue
+    }
+    if {$distance < 0 || $distance > 25.0} {
+      incr strays
+      if {$strays <= 5} {
+        fail [format "pass-through register %s stands %.1f um from its edge" [$inst getName] $distance]
+      }
+    }
+  }
+  if {$strays} {
+    fail "$strays pass-through registers away from their edges"
+  } else {
+    pass "pass-through registers at the west edge and in the channel"
+  }
 }
 
 # Threshold mix: SLVT in at most a quarter of the cells

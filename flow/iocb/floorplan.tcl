@@ -44,52 +44,14 @@ set rbuf_x [expr {$wbuf_x - $data_width}]
 place_at $rbuf_data0 $rbuf_x [expr {$core_top - $data_height}] R0
 place_at $rbuf_data1 $rbuf_x [expr {$core_top - 2.0 * $data_height}] R0
 
-# Tracker payload flush with the west edge, facing the tracker
+# Tracker payload flush with the south edge, facing east into the tracker
+# The west edge is left to the first pass-through stage.
 set payload [find_macro fakeregfile_32x46 u_tracker.u_payload.u_ram]
-place_at $payload $core_margin [expr {($core_margin + $core_top - [macro_height $payload]) / 2.0}] MY
+place_at $payload [expr {$core_margin + 30.0}] $core_margin MY
 
 # Remove rows under the macros and their halo
 cut_rows -halo_width_x 2 -halo_width_y 2
 
-# Keep cells to their strips: the clamps and the second pass-through stage in the channel,
-# the first pass-through stage at the west edge
-# The regions are inclusive, so other always-on cells may share them.
-proc keep_in_strip {name left right patterns} {
-  global core_margin core_top
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_margin] \
-    [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {!$count} {
-    error "strip $name: no cell matches $patterns"
-  }
-  puts [format "strip: %-14s %4d cells in x %.2f-%.2f um" $name $count $left $right]
-  return $count
-}
-set channel_left [expr {$wbuf_east + 2.0}]
-set channel_right [expr {$tag_x - 0.5}]
-keep_in_strip clamps $channel_left $channel_right {u_iso.*.u_clamp_and u_iso.*.u_clamp_or}
-keep_in_strip passthru_out $channel_left $channel_right {u_passthru.disp_out*}
-keep_in_strip passthru_in $core_margin [expr {$core_margin + 16.0}] {u_passthru.stage1*}
-
-# Keep the clamp gates as they are
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_iso\..*u_clamp_(and|or)$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 
 # Ports by interface
 # AXI4 south and the link north, both clear of the partition, which blocks M5; ring, test,
@@ -119,6 +81,7 @@ if {[llength $unplaced]} {
   error "ports with no side: [lrange $unplaced 0 9]"
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
 
 report_design_area
 save_checkpoint floorplan
