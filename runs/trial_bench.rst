@@ -1,7 +1,7 @@
 Testbench on the first integrated RTL
 =====================================
 
-The testbench ran on the integrated RTL of both levels with Verilator, ten runs at a clk period of 0.909 ns and a downstream round trip of 32 cycles. The runs that fail stay in the list and are open items in the sign-off's pending list.
+The testbench ran on the integrated RTL of both levels with Verilator, eleven runs at a clk period of 0.909 ns and a downstream round trip of 32 cycles, through ``signoff run signoff/iocb.toml --only lock,design,bench``. The runs took about 7 s of simulation together. The runs that fail stay in the list and are an open item in the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -11,18 +11,20 @@ The testbench ran on the integrated RTL of both levels with Verilator, ten runs 
      - What the bench saw
    * - ``workload``
      - pass
-     - reads 488.7 and full-line writes 97.6 lines per kcycle, missing write stream 107.3, tagged partial writes 386.3
-   * - ``same_line``, ``tag_order``, ``snoops``, ``bist``
+     - reads 488.7 and full-line writes 97.6 lines per kcycle, missing write stream 488.3 and 107.3, tagged partial writes 386.3
+   * - ``same_line``, ``tag_order``, ``errors``, ``bist``
      - pass
      -
-   * - ``power``, ``cache``, ``errors``
+   * - ``power``, ``cache``
      - fail
-     - with tagging on, a read returns allocation tags older than the newest committed ones, for example ``got resp 0 user 88 ..., newest line gives resp 0 user 44``
-   * - ``resets``
+     - with tagging on, a read returns allocation tags older than the newest committed ones, for example ``got resp 0 user dd ..., newest line gives ...``, sometimes after the write's B response
+   * - ``resets``, ``random +seed=2``
      - fail
-     - the same stale read tags after a reset in mid-traffic
-   * - ``random``
+     - the same stale read tags in mid-traffic
+   * - ``snoops``, ``random +seed=1``
      - fail
-     - ``SnpResp for line 0020002b00, which the bridge owns for a partial write (expected SnpRespData)``, then write-back data sent after the snoop took the line
+     - a SnpUnique of one owned line makes a different pending write-back send WriteDataCancel and refetch, and the snooped line's own write-back then sends CopyBackWrData: ``write-back of line 0020007a80 sends data after a snoop took the line (expected WriteDataCancel)``
 
-The write rate of 97.6 lines per kcycle misses the goal of 500. The workload run passes because the bench reports the figure and the goal is judged by the sign-off's goals check, which runs with the whole sign-off.
+The bench offers a W beat in every cycle of the throughput phase, and the bridge accepted 378 of 2,000, so the write rate is the design's. The workload run passes because the bench only reports the figures, and the goals of 500 lines per kcycle are judged by the sign-off's goals check, which runs with the whole sign-off.
+
+The tracker reached 500 lines per kcycle for full, tagged full and tagged partial writes in its own unit bench with a 32-cycle round trip, so the loss is in the integration: the AXI slave's write path, the write buffer's read arbitration, or the tag partition's write lookups. That is not traced yet.
