@@ -135,5 +135,10 @@ ci-flow:
 test-flow: $(TAG)/pdn/iocb_tag.odb $(TOP)/pdn/iocb.odb
 	bash tests/check_floorplan_catches.sh
 
+# Protocol models, outside CI (needs rumur)
+.PHONY: model
+model:
+	bash model/run_models.sh
+
 clean-flow:
 	rm -rf $(TAG) $(TOP)
