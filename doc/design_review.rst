@@ -19,37 +19,37 @@ First review
      - A tagged partial write held its tracker entry over the fetch and the write-back grant, about 2R + 14 cycles, so 32 entries gave 410 to 444 lines per kcycle at R = 32 against 500.
      - High
      - Once the fetched line has arrived, the entry passes to one of 24 write-back queue entries, matched like the tracker, so each lives one round trip (Throughput and sizing).
-     - ``+test=workload``, partial-write phase at R = 32 (planned)
+     - ``+test=workload``, partial-write phase at R = 32 (passes on the first integrated RTL)
    * - O2
      - Two writes to one line on consecutive cycles both missed the one-cycle match, because the first entry's address was written a cycle later. Both fetched and merged, and the later write-back erased the earlier one's bytes.
      - High
      - The new line is also compared with the line allocated in the previous cycle, and a matching line waits behind the youngest matching entry (Tracker match).
-     - Pipeline model, and ``+test=same_line`` with the same and with different IDs (planned)
+     - Pipeline model, and ``+test=same_line`` with the same and with different IDs (passes on the first integrated RTL)
    * - O3
      - With no table of pending fills, four lines of one block sent four fills, one tag line could fill two ways, and a set was rewritten from a copy 40 cycles old.
      - High
      - A fill table of 8 entries is matched on the tag-line address. A second miss waits on the fill, the victim is reserved at the first miss, and every set change is a read-modify-write interlocked per set.
-     - ``+test=cache`` (cold streams and set conflicts), and the home model's assertion that the bridge writes back or gives up only tag lines it holds unique (planned)
+     - ``+test=cache`` (cold streams and set conflicts), and the home model's assertion that the bridge writes back or gives up only tag lines it holds unique (``cache`` fails on the first integrated RTL)
    * - O4
      - The peak mixed full-rate reads with full-rate partial writes, which needs 200% of RXDAT and 150% of TXREQ, and the fetched line had no place to stay.
      - High
      - The fetched line takes a read-buffer slot, the merge happens on the way to TXDAT, and the peak phase is partial writes alone.
-     - ``+test=workload``, peak phase, whose window gives the sign-off power (planned)
+     - ``+test=workload``, peak phase, whose window gives the sign-off power (passes on the first integrated RTL)
    * - O5
      - The cached tag word and the tags on data beats were two copies with separate owners, so a tag-only store could be undone by a later merge or contradicted on RUSER.
      - High
      - Tags change at the home only by WriteBackTag, write data never updates tags, and a tag line held by the bridge is the only copy that checks, RUSER and merges use.
-     - Message model, and ``+test=tag_order`` (planned)
+     - Message model, and ``+test=tag_order`` (passes on the first integrated RTL)
    * - O6
      - At full rate the tag macros had no free cycle, so a tag-line snoop could wait for the length of a DMA, and fills and updates had no slot.
      - Medium
      - Each direction reuses its last tag word within a 256-byte block. Macro cycles go to snoops, then fills, write-backs and updates, then lookups (Tag cache).
-     - ``+test=snoops``, tag-line snoops inside full-rate streams with a bound of 64 cycles (planned)
+     - ``+test=snoops``, tag-line snoops inside full-rate streams with a bound of 64 cycles (``snoops`` fails on the first integrated RTL)
    * - O7
      - A missing write stream beside a full read stream needs more than RXDAT carries, since each tag fill takes a beat.
      - Medium
      - Reads take their tags from the data on a miss. The target is met with the write stream's tag lines resident, and 444 lines per kcycle is stated for the missing case (Link load).
-     - ``+test=workload``, both figures (planned)
+     - ``+test=workload``, both figures (passes on the first integrated RTL)
    * - O8
      - RXDAT beats of two lines interleaved (A0, B0, A1, B1) broke the two-macro interleave of the read buffer and halved AXI R.
      - Medium
@@ -59,17 +59,17 @@ First review
      - Closing the clamps under a merge, fill or snoop in flight lost its result, left a line owned and hung the next snoop. No software delay covers an unbounded round trip.
      - High
      - The hardware closes the clamps only when the tag domain is idle, moves tag-line snoops to the always-on responder in the same cycle, and reports CLAMPS_CLOSED.
-     - ``+test=power``, close requested with a partial write, a fill and a tag-line snoop outstanding (planned)
+     - ``+test=power``, close requested with a partial write, a fill and a tag-line snoop outstanding (``power`` fails on the first integrated RTL)
    * - L2
      - The restore waited for DIR_INIT_DONE behind a closed clamp, and no step released the tag reset. An OR clamp would report ready at once, and tagging would start on a random directory.
      - High
      - Software holds the tag reset with the clock running, opens the clamps with tagging disabled, releases the reset, polls DIR_INIT_DONE and then enables tagging. Every output has a clamp value, and a BIST flag clamps to fail.
-     - ``+test=power``, and the four-state exit simulation (planned)
+     - ``+test=power``, and the four-state exit simulation (``power`` fails on the first integrated RTL)
    * - L3
      - The power-state controls were ring registers, so a ring reset alone in mid-traffic closed the clamps under a merge and reset the tag domain with dirty tag lines.
      - High
      - The controls are ``clk`` registers reset only by ``rst_n``, written through a handshake that either reset clears on both sides.
-     - ``+test=resets``, ``ring_rst_n`` alone in mid-traffic with dirty tag lines and in each cycle of a register transfer (planned)
+     - ``+test=resets``, ``ring_rst_n`` alone in mid-traffic with dirty tag lines and in each cycle of a register transfer (``resets`` fails on the first integrated RTL)
    * - L4
      - The clamp enable is a scan flop, so in shift it toggled and clamped the tag chains' outputs, and the tag clock gate's enable came from scan flops too.
      - High
@@ -79,7 +79,7 @@ First review
      - ``rst_n`` cleared the pass-through stages, so the display bus lost beats during a reset although it cannot refuse them.
      - High
      - The two stages have no reset, and neither reset affects ``disp_``.
-     - ``+test=resets`` with display traffic, and the pass-through latency assertion in every run (planned)
+     - ``+test=resets`` with display traffic, and the pass-through latency assertion in every run (``resets`` fails on the first integrated RTL)
    * - B1
      - With fakeram pins on one M4 edge, two tag columns facing west put 417 way signals through a 12 um gap (81% of its tracks), and four buffer macros facing one channel needed 215 um of edge in a 138 um core.
      - High
@@ -104,7 +104,7 @@ First review
      - A peak phase with reads at full rate needs 200% of RXDAT, as in O4, which would have put the IR check at half the port activity.
      - Medium
      - The peak phase is partial writes alone. The read and full-line write phase is measured too, and the larger power is signed off.
-     - ``+test=workload``, both phases and their power (planned)
+     - ``+test=workload``, both phases and their power (passes on the first integrated RTL)
 
 Second review
 -------------
@@ -122,32 +122,32 @@ Second review
      - A snoop that hits a line whose write-back waits for CompDBIDResp either deadlocks, when the bridge holds the snoop until the grant that the home holds back, or loses data, when the merged line is given away and the write-back then overwrites the other agent's write.
      - High
      - The bridge answers at once with SnpRespData of the line as fetched. When CompDBIDResp comes it sends two WriteDataCancel beats, fetches the line again with ReadUnique into the same slot and repeats the write-back (IOCB interface, Snoops).
-     - Message and pipeline models, and ``+test=snoops``, data-line snoops on pending write-backs with another agent's write (planned)
+     - Message and pipeline models, and ``+test=snoops``, data-line snoops on pending write-backs with another agent's write (``snoops`` fails on the first integrated RTL)
    * - S2
      - The allocation tags that a full-line write carries with a tag update were never stored, because write data never updates tags and no commit was made.
      - High
      - A full-line write with a tag update holds the tag line unique from its check and commits its tags to the cached word in the cycle in which its first data beat goes to TXDAT.
-     - Message model, and ``+test=tag_order`` (planned)
+     - Message model, and ``+test=tag_order`` (passes on the first integrated RTL)
    * - S3
      - A tag line could be evicted between a partial write's check and its tag commit, so the commit had no line to go to.
      - High
      - Pinned ways are not chosen as victims. A snooped pinned line keeps its way reserved, and the commit fetches it again with ReadTagUnique first. The data and tags of that line then become visible at different times at the home, which stands as a weakness (see N2).
-     - Message and pipeline models, and ``+test=tag_order``, a tag-line snoop between a partial write's check and its commit (planned)
+     - Message and pipeline models, and ``+test=tag_order``, a tag-line snoop between a partial write's check and its commit (passes on the first integrated RTL)
    * - S4
      - Tag-line snoops could be lost while the tag domain was restored, when they reached a domain whose clamps were closed or whose directory was still being cleared.
      - High
      - The always-on responder stays selected from the close until TAG_ENABLE is set after DIR_INIT_DONE.
-     - ``+test=power`` with snoops during the restore (planned)
+     - ``+test=power`` with snoops during the restore (``power`` fails on the first integrated RTL)
    * - S5
      - The last-tag-word registers could pass a check against stale tags after a commit, snoop, eviction or tag reset had changed the line.
      - High
      - Both registers are updated or invalidated on every commit, snoop, eviction and tag reset, lookups in flight included.
-     - ``+test=tag_order`` (snoop and eviction, then a checked read) and ``+test=snoops`` (planned)
+     - ``+test=tag_order`` (snoop and eviction, then a checked read) and ``+test=snoops`` (``snoops`` fails on the first integrated RTL)
    * - S6
      - Tag updates used every tag-macro cycle. Four commits to one block made four read-modify-writes, 8 macro cycles in every 8, with the lookups still to serve.
      - Medium
      - Commits to one tag line collect in a write-side register that is written once per 256-byte block and that lookups, snoops and evictions see, so a stream needs 3 macro cycles in 8 (Tag cache).
-     - ``+test=workload``, partial-write phase at 500 lines per kcycle (planned)
+     - ``+test=workload``, partial-write phase at 500 lines per kcycle (passes on the first integrated RTL)
 
 Found after the reviews
 -----------------------
@@ -167,24 +167,24 @@ These faults were found while the specification's budgets were derived and the u
      - Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream takes every cycle, so the response to a snoop of a dirty tag line and the data of a tag write-back wait as long as the stream runs.
      - Medium
      - Open. Proposed: hold back the next tracker credit reservation while a tag beat waits, at one TXDAT cycle for each tag beat.
-     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (planned)
+     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (``snoops`` fails on the first integrated RTL)
    * - N2
      - After a snoop takes a pinned tag line, the write completes once its data is sent, before the refetched line has its tags. A read or checked access issued after the B response can then miss and take the home's old tags.
      - High
      - Open. Proposed: a lookup that matches a fill with a pending commit waits for the commit.
-     - ``+test=tag_order``, a tag-line snoop between a partial write's check and commit, then a checked read after B (planned)
+     - ``+test=tag_order``, a tag-line snoop between a partial write's check and commit, then a checked read after B (passes on the first integrated RTL)
    * - N3
      - ``rst_n`` reaches the ports through a three-stage synchronizer, so they could accept transfers for up to three cycles after the pin fell, while the interface stated that they were idle from that cycle.
      - Low
      - The IOCB interface now states that the internal reset is asserted from the third rising edge of ``clk`` with ``rst_n`` low, and the ports are idle from then.
-     - ``+test=resets``, with the port checks in every run (planned)
+     - ``+test=resets``, with the port checks in every run (``resets`` fails on the first integrated RTL)
    * - N4
      - A missing write stream with tag updates evicts a dirty tag line with each fill, which adds a WriteBackTag to TXREQ and brings the rate to 400 lines per kcycle, not 444.
      - Low
      - None needed. The specification states both rates, and 444 holds for check-only writes (Link load).
-     - ``+test=workload``, missing-stream phase (planned)
+     - ``+test=workload``, missing-stream phase (passes on the first integrated RTL)
    * - N5
      - A tag-line snoop handed to the partition in the cycle in which the clamps closed lost its response, and the home waited for it.
      - High
      - The close also waits until the link holds no tag-line snoop for the partition (Tag power sequence).
-     - ``+test=power``, close requested with a tag-line snoop outstanding (planned)
+     - ``+test=power``, close requested with a tag-line snoop outstanding (``power`` fails on the first integrated RTL)
