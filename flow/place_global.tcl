@@ -32,6 +32,12 @@ puts [format "place: cells %.1f um2, macros %.1f um2, core %.1f um2, density %.2
 
 global_placement -timing_driven -density $density
 
+# Keep the display outputs unbuffered
+# Each bit runs from its second stage over the partition on M6, where no always-on cell may sit.
+if {$level eq "iocb"} {
+  set_dont_touch [get_nets disp_out*]
+}
+
 # Buffer the ports, the scan enable and long and heavy nets
 free_scan_enable
 buffer_ports

@@ -54,11 +54,12 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 
 
 # Ports by interface
-# AXI4 south and the link north, both clear of the partition, which blocks M5; ring, test,
-# clocks, resets and the display input west.
-set aon_right [expr {$tag_x - 1.0}]
-set_io_pin_constraint -pin_names [ports_matching {axi_*} {}] -region bottom:$core_margin-$aon_right
-set_io_pin_constraint -pin_names [ports_matching {chi_*} {}] -region top:$core_margin-$aon_right
+# AXI4 south and the link north, clear of the macros flush with those edges, whose port
+# buffers would find no rows there; ring, test, clocks, resets and the display input west.
+set axi_right [expr {$wbuf_east - [macro_width $wbuf_mask] - 1.0}]
+set chi_right [expr {$rbuf_x - 1.0}]
+set_io_pin_constraint -pin_names [ports_matching {axi_*} {}] -region bottom:$core_margin-$axi_right
+set_io_pin_constraint -pin_names [ports_matching {chi_*} {}] -region top:$core_margin-$chi_right
 set west_names [ports_matching {clk ring_clk rst_n ring_rst_n scan_* test_mode ring_* disp_in*} {}]
 set_io_pin_constraint -pin_names $west_names -region left:*
 
