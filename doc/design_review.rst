@@ -44,7 +44,7 @@ First review
      - At full rate the tag macros had no free cycle, so a tag-line snoop could wait for the length of a DMA, and fills and updates had no slot.
      - Medium
      - Each direction reuses its last tag word within a 256-byte block. Macro cycles go to snoops, then fills, write-backs and updates, then lookups (Tag cache).
-     - ``+test=snoops``, tag-line snoops inside full-rate streams with a bound of 64 cycles (``snoops`` fails on the first integrated RTL)
+     - ``+test=snoops``, tag-line snoops inside full-rate streams with a bound of 64 cycles (passes on the first integrated RTL)
    * - O7
      - A missing write stream beside a full read stream needs more than RXDAT carries, since each tag fill takes a beat.
      - Medium
@@ -122,7 +122,7 @@ Second review
      - A snoop that hits a line whose write-back waits for CompDBIDResp either deadlocks, when the bridge holds the snoop until the grant that the home holds back, or loses data, when the merged line is given away and the write-back then overwrites the other agent's write.
      - High
      - The bridge answers at once with SnpRespData of the line as fetched. When CompDBIDResp comes it sends two WriteDataCancel beats, fetches the line again with ReadUnique into the same slot and repeats the write-back (IOCB interface, Snoops).
-     - Message and pipeline models, and ``+test=snoops``, data-line snoops on pending write-backs with another agent's write (``snoops`` fails on the first integrated RTL)
+     - Message and pipeline models, and ``+test=snoops``, data-line snoops on pending write-backs with another agent's write (passes on the first integrated RTL)
    * - S2
      - The allocation tags that a full-line write carries with a tag update were never stored, because write data never updates tags and no commit was made.
      - High
@@ -142,7 +142,7 @@ Second review
      - The last-tag-word registers could pass a check against stale tags after a commit, snoop, eviction or tag reset had changed the line.
      - High
      - Both registers are updated or invalidated on every commit, snoop, eviction and tag reset, lookups in flight included.
-     - ``+test=tag_order`` (snoop and eviction, then a checked read) and ``+test=snoops`` (``snoops`` fails on the first integrated RTL)
+     - ``+test=tag_order`` (snoop and eviction, then a checked read) and ``+test=snoops`` (passes on the first integrated RTL)
    * - S6
      - Tag updates used every tag-macro cycle. Four commits to one block made four read-modify-writes, 8 macro cycles in every 8, with the lookups still to serve.
      - Medium
@@ -167,7 +167,7 @@ These faults were found while the specification's budgets were derived and the u
      - Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream takes every cycle, so the response to a snoop of a dirty tag line and the data of a tag write-back wait as long as the stream runs.
      - Medium
      - Open. Proposed: hold back the next tracker credit reservation while a tag beat waits, at one TXDAT cycle for each tag beat.
-     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (``snoops`` fails on the first integrated RTL)
+     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (passes on the first integrated RTL)
    * - N2
      - After a snoop takes a pinned tag line, the write completes once its data is sent, before the refetched line has its tags. A read or checked access issued after the B response can then miss and take the home's old tags.
      - High

@@ -12,10 +12,10 @@ The design is not signed off. Both levels synthesize at full size and place, and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read lines per kcycle, round trip 32 | at least 500 | 488.7 | bench `+test=workload`, `runs/trial_bench.rst` |
-| Write lines per kcycle, round trip 32 | at least 500 | 97.6 | bench `+test=workload`, `runs/trial_bench.rst` |
-| Tagged partial writes per kcycle | 500 | 386.3 | bench `+test=workload`, `runs/trial_bench.rst` |
-| Bench runs passing | 10 of 10 | 5 of 10 | `runs/trial_bench.rst` |
+| Read lines per kcycle, round trip 32 | at least 500 | 494.2 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
+| Write lines per kcycle, round trip 32 | at least 500 | 267.1 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
+| Tagged partial writes per kcycle | 500 | 398.4 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
+| Bench runs passing | 11 of 11 | 7 of 11 | CI run at commit 56da223, `runs/trial_bench.rst` |
 | Synthesized cells, top level | plan 34,000 (placed) | 84,902 | `runs/flow_trials.rst` |
 | Synthesized cells, partition | plan 14,000 (placed) | 30,522 | `runs/flow_trials.rst` |
 | Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | `runs/flow_trials.rst` |
@@ -55,8 +55,10 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 
 ## Open items
 
-- Bench runs `power`, `resets`, `cache`, `errors` and `random` fail (stale read tags after commits, and a snoop on a pending partial-write write-back answered without data).
-- The full-line write rate is 97.6 lines per kcycle against 500.
+- Bench runs `power`, `resets`, `cache` and `random +seed=1` fail: a write-back queue entry cancels a write-back that no snoop took, an owned partial-write line is answered with SnpResp, and one checked read in the set-conflict stream sees old tags.
+- The full-line write rate is 267.1 lines per kcycle and the tagged partial-write rate 398.4, against 500.
+- The partition's level runs the workload alone; its other cases are covered where it stands in the top's bench.
+- Open design faults N1 (tag beats can wait behind a full-rate write stream on TXDAT) and N2 (a B response can come before the tag commit of a line whose tag line was snooped away), in `doc/design_review.rst`.
 - Both levels are two to three times their planned cell count: the tracker, the read buffer and the tag control hold most of it.
 - Placed timing misses the clock at both levels; shift mode at the top has a broken path.
 - No clock tree, routing, GDS, scan stitching, power or IR analysis yet.
