@@ -84,9 +84,11 @@ proc read_constraints {mode} {
 # with the functional ones, and the enable's tree is built.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  foreach clock [get_clocks *] {
-    set_input_delay 0 -clock $clock -add_delay [get_ports scan_en]
-  }
+  set_input_delay 0 -clock clk [get_ports scan_en]
+
+  # Bound the enable by the clk period into every domain, ring_clk too
+  # It is held through a shift, so the crossing rule between the clocks does not apply.
+  set_max_delay [get_property [get_clocks clk] period] -from [get_ports scan_en]
   puts "timing: scan_en left free"
 }
 

@@ -11,6 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 report_design_area
 

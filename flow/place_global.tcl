@@ -43,6 +43,7 @@ free_scan_enable
 buffer_ports
 estimate_parasitics -placement
 repair_design
+global_connect
 
 # Keep the clamp gates as they are from here on
 # Repair must buffer the clamp-enable nets, which it refuses at a dont_touch pin, so the

@@ -359,10 +359,29 @@ if {$share > 25.0} {
   pass [format "SLVT in %.1f%% of the cells (%d of %d)" $share $slvt [llength $cells]]
 }
 
-# Scan: every flop a scan flop, its enable on scan_en; chains by clock once stitched
+# Scan: every flop a scan flop, its enable on scan_en or its buffer tree; chains by clock once stitched
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [dict create [$scan_enable getName] 1]
+set frontier [list $scan_enable]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $enable_nets [[$output getNet] getName]]} {
+          dict set enable_nets [[$output getNet] getName] 1
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
 set domains {}
 set plain 0
+set off_enable 0
 foreach inst $cells {
   set master [$inst getMaster]
   if {![regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} continue
@@ -370,11 +389,15 @@ foreach inst $cells {
     incr plain
     continue
   }
-  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-    fail "scan flop [$inst getName] has its enable off scan_en"
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} {
+    incr off_enable
   }
   set clock [[$inst findITerm CLK] getNet]
   dict incr domains [expr {$clock eq "NULL" ? "none" : [$clock getName]}]
+}
+if {$off_enable} {
+  fail "$off_enable scan flops with their enable off scan_en and its buffers"
 }
 if {$stage in {floorplan pdn tap}} {
   pass "scan not yet inserted at $stage"
