@@ -1,0 +1,50 @@
+Run table
+=========
+
+Each row is one run that reached the stage named. Timing is setup and hold WNS and setup TNS at the slow corner with 5% OCV and 27 ps uncertainty, in the main mode of the level, from the flow's own report after that stage. Cell counts are from synthesis (``synth_stat.txt``), before port, hold and clock buffers. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - Flow trial, first full RTL (``flow_trials.rst``)
+     - ``iocb``
+     - global placement
+     - -2,399.7 (tag_on)
+     - -986,995
+     - -6.3
+     - not routed
+     - not routed
+     - die 290.3 x 181.4 um
+     - 92,147
+   * - Flow trial (``flow_trials.rst``)
+     - ``iocb_tag``
+     - detailed placement
+     - -307.9 (func)
+     - -98,732
+     - 17.3
+     - not routed
+     - not routed
+     - 8,604 um2 of cells, 56%
+     - 30,522
+   * - CI run at commit 56da223
+     - ``iocb``
+     - global placement
+     - -432.7 (tag_on), -1,403.0 (shift)
+     - -330,665 (tag_on)
+     - 18.2
+     - not routed
+     - not routed
+     - 35,377 um2 of cells, 73%
+     - 91,907
+
+The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check: 13,701 scan flops had their enable on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
