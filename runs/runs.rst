@@ -47,4 +47,4 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 35,377 um2 of cells, 73%
      - 91,907
 
-The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check: 13,701 scan flops had their enable on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
+The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
