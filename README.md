@@ -16,10 +16,10 @@ The design is not signed off. Both levels synthesize at full size and place, and
 | Write lines per kcycle, round trip 32 | at least 500 | 267.1 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
 | Tagged partial writes per kcycle | 500 | 398.4 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
 | Bench runs passing | 11 of 11 | 7 of 11 | CI run at commit 56da223, `runs/trial_bench.rst` |
-| Synthesized cells, top level | plan 34,000 (placed) | 84,902 | `runs/flow_trials.rst` |
-| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | `runs/flow_trials.rst` |
+| Synthesized cells, top level | plan 34,000 (placed) | 91,907 | CI run at commit 56da223, `runs/runs.rst` |
+| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | CI run at commit 56da223, `runs/runs.rst` |
 | Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | `runs/flow_trials.rst` |
-| Setup WNS after global placement, `iocb` tag_on | about -45 ps | -2,399.7 ps | `runs/flow_trials.rst` |
+| Setup WNS after global placement, `iocb` tag_on | about -45 ps | -432.7 ps (shift -1,403.0 ps) | CI run at commit 56da223, `runs/runs.rst` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 | SLVT share, IR drop, skew, utilisation | see `signoff/*.limits.toml` | not measured | |
 
@@ -60,5 +60,5 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - The partition's level runs the workload alone; its other cases are covered where it stands in the top's bench.
 - Open design faults N1 (tag beats can wait behind a full-rate write stream on TXDAT) and N2 (a B response can come before the tag commit of a line whose tag line was snooped away), in `doc/design_review.rst`.
 - Both levels are two to three times their planned cell count: the tracker, the read buffer and the tag control hold most of it.
-- Placed timing misses the clock at both levels; shift mode at the top has a broken path.
+- Placed timing misses the clock at both levels, and shift mode at the top misses by 1.4 ns.
 - No clock tree, routing, GDS, scan stitching, power or IR analysis yet.
