@@ -96,19 +96,6 @@ The first version named the grid's instance as ``-instances u_tag``, which pdnge
 matched against ``u_tag_clock_gate.u_icg`` (PDN-1050). The grid now names the master,
 ``-cells iocb_tag``.
 
-Partition timing after placement
---------------------------------
-
-After detailed placement of ``iocb_tag``, at SS with 5% derates, 10% on the tag
-memories, 27 ps of setup and 8 ps of hold uncertainty, and no timing repair yet:
-
-======== ============ ============== ============
-Mode     Setup WNS    Setup TNS      Hold WNS
-======== ============ ============== ============
-func     -193.8 ps    -130,685 ps    11.7 ps
-shift    6,328.7 ps   0 ps           11.7 ps
-======== ============ ============== ============
-
 Early sign-off on the partition
 -------------------------------
 
@@ -173,3 +160,76 @@ it in the two timing-driven repair passes over 92,000 cells. Its worst paths wer
   depth in the tracker that placement cannot close.
 * ``ring_clk`` in the ring port group, which gave the clock port an input delay
   (STA-0441). The group now names ``ring_in_*`` and ``ring_out_*`` only.
+
+Repair buffers without supplies
+-------------------------------
+
+The floorplan check of the first complete placement failed on both levels::
+
+    FAIL 24096 supply pins unconnected or on the wrong net
+    FAIL scan flop _084485_ has its enable off scan_en
+
+Port buffers and repair buffers had joined no supply net, because ``global_connect`` ran
+only at the grid stage. Placement now connects supplies after repair and after
+legalization. The scan flops were right, since repair had built a buffer tree on
+``scan_en``; the check now follows that tree.
+
+Port buffers over the buffer columns
+------------------------------------
+
+Detailed placement failed on 176 port buffers of ``chi_rxdat_flit`` and ``chi_txdat_flit``::
+
+    [INFO DPL-0034] Detailed placement failed on the following 176 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+Their pins stood above the read and write buffer columns, which are flush with the north
+edge, so no row lay within reach. The link's pins now stay west of the read buffer column
+and the AXI pins west of the mask, and the display outputs are kept unbuffered (dont_touch
+on their nets), as the plan runs them over the partition.
+
+Placed results
+--------------
+
+The last complete run (``make place``, RTL as of the tracker's shortened paths) placed
+both levels and passed the floorplan check on both. Timing is at SS with 5% derates, 10%
+on the fakeram views, 27 ps of setup and 8 ps of hold uncertainty, ideal clocks and no
+timing repair, so every figure is an estimate. The top's figures rest on the partition's
+abstract.
+
+============ ======== ============ ============= ==========
+Level        Mode     Setup WNS    Setup TNS     Hold WNS
+============ ======== ============ ============= ==========
+``iocb_tag`` func     -307.9 ps    -98,732 ps    17.3 ps
+``iocb_tag`` shift    5,461.5 ps   0 ps          17.3 ps
+``iocb``     tag_on   -584.5 ps    -312,265 ps   19.1 ps
+``iocb``     tag_off  -584.5 ps    -164,042 ps   19.1 ps
+``iocb``     shift    571.0 ps     0 ps          19.1 ps
+============ ======== ============ ============= ==========
+
+The worst paths:
+
+* ``iocb_tag`` func: the input ``tdat_ready``, 364 ps into the cycle, through logic to
+  ``u_lookup.park_ready[3]``. The port is used before a register.
+* ``iocb`` tag_on and tag_off: ``u_axi_slave.ws_valid`` into ``u_tag``, whose abstract
+  counts the partition's own input logic into the setup time.
+* ``iocb`` tag_on: ``u_regs.clamp_close`` to ``u_tracker.entry_state``, -382 ps.
+* ``iocb`` shift was -946.7 ps until the free scan enable was bounded by the clk period
+  into the ring_clk domain too; it is a test signal held through the shift.
+
+================================ ============ ============
+Figure                           ``iocb_tag`` ``iocb``
+================================ ============ ============
+Cells in synthesis               30,522       84,902
+Placed cells, without taps       32,616       88,659
+Taps and end caps                2,669        3,892
+Placed cell area                 4,313 um2    11,753 um2
+Utilisation after placement      56%          73%
+Global placement                 141 s        967 s
+================================ ============ ============
+
+The outline from this synthesis is a die of 279.9 by 175.0 um with a core of 275.6 by
+170.6 um, and ``iocb_tag`` at 91.9 by 170.6 um. The starting utilisation is 52.8%, under
+the 54% because the core height is snapped up to 2.16 um steps.
+
+Not run: clock tree, timing repair, routing, the fast corner, and ``signoff run --early``
+on the top's placed database.

@@ -52,7 +52,6 @@ place_at $payload [expr {$core_margin + 30.0}] $core_margin MY
 # Remove rows under the macros and their halo
 cut_rows -halo_width_x 2 -halo_width_y 2
 
-
 # Ports by interface
 # AXI4 south and the link north, clear of the macros flush with those edges, whose port
 # buffers would find no rows there; ring, test, clocks, resets and the display input west.
@@ -76,13 +75,13 @@ foreach name $disp_outputs {
   incr index
 }
 
+# Check that every port has a side
 set placed_names [concat [ports_matching {axi_* chi_*} {}] $west_names $disp_outputs]
 set unplaced [ports_matching {*} $placed_names]
 if {[llength $unplaced]} {
   error "ports with no side: [lrange $unplaced 0 9]"
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
 
 report_design_area
 save_checkpoint floorplan
