@@ -45,7 +45,7 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI runs: the lock, design and bench checks of both levels, the flow through global placement of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check's test on bad inputs |
+| `bash .ci/run` | The test command that CI runs: the lock, design and bench checks of both levels, the flow through detailed placement of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check's test on bad inputs |
 | `make synth`, `make place` | Synthesis and placement of both levels |
 | `make ci-flow` | What CI runs of the flow |
 | `model/run_models.sh` | Both Murphi models (outside CI) |
