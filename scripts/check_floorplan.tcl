@@ -138,7 +138,11 @@ pass "[llength $macros] macros checked for grid, edges and overlaps"
 
 # Keep-outs: no cell over a macro, and no always-on cell in the tag region
 set intruders 0
-foreach inst $cells {
+set legal [expr {$stage ni {place_global}}]
+if {!$legal} {
+  puts "note cells are not legalized at $stage, so keep-outs are judged from detailed placement on"
+}
+foreach inst [expr {$legal ? $cells : {}}] {
   if {![$inst isPlaced]} continue
   set box [$inst getBBox]
   foreach macro $macros {
