@@ -233,3 +233,26 @@ the 54% because the core height is snapped up to 2.16 um steps.
 
 Not run: clock tree, timing repair, routing, the fast corner, and ``signoff run --early``
 on the top's placed database.
+
+What CI runs
+------------
+
+A clean ``make ci-flow`` in a fresh clone took 1,422 s, against an aim of about 12
+minutes. Synthesis of the top took 189 s (the partition's 51 s ran beside it), the
+partition's grid, taps and abstract about 1.5 minutes, and the top's global placement
+978 s, nearly all of it in the repair that timing-driven placement runs on 88,000 cells.
+A trial with one reweighting point instead of two (``-timing_driven_net_reweight_overflow
+{40}``) still took 916 s, so the count of points is not the cause, and the flow keeps the
+default.
+
+That run failed its own floorplan check at global placement, because repair buffers sit
+over macros until legalization::
+
+    FAIL 148 cells lie over macros or in the tag region
+
+The check now judges keep-outs from detailed placement on, and ``ci-flow`` ends with the
+top's detailed placement and its timing in every mode.
+
+``signoff run signoff/iocb.toml --early`` on the top's placed database passed lock,
+placement, exceptions, constrained and sdc in 95 s (84,419 timed endpoints, 23 exceptions
+covering 354 endpoints). The same run on the partition's taps passed its five groups too.
