@@ -29,6 +29,8 @@ if {$level eq "iocb"} {
   lappend slang_args --blackboxed-module iocb_tag
 }
 read_slang {*}$slang_args {*}$sources
+
+# Drop initial values, which no flop of the kit holds
 setattr -unset init
 hierarchy -check -top $level
 
@@ -36,8 +38,8 @@ hierarchy -check -top $level
 setattr -set keep 1 t:AND2x2_ASAP7_75t_R t:OR2x2_ASAP7_75t_R t:ICGx1_ASAP7_75t_R
 
 # Elaborate and optimise with the hierarchy kept
-# The stock adder map is left out and ABC runs once, after the flops are mapped, because
-# full-adder cells and the generic ABC pass both lost timing at this clock.
+# The stock full-adder map is left out and ABC maps once, for delay, after the flops, since
+# ASAP7's full-adder cells are slow at this clock.
 synth -top $level -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -54,6 +56,7 @@ opt
 setundef -zero
 
 # Map logic on LVT and RVT for the slow corner at the clk period
+# SLVT is left to timing repair, which must keep it under a quarter of the cells.
 set abc_constraints $out/abc.constr
 set constraint_file [open $abc_constraints w]
 puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_R"
