@@ -46,5 +46,17 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - not routed
      - 35,377 um2 of cells, 73%
      - 91,907
+   * - CI run at commit c2dd665
+     - ``iocb``
+     - detailed placement
+     - -429.4 (tag_on, tag_off), +535.9 (shift)
+     - -211,090 (tag_on)
+     - 18.5
+     - not routed
+     - not routed
+     - 35,370 um2 of cells, 73%
+     - 91,907
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
+
+The CI run at commit c2dd665 took the top through detailed placement and passed every step of ``.ci/run`` (7 passed, 0 failed), with 1,467 s in the flow. Shift mode now meets its 10 ns period.

@@ -2,9 +2,9 @@
 
 The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for each I/O cluster. It takes AXI4 traffic from the I/O fabric with 4-bit allocation tags on every 16-byte granule, checks device tags against the allocation tags held in memory, merges byte-masked partial writes into the fetched line and its tags, and issues credited CHI-style traffic to the coherent interconnect. The tag engine (`iocb_tag`) is a hardened partition on its own supply, VDD_TAG, which the SoC removes when software runs without tagging; the bridge then carries untagged traffic. A 288-bit display bus passes through in exactly two cycles, and a register ring node on `ring_clk` runs the tag power sequence and a march BIST of all 11 SRAM macros. The target is ASAP7 at 1.1 GHz (clk 0.909 ns at SS, 0.63 V, 100 C).
 
-![Top level after global placement](runs/iocb_place_global.png)
+![Top level after detailed placement](runs/iocb_place_detail.png)
 
-The picture is the top level after global placement in the first flow trial (`runs/flow_trials.rst`): the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit.
+The picture is the top level after detailed placement in the CI run at commit c2dd665, drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit).
 
 ## State
 
@@ -16,10 +16,10 @@ The design is not signed off. Both levels synthesize at full size and place, and
 | Write lines per kcycle, round trip 32 | at least 500 | 267.1 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
 | Tagged partial writes per kcycle | 500 | 398.4 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
 | Bench runs passing | 11 of 11 | 7 of 11 | CI run at commit 56da223, `runs/trial_bench.rst` |
-| Synthesized cells, top level | plan 34,000 (placed) | 91,907 | CI run at commit 56da223, `runs/runs.rst` |
-| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | CI run at commit 56da223, `runs/runs.rst` |
-| Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | `runs/flow_trials.rst` |
-| Setup WNS after global placement, `iocb` tag_on | about -45 ps | -432.7 ps (shift -1,403.0 ps) | CI run at commit 56da223, `runs/runs.rst` |
+| Synthesized cells, top level | plan 34,000 (placed) | 91,907 | CI run at commit c2dd665, `runs/runs.rst` |
+| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | CI run at commit c2dd665, `runs/runs.rst` |
+| Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | flow trial `make place` on the tracker's shortened paths (commit not recorded), `runs/flow_trials.rst` |
+| Setup WNS after detailed placement, `iocb` tag_on | about -45 ps | -429.4 ps (tag_off -429.4, shift +535.9) | CI run at commit c2dd665, `runs/runs.rst` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 | SLVT share, IR drop, skew, utilisation | see `signoff/*.limits.toml` | not measured | |
 
@@ -60,5 +60,5 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - The partition's level runs the workload alone; its other cases are covered where it stands in the top's bench.
 - Open design faults N1 (tag beats can wait behind a full-rate write stream on TXDAT) and N2 (a B response can come before the tag commit of a line whose tag line was snooped away), in `doc/design_review.rst`.
 - Both levels are two to three times their planned cell count: the tracker, the read buffer and the tag control hold most of it.
-- Placed timing misses the clock at both levels, and shift mode at the top misses by 1.4 ns.
+- Placed timing misses the clock at both levels in the functional modes (top -429.4 ps, partition -307.9 ps).
 - No clock tree, routing, GDS, scan stitching, power or IR analysis yet.
