@@ -46,6 +46,11 @@ delete t:\$print
 renames -wire
 opt -purge
 
+# Gate the clock of every enabled group of four or more flops
+# ASAP7 flops have no enable, so each ungated bit would cost a multiplexer. The test enable
+# is tied low here and moved to scan_en when the scan flops are swapped in.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
 # Map flops on LVT
 set dont_use_args {}
 foreach pattern $dont_use_cells {

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Build the top-level testbench and run some of its tests
+#   scripts/bench.sh [OBJ_DIR] [TEST ...]     e.g. scripts/bench.sh build/bench workload "random +seed=1"
+# With no test named, every test of designs/iocb.json runs. JOBS sets the compile's parallelism.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+obj=${1:-build/bench}
+shift || true
+jobs=${JOBS:-4}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+
+# Compile the RTL, the macro models and the bench
+rtl=$(sed -n 's/^\(rtl\/[^ ]*\.sv\)$/\1/p' rtl/files.f)
+mkdir -p "$obj"
+echo "bench: compiling into $obj"
+verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module iocb_tb -Itb -Mdir "$obj" -o iocb_tb \
+  $rtl tb/models/*.sv \
+  $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  model/iocb_ref_pkg.sv tb/iocb_tb.sv > "$obj/compile.log" 2>&1 || { tail -30 "$obj/compile.log"; exit 1; }
+
+# Run the named tests, or all of them
+if [ $# -eq 0 ]; then
+  mapfile -t tests < <(python3 -c 'import json; [print(p.removeprefix("+test=")) for p in json.load(open("designs/iocb.json"))["bench"]["plusargs"]]')
+else
+  tests=("$@")
+fi
+failed=0
+for test in "${tests[@]}"; do
+  read -r name extra <<<"$test"
+  log="$obj/run_${name}${extra:+_${extra//[^a-z0-9]/}}.log"
+  if "$obj/iocb_tb" +test=$name $extra +verilator+seed+1 > "$log" 2>&1; then
+    echo "bench: $test passed"
+  else
+    echo "bench: $test FAILED, see $log"; failed=$((failed + 1))
+  fi
+done
+echo "bench: $failed of ${#tests[@]} failed"
+[ "$failed" -eq 0 ]
