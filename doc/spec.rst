@@ -321,8 +321,8 @@ The tag domain is reset by ``TAG_CTRL.TAG_RESET``, a ``clk`` register that only 
      - What it needs
      - Stated minimum
    * - ``rst_n``
-     - Three synchronizer edges and one edge to act, in ``clk`` (4 cycles) and in ``ring_clk`` for the handshake (4 cycles, 20 ns, or 22 ``clk`` cycles at the nominal ratio)
-     - 32 ``clk`` cycles or 4 ``ring_clk`` cycles, whichever is longer
+     - Three synchronizer edges and one edge to act, in ``clk`` (4 cycles), then the reset reaches the ring side of the register handshake through a second synchronizer (4 ``ring_clk`` cycles more)
+     - 48 ``clk`` cycles or 8 ``ring_clk`` cycles, whichever is longer
    * - ``ring_rst_n``
      - Three edges and one to act in ``ring_clk`` (4 cycles) and in ``clk`` for the handshake (4 cycles)
      - 4 ``ring_clk`` cycles or 8 ``clk`` cycles, whichever is longer
@@ -330,7 +330,7 @@ The tag domain is reset by ``TAG_CTRL.TAG_RESET``, a ``clk`` register that only 
      - The clock gate's enable and the first edges of the tag clock, then one edge to act
      - 16 ``clk`` cycles with the tag clock on
 
-The 32 cycles of ``clk`` leave ten cycles of margin over the ring side at the nominal clock ratio, and the second term covers a slower ``ring_clk``. A ring reset alone changes no ``clk`` register, so tagging and traffic go on through it.
+At the nominal clock ratio the 8 ``ring_clk`` cycles last 40 ns, or 44 ``clk`` cycles, so the 48 cycles of ``clk`` leave four cycles of margin, and the second term covers a slower ``ring_clk``. A ring reset alone changes no ``clk`` register, so tagging and traffic go on through it.
 
 Tag power sequence
 ==================
