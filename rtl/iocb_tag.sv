@@ -107,6 +107,15 @@ module iocb_tag
   localparam int PIN_ENTRIES = 6;
   localparam int PIN_W = 3;
 
+  // edge registers
+  logic                            local_rst_n;
+  logic [4:0]                      bist_enable;
+  logic [7:0]                      bist_addr_in;
+  logic                            bist_write_in;
+  logic                            bist_read_in;
+  logic                            bist_pattern_in;
+  logic                            bist_clear_in;
+
   // macro ports
   logic                            dir_ce;
   logic                            dir_we;
@@ -140,6 +149,7 @@ module iocb_tag
   logic [3:0][1:0]                 macro_states;
   logic [3:0][23:0]                macro_tags;
   logic [3:0]                      macro_tag_equal;
+  logic [3:0]                      macro_hit;
   logic [1:0]                      macro_pointer;
 
   // fill table
@@ -164,6 +174,7 @@ module iocb_tag
   logic [PIN_ENTRIES-1:0][1:0]     pin_way;
   logic [PIN_ENTRIES-1:0][63:0]    pin_tags;
   logic [PIN_ENTRIES-1:0][15:0]    pin_mask;
+  logic [PIN_ENTRIES-1:0]          pin_pending;
   logic                            pin_any_free;
   logic                            read_stall;
   logic                            pin_drain_valid;
@@ -190,6 +201,31 @@ module iocb_tag
   logic                            install_held;
   logic                            merge_commit_valid;
 
+  // register the reset and the BIST controls at the edge
+  // The reset and the BIST enable fan out too widely to follow an input budget of 0.364 ns. The
+  // BIST accesses therefore reach these memories a cycle after the controller issues them.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      bist_enable <= '0;
+      bist_write_in <= 1'b0;
+      bist_read_in <= 1'b0;
+    end else begin
+      bist_enable <= {5{bist_active}} & bist_select;
+      bist_write_in <= bist_write;
+      bist_read_in <= bist_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_in <= bist_addr;
+    bist_pattern_in <= bist_pattern;
+    bist_clear_in <= bist_clear;
+  end
+
   // tag macros
   iocb_sram_256x64 u_way0 (
     .clk         (clk),
@@ -198,12 +234,12 @@ module iocb_tag
     .addr        (way_addr),
     .wdata       (way_wdata),
     .rdata       (way_rdata[0]),
-    .bist_enable (bist_active & bist_select[0]),
-    .bist_addr   (bist_addr),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_pattern(bist_pattern),
-    .bist_clear  (bist_clear),
+    .bist_enable (bist_enable[0]),
+    .bist_addr   (bist_addr_in),
+    .bist_write  (bist_write_in),
+    .bist_read   (bist_read_in),
+    .bist_pattern(bist_pattern_in),
+    .bist_clear  (bist_clear_in),
     .bist_fail   (bist_fail[0])
   );
 
@@ -214,12 +250,12 @@ module iocb_tag
     .addr        (way_addr),
     .wdata       (way_wdata),
     .rdata       (way_rdata[1]),
-    .bist_enable (bist_active & bist_select[1]),
-    .bist_addr   (bist_addr),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_pattern(bist_pattern),
-    .bist_clear  (bist_clear),
+    .bist_enable (bist_enable[1]),
+    .bist_addr   (bist_addr_in),
+    .bist_write  (bist_write_in),
+    .bist_read   (bist_read_in),
+    .bist_pattern(bist_pattern_in),
+    .bist_clear  (bist_clear_in),
     .bist_fail   (bist_fail[1])
   );
 
@@ -230,12 +266,12 @@ module iocb_tag
     .addr        (way_addr),
     .wdata       (way_wdata),
     .rdata       (way_rdata[2]),
-    .bist_enable (bist_active & bist_select[2]),
-    .bist_addr   (bist_addr),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_pattern(bist_pattern),
-    .bist_clear  (bist_clear),
+    .bist_enable (bist_enable[2]),
+    .bist_addr   (bist_addr_in),
+    .bist_write  (bist_write_in),
+    .bist_read   (bist_read_in),
+    .bist_pattern(bist_pattern_in),
+    .bist_clear  (bist_clear_in),
     .bist_fail   (bist_fail[2])
   );
 
@@ -246,12 +282,12 @@ module iocb_tag
     .addr        (way_addr),
     .wdata       (way_wdata),
     .rdata       (way_rdata[3]),
-    .bist_enable (bist_active & bist_select[3]),
-    .bist_addr   (bist_addr),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_pattern(bist_pattern),
-    .bist_clear  (bist_clear),
+    .bist_enable (bist_enable[3]),
+    .bist_addr   (bist_addr_in),
+    .bist_write  (bist_write_in),
+    .bist_read   (bist_read_in),
+    .bist_pattern(bist_pattern_in),
+    .bist_clear  (bist_clear_in),
     .bist_fail   (bist_fail[3])
   );
 
@@ -262,12 +298,12 @@ module iocb_tag
     .addr        (dir_addr),
     .wdata       (dir_wdata),
     .rdata       (dir_rdata),
-    .bist_enable (bist_active & bist_select[4]),
-    .bist_addr   (bist_addr),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_pattern(bist_pattern),
-    .bist_clear  (bist_clear),
+    .bist_enable (bist_enable[4]),
+    .bist_addr   (bist_addr_in),
+    .bist_write  (bist_write_in),
+    .bist_read   (bist_read_in),
+    .bist_pattern(bist_pattern_in),
+    .bist_clear  (bist_clear_in),
     .bist_fail   (bist_fail[4])
   );
 
@@ -276,7 +312,7 @@ module iocb_tag
     .PIN_ENTRIES(PIN_ENTRIES)
   ) u_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .enable          (dir_init_done),
     .rd_lookup_valid (rd_lookup_valid),
     .rd_lookup_ready (rd_lookup_ready),
@@ -329,6 +365,7 @@ module iocb_tag
     .macro_states    (macro_states),
     .macro_tags      (macro_tags),
     .macro_tag_equal (macro_tag_equal),
+    .macro_hit       (macro_hit),
     .macro_pointer   (macro_pointer),
     .pin_valid       (pin_valid),
     .pin_tline       (pin_tline),
@@ -366,7 +403,7 @@ module iocb_tag
     .PIN_W      (PIN_W)
   ) u_ctrl (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .flush_req      (flush_req),
     .flush_done     (flush_done),
     .idle           (idle),
@@ -414,6 +451,7 @@ module iocb_tag
     .macro_states   (macro_states),
     .macro_tags     (macro_tags),
     .macro_tag_equal(macro_tag_equal),
+    .macro_hit      (macro_hit),
     .macro_pointer  (macro_pointer),
     .fill_busy      (fill_busy),
     .fill_target    (fill_target),
@@ -434,6 +472,7 @@ module iocb_tag
     .pin_way        (pin_way),
     .pin_tags       (pin_tags),
     .pin_mask       (pin_mask),
+    .pin_pending    (pin_pending),
     .pin_drain_valid(pin_drain_valid),
     .pin_drain_index(pin_drain_index),
     .pin_freed      (pin_freed),
@@ -461,7 +500,7 @@ module iocb_tag
     .PIN_W      (PIN_W)
   ) u_pin (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .commit_valid      (commit_valid),
     .commit_ready      (commit_ready),
     .commit_line       (commit_line),
@@ -493,6 +532,7 @@ module iocb_tag
     .pin_way           (pin_way),
     .pin_tags          (pin_tags),
     .pin_mask          (pin_mask),
+    .pin_pending       (pin_pending),
     .any_free          (pin_any_free),
     .read_stall        (read_stall),
     .drain_valid       (pin_drain_valid),
@@ -505,7 +545,7 @@ module iocb_tag
   // merge engine
   iocb_merge u_merge (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .merge_valid    (merge_valid),
     .merge_fetch    (merge_fetch),
     .merge_data     (merge_data),

@@ -66,6 +66,7 @@ module iocb_tag_ctrl
   input  logic [3:0][1:0]                      macro_states,
   input  logic [3:0][23:0]                     macro_tags,
   input  logic [3:0]                           macro_tag_equal,
+  input  logic [3:0]                           macro_hit,
   input  logic [1:0]                           macro_pointer,
 
   // fill table
@@ -90,6 +91,7 @@ module iocb_tag_ctrl
   input  logic [PIN_ENTRIES-1:0][1:0]          pin_way,
   input  logic [PIN_ENTRIES-1:0][63:0]         pin_tags,
   input  logic [PIN_ENTRIES-1:0][15:0]         pin_mask,
+  input  logic [PIN_ENTRIES-1:0]               pin_pending,
   input  logic                                 pin_drain_valid,
   input  logic [PIN_W-1:0]                     pin_drain_index,
   input  logic                                 pin_freed,
@@ -132,6 +134,7 @@ module iocb_tag_ctrl
   logic [FILL_ENTRIES-1:0]       fill_sending;
   logic                          tdat_from_fill;
   logic [2:0]                    tdat_fill_index;
+  logic                          tdat_taken;
   logic [FILL_ENTRIES-1:0]       fill_arrived;
   logic [FILL_ENTRIES-1:0]       fill_sendable;
   logic [FILL_ENTRIES-1:0]       fill_wb_data;
@@ -179,6 +182,10 @@ module iocb_tag_ctrl
   logic [2:0]                    p3_index;
   logic [31:0]                   p3_tline;
   logic [TXNID_W-1:0]            p3_txnid;
+  logic [1:0]                    p3_target;
+  logic                          p3_taken;
+  logic [1:0]                    p3_fill_state;
+  logic [1:0]                    p3_drain_way;
   logic [PIN_ENTRIES-1:0]        p2_pin_match;
   logic [FILL_ENTRIES-1:0]       p2_fill_match;
   logic [PIN_ENTRIES-1:0]        p3_pin_match;
@@ -189,10 +196,10 @@ module iocb_tag_ctrl
   logic [23:0]                   p3_atag;
   logic [3:0]                    hit;
   logic                          held;
-  logic [1:0]                    hit_way;
   logic [1:0]                    hit_state;
-  logic [1:0]                    sel_way;
+  logic [3:0]                    sel_ways;
   logic [63:0]                   sel_word;
+  logic [23:0]                   sel_atag;
   logic [31:0]                   sel_tline;
   logic [FILL_ENTRIES-1:0]       entry_cur;
   logic [63:0]                   entry_word;
@@ -200,6 +207,8 @@ module iocb_tag_ctrl
   logic [PIN_ENTRIES-1:0]        pin_cur;
   logic [63:0]                   pend_tags;
   logic [15:0]                   pend_mask;
+  logic                          pend_any;
+  logic [63:0]                   pend_word;
   logic [FILL_ENTRIES-1:0]       arrived_cur;
   logic [FILL_ENTRIES-1:0]       wb_cur;
   logic                          own;
@@ -214,17 +223,18 @@ module iocb_tag_ctrl
   logic                          is_install;
   logic                          is_drain;
   logic                          is_flush;
-  logic [1:0]                    target;
+  logic [3:0]                    target_ways;
+  logic                          install_ok;
   logic                          victim_dirty;
-  logic [1:0]                    drain_way;
-  logic [1:0]                    drain_state;
+  logic [3:0]                    drain_ways;
+  logic [3:0]                    owned_ways;
   logic                          drain_owned;
   logic                          drain_busy;
   logic                          drain_write;
   logic                          drain_alloc;
   logic [3:0]                    dirty_ways;
   logic                          flush_found;
-  logic [1:0]                    flush_way;
+  logic [3:0]                    flush_ways;
   logic                          flush_write;
   logic [PIN_ENTRIES-1:0]        flush_pin;
   logic                          write_load;
@@ -319,7 +329,7 @@ module iocb_tag_ctrl
   // registers free, so that the macro request comes straight from registers
   assign snoop_in_flight_next = (mnt_go & snoop_issue) | (p2_valid & (p2_kind == K_SNOOP));
   assign snoop_resp_next = (is_snoop & ~snoop_dirty) | (tsnp_resp_valid & ~tsnp_resp_ready);
-  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid & ~tdat_ready);
+  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,6 +432,14 @@ module iocb_tag_ctrl
     p3_fill_match <= p2_fill_match;
   end
 
+  // read the op's own fill and pin entry a cycle early; no other op of the set can change them meanwhile
+  always_ff @(posedge clk) begin
+    p3_target <= fill_way[p2_index];
+    p3_taken <= fill_taken[p2_index];
+    p3_fill_state <= fill_state[p2_index];
+    p3_drain_way <= pin_way[p2_index];
+  end
+
   assign mnt_p2_valid = p2_valid;
   assign mnt_p2_set = p2_tline[7:0];
   assign mnt_p3_valid = p3_valid;
@@ -435,18 +453,44 @@ module iocb_tag_ctrl
   assign is_drain = p3_valid & (p3_kind == K_DRAIN);
   assign is_flush = p3_valid & (p3_kind == K_FLUSH);
 
-  for (genvar way = 0; way < 4; way++) begin : g_hit
-    assign hit[way] = macro_tag_equal[way] & (macro_states[way] != STATE_I);
+  // the hit vector comes registered with the macro read
+  assign hit = macro_hit;
+  assign held = |hit;
+
+  for (genvar way = 0; way < 4; way++) begin : g_way_flags
+    assign dirty_ways[way] = macro_states[way] == STATE_UD;
+    assign owned_ways[way] = macro_tag_equal[way] & macro_states[way][1];
   end
 
-  assign held = |hit;
-  assign hit_way = encode4(hit);
-  assign hit_state = macro_states[hit_way];
+  always_comb begin
+    hit_state = STATE_I;
+    for (int way = 0; way < 4; way++) begin
+      hit_state = hit_state | (hit[way] ? macro_states[way] : STATE_I);
+    end
+  end
+
+  // pick the first dirty way for a flush step
+  assign flush_ways[0] = dirty_ways[0];
+  assign flush_ways[1] = dirty_ways[1] & ~dirty_ways[0];
+  assign flush_ways[2] = dirty_ways[2] & ~|dirty_ways[1:0];
+  assign flush_ways[3] = dirty_ways[3] & ~|dirty_ways[2:0];
+
+  assign target_ways = 4'b0001 << p3_target;
+  assign drain_ways = 4'b0001 << p3_drain_way;
 
   // one way word serves every kind: the snooped way, the install target, the drained way or the flushed way
-  assign sel_way = is_snoop ? hit_way : (is_install ? target : (is_drain ? drain_way : flush_way));
-  assign sel_word = macro_words[sel_way];
-  assign sel_tline = {macro_tags[sel_way], p3_set};
+  assign sel_ways = is_snoop ? hit : (is_install ? target_ways : (is_drain ? drain_ways : flush_ways));
+
+  always_comb begin
+    sel_word = '0;
+    sel_atag = '0;
+    for (int way = 0; way < 4; way++) begin
+      sel_word = sel_word | (sel_ways[way] ? macro_words[way] : 64'd0);
+      sel_atag = sel_atag | (sel_ways[way] ? macro_tags[way] : 24'd0);
+    end
+  end
+
+  assign sel_tline = {sel_atag, p3_set};
 
   // pending granules of the tag line, or of the drained entry
   for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_pin_cur
@@ -461,6 +505,8 @@ module iocb_tag_ctrl
       pend_mask = pend_mask | (pin_cur[entry] ? pin_mask[entry] : 16'd0);
     end
   end
+
+  assign pend_any = |(pin_cur & pin_pending);
 
   // snoop: the line may sit in a way, in an arrived fill or in a write-back whose data has not left
   for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_snoop_fill
@@ -484,73 +530,60 @@ module iocb_tag_ctrl
     end
   end
 
+  // the owned word with its pending granules, for a dirty snoop and for a drain into its way
   assign own_state = held ? hit_state : (|arrived_cur ? entry_state : STATE_I);
   assign own_word = held ? sel_word : entry_word;
+  assign pend_word = apply_pending(own_word, pend_tags, pend_mask);
   assign wb_word = entry_word;
   assign own = held | |arrived_cur;
-  assign own_pend = (pend_mask != '0) & own_state[1];
+  assign own_pend = pend_any & own_state[1];
   assign own_dirty = own & ((own_state == STATE_UD) | own_pend);
   assign snoop_dirty = own_dirty | |wb_cur;
-  assign snoop_word = own_dirty ? apply_pending(own_word, pend_tags, pend_mask) : wb_word;
+  assign snoop_word = own_dirty ? pend_word : wb_word;
 
   // install: the target way's old line leaves, dirty ones by write-back
-  assign target = fill_way[p3_index];
-  assign victim_dirty = (macro_states[target] == STATE_UD) & (macro_tags[target] != p3_atag);
-  assign install_wb = is_install & ~fill_taken[p3_index] & victim_dirty;
+  assign install_ok = is_install & ~p3_taken;
+  assign victim_dirty = |(target_ways & dirty_ways & ~macro_tag_equal);
+  assign install_wb = install_ok & victim_dirty;
 
-  // pending-word write: straight into a way held unique, else fetch the line again
-  assign drain_way = pin_way[p3_index];
-  assign drain_state = macro_states[drain_way];
-  assign drain_owned = macro_tag_equal[drain_way] & ((drain_state == STATE_UC) | (drain_state == STATE_UD));
+  // pending-word write: straight into a way held unique, else fetch the line again; a way held unique
+  // holds the line, so the owned word above is the drained way's word
+  assign drain_owned = |(drain_ways & owned_ways);
   assign drain_busy = |(p3_fill_match & fill_busy);
-  assign drain_write = is_drain & (pend_mask != '0) & drain_owned;
-  assign drain_alloc = is_drain & (pend_mask != '0) & ~drain_owned & ~drain_busy & fill_any_free;
+  assign drain_write = is_drain & pend_any & drain_owned;
+  assign drain_alloc = is_drain & pend_any & ~drain_owned & ~drain_busy & fill_any_free;
 
   // flush step: write back the first dirty way of the set and give it up, as the home takes a write-back as
   // the end of ownership; a pinned way stays reserved and its pin refetches the line
-  for (genvar way = 0; way < 4; way++) begin : g_dirty
-    assign dirty_ways[way] = macro_states[way] == STATE_UD;
-  end
-
   assign flush_found = |dirty_ways;
-  assign flush_way = dirty_ways[0] ? 2'd0 : (dirty_ways[1] ? 2'd1 : (dirty_ways[2] ? 2'd2 : 2'd3));
   assign flush_write = is_flush & flush_found & fill_any_free;
 
   for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_flush_pin
-    assign flush_pin[entry] = pin_valid[entry] & (pin_tline[entry][7:0] == p3_set) & (pin_way[entry] == flush_way);
+    assign flush_pin[entry] = pin_valid[entry] & (pin_tline[entry][7:0] == p3_set) & |(flush_ways & (4'b0001 << pin_way[entry]));
   end
 
   // build the new row
-  always_comb begin
-    row_states = macro_states;
-    row_pointer = macro_pointer;
-    row_way = '0;
-    row_word = '0;
-    write_load = 1'b0;
-    if (is_snoop & held) begin
-      row_states[hit_way] = STATE_I;
-      write_load = 1'b1;
-    end
-    if (is_install & ~fill_taken[p3_index]) begin
-      row_states[target] = fill_state[p3_index];
-      row_pointer = target + 2'd1;
-      row_way = 4'b0001 << target;
-      row_word = entry_word;
-      write_load = 1'b1;
-    end
-    if (drain_write) begin
-      row_states[drain_way] = STATE_UD;
-      row_way = 4'b0001 << drain_way;
-      row_word = apply_pending(sel_word, pend_tags, pend_mask);
-      write_load = 1'b1;
-    end
-    if (flush_write) begin
-      row_states[flush_way] = STATE_I;
-      write_load = 1'b1;
+  for (genvar way = 0; way < 4; way++) begin : g_row
+    always_comb begin
+      row_states[way] = macro_states[way];
+      if ((is_snoop & hit[way]) | (flush_write & flush_ways[way])) begin
+        row_states[way] = STATE_I;
+      end
+      if (install_ok & target_ways[way]) begin
+        row_states[way] = p3_fill_state;
+      end
+      if (drain_write & drain_ways[way]) begin
+        row_states[way] = STATE_UD;
+      end
     end
   end
 
-  assign dirty_event = drain_write | (is_install & ~fill_taken[p3_index] & (fill_state[p3_index] == STATE_UD));
+  assign row_pointer = install_ok ? p3_target + 2'd1 : macro_pointer;
+  assign row_way = install_ok ? target_ways : (drain_write ? drain_ways : 4'b0000);
+  assign row_word = install_ok ? entry_word : pend_word;
+  assign write_load = (is_snoop & held) | install_ok | drain_write | flush_write;
+
+  assign dirty_event = drain_write | (install_ok & (p3_fill_state == STATE_UD));
 
   // register the row write, or clear the directory after reset
   always_ff @(posedge clk) begin
@@ -583,7 +616,7 @@ module iocb_tag_ctrl
       write_word <= row_word;
       write_row <= '0;
       for (int way = 0; way < 4; way++) begin
-        write_row[26*way +: 26] <= {row_states[way], (is_install & (2'(way) == target)) ? p3_atag : macro_tags[way]};
+        write_row[26*way +: 26] <= {row_states[way], (install_ok & target_ways[way]) ? p3_atag : macro_tags[way]};
       end
       write_row[105:104] <= row_pointer;
     end
@@ -602,13 +635,13 @@ module iocb_tag_ctrl
   assign lost_clear = is_snoop & own_dirty;
   assign install_done = is_install;
   assign install_hit = pin_cur;
-  assign install_held = ~fill_taken[p3_index] & (fill_state[p3_index] != STATE_I);
+  assign install_held = ~p3_taken & (p3_fill_state != STATE_I);
 
   // new fill-table entries from a refetch or a flush write-back
   assign ctrl_alloc = drain_alloc | flush_write;
   assign ctrl_alloc_fill = drain_alloc;
   assign ctrl_alloc_tline = drain_alloc ? p3_tline : sel_tline;
-  assign ctrl_alloc_way = drain_way;
+  assign ctrl_alloc_way = p3_drain_way;
 
   // update the fill table
   for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_fill
@@ -624,11 +657,11 @@ module iocb_tag_ctrl
 
     assign alloc_lookup = fill_new_valid & (fill_free_index == 3'(entry));
     assign alloc_ctrl = ctrl_alloc & (fill_free_index == 3'(entry));
-    assign sent = (~treq_valid | treq_ready) & |fill_sendable & (send_index == 3'(entry));
+    assign sent = ~treq_valid & |fill_sendable & (send_index == 3'(entry));
     assign filled = tfill_in_valid & (tfill_in_index == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
     assign granted = trsp_in_valid & (trsp_in_index == 3'(entry)) & (fill_phase[entry] == PH_WB_WAIT);
-    assign loaded = (~tdat_valid | tdat_ready) & ~snoop_data_valid & |fill_wb_data & (wb_data_index == 3'(entry));
-    assign delivered = tdat_valid & tdat_ready & tdat_from_fill & (tdat_fill_index == 3'(entry));
+    assign loaded = ~tdat_valid & ~snoop_data_valid & |fill_wb_data & (wb_data_index == 3'(entry));
+    assign delivered = tdat_taken & (tdat_fill_index == 3'(entry));
     assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ) & ~sent;
     assign installed = is_install & (p3_index == 3'(entry));
 
@@ -701,17 +734,20 @@ module iocb_tag_ctrl
 
   assign wake_any = (|fill_wake) | pin_freed;
 
-  // send fill and write-back requests
+  // send fill and write-back requests; a request loads only into an empty register, so that the link's
+  // ready reaches no state beyond the valid bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       treq_valid <= 1'b0;
-    end else if (~treq_valid | treq_ready) begin
+    end else if (treq_valid) begin
+      treq_valid <= ~treq_ready;
+    end else begin
       treq_valid <= |fill_sendable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((~treq_valid | treq_ready) & |fill_sendable) begin
+    if (~treq_valid & |fill_sendable) begin
       treq_tline <= fill_tline[send_index];
       if (fill_phase[send_index] == PH_REQ) begin
         treq_opcode <= fill_unique[send_index] ? REQ_READ_TAG_UNIQUE : REQ_READ_TAG_SHARED;
@@ -736,7 +772,7 @@ module iocb_tag_ctrl
       end
       if (is_snoop & snoop_dirty) begin
         snoop_data_valid <= 1'b1;
-      end else if (~tdat_valid | tdat_ready) begin
+      end else if (~tdat_valid) begin
         snoop_data_valid <= 1'b0;
       end
     end
@@ -750,19 +786,26 @@ module iocb_tag_ctrl
     end
   end
 
-  // send snoop data first, then write-back data
+  // send snoop data first, then write-back data; as with requests, a beat loads only into an empty
+  // register, and the fill table learns of a delivered write-back a cycle after the link takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tdat_valid <= 1'b0;
       tdat_from_fill <= 1'b0;
-    end else if (~tdat_valid | tdat_ready) begin
-      tdat_valid <= snoop_data_valid | |fill_wb_data;
-      tdat_from_fill <= ~snoop_data_valid & |fill_wb_data;
+      tdat_taken <= 1'b0;
+    end else begin
+      tdat_taken <= tdat_valid & tdat_ready & tdat_from_fill;
+      if (tdat_valid) begin
+        tdat_valid <= ~tdat_ready;
+      end else begin
+        tdat_valid <= snoop_data_valid | |fill_wb_data;
+        tdat_from_fill <= ~snoop_data_valid & |fill_wb_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~tdat_valid | tdat_ready) begin
+    if (~tdat_valid) begin
       if (snoop_data_valid) begin
         tdat_opcode <= DAT_SNP_RESP_DATA;
         tdat_txnid <= snoop_data_txnid;

@@ -69,6 +69,7 @@ module iocb_tag_lookup
   output logic [3:0][1:0]                      macro_states,
   output logic [3:0][23:0]                     macro_tags,
   output logic [3:0]                           macro_tag_equal,
+  output logic [3:0]                           macro_hit,
   output logic [1:0]                           macro_pointer,
 
   // pins
@@ -243,8 +244,9 @@ module iocb_tag_lookup
   logic                    mp2_valid;
   logic [23:0]             mp2_tag;
   logic                    macro_read;
-  logic [3:0]              macro_hit;
+  logic                    macro_enable;
   logic [3:0]              mp3_equal;
+  logic [3:0]              mp3_hit;
 
   // write-lane decision
   logic [3:0]              wr_hit_way;
@@ -283,6 +285,8 @@ module iocb_tag_lookup
   logic                    rd_held;
   logic                    rd_hit;
   logic [63:0]             hit_word;
+  logic [15:0]             rd_hit_slice;
+  logic [15:0]             wr_hit_slice;
   logic [15:0]             rd_raw;
   logic [15:0]             rd_tags;
   logic [1:0]              rd_fail;
@@ -375,8 +379,13 @@ module iocb_tag_lookup
 
   // serve a lookup from its last tag word when the block matches; the read direction also keeps a miss, so
   // that a read stream over a block the cache does not hold leaves the macros free
-  assign rd_lw_hit = lw_rd_valid & (lw_rd_tline == rd_head.line[LINE_W-1:2]);
-  assign wr_lw_hit = lw_wr_valid & (lw_wr_tline == wr_head.line[LINE_W-1:2]) & (~wr_head.update | lw_wr_state[1]);
+  // Each queue entry is compared before the head is selected, because the result enables the macros.
+  assign rd_lw_hit = lw_rd_valid & (rd_rptr ? (lw_rd_tline == rd_fifo[1].line[LINE_W-1:2])
+                                            : (lw_rd_tline == rd_fifo[0].line[LINE_W-1:2]));
+  assign wr_lw_hit = lw_wr_valid & (~wr_head.update | lw_wr_state[1])
+                   & (replay_valid ? (lw_wr_tline == replay_op.line[LINE_W-1:2])
+                                   : (wr_rptr ? (lw_wr_tline == wr_fifo[1].line[LINE_W-1:2])
+                                              : (lw_wr_tline == wr_fifo[0].line[LINE_W-1:2])));
 
   // hold an op while a change of its set is in flight
   assign rd_ok = enable & (rd_count != '0) & ~read_stall
@@ -403,6 +412,10 @@ module iocb_tag_lookup
   assign wr_go = wr_macro | (wr_ok & wr_lw_hit & ~mnt_go);
   assign macro_read = mnt_go | rd_macro | wr_macro;
 
+  // enable the macros for the op that the address follows before its set interlock is known; a read that
+  // does not issue is harmless, because only the op that issued a read uses its data
+  assign macro_enable = mnt_valid | (wr_pick ? ~wr_lw_hit : ((rd_count != '0) & ~rd_lw_hit));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_wr <= 1'b0;
@@ -421,10 +434,10 @@ module iocb_tag_lookup
       way_we = write_way;
       way_addr = write_set;
     end else begin
-      dir_ce = macro_read;
+      dir_ce = macro_enable;
       dir_we = 1'b0;
       dir_addr = mnt_valid ? mnt_set : (wr_pick ? wr_head.line[9:2] : rd_head.line[9:2]);
-      way_ce = {4{macro_read}};
+      way_ce = {4{macro_enable}};
       way_we = 4'b0000;
       way_addr = dir_addr;
     end
@@ -453,15 +466,13 @@ module iocb_tag_lookup
       macro_states[way] <= dir_rdata[26*way+24 +: 2];
       macro_tags[way] <= dir_rdata[26*way +: 24];
       mp3_equal[way] <= dir_rdata[26*way +: 24] == mp2_tag;
+      mp3_hit[way] <= (dir_rdata[26*way +: 24] == mp2_tag) & (dir_rdata[26*way+24 +: 2] != STATE_I);
     end
     macro_pointer <= dir_rdata[105:104];
   end
 
   assign macro_tag_equal = mp3_equal;
-
-  for (genvar way = 0; way < 4; way++) begin : g_hit
-    assign macro_hit[way] = mp3_equal[way] & (macro_states[way] != STATE_I);
-  end
+  assign macro_hit = mp3_hit;
 
   // read lane, stage 2
   always_ff @(posedge clk) begin
@@ -528,15 +539,20 @@ module iocb_tag_lookup
   assign rd_held = |rd_hit_way;
   assign rd_hit = rd_held | rd_p3_wb_hit;
 
-  // select the word of the hit way, for whichever lane read the macros
+  // select the word of the hit way, for whichever lane read the macros; the checks take each way's
+  // slice first and the way after, since the hit vector arrives later than the line's index
   always_comb begin
     hit_word = '0;
+    rd_hit_slice = '0;
+    wr_hit_slice = '0;
     for (int way = 0; way < 4; way++) begin
       hit_word = hit_word | (macro_hit[way] ? macro_words[way] : 64'd0);
+      rd_hit_slice = rd_hit_slice | (macro_hit[way] ? macro_words[way][16*rd_p3_op.line[1:0] +: 16] : 16'd0);
+      wr_hit_slice = wr_hit_slice | (macro_hit[way] ? macro_words[way][16*wr_p3_op.line[1:0] +: 16] : 16'd0);
     end
   end
 
-  assign rd_raw = rd_held ? (rd_p3_lw ? rd_p3_lw_slice : hit_word[16*rd_p3_op.line[1:0] +: 16]) : rd_p3_wb_slice;
+  assign rd_raw = rd_held ? (rd_p3_lw ? rd_p3_lw_slice : rd_hit_slice) : rd_p3_wb_slice;
   assign rd_tags = overlay(rd_raw, rd_p3_pend_tags, rd_p3_pend_mask);
 
   for (genvar beat = 0; beat < 2; beat++) begin : g_rd_fail
@@ -672,7 +688,7 @@ module iocb_tag_lookup
     end
   end
 
-  assign wr_raw = wr_p3_lw ? wr_p3_lw_slice : hit_word[16*wr_p3_op.line[1:0] +: 16];
+  assign wr_raw = wr_p3_lw ? wr_p3_lw_slice : wr_hit_slice;
   assign wr_tags = overlay(wr_raw, wr_p3_pend_tags, wr_p3_pend_mask);
 
   for (genvar granule = 0; granule < 4; granule++) begin : g_wr_check

@@ -46,6 +46,7 @@ module iocb_tag_pin
   output logic [PIN_ENTRIES-1:0][1:0]         pin_way,
   output logic [PIN_ENTRIES-1:0][63:0]        pin_tags,
   output logic [PIN_ENTRIES-1:0][15:0]        pin_mask,
+  output logic [PIN_ENTRIES-1:0]              pin_pending,
   output logic                                any_free,
   output logic                                read_stall,
   output logic                                drain_valid,
@@ -76,6 +77,7 @@ module iocb_tag_pin
   logic [PIN_ENTRIES-1:0]            apply_hit;
   logic [PIN_ENTRIES-1:0]            new_hit;
   logic [PIN_ENTRIES-1:0]            free_now;
+  logic [PIN_ENTRIES-1:0]            count_zero;
   logic [PIN_ENTRIES-1:0]            drain_ready;
   logic [PIN_ENTRIES-1:0]            stall_entry;
   logic [PIN_W-1:0]                  free_index;
@@ -155,11 +157,14 @@ module iocb_tag_pin
 
   // release an entry with no pin, no pending tag and no maintenance
   for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_free
-    assign free_now[entry] = pin_valid[entry] & (pin_count[entry] == '0) & (pin_mask[entry] == '0)
+    assign count_zero[entry] = pin_count[entry] == '0;
+    assign free_now[entry] = pin_valid[entry] & count_zero[entry] & ~pin_pending[entry]
                            & ~pin_draining[entry] & ~pin_refetch[entry] & ~(inc_valid & inc_hit[entry]);
   end
 
-  assign freed = |free_now;
+  // report a release to parked lookups without the pins taken this cycle, which would put the lookup's own
+  // decision on its wake path; an entry kept by a new pin only costs a parked lookup a replay
+  assign freed = |(pin_valid & ~pin_pending & ~pin_draining & ~pin_refetch & count_zero);
   assign empty = ~|pin_valid;
 
   // remember the last pin taken, so that a failed check can give it back
@@ -190,6 +195,7 @@ module iocb_tag_pin
         pin_valid[entry] <= 1'b0;
         pin_count[entry] <= '0;
         pin_mask[entry] <= '0;
+        pin_pending[entry] <= 1'b0;
         pin_lost[entry] <= 1'b0;
         pin_draining[entry] <= 1'b0;
         pin_refetch[entry] <= 1'b0;
@@ -197,6 +203,7 @@ module iocb_tag_pin
         pin_valid[entry] <= 1'b1;
         pin_count[entry] <= 6'd1;
         pin_mask[entry] <= '0;
+        pin_pending[entry] <= 1'b0;
         pin_lost[entry] <= 1'b0;
         pin_draining[entry] <= 1'b0;
         pin_refetch[entry] <= 1'b0;
@@ -206,6 +213,9 @@ module iocb_tag_pin
         end
         pin_count[entry] <= count_next;
         pin_mask[entry] <= (clear ? 16'd0 : pin_mask[entry]) | (sub_commit ? apply_mask16 : 16'd0);
+
+        // keep a flag of a non-zero mask, so that readers need no wide reduction
+        pin_pending[entry] <= (~clear & pin_pending[entry]) | (sub_commit & (apply_tmask != '0));
 
         // a snoop or a flush takes the line but the way stays reserved
         if (lost_done & lost_hit[entry]) begin
@@ -242,10 +252,10 @@ module iocb_tag_pin
 
   // pick a pending word to write back into its way
   for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_drain
-    assign drain_ready[entry] = pin_valid[entry] & (pin_mask[entry] != '0)
+    assign drain_ready[entry] = pin_valid[entry] & pin_pending[entry]
                               & ((pin_count[entry] == '0) | pin_lost[entry])
                               & ~pin_draining[entry] & ~pin_refetch[entry];
-    assign stall_entry[entry] = pin_valid[entry] & pin_lost[entry] & (pin_mask[entry] != '0);
+    assign stall_entry[entry] = pin_valid[entry] & pin_lost[entry] & pin_pending[entry];
   end
 
   always_comb begin
