@@ -145,7 +145,10 @@ module iocb_tag
   logic [63:0]                     write_word;
   logic                            lw_kill;
   logic [7:0]                      lw_kill_set;
-  logic [3:0][63:0]                macro_words;
+  logic [63:0]                     macro_word;
+  logic                            mnt_p2_pick_way;
+  logic                            mnt_p2_pick_dirty;
+  logic [1:0]                      mnt_p2_way;
   logic [3:0][1:0]                 macro_states;
   logic [3:0][23:0]                macro_tags;
   logic [3:0]                      macro_tag_equal;
@@ -352,6 +355,9 @@ module iocb_tag
     .mnt_go          (mnt_go),
     .mnt_p2_valid    (mnt_p2_valid),
     .mnt_p2_set      (mnt_p2_set),
+    .mnt_p2_pick_way (mnt_p2_pick_way),
+    .mnt_p2_pick_dirty(mnt_p2_pick_dirty),
+    .mnt_p2_way      (mnt_p2_way),
     .mnt_p3_valid    (mnt_p3_valid),
     .mnt_p3_set      (mnt_p3_set),
     .write_valid     (write_valid),
@@ -361,7 +367,7 @@ module iocb_tag
     .write_word      (write_word),
     .lw_kill         (lw_kill),
     .lw_kill_set     (lw_kill_set),
-    .macro_words     (macro_words),
+    .macro_word      (macro_word),
     .macro_states    (macro_states),
     .macro_tags      (macro_tags),
     .macro_tag_equal (macro_tag_equal),
@@ -438,6 +444,9 @@ module iocb_tag
     .mnt_go         (mnt_go),
     .mnt_p2_valid   (mnt_p2_valid),
     .mnt_p2_set     (mnt_p2_set),
+    .mnt_p2_pick_way(mnt_p2_pick_way),
+    .mnt_p2_pick_dirty(mnt_p2_pick_dirty),
+    .mnt_p2_way     (mnt_p2_way),
     .mnt_p3_valid   (mnt_p3_valid),
     .mnt_p3_set     (mnt_p3_set),
     .write_valid    (write_valid),
@@ -447,7 +456,7 @@ module iocb_tag
     .write_word     (write_word),
     .lw_kill        (lw_kill),
     .lw_kill_set    (lw_kill_set),
-    .macro_words    (macro_words),
+    .macro_word     (macro_word),
     .macro_states   (macro_states),
     .macro_tags     (macro_tags),
     .macro_tag_equal(macro_tag_equal),

@@ -53,6 +53,9 @@ module iocb_tag_ctrl
   input  logic                                 mnt_go,
   output logic                                 mnt_p2_valid,
   output logic [7:0]                           mnt_p2_set,
+  output logic                                 mnt_p2_pick_way,
+  output logic                                 mnt_p2_pick_dirty,
+  output logic [1:0]                           mnt_p2_way,
   output logic                                 mnt_p3_valid,
   output logic [7:0]                           mnt_p3_set,
   output logic                                 write_valid,
@@ -62,7 +65,7 @@ module iocb_tag_ctrl
   output logic [63:0]                          write_word,
   output logic                                 lw_kill,
   output logic [7:0]                           lw_kill_set,
-  input  logic [3:0][63:0]                     macro_words,
+  input  logic [63:0]                          macro_word,
   input  logic [3:0][1:0]                      macro_states,
   input  logic [3:0][23:0]                     macro_tags,
   input  logic [3:0]                           macro_tag_equal,
@@ -186,9 +189,10 @@ module iocb_tag_ctrl
   logic                          p3_taken;
   logic [1:0]                    p3_fill_state;
   logic [1:0]                    p3_drain_way;
+  logic [FILL_ENTRIES-1:0]       p3_word_entries;
+  logic [PIN_ENTRIES-1:0]        p3_pin_entries;
   logic [PIN_ENTRIES-1:0]        p2_pin_match;
   logic [FILL_ENTRIES-1:0]       p2_fill_match;
-  logic [PIN_ENTRIES-1:0]        p3_pin_match;
   logic [FILL_ENTRIES-1:0]       p3_fill_match;
 
   // stage 3 decisions
@@ -202,6 +206,9 @@ module iocb_tag_ctrl
   logic [23:0]                   sel_atag;
   logic [31:0]                   sel_tline;
   logic [FILL_ENTRIES-1:0]       entry_cur;
+  logic                          word_busy;
+  logic                          wb_load;
+  logic [FILL_ENTRIES-1:0]       read_entries;
   logic [63:0]                   entry_word;
   logic [1:0]                    entry_state;
   logic [PIN_ENTRIES-1:0]        pin_cur;
@@ -428,20 +435,35 @@ module iocb_tag_ctrl
     p3_index <= p2_index;
     p3_tline <= p2_tline;
     p3_txnid <= p2_txnid;
-    p3_pin_match <= p2_pin_match;
     p3_fill_match <= p2_fill_match;
   end
 
   // read the op's own fill and pin entry a cycle early; no other op of the set can change them meanwhile
   always_ff @(posedge clk) begin
-    p3_target <= fill_way[p2_index];
+    p3_target <= mnt_p2_way;
     p3_taken <= fill_taken[p2_index];
     p3_fill_state <= fill_state[p2_index];
     p3_drain_way <= pin_way[p2_index];
   end
 
+  // pick the fill-table word a cycle early too: an install's own entry, or the entry that holds the snooped
+  // line, of which the table holds at most one
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
+      p3_word_entries[entry] <= (p2_kind == K_INSTALL) ? (p2_index == 3'(entry)) : p2_fill_match[entry];
+    end
+    for (int entry = 0; entry < PIN_ENTRIES; entry++) begin
+      p3_pin_entries[entry] <= (p2_kind == K_DRAIN) ? (p2_index == 3'(entry)) : p2_pin_match[entry];
+    end
+  end
+
   assign mnt_p2_valid = p2_valid;
   assign mnt_p2_set = p2_tline[7:0];
+
+  // the word that the op needs: an install's target way, a flush step's first dirty way, else the hit way
+  assign mnt_p2_pick_way = p2_kind == K_INSTALL;
+  assign mnt_p2_pick_dirty = p2_kind == K_FLUSH;
+  assign mnt_p2_way = fill_way[p2_index];
   assign mnt_p3_valid = p3_valid;
   assign mnt_p3_set = p3_tline[7:0];
 
@@ -478,24 +500,22 @@ module iocb_tag_ctrl
   assign target_ways = 4'b0001 << p3_target;
   assign drain_ways = 4'b0001 << p3_drain_way;
 
-  // one way word serves every kind: the snooped way, the install target, the drained way or the flushed way
+  // one way serves every kind: the snooped way, the install target, the drained way or the flushed way; the
+  // lookup pipeline keeps that way's word, and a drain that needs its word writes into the hit way
   assign sel_ways = is_snoop ? hit : (is_install ? target_ways : (is_drain ? drain_ways : flush_ways));
+  assign sel_word = macro_word;
 
   always_comb begin
-    sel_word = '0;
     sel_atag = '0;
     for (int way = 0; way < 4; way++) begin
-      sel_word = sel_word | (sel_ways[way] ? macro_words[way] : 64'd0);
       sel_atag = sel_atag | (sel_ways[way] ? macro_tags[way] : 24'd0);
     end
   end
 
   assign sel_tline = {sel_atag, p3_set};
 
-  // pending granules of the tag line, or of the drained entry
-  for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_pin_cur
-    assign pin_cur[entry] = is_drain ? (p3_index == 3'(entry)) : (p3_pin_match[entry] & pin_valid[entry]);
-  end
+  // pending granules of the tag line, or of the drained entry, which stays valid while it drains
+  assign pin_cur = p3_pin_entries & pin_valid;
 
   always_comb begin
     pend_tags = '0;
@@ -516,16 +536,23 @@ module iocb_tag_ctrl
                          & ((fill_phase[entry] == PH_WB_REQ) | (fill_phase[entry] == PH_WB_WAIT) | (fill_phase[entry] == PH_WB_DATA));
   end
 
-  // one fill-table entry serves every kind: the snooped line's arrived fill or write-back, or the installed fill
-  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_entry_cur
-    assign entry_cur[entry] = is_snoop ? (arrived_cur[entry] | wb_cur[entry]) : (p3_index == 3'(entry));
+  // the snooped line's arrived fill or write-back
+  assign entry_cur = arrived_cur | wb_cur;
+
+  // share one read of the fill words between this stage and the write-back data, which waits for a cycle
+  // in which a snoop or an install does not need it
+  assign word_busy = p3_valid & ((p3_kind == K_SNOOP) | (p3_kind == K_INSTALL));
+  assign wb_load = ~word_busy & |fill_wb_data;
+
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_read_entries
+    assign read_entries[entry] = word_busy ? p3_word_entries[entry] : (wb_data_index == 3'(entry));
   end
 
   always_comb begin
     entry_word = '0;
     entry_state = STATE_I;
     for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
-      entry_word = entry_word | (entry_cur[entry] ? fill_data[entry] : 64'd0);
+      entry_word = entry_word | (read_entries[entry] ? fill_data[entry] : 64'd0);
       entry_state = entry_state | (entry_cur[entry] ? fill_state[entry] : STATE_I);
     end
   end
@@ -660,7 +687,7 @@ module iocb_tag_ctrl
     assign sent = ~treq_valid & |fill_sendable & (send_index == 3'(entry));
     assign filled = tfill_in_valid & (tfill_in_index == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
     assign granted = trsp_in_valid & (trsp_in_index == 3'(entry)) & (fill_phase[entry] == PH_WB_WAIT);
-    assign loaded = ~tdat_valid & ~snoop_data_valid & |fill_wb_data & (wb_data_index == 3'(entry));
+    assign loaded = ~tdat_valid & ~snoop_data_valid & wb_load & (wb_data_index == 3'(entry));
     assign delivered = tdat_taken & (tdat_fill_index == 3'(entry));
     assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ) & ~sent;
     assign installed = is_install & (p3_index == 3'(entry));
@@ -798,8 +825,8 @@ module iocb_tag_ctrl
       if (tdat_valid) begin
         tdat_valid <= ~tdat_ready;
       end else begin
-        tdat_valid <= snoop_data_valid | |fill_wb_data;
-        tdat_from_fill <= ~snoop_data_valid & |fill_wb_data;
+        tdat_valid <= snoop_data_valid | wb_load;
+        tdat_from_fill <= ~snoop_data_valid & wb_load;
       end
     end
   end
@@ -810,10 +837,10 @@ module iocb_tag_ctrl
         tdat_opcode <= DAT_SNP_RESP_DATA;
         tdat_txnid <= snoop_data_txnid;
         tdat_data <= snoop_data_word;
-      end else if (|fill_wb_data) begin
+      end else if (wb_load) begin
         tdat_opcode <= DAT_COPY_BACK;
         tdat_txnid <= TXNID_TAG_WB + {5'd0, wb_data_index};
-        tdat_data <= fill_data[wb_data_index];
+        tdat_data <= entry_word;
         tdat_fill_index <= wb_data_index;
       end
     end

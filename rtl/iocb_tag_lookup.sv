@@ -54,6 +54,9 @@ module iocb_tag_lookup
   output logic                                 mnt_go,
   input  logic                                 mnt_p2_valid,
   input  logic [7:0]                           mnt_p2_set,
+  input  logic                                 mnt_p2_pick_way,
+  input  logic                                 mnt_p2_pick_dirty,
+  input  logic [1:0]                           mnt_p2_way,
   input  logic                                 mnt_p3_valid,
   input  logic [7:0]                           mnt_p3_set,
   input  logic                                 write_valid,
@@ -65,7 +68,7 @@ module iocb_tag_lookup
   input  logic [7:0]                           lw_kill_set,
 
   // registered macro read, for maintenance
-  output logic [3:0][63:0]                     macro_words,
+  output logic [63:0]                          macro_word,
   output logic [3:0][1:0]                      macro_states,
   output logic [3:0][23:0]                     macro_tags,
   output logic [3:0]                           macro_tag_equal,
@@ -247,6 +250,13 @@ module iocb_tag_lookup
   logic                    macro_enable;
   logic [3:0]              mp3_equal;
   logic [3:0]              mp3_hit;
+  logic [3:0]              read_hit;
+  logic [3:0]              read_dirty;
+  logic [3:0]              read_first_dirty;
+  logic [3:0]              word_ways;
+  logic                    word_pick;
+  logic [3:0]              pick_ways;
+  logic [63:0]             read_word;
 
   // write-lane decision
   logic [3:0]              wr_hit_way;
@@ -459,14 +469,39 @@ module iocb_tag_lookup
     mp2_tag <= mnt_valid ? mnt_tag : (wr_pick ? wr_head.line[LINE_W-1:10] : rd_head.line[LINE_W-1:10]);
   end
 
-  // register the four ways and their address compare
-  always_ff @(posedge clk) begin
+  // pick the word to keep: the hit way's for a lookup or a snoop, the target way for an install, the first
+  // dirty way for a flush step
+  for (genvar way = 0; way < 4; way++) begin : g_read
+    assign read_hit[way] = (dir_rdata[26*way +: 24] == mp2_tag) & (dir_rdata[26*way+24 +: 2] != STATE_I);
+    assign read_dirty[way] = dir_rdata[26*way+24 +: 2] == STATE_UD;
+  end
+
+  assign read_first_dirty[0] = read_dirty[0];
+  assign read_first_dirty[1] = read_dirty[1] & ~read_dirty[0];
+  assign read_first_dirty[2] = read_dirty[2] & ~|read_dirty[1:0];
+  assign read_first_dirty[3] = read_dirty[3] & ~|read_dirty[2:0];
+
+  // the choice between the hit and a named way comes from registers, so that only one gate follows the
+  // address compare
+  assign word_pick = mnt_p2_valid & (mnt_p2_pick_way | mnt_p2_pick_dirty);
+  assign pick_ways = mnt_p2_pick_way ? 4'b0001 << mnt_p2_way : read_first_dirty;
+  assign word_ways = word_pick ? pick_ways : read_hit;
+
+  always_comb begin
+    read_word = '0;
     for (int way = 0; way < 4; way++) begin
-      macro_words[way] <= way_rdata[way];
+      read_word = read_word | (word_ways[way] ? way_rdata[way] : 64'd0);
+    end
+  end
+
+  // register the picked word, the directory row and the address compare
+  always_ff @(posedge clk) begin
+    macro_word <= read_word;
+    for (int way = 0; way < 4; way++) begin
       macro_states[way] <= dir_rdata[26*way+24 +: 2];
       macro_tags[way] <= dir_rdata[26*way +: 24];
       mp3_equal[way] <= dir_rdata[26*way +: 24] == mp2_tag;
-      mp3_hit[way] <= (dir_rdata[26*way +: 24] == mp2_tag) & (dir_rdata[26*way+24 +: 2] != STATE_I);
+      mp3_hit[way] <= read_hit[way];
     end
     macro_pointer <= dir_rdata[105:104];
   end
@@ -539,18 +574,10 @@ module iocb_tag_lookup
   assign rd_held = |rd_hit_way;
   assign rd_hit = rd_held | rd_p3_wb_hit;
 
-  // select the word of the hit way, for whichever lane read the macros; the checks take each way's
-  // slice first and the way after, since the hit vector arrives later than the line's index
-  always_comb begin
-    hit_word = '0;
-    rd_hit_slice = '0;
-    wr_hit_slice = '0;
-    for (int way = 0; way < 4; way++) begin
-      hit_word = hit_word | (macro_hit[way] ? macro_words[way] : 64'd0);
-      rd_hit_slice = rd_hit_slice | (macro_hit[way] ? macro_words[way][16*rd_p3_op.line[1:0] +: 16] : 16'd0);
-      wr_hit_slice = wr_hit_slice | (macro_hit[way] ? macro_words[way][16*wr_p3_op.line[1:0] +: 16] : 16'd0);
-    end
-  end
+  // the kept word is the hit way's, or zero on a miss, for whichever lane read the macros
+  assign hit_word = macro_word;
+  assign rd_hit_slice = macro_word[16*rd_p3_op.line[1:0] +: 16];
+  assign wr_hit_slice = macro_word[16*wr_p3_op.line[1:0] +: 16];
 
   assign rd_raw = rd_held ? (rd_p3_lw ? rd_p3_lw_slice : rd_hit_slice) : rd_p3_wb_slice;
   assign rd_tags = overlay(rd_raw, rd_p3_pend_tags, rd_p3_pend_mask);
