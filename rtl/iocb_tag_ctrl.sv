@@ -143,13 +143,19 @@ module iocb_tag_ctrl
   logic [FILL_ENTRIES-1:0]       fill_wb_data;
   logic [2:0]                    arrived_index;
   logic [2:0]                    send_index;
+  logic [FILL_ENTRIES-1:0]       free_first;
+  logic [FILL_ENTRIES-1:0]       arrived_first;
+  logic [FILL_ENTRIES-1:0]       send_first;
+  logic [FILL_ENTRIES-1:0]       wb_data_first;
+  logic                          install_take;
+  logic                          treq_load;
+  logic [31:0]                   fill_tline_read;
   logic [2:0]                    wb_data_index;
 
   // registered link inputs
   logic                          tfill_in_valid;
   logic [2:0]                    tfill_in_index;
   logic [1:0]                    tfill_in_state;
-  logic [63:0]                   tfill_in_data;
   logic                          trsp_in_valid;
   logic [2:0]                    trsp_in_index;
   logic                          snoop_valid;
@@ -182,7 +188,6 @@ module iocb_tag_ctrl
   logic [TXNID_W-1:0]            p2_txnid;
   logic                          p3_valid;
   logic [1:0]                    p3_kind;
-  logic [2:0]                    p3_index;
   logic [31:0]                   p3_tline;
   logic [TXNID_W-1:0]            p3_txnid;
   logic [1:0]                    p3_target;
@@ -277,6 +282,15 @@ module iocb_tag_ctrl
     end
   endfunction
 
+  function automatic logic [7:0] first_hot8(input logic [7:0] vector);
+    for (int index = 0; index < 8; index++) begin
+      first_hot8[index] = vector[index];
+      for (int lower = 0; lower < index; lower++) begin
+        first_hot8[index] = first_hot8[index] & ~vector[lower];
+      end
+    end
+  endfunction
+
   function automatic logic [1:0] encode4(input logic [3:0] vector);
     encode4 = '0;
     for (int index = 3; index >= 0; index--) begin
@@ -308,7 +322,16 @@ module iocb_tag_ctrl
   assign fill_free_index = first8(~fill_busy);
   assign arrived_index = first8(fill_arrived);
   assign send_index = first8(fill_sendable);
+
+  // one read of the tag lines serves an install taken as the candidate and, in other cycles, a request
+  assign install_take = ~cand_valid & cand_install;
+  assign treq_load = ~treq_valid & |fill_sendable & ~install_take;
+  assign fill_tline_read = fill_tline[install_take ? arrived_index : send_index];
   assign wb_data_index = first8(fill_wb_data);
+  assign free_first = first_hot8(~fill_busy);
+  assign arrived_first = first_hot8(fill_arrived);
+  assign send_first = first_hot8(fill_sendable);
+  assign wb_data_first = first_hot8(fill_wb_data);
 
   // register the link inputs
   always_ff @(posedge clk) begin
@@ -324,7 +347,6 @@ module iocb_tag_ctrl
   always_ff @(posedge clk) begin
     tfill_in_index <= tfill_txnid[2:0];
     tfill_in_state <= tfill_state;
-    tfill_in_data <= tfill_data;
     trsp_in_index <= trsp_txnid[2:0];
   end
 
@@ -386,7 +408,7 @@ module iocb_tag_ctrl
       if (cand_install) begin
         cand_kind <= K_INSTALL;
         cand_index <= arrived_index;
-        cand_tline <= fill_tline[arrived_index];
+        cand_tline <= fill_tline_read;
       end else if (cand_drain) begin
         cand_kind <= K_DRAIN;
         cand_index <= 3'(pin_drain_index);
@@ -432,7 +454,6 @@ module iocb_tag_ctrl
 
   always_ff @(posedge clk) begin
     p3_kind <= p2_kind;
-    p3_index <= p2_index;
     p3_tline <= p2_tline;
     p3_txnid <= p2_txnid;
     p3_fill_match <= p2_fill_match;
@@ -514,8 +535,9 @@ module iocb_tag_ctrl
 
   assign sel_tline = {sel_atag, p3_set};
 
-  // pending granules of the tag line, or of the drained entry, which stays valid while it drains
-  assign pin_cur = p3_pin_entries & pin_valid;
+  // pending granules of the tag line, or of the drained entry; a pin released since the match has no
+  // pending granule, and a new pin in its entry takes priority over what this stage reports
+  assign pin_cur = p3_pin_entries;
 
   always_comb begin
     pend_tags = '0;
@@ -545,7 +567,7 @@ module iocb_tag_ctrl
   assign wb_load = ~word_busy & |fill_wb_data;
 
   for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_read_entries
-    assign read_entries[entry] = word_busy ? p3_word_entries[entry] : (wb_data_index == 3'(entry));
+    assign read_entries[entry] = word_busy ? p3_word_entries[entry] : wb_data_first[entry];
   end
 
   always_comb begin
@@ -676,21 +698,25 @@ module iocb_tag_ctrl
     logic alloc_ctrl;
     logic sent;
     logic filled;
+    logic arriving;
     logic granted;
     logic loaded;
     logic delivered;
     logic dropped;
     logic installed;
 
-    assign alloc_lookup = fill_new_valid & (fill_free_index == 3'(entry));
-    assign alloc_ctrl = ctrl_alloc & (fill_free_index == 3'(entry));
-    assign sent = ~treq_valid & |fill_sendable & (send_index == 3'(entry));
+    assign alloc_lookup = fill_new_valid & free_first[entry];
+    assign alloc_ctrl = ctrl_alloc & free_first[entry];
+    assign sent = treq_load & send_first[entry];
     assign filled = tfill_in_valid & (tfill_in_index == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
+    assign arriving = tfill_valid & (tfill_txnid[2:0] == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
     assign granted = trsp_in_valid & (trsp_in_index == 3'(entry)) & (fill_phase[entry] == PH_WB_WAIT);
-    assign loaded = ~tdat_valid & ~snoop_data_valid & wb_load & (wb_data_index == 3'(entry));
+    assign loaded = ~tdat_valid & ~snoop_data_valid & wb_load & wb_data_first[entry];
     assign delivered = tdat_taken & (tdat_fill_index == 3'(entry));
-    assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ) & ~sent;
-    assign installed = is_install & (p3_index == 3'(entry));
+    // a write-back requested in this cycle is not dropped, as the request goes first below, and its
+    // early wake costs a parked lookup no more than a replay
+    assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ);
+    assign installed = is_install & p3_word_entries[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -710,7 +736,7 @@ module iocb_tag_ctrl
           fill_phase[entry] <= PH_FREE;
         end else if (filled) begin
           fill_phase[entry] <= PH_ARRIVED;
-        end else if (~cand_valid & cand_install & (arrived_index == 3'(entry))) begin
+        end else if (~cand_valid & arrived_first[entry]) begin
           fill_phase[entry] <= PH_INSTALL;
         end else if (installed) begin
           fill_phase[entry] <= install_wb ? PH_WB_REQ : PH_FREE;
@@ -742,17 +768,24 @@ module iocb_tag_ctrl
         fill_tline[entry] <= ctrl_alloc_tline;
         fill_way[entry] <= ctrl_alloc_way;
         fill_unique[entry] <= 1'b1;
-        fill_data[entry] <= sel_word;
       end else if (alloc_lookup) begin
         fill_tline[entry] <= fill_new_tline;
         fill_way[entry] <= fill_new_way;
         fill_unique[entry] <= fill_new_unique;
       end else if (filled) begin
         fill_state[entry] <= tfill_in_state;
-        fill_data[entry] <= tfill_in_data;
       end else if (installed & install_wb) begin
         fill_tline[entry] <= sel_tline;
+      end
+    end
+
+    // write a filled word straight from the link, a cycle ahead of its phase, since no other write can
+    // reach an entry that waits for its fill
+    always_ff @(posedge clk) begin
+      if (alloc_ctrl | (installed & install_wb)) begin
         fill_data[entry] <= sel_word;
+      end else if (arriving) begin
+        fill_data[entry] <= tfill_data;
       end
     end
 
@@ -769,13 +802,13 @@ module iocb_tag_ctrl
     end else if (treq_valid) begin
       treq_valid <= ~treq_ready;
     end else begin
-      treq_valid <= |fill_sendable;
+      treq_valid <= treq_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~treq_valid & |fill_sendable) begin
-      treq_tline <= fill_tline[send_index];
+    if (treq_load) begin
+      treq_tline <= fill_tline_read;
       if (fill_phase[send_index] == PH_REQ) begin
         treq_opcode <= fill_unique[send_index] ? REQ_READ_TAG_UNIQUE : REQ_READ_TAG_SHARED;
         treq_txnid <= TXNID_TAG_FILL + {5'd0, send_index};

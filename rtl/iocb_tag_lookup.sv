@@ -770,7 +770,7 @@ module iocb_tag_lookup
   assign park_now = ~wr_done;
   assign park_any = park_now & ~wait_fill & ~alloc;
   assign park_fill_index = wait_fill ? wait_fill_index : fill_free_index;
-  assign park_ready_now = park_any ? wake_any : (wait_fill & fill_wake[wait_fill_index]);
+  assign park_ready_now = park_any ? wake_any : (wait_fill & |(fill_cur & fill_wake));
 
   // take or give back pins
   assign pin_inc_valid = wr_p3_valid & wr_done & need_pin & has_pin;
