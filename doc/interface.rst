@@ -402,7 +402,9 @@ Snoops stay with the always-on responder from the close until TAG_ENABLE is next
 Tag partition
 -------------
 
-The tag partition ``iocb_tag`` has 1,345 signal pins, all on its west edge. Every output passes a clamp in the always-on domain. The clamp drives the value below while ``TAG_STATUS.CLAMPS_CLOSED`` is 1 and ``test_mode`` is 0.
+The tag partition ``iocb_tag`` has 1,345 signal pins, all on its west edge. Every output leaves a register, and every input reaches at most a few gates before a register, so that both sides keep 0.364 ns of the cycle. The partition registers ``rst_n`` and the BIST controls on arrival, so the tag reset acts, and ends, one cycle after its register changes. Its tag-line request and data ports (``treq_*``, ``tdat_*``) load a new transfer only into an empty output register and carry at most one transfer every two cycles.
+
+Every output passes a clamp in the always-on domain. The clamp drives the value below while ``TAG_STATUS.CLAMPS_CLOSED`` is 1 and ``test_mode`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -388,10 +388,10 @@ The check takes five cycles from the registered AXI address to the registered re
      - Input register to the address pins of all five tag macros
      - Set index to the lookup channel, 40 ps less for the early macro clock
    * - 3
-     - Macro read, address compare of the four ways, hit vector and four tag words registered
-     - 200 ps macro output, 24-bit compare
+     - Macro read, address compare of the four ways, hit vector and the hit way's tag word registered
+     - 200 ps macro output, 24-bit compare, way select of 64 bits
    * - 4
-     - Way select, granule tags against the device tag, result registered at the ``iocb_tag`` output
+     - Granule select, granule tags against the device tag, result registered at the ``iocb_tag`` output
      - 4:1 select of 16 bits, north gap to the west edge
    * - 5
      - Output register, clamp gate, result register in the always-on domain
@@ -430,6 +430,8 @@ A sequential stream in each direction then needs few macro cycles. In eight cycl
 The first commit to a clean unique line also rewrites the directory row to make it dirty, which takes two more cycles once per block. The rest of the macro cycles serve snoops and fills.
 
 Fills go through a fill table of 8 entries, matched on the tag-line address in cycle 3. A second miss to a line being filled waits on that fill, and the victim way is chosen and reserved at the first miss, so no tag line is ever valid in two ways.
+
+Snoops, installs, pending-word writes and flush steps share the lookup pipeline's macro cycle. The word kept from the read is the one that the op needs: the hit way's for a lookup or a snoop, the target way's for an install, and the first dirty way's for a flush step. The partition's tag-line requests and data beats leave from output registers that load only when empty, so each of the two ports carries at most one transfer every two cycles. Tag fills and write-backs come at most once for each 256-byte block, so this rate is not a limit.
 
 Tracker match
 -------------
@@ -640,7 +642,7 @@ Scan chains stay within one power domain and one clock.
 
 Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists.
 
-The march BIST controller runs on ``clk`` and is started and read from the ring. March C- makes 10 accesses to each address, and the 11 memories hold 4 x 256 + 256 + 4 x 64 + 64 + 32 = 1,632 addresses, so a full run takes about 16,300 cycles, 15 us, at one access a cycle. The tag memories are tested only with the tag domain on.
+The march BIST controller runs on ``clk`` and is started and read from the ring. March C- makes 10 accesses to each address, and the 11 memories hold 4 x 256 + 256 + 4 x 64 + 64 + 32 = 1,632 addresses, so a full run takes about 16,300 cycles, 15 us, at one access a cycle. The tag memories are tested only with the tag domain on. ``iocb_tag`` registers the BIST controls at its edge, so its five memories run one cycle behind the controller, and their fail flags settle one cycle later than those of the always-on memories. The controller's four drain cycles cover that cycle.
 
 The exit test is a four-state simulation of the final netlist in Icarus. It isolates the tag domain, forces it unknown, and runs 10,000 cycles of untagged traffic with no always-on register or output unknown, then restores the domain and passes tagged traffic.
 
