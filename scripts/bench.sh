@@ -25,11 +25,12 @@ if [ $# -eq 0 ]; then
 else
   tests=("$@")
 fi
+period=$(python3 -c 'import json; print(json.load(open("designs/iocb.json"))["clocks"][0]["period_ns"])')
 failed=0
 for test in "${tests[@]}"; do
   read -r name extra <<<"$test"
   log="$obj/run_${name}${extra:+_${extra//[^a-z0-9]/}}.log"
-  if "$obj/iocb_tb" +test=$name $extra +verilator+seed+1 > "$log" 2>&1; then
+  if "$obj/iocb_tb" +test=$name $extra +verilator+seed+1 +period_ns=$period > "$log" 2>&1; then
     echo "bench: $test passed"
   else
     echo "bench: $test FAILED, see $log"; failed=$((failed + 1))
