@@ -30,9 +30,9 @@ failed=0
 for test in "${tests[@]}"; do
   read -r name extra <<<"$test"
   log="$obj/run_${name}${extra:+_${extra//[^a-z0-9]/}}.log"
-  # a run passes only when it exits cleanly and its last line is BENCH PASS
+  # a run passes only when it exits cleanly and its last line, above Verilator's report, is BENCH PASS
   if "$obj/iocb_tb" +test=$name $extra +verilator+seed+1 +period_ns=$period > "$log" 2>&1 &&
-     [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+     [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     echo "bench: $test passed"
   else
     echo "bench: $test FAILED, see $log"; failed=$((failed + 1))
