@@ -919,12 +919,13 @@ module iocb_tag_ctrl
     end
   end
 
-  // report the partition idle
+  // report the partition idle; a snoop taken in this cycle counts at once, because the clamps may close in
+  // the next cycle, when the link no longer shows it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= dir_init_done & ~lookup_busy & ~|fill_busy & pin_empty & ~commit_busy
+      idle <= dir_init_done & ~lookup_busy & ~|fill_busy & pin_empty & ~commit_busy & ~snoop_accept
             & ~snoop_valid & ~p2_valid & ~p3_valid & ~write_valid & ~cand_valid
             & ~tsnp_resp_valid & ~snoop_data_valid & ~tdat_valid & ~treq_valid
             & ~tfill_in_valid & ~trsp_in_valid & ~flush_active;
