@@ -53,6 +53,9 @@ module iocb_tag_ctrl
   input  logic                                 mnt_go,
   output logic                                 mnt_p2_valid,
   output logic [7:0]                           mnt_p2_set,
+  output logic                                 mnt_p2_pick_way,
+  output logic                                 mnt_p2_pick_dirty,
+  output logic [1:0]                           mnt_p2_way,
   output logic                                 mnt_p3_valid,
   output logic [7:0]                           mnt_p3_set,
   output logic                                 write_valid,
@@ -62,10 +65,11 @@ module iocb_tag_ctrl
   output logic [63:0]                          write_word,
   output logic                                 lw_kill,
   output logic [7:0]                           lw_kill_set,
-  input  logic [3:0][63:0]                     macro_words,
+  input  logic [63:0]                          macro_word,
   input  logic [3:0][1:0]                      macro_states,
   input  logic [3:0][23:0]                     macro_tags,
   input  logic [3:0]                           macro_tag_equal,
+  input  logic [3:0]                           macro_hit,
   input  logic [1:0]                           macro_pointer,
 
   // fill table
@@ -90,6 +94,7 @@ module iocb_tag_ctrl
   input  logic [PIN_ENTRIES-1:0][1:0]          pin_way,
   input  logic [PIN_ENTRIES-1:0][63:0]         pin_tags,
   input  logic [PIN_ENTRIES-1:0][15:0]         pin_mask,
+  input  logic [PIN_ENTRIES-1:0]               pin_pending,
   input  logic                                 pin_drain_valid,
   input  logic [PIN_W-1:0]                     pin_drain_index,
   input  logic                                 pin_freed,
@@ -132,18 +137,25 @@ module iocb_tag_ctrl
   logic [FILL_ENTRIES-1:0]       fill_sending;
   logic                          tdat_from_fill;
   logic [2:0]                    tdat_fill_index;
+  logic                          tdat_taken;
   logic [FILL_ENTRIES-1:0]       fill_arrived;
   logic [FILL_ENTRIES-1:0]       fill_sendable;
   logic [FILL_ENTRIES-1:0]       fill_wb_data;
   logic [2:0]                    arrived_index;
   logic [2:0]                    send_index;
+  logic [FILL_ENTRIES-1:0]       free_first;
+  logic [FILL_ENTRIES-1:0]       arrived_first;
+  logic [FILL_ENTRIES-1:0]       send_first;
+  logic [FILL_ENTRIES-1:0]       wb_data_first;
+  logic                          install_take;
+  logic                          treq_load;
+  logic [31:0]                   fill_tline_read;
   logic [2:0]                    wb_data_index;
 
   // registered link inputs
   logic                          tfill_in_valid;
   logic [2:0]                    tfill_in_index;
   logic [1:0]                    tfill_in_state;
-  logic [63:0]                   tfill_in_data;
   logic                          trsp_in_valid;
   logic [2:0]                    trsp_in_index;
   logic                          snoop_valid;
@@ -176,12 +188,16 @@ module iocb_tag_ctrl
   logic [TXNID_W-1:0]            p2_txnid;
   logic                          p3_valid;
   logic [1:0]                    p3_kind;
-  logic [2:0]                    p3_index;
   logic [31:0]                   p3_tline;
   logic [TXNID_W-1:0]            p3_txnid;
+  logic [1:0]                    p3_target;
+  logic                          p3_taken;
+  logic [1:0]                    p3_fill_state;
+  logic [1:0]                    p3_drain_way;
+  logic [FILL_ENTRIES-1:0]       p3_word_entries;
+  logic [PIN_ENTRIES-1:0]        p3_pin_entries;
   logic [PIN_ENTRIES-1:0]        p2_pin_match;
   logic [FILL_ENTRIES-1:0]       p2_fill_match;
-  logic [PIN_ENTRIES-1:0]        p3_pin_match;
   logic [FILL_ENTRIES-1:0]       p3_fill_match;
 
   // stage 3 decisions
@@ -189,17 +205,22 @@ module iocb_tag_ctrl
   logic [23:0]                   p3_atag;
   logic [3:0]                    hit;
   logic                          held;
-  logic [1:0]                    hit_way;
   logic [1:0]                    hit_state;
-  logic [1:0]                    sel_way;
+  logic [3:0]                    sel_ways;
   logic [63:0]                   sel_word;
+  logic [23:0]                   sel_atag;
   logic [31:0]                   sel_tline;
   logic [FILL_ENTRIES-1:0]       entry_cur;
+  logic                          word_busy;
+  logic                          wb_load;
+  logic [FILL_ENTRIES-1:0]       read_entries;
   logic [63:0]                   entry_word;
   logic [1:0]                    entry_state;
   logic [PIN_ENTRIES-1:0]        pin_cur;
   logic [63:0]                   pend_tags;
   logic [15:0]                   pend_mask;
+  logic                          pend_any;
+  logic [63:0]                   pend_word;
   logic [FILL_ENTRIES-1:0]       arrived_cur;
   logic [FILL_ENTRIES-1:0]       wb_cur;
   logic                          own;
@@ -214,17 +235,18 @@ module iocb_tag_ctrl
   logic                          is_install;
   logic                          is_drain;
   logic                          is_flush;
-  logic [1:0]                    target;
+  logic [3:0]                    target_ways;
+  logic                          install_ok;
   logic                          victim_dirty;
-  logic [1:0]                    drain_way;
-  logic [1:0]                    drain_state;
+  logic [3:0]                    drain_ways;
+  logic [3:0]                    owned_ways;
   logic                          drain_owned;
   logic                          drain_busy;
   logic                          drain_write;
   logic                          drain_alloc;
   logic [3:0]                    dirty_ways;
   logic                          flush_found;
-  logic [1:0]                    flush_way;
+  logic [3:0]                    flush_ways;
   logic                          flush_write;
   logic [PIN_ENTRIES-1:0]        flush_pin;
   logic                          write_load;
@@ -260,6 +282,15 @@ module iocb_tag_ctrl
     end
   endfunction
 
+  function automatic logic [7:0] first_hot8(input logic [7:0] vector);
+    for (int index = 0; index < 8; index++) begin
+      first_hot8[index] = vector[index];
+      for (int lower = 0; lower < index; lower++) begin
+        first_hot8[index] = first_hot8[index] & ~vector[lower];
+      end
+    end
+  endfunction
+
   function automatic logic [1:0] encode4(input logic [3:0] vector);
     encode4 = '0;
     for (int index = 3; index >= 0; index--) begin
@@ -291,7 +322,16 @@ module iocb_tag_ctrl
   assign fill_free_index = first8(~fill_busy);
   assign arrived_index = first8(fill_arrived);
   assign send_index = first8(fill_sendable);
+
+  // one read of the tag lines serves an install taken as the candidate and, in other cycles, a request
+  assign install_take = ~cand_valid & cand_install;
+  assign treq_load = ~treq_valid & |fill_sendable & ~install_take;
+  assign fill_tline_read = fill_tline[install_take ? arrived_index : send_index];
   assign wb_data_index = first8(fill_wb_data);
+  assign free_first = first_hot8(~fill_busy);
+  assign arrived_first = first_hot8(fill_arrived);
+  assign send_first = first_hot8(fill_sendable);
+  assign wb_data_first = first_hot8(fill_wb_data);
 
   // register the link inputs
   always_ff @(posedge clk) begin
@@ -307,7 +347,6 @@ module iocb_tag_ctrl
   always_ff @(posedge clk) begin
     tfill_in_index <= tfill_txnid[2:0];
     tfill_in_state <= tfill_state;
-    tfill_in_data <= tfill_data;
     trsp_in_index <= trsp_txnid[2:0];
   end
 
@@ -319,7 +358,7 @@ module iocb_tag_ctrl
   // registers free, so that the macro request comes straight from registers
   assign snoop_in_flight_next = (mnt_go & snoop_issue) | (p2_valid & (p2_kind == K_SNOOP));
   assign snoop_resp_next = (is_snoop & ~snoop_dirty) | (tsnp_resp_valid & ~tsnp_resp_ready);
-  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid & ~tdat_ready);
+  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,7 +408,7 @@ module iocb_tag_ctrl
       if (cand_install) begin
         cand_kind <= K_INSTALL;
         cand_index <= arrived_index;
-        cand_tline <= fill_tline[arrived_index];
+        cand_tline <= fill_tline_read;
       end else if (cand_drain) begin
         cand_kind <= K_DRAIN;
         cand_index <= 3'(pin_drain_index);
@@ -415,15 +454,37 @@ module iocb_tag_ctrl
 
   always_ff @(posedge clk) begin
     p3_kind <= p2_kind;
-    p3_index <= p2_index;
     p3_tline <= p2_tline;
     p3_txnid <= p2_txnid;
-    p3_pin_match <= p2_pin_match;
     p3_fill_match <= p2_fill_match;
+  end
+
+  // read the op's own fill and pin entry a cycle early; no other op of the set can change them meanwhile
+  always_ff @(posedge clk) begin
+    p3_target <= mnt_p2_way;
+    p3_taken <= fill_taken[p2_index];
+    p3_fill_state <= fill_state[p2_index];
+    p3_drain_way <= pin_way[p2_index];
+  end
+
+  // pick the fill-table word a cycle early too: an install's own entry, or the entry that holds the snooped
+  // line, of which the table holds at most one
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
+      p3_word_entries[entry] <= (p2_kind == K_INSTALL) ? (p2_index == 3'(entry)) : p2_fill_match[entry];
+    end
+    for (int entry = 0; entry < PIN_ENTRIES; entry++) begin
+      p3_pin_entries[entry] <= (p2_kind == K_DRAIN) ? (p2_index == 3'(entry)) : p2_pin_match[entry];
+    end
   end
 
   assign mnt_p2_valid = p2_valid;
   assign mnt_p2_set = p2_tline[7:0];
+
+  // the word that the op needs: an install's target way, a flush step's first dirty way, else the hit way
+  assign mnt_p2_pick_way = p2_kind == K_INSTALL;
+  assign mnt_p2_pick_dirty = p2_kind == K_FLUSH;
+  assign mnt_p2_way = fill_way[p2_index];
   assign mnt_p3_valid = p3_valid;
   assign mnt_p3_set = p3_tline[7:0];
 
@@ -435,23 +496,48 @@ module iocb_tag_ctrl
   assign is_drain = p3_valid & (p3_kind == K_DRAIN);
   assign is_flush = p3_valid & (p3_kind == K_FLUSH);
 
-  for (genvar way = 0; way < 4; way++) begin : g_hit
-    assign hit[way] = macro_tag_equal[way] & (macro_states[way] != STATE_I);
-  end
-
+  // the hit vector comes registered with the macro read
+  assign hit = macro_hit;
   assign held = |hit;
-  assign hit_way = encode4(hit);
-  assign hit_state = macro_states[hit_way];
 
-  // one way word serves every kind: the snooped way, the install target, the drained way or the flushed way
-  assign sel_way = is_snoop ? hit_way : (is_install ? target : (is_drain ? drain_way : flush_way));
-  assign sel_word = macro_words[sel_way];
-  assign sel_tline = {macro_tags[sel_way], p3_set};
-
-  // pending granules of the tag line, or of the drained entry
-  for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_pin_cur
-    assign pin_cur[entry] = is_drain ? (p3_index == 3'(entry)) : (p3_pin_match[entry] & pin_valid[entry]);
+  for (genvar way = 0; way < 4; way++) begin : g_way_flags
+    assign dirty_ways[way] = macro_states[way] == STATE_UD;
+    assign owned_ways[way] = macro_tag_equal[way] & macro_states[way][1];
   end
+
+  always_comb begin
+    hit_state = STATE_I;
+    for (int way = 0; way < 4; way++) begin
+      hit_state = hit_state | (hit[way] ? macro_states[way] : STATE_I);
+    end
+  end
+
+  // pick the first dirty way for a flush step
+  assign flush_ways[0] = dirty_ways[0];
+  assign flush_ways[1] = dirty_ways[1] & ~dirty_ways[0];
+  assign flush_ways[2] = dirty_ways[2] & ~|dirty_ways[1:0];
+  assign flush_ways[3] = dirty_ways[3] & ~|dirty_ways[2:0];
+
+  assign target_ways = 4'b0001 << p3_target;
+  assign drain_ways = 4'b0001 << p3_drain_way;
+
+  // one way serves every kind: the snooped way, the install target, the drained way or the flushed way; the
+  // lookup pipeline keeps that way's word, and a drain that needs its word writes into the hit way
+  assign sel_ways = is_snoop ? hit : (is_install ? target_ways : (is_drain ? drain_ways : flush_ways));
+  assign sel_word = macro_word;
+
+  always_comb begin
+    sel_atag = '0;
+    for (int way = 0; way < 4; way++) begin
+      sel_atag = sel_atag | (sel_ways[way] ? macro_tags[way] : 24'd0);
+    end
+  end
+
+  assign sel_tline = {sel_atag, p3_set};
+
+  // pending granules of the tag line, or of the drained entry; a pin released since the match has no
+  // pending granule, and a new pin in its entry takes priority over what this stage reports
+  assign pin_cur = p3_pin_entries;
 
   always_comb begin
     pend_tags = '0;
@@ -462,6 +548,8 @@ module iocb_tag_ctrl
     end
   end
 
+  assign pend_any = |(pin_cur & pin_pending);
+
   // snoop: the line may sit in a way, in an arrived fill or in a write-back whose data has not left
   for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_snoop_fill
     assign arrived_cur[entry] = p3_fill_match[entry] & ~fill_taken[entry]
@@ -470,87 +558,81 @@ module iocb_tag_ctrl
                          & ((fill_phase[entry] == PH_WB_REQ) | (fill_phase[entry] == PH_WB_WAIT) | (fill_phase[entry] == PH_WB_DATA));
   end
 
-  // one fill-table entry serves every kind: the snooped line's arrived fill or write-back, or the installed fill
-  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_entry_cur
-    assign entry_cur[entry] = is_snoop ? (arrived_cur[entry] | wb_cur[entry]) : (p3_index == 3'(entry));
+  // the snooped line's arrived fill or write-back
+  assign entry_cur = arrived_cur | wb_cur;
+
+  // share one read of the fill words between this stage and the write-back data, which waits for a cycle
+  // in which a snoop or an install does not need it
+  assign word_busy = p3_valid & ((p3_kind == K_SNOOP) | (p3_kind == K_INSTALL));
+  assign wb_load = ~word_busy & |fill_wb_data;
+
+  for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_read_entries
+    assign read_entries[entry] = word_busy ? p3_word_entries[entry] : wb_data_first[entry];
   end
 
   always_comb begin
     entry_word = '0;
     entry_state = STATE_I;
     for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
-      entry_word = entry_word | (entry_cur[entry] ? fill_data[entry] : 64'd0);
+      entry_word = entry_word | (read_entries[entry] ? fill_data[entry] : 64'd0);
       entry_state = entry_state | (entry_cur[entry] ? fill_state[entry] : STATE_I);
     end
   end
 
+  // the owned word with its pending granules, for a dirty snoop and for a drain into its way
   assign own_state = held ? hit_state : (|arrived_cur ? entry_state : STATE_I);
   assign own_word = held ? sel_word : entry_word;
+  assign pend_word = apply_pending(own_word, pend_tags, pend_mask);
   assign wb_word = entry_word;
   assign own = held | |arrived_cur;
-  assign own_pend = (pend_mask != '0) & own_state[1];
+  assign own_pend = pend_any & own_state[1];
   assign own_dirty = own & ((own_state == STATE_UD) | own_pend);
   assign snoop_dirty = own_dirty | |wb_cur;
-  assign snoop_word = own_dirty ? apply_pending(own_word, pend_tags, pend_mask) : wb_word;
+  assign snoop_word = own_dirty ? pend_word : wb_word;
 
   // install: the target way's old line leaves, dirty ones by write-back
-  assign target = fill_way[p3_index];
-  assign victim_dirty = (macro_states[target] == STATE_UD) & (macro_tags[target] != p3_atag);
-  assign install_wb = is_install & ~fill_taken[p3_index] & victim_dirty;
+  assign install_ok = is_install & ~p3_taken;
+  assign victim_dirty = |(target_ways & dirty_ways & ~macro_tag_equal);
+  assign install_wb = install_ok & victim_dirty;
 
-  // pending-word write: straight into a way held unique, else fetch the line again
-  assign drain_way = pin_way[p3_index];
-  assign drain_state = macro_states[drain_way];
-  assign drain_owned = macro_tag_equal[drain_way] & ((drain_state == STATE_UC) | (drain_state == STATE_UD));
+  // pending-word write: straight into a way held unique, else fetch the line again; a way held unique
+  // holds the line, so the owned word above is the drained way's word
+  assign drain_owned = |(drain_ways & owned_ways);
   assign drain_busy = |(p3_fill_match & fill_busy);
-  assign drain_write = is_drain & (pend_mask != '0) & drain_owned;
-  assign drain_alloc = is_drain & (pend_mask != '0) & ~drain_owned & ~drain_busy & fill_any_free;
+  assign drain_write = is_drain & pend_any & drain_owned;
+  assign drain_alloc = is_drain & pend_any & ~drain_owned & ~drain_busy & fill_any_free;
 
   // flush step: write back the first dirty way of the set and give it up, as the home takes a write-back as
   // the end of ownership; a pinned way stays reserved and its pin refetches the line
-  for (genvar way = 0; way < 4; way++) begin : g_dirty
-    assign dirty_ways[way] = macro_states[way] == STATE_UD;
-  end
-
   assign flush_found = |dirty_ways;
-  assign flush_way = dirty_ways[0] ? 2'd0 : (dirty_ways[1] ? 2'd1 : (dirty_ways[2] ? 2'd2 : 2'd3));
   assign flush_write = is_flush & flush_found & fill_any_free;
 
   for (genvar entry = 0; entry < PIN_ENTRIES; entry++) begin : g_flush_pin
-    assign flush_pin[entry] = pin_valid[entry] & (pin_tline[entry][7:0] == p3_set) & (pin_way[entry] == flush_way);
+    assign flush_pin[entry] = pin_valid[entry] & (pin_tline[entry][7:0] == p3_set) & |(flush_ways & (4'b0001 << pin_way[entry]));
   end
 
   // build the new row
-  always_comb begin
-    row_states = macro_states;
-    row_pointer = macro_pointer;
-    row_way = '0;
-    row_word = '0;
-    write_load = 1'b0;
-    if (is_snoop & held) begin
-      row_states[hit_way] = STATE_I;
-      write_load = 1'b1;
-    end
-    if (is_install & ~fill_taken[p3_index]) begin
-      row_states[target] = fill_state[p3_index];
-      row_pointer = target + 2'd1;
-      row_way = 4'b0001 << target;
-      row_word = entry_word;
-      write_load = 1'b1;
-    end
-    if (drain_write) begin
-      row_states[drain_way] = STATE_UD;
-      row_way = 4'b0001 << drain_way;
-      row_word = apply_pending(sel_word, pend_tags, pend_mask);
-      write_load = 1'b1;
-    end
-    if (flush_write) begin
-      row_states[flush_way] = STATE_I;
-      write_load = 1'b1;
+  for (genvar way = 0; way < 4; way++) begin : g_row
+    always_comb begin
+      row_states[way] = macro_states[way];
+      if ((is_snoop & hit[way]) | (flush_write & flush_ways[way])) begin
+        row_states[way] = STATE_I;
+      end
+      if (install_ok & target_ways[way]) begin
+        row_states[way] = p3_fill_state;
+      end
+      if (drain_write & drain_ways[way]) begin
+        row_states[way] = STATE_UD;
+      end
     end
   end
 
-  assign dirty_event = drain_write | (is_install & ~fill_taken[p3_index] & (fill_state[p3_index] == STATE_UD));
+  assign row_pointer = install_ok ? p3_target + 2'd1 : macro_pointer;
+  assign row_way = install_ok ? target_ways : (drain_write ? drain_ways : 4'b0000);
+  assign row_word = install_ok ? entry_word : pend_word;
+  assign write_load = (is_snoop & held) | install_ok | drain_write | flush_write;
+
+  assign dirty_event = drain_write | (install_ok & (p3_fill_state == STATE_UD));
 
   // register the row write, or clear the directory after reset
   always_ff @(posedge clk) begin
@@ -583,7 +665,7 @@ module iocb_tag_ctrl
       write_word <= row_word;
       write_row <= '0;
       for (int way = 0; way < 4; way++) begin
-        write_row[26*way +: 26] <= {row_states[way], (is_install & (2'(way) == target)) ? p3_atag : macro_tags[way]};
+        write_row[26*way +: 26] <= {row_states[way], (install_ok & target_ways[way]) ? p3_atag : macro_tags[way]};
       end
       write_row[105:104] <= row_pointer;
     end
@@ -602,13 +684,13 @@ module iocb_tag_ctrl
   assign lost_clear = is_snoop & own_dirty;
   assign install_done = is_install;
   assign install_hit = pin_cur;
-  assign install_held = ~fill_taken[p3_index] & (fill_state[p3_index] != STATE_I);
+  assign install_held = ~p3_taken & (p3_fill_state != STATE_I);
 
   // new fill-table entries from a refetch or a flush write-back
   assign ctrl_alloc = drain_alloc | flush_write;
   assign ctrl_alloc_fill = drain_alloc;
   assign ctrl_alloc_tline = drain_alloc ? p3_tline : sel_tline;
-  assign ctrl_alloc_way = drain_way;
+  assign ctrl_alloc_way = p3_drain_way;
 
   // update the fill table
   for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_fill
@@ -616,21 +698,25 @@ module iocb_tag_ctrl
     logic alloc_ctrl;
     logic sent;
     logic filled;
+    logic arriving;
     logic granted;
     logic loaded;
     logic delivered;
     logic dropped;
     logic installed;
 
-    assign alloc_lookup = fill_new_valid & (fill_free_index == 3'(entry));
-    assign alloc_ctrl = ctrl_alloc & (fill_free_index == 3'(entry));
-    assign sent = (~treq_valid | treq_ready) & |fill_sendable & (send_index == 3'(entry));
+    assign alloc_lookup = fill_new_valid & free_first[entry];
+    assign alloc_ctrl = ctrl_alloc & free_first[entry];
+    assign sent = treq_load & send_first[entry];
     assign filled = tfill_in_valid & (tfill_in_index == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
+    assign arriving = tfill_valid & (tfill_txnid[2:0] == 3'(entry)) & (fill_phase[entry] == PH_WAIT);
     assign granted = trsp_in_valid & (trsp_in_index == 3'(entry)) & (fill_phase[entry] == PH_WB_WAIT);
-    assign loaded = (~tdat_valid | tdat_ready) & ~snoop_data_valid & |fill_wb_data & (wb_data_index == 3'(entry));
-    assign delivered = tdat_valid & tdat_ready & tdat_from_fill & (tdat_fill_index == 3'(entry));
-    assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ) & ~sent;
-    assign installed = is_install & (p3_index == 3'(entry));
+    assign loaded = ~tdat_valid & ~snoop_data_valid & wb_load & wb_data_first[entry];
+    assign delivered = tdat_taken & (tdat_fill_index == 3'(entry));
+    // a write-back requested in this cycle is not dropped, as the request goes first below, and its
+    // early wake costs a parked lookup no more than a replay
+    assign dropped = is_snoop & wb_cur[entry] & (fill_phase[entry] == PH_WB_REQ);
+    assign installed = is_install & p3_word_entries[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -650,7 +736,7 @@ module iocb_tag_ctrl
           fill_phase[entry] <= PH_FREE;
         end else if (filled) begin
           fill_phase[entry] <= PH_ARRIVED;
-        end else if (~cand_valid & cand_install & (arrived_index == 3'(entry))) begin
+        end else if (~cand_valid & arrived_first[entry]) begin
           fill_phase[entry] <= PH_INSTALL;
         end else if (installed) begin
           fill_phase[entry] <= install_wb ? PH_WB_REQ : PH_FREE;
@@ -682,17 +768,24 @@ module iocb_tag_ctrl
         fill_tline[entry] <= ctrl_alloc_tline;
         fill_way[entry] <= ctrl_alloc_way;
         fill_unique[entry] <= 1'b1;
-        fill_data[entry] <= sel_word;
       end else if (alloc_lookup) begin
         fill_tline[entry] <= fill_new_tline;
         fill_way[entry] <= fill_new_way;
         fill_unique[entry] <= fill_new_unique;
       end else if (filled) begin
         fill_state[entry] <= tfill_in_state;
-        fill_data[entry] <= tfill_in_data;
       end else if (installed & install_wb) begin
         fill_tline[entry] <= sel_tline;
+      end
+    end
+
+    // write a filled word straight from the link, a cycle ahead of its phase, since no other write can
+    // reach an entry that waits for its fill
+    always_ff @(posedge clk) begin
+      if (alloc_ctrl | (installed & install_wb)) begin
         fill_data[entry] <= sel_word;
+      end else if (arriving) begin
+        fill_data[entry] <= tfill_data;
       end
     end
 
@@ -701,18 +794,21 @@ module iocb_tag_ctrl
 
   assign wake_any = (|fill_wake) | pin_freed;
 
-  // send fill and write-back requests
+  // send fill and write-back requests; a request loads only into an empty register, so that the link's
+  // ready reaches no state beyond the valid bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       treq_valid <= 1'b0;
-    end else if (~treq_valid | treq_ready) begin
-      treq_valid <= |fill_sendable;
+    end else if (treq_valid) begin
+      treq_valid <= ~treq_ready;
+    end else begin
+      treq_valid <= treq_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((~treq_valid | treq_ready) & |fill_sendable) begin
-      treq_tline <= fill_tline[send_index];
+    if (treq_load) begin
+      treq_tline <= fill_tline_read;
       if (fill_phase[send_index] == PH_REQ) begin
         treq_opcode <= fill_unique[send_index] ? REQ_READ_TAG_UNIQUE : REQ_READ_TAG_SHARED;
         treq_txnid <= TXNID_TAG_FILL + {5'd0, send_index};
@@ -736,7 +832,7 @@ module iocb_tag_ctrl
       end
       if (is_snoop & snoop_dirty) begin
         snoop_data_valid <= 1'b1;
-      end else if (~tdat_valid | tdat_ready) begin
+      end else if (~tdat_valid) begin
         snoop_data_valid <= 1'b0;
       end
     end
@@ -750,27 +846,34 @@ module iocb_tag_ctrl
     end
   end
 
-  // send snoop data first, then write-back data
+  // send snoop data first, then write-back data; as with requests, a beat loads only into an empty
+  // register, and the fill table learns of a delivered write-back a cycle after the link takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tdat_valid <= 1'b0;
       tdat_from_fill <= 1'b0;
-    end else if (~tdat_valid | tdat_ready) begin
-      tdat_valid <= snoop_data_valid | |fill_wb_data;
-      tdat_from_fill <= ~snoop_data_valid & |fill_wb_data;
+      tdat_taken <= 1'b0;
+    end else begin
+      tdat_taken <= tdat_valid & tdat_ready & tdat_from_fill;
+      if (tdat_valid) begin
+        tdat_valid <= ~tdat_ready;
+      end else begin
+        tdat_valid <= snoop_data_valid | wb_load;
+        tdat_from_fill <= ~snoop_data_valid & wb_load;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~tdat_valid | tdat_ready) begin
+    if (~tdat_valid) begin
       if (snoop_data_valid) begin
         tdat_opcode <= DAT_SNP_RESP_DATA;
         tdat_txnid <= snoop_data_txnid;
         tdat_data <= snoop_data_word;
-      end else if (|fill_wb_data) begin
+      end else if (wb_load) begin
         tdat_opcode <= DAT_COPY_BACK;
         tdat_txnid <= TXNID_TAG_WB + {5'd0, wb_data_index};
-        tdat_data <= fill_data[wb_data_index];
+        tdat_data <= entry_word;
         tdat_fill_index <= wb_data_index;
       end
     end
@@ -816,12 +919,13 @@ module iocb_tag_ctrl
     end
   end
 
-  // report the partition idle
+  // report the partition idle; a snoop taken in this cycle counts at once, because the clamps may close in
+  // the next cycle, when the link no longer shows it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= dir_init_done & ~lookup_busy & ~|fill_busy & pin_empty & ~commit_busy
+      idle <= dir_init_done & ~lookup_busy & ~|fill_busy & pin_empty & ~commit_busy & ~snoop_accept
             & ~snoop_valid & ~p2_valid & ~p3_valid & ~write_valid & ~cand_valid
             & ~tsnp_resp_valid & ~snoop_data_valid & ~tdat_valid & ~treq_valid
             & ~tfill_in_valid & ~trsp_in_valid & ~flush_active;
