@@ -385,6 +385,7 @@ module iocb_tracker
   logic                  queue_job_go;
   logic                  queue_job_held;
   logic [4:0]            queue_job_held_index;
+  logic                  queue_job_held_cancel;
   logic                  queue_job_move;
   logic [4:0]            queue_job_grant_index;
   logic                  queue_job_valid;
@@ -1102,12 +1103,15 @@ module iocb_tracker
   always_ff @(posedge clk) begin
     if (queue_job_go) begin
       queue_job_held_index <= queue_job_grant_index;
-      queue_job_cancel <= |(queue_job_grant & queue_cancel);
+      queue_job_held_cancel <= |(queue_job_grant & queue_cancel);
     end
   end
 
+  // The kind moves with the job, so that a cancel granted behind a waiting
+  // merge does not turn that merge into a cancel.
   always_ff @(posedge clk) begin
     if (queue_job_move) begin
+      queue_job_cancel <= queue_job_held_cancel;
       queue_job_index <= queue_job_held_index;
       queue_job_line <= queue_line[queue_job_held_index];
       queue_job_wslot <= queue_wslot[queue_job_held_index];
