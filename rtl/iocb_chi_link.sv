@@ -95,6 +95,7 @@ module iocb_chi_link
 );
 
   localparam int SNOOP_DEPTH = 4;
+  localparam int GRANT_DEPTH = 8;
 
   typedef struct packed {
     logic [ADDR_W-1:0]   addr;
@@ -159,6 +160,20 @@ module iocb_chi_link
   logic                 responder_valid;
   logic [TXNID_W-1:0]   responder_txnid;
 
+  // tracker grants held behind older data-line snoops
+  logic [TXNID_W-1:0]   grant_txnid [GRANT_DEPTH];
+  logic [2:0]           grant_fence [GRANT_DEPTH];
+  logic [3:0]           grant_count;
+  logic                 grant_in;
+  logic                 grant_bypass;
+  logic                 grant_push;
+  logic                 grant_pop;
+  logic [2:0]           grant_fence_in;
+  logic [1:0]           rsp_consume;
+  logic                 tracker_snoop_open;
+  logic                 snoop_decided;
+  logic [2:0]           snoops_ahead;
+
   // transmit arbitration and credits
   logic [2:0]           req_grant;
   logic                 req_credit;
@@ -206,10 +221,66 @@ module iocb_chi_link
   end
 
   // route responses by transaction ID
-  assign rsp_valid = rxrsp_valid_q & ((rxrsp_txnid_q[7:6] == 2'b01) | (rxrsp_txnid_q[7:5] == 3'b100));
-  assign rsp_txnid = rxrsp_txnid_q;
+  assign grant_in = rxrsp_valid_q & ((rxrsp_txnid_q[7:6] == 2'b01) | (rxrsp_txnid_q[7:5] == 3'b100));
   assign trsp_valid = rxrsp_valid_q & (rxrsp_txnid_q[7:3] == 5'b10101);
   assign trsp_txnid = rxrsp_txnid_q;
+
+  // Count the data-line snoops that arrived before this cycle and that the
+  // tracker has not yet decided. The tracker takes a snoop only with its
+  // snoop pipeline empty, so snp_ready marks the decision of the last one.
+  assign snoop_decided = tracker_snoop_open & snp_ready;
+
+  always_comb begin
+    snoops_ahead = {2'b0, tracker_snoop_open} + {2'b0, rxsnp_valid_q & rxsnp_opcode_q == SNP_UNIQUE};
+    for (int k = 0; k < SNOOP_DEPTH; k++) begin
+      snoops_ahead = snoops_ahead + {2'b0, snoop_valid[k] & snoop_entry[k].unique_line};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_snoop_open <= 1'b0;
+    end else begin
+      tracker_snoop_open <= (tracker_snoop_open & !snp_ready) | (snp_valid & snp_ready);
+    end
+  end
+
+  // A write-back grant that arrives behind a data-line snoop waits until the
+  // tracker has decided that snoop, so that the snoop sees the write-back
+  // still waiting for its grant, as the home sent them. Grants keep their
+  // order, and the receive credit returns when a held grant leaves.
+  assign grant_fence_in = rxrsp_txnid_q[7] ? snoops_ahead - {2'b0, snoop_decided} : 3'd0;
+  assign grant_bypass = grant_in & grant_count == 4'd0 & (!rxrsp_txnid_q[7] | snoops_ahead == 3'd0);
+  assign grant_push = grant_in & !grant_bypass;
+  assign grant_pop = grant_count != 4'd0 & grant_fence[0] == 3'd0;
+  assign rsp_consume = {1'b0, rxrsp_valid_q & !grant_push} + {1'b0, grant_pop};
+
+  assign rsp_valid = grant_pop | grant_bypass;
+  assign rsp_txnid = grant_pop ? grant_txnid[0] : rxrsp_txnid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_count <= 4'd0;
+    end else begin
+      grant_count <= grant_count + {3'd0, grant_push} - {3'd0, grant_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < GRANT_DEPTH; k++) begin
+      if (grant_push && 4'(k) == grant_count - {3'd0, grant_pop}) begin
+        grant_txnid[k] <= rxrsp_txnid_q;
+        grant_fence[k] <= grant_fence_in;
+      end else if (grant_pop) begin
+        if (k < GRANT_DEPTH - 1) begin
+          grant_txnid[k] <= grant_txnid[k + 1];
+          grant_fence[k] <= grant_fence[k + 1] - {2'b0, snoop_decided & grant_fence[k + 1] != 3'd0};
+        end
+      end else begin
+        grant_fence[k] <= grant_fence[k] - {2'b0, snoop_decided & grant_fence[k] != 3'd0};
+      end
+    end
+  end
 
   // route read data by transaction ID
   assign rxd_valid = rxdat_valid_q & (rxdat_txnid_q[7:6] == 2'b00);
@@ -226,21 +297,21 @@ module iocb_chi_link
   iocb_chi_link_grant #(.CREDITS(8)) u_rxrsp_grant (
     .clk    (clk),
     .rst_n  (rst_n),
-    .consume(rxrsp_valid_q),
+    .consume(rsp_consume),
     .lcrdv  (chi_rxrsp_lcrdv)
   );
 
   iocb_chi_link_grant #(.CREDITS(15)) u_rxdat_grant (
     .clk    (clk),
     .rst_n  (rst_n),
-    .consume(rxdat_valid_q),
+    .consume({1'b0, rxdat_valid_q}),
     .lcrdv  (chi_rxdat_lcrdv)
   );
 
   iocb_chi_link_grant #(.CREDITS(4)) u_rxsnp_grant (
     .clk    (clk),
     .rst_n  (rst_n),
-    .consume(snoop_pop),
+    .consume({1'b0, snoop_pop}),
     .lcrdv  (chi_rxsnp_lcrdv)
   );
 
@@ -462,6 +533,7 @@ module iocb_chi_link
   end
 
   assign busy = rxrsp_valid_q | rxdat_valid_q | rxsnp_valid_q | snoop_valid[0] | responder_valid
+                | grant_count != 4'd0
                 | chi_txreq_flitv | chi_txrsp_flitv | chi_txdat_flitv;
 
 endmodule

@@ -4,7 +4,7 @@ module iocb_chi_link_grant #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic consume,
+  input  logic [1:0] consume,
   output logic lcrdv
 );
 
@@ -19,7 +19,7 @@ module iocb_chi_link_grant #(
       owed <= 4'(CREDITS);
       lcrdv <= 1'b0;
     end else begin
-      owed <= owed - {3'd0, pulse} + {3'd0, consume};
+      owed <= owed - {3'd0, pulse} + {2'd0, consume};
       lcrdv <= pulse;
     end
   end
