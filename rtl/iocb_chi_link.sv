@@ -185,6 +185,7 @@ module iocb_chi_link
   dat_flit_t            tracker_beat;
   dat_flit_t            tag_beat;
   logic                 tag_send;
+  logic                 tag_waiting;
   logic                 txdat_lcrdv_q;
   logic [3:0]           dat_free;
   logic [3:0]           dat_free_next;
@@ -493,14 +494,16 @@ module iocb_chi_link
       txdat_lcrdv_q <= chi_txdat_lcrdv;
       dat_free <= dat_free_next;
       dat_free_one <= dat_free_next >= 4'd1;
-      dat_credit_ok <= dat_free_next >= 4'd2;
+      dat_credit_ok <= dat_free_next >= 4'd2 & !tag_waiting;
       dat_free_three <= dat_free_next >= 4'd3;
     end
   end
 
-  // send tag beats in cycles without a tracker beat
+  // Send tag beats in cycles without a tracker beat. While a tag beat waits,
+  // the tracker reserves no more credits, so that its stream leaves a gap.
   assign tdat_ready = ~dat_valid & (dat_reserve ? dat_free_three : dat_free_one);
   assign tag_send = tdat_valid & tdat_ready;
+  assign tag_waiting = tdat_valid & ~tag_send;
 
   assign tracker_beat.opcode = dat_opcode;
   assign tracker_beat.txnid = dat_txnid;
