@@ -16,13 +16,18 @@ Two Murphi models check the protocol at the smallest size at which requests coll
      - pass
    * - ``pipeline.m``, safety
      - Two tracker entries, one write-back queue entry, one fill entry, three writes to two lines, two snoops, fetch_done 1 to 5 cycles after the data
-     - 2,039,426
-     - 80 s
+     - 2,399,054
+     - 137 s
      - pass
    * - ``pipeline.m``, liveness
      - As above with one snoop and fetch_done 1 to 2 cycles after the data
-     - 372,817
-     - 68 s
+     - 446,299
+     - 86 s
+     - pass
+   * - ``pipeline.m``, two queue entries
+     - Two tracker entries, two write-back queue entries, two writes to two lines, one snoop, safety and liveness
+     - 47,597
+     - 2 s
      - pass
 
 The liveness proof of the full pipeline model takes more than seven minutes, so the script checks safety at full size and liveness on the smaller copy. Liveness here means that from every reachable state some sequence of inputs leads to a state in which every write has completed, which covers deadlock and livelock.
@@ -44,7 +49,7 @@ The model leaves out the link credits, the transaction IDs, the write buffer and
 Pipeline model
 --------------
 
-The model has one rule, a clock cycle, whose parameters are the inputs of that cycle: a new line, one home event, one tag-partition event and the fetch_done delay of a fetch served in that cycle. The allocation pipeline, the snoop stages and the data engine follow the RTL register by register, and only the stalls and bypasses of the table below are present. The home serves one transaction per line at a time, puts both data beats of a fetch on the pins in the cycle it serves it, and may snoop a line in any later cycle in which it is not serving that line. A snoop reaches the tracker's compare stage two cycles after it leaves the home.
+The model has one rule, a clock cycle, whose parameters are the inputs of that cycle: a new line, one home event, one tag-partition event and the fetch_done delay of a fetch served in that cycle. The allocation pipeline, the snoop stages, the hand-off of write-back jobs to the engine (a held and a ready stage) and the data engine follow the RTL register by register, and only the stalls and bypasses of the table below are present. The home serves one transaction per line at a time, puts both data beats of a fetch on the pins in the cycle it serves it, and may snoop a line in any later cycle in which it is not serving that line. It may grant a write-back while a snoop of its line is still on its way to the tracker. A snoop reaches the tracker's compare stage two cycles after it leaves the home, and a grant reaches the queue entry in the cycle it is sent.
 
 The model checks that the bridge holds a line only with the home's grant, that a write-back carries the line it fetched with no write since, that writes to one line reach the home in AW order, that a write's tag lookup happens after every earlier write to its line has committed its tags, that one line has at most one tail, and that every write completes.
 
@@ -107,6 +112,12 @@ Every rule below is a switch in its model. With the switch cleared, the model fa
    * - ``LOOKUP_WAITS_FOR_COMMIT``
      - A lookup waits for a pending commit of an earlier write to its line.
      - A later write checks against tags that an earlier write has not yet committed.
+   * - ``JOB_KIND_MOVES_WITH_JOB``
+     - A write-back job carries its cancel flag from the held stage into the ready stage.
+     - A cancel granted behind a waiting merge turns the merge into WriteDataCancel (two queue entries).
+   * - ``GRANT_WAITS_FOR_SNOOP``
+     - A write-back grant that arrives while a data-line snoop is on its way to the tracker waits until the snoop is decided.
+     - The grant turns the entry to data first, and the bridge answers SnpResp for a line it owns.
 
 What the models found
 ---------------------
@@ -135,4 +146,6 @@ Each counterexample becomes a directed test. The list gives the sequence to driv
 #. **Fill during a tag write-back.** Evict a dirty tag line and miss on it again before the WriteBackTag completes. Expect the fill to wait, and the new tags to survive.
 #. **Tag line snooped between check and commit.** Pass a tagged partial write's check, snoop the tag line away with a CPU tag change to another line of the block, then grant the write-back. Expect ReadTagUnique before the commit, and both tag changes in the home's word after a flush.
 #. **Lookup behind a held commit.** As above, followed by a checked write to the same line. Expect its lookup only after the commit, and a check against the updated tags.
+#. **Snoop crossing a write-back grant.** Send a tagged partial write, hold the CompDBIDResp of its WriteBackFull, then send SnpUnique of the line and the grant one to four cycles after it. Expect SnpRespData with the line as fetched, two WriteDataCancel beats, a second ReadUnique and a final line with both writes at every offset.
+#. **Two write-backs in the engine's hand-off.** Send partial writes to two lines, snoop one of them while both write-backs wait, then grant both write-backs in consecutive cycles in either order. Expect WriteDataCancel only for the snooped line and CopyBackWrData for the other.
 #. **Read of a dirty tag line.** Commit new tags, then read the line while the tag line is dirty, and again while its write-back waits for a grant. Expect RUSER to carry the new tags both times.

@@ -65,6 +65,10 @@ check pipeline "$root/model/murphi/pipeline.m" -e '/^liveness/,$d'
 check pipeline_liveness "$root/model/murphi/pipeline.m" \
   -e 's/^  SNOOPS: 2;/  SNOOPS: 1;/' -e 's/^  FETCH_DONE_DELAY: 5;/  FETCH_DONE_DELAY: 2;/'
 
+# pipeline with two queue entries, so that two write-back jobs meet in the engine's hand-off
+check pipeline_queue "$root/model/murphi/pipeline.m" \
+  -e 's/^  QUEUE: 1;/  QUEUE: 2;/' -e 's/^  WRITES: 3;/  WRITES: 2;/' -e 's/^  SNOOPS: 2;/  SNOOPS: 1;/'
+
 if [ $failed -ne 0 ]; then
   echo "MODELS FAIL"
   exit 1

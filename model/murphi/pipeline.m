@@ -22,6 +22,8 @@ const
   SNOOP_WAITS_FOR_FETCH: true;
   MARK_MOVING_ENTRY: true;
   LOOKUP_WAITS_FOR_COMMIT: true;
+  JOB_KIND_MOVES_WITH_JOB: true;
+  GRANT_WAITS_FOR_SNOOP: true;
 
 type
   Entry: 0..ENTRIES-1;
@@ -48,7 +50,7 @@ type
   end;
 
   Request: enum { NO_REQUEST, READ_UNIQUE, WRITE_BACK_FULL, WRITE_UNIQUE_FULL };
-  HomeState: enum { H_IDLE, H_WRITE_WAIT, H_SNOOP_WAIT };
+  HomeState: enum { H_IDLE, H_WRITE_WAIT };
   Job: enum { NO_JOB, JOB_WRITE, JOB_MERGE, JOB_CANCEL, JOB_SNOOP };
 
   TrackerEntry: record
@@ -75,6 +77,7 @@ type
     lost: boolean;
     version: Version;
     timer: Timer;
+    grant_held: boolean;
   end;
 
   Stage: record
@@ -96,6 +99,15 @@ type
     moved_to: Slot;
     entries: array [Entry] of TrackerEntry;
     queue: array [Slot] of QueueEntry;
+
+    -- queue jobs, granted into held and moved on to ready for the engine
+    held: boolean;
+    held_slot: Slot;
+    held_cancel: boolean;
+    ready: boolean;
+    ready_slot: Slot;
+    ready_cancel: boolean;
+    granted_cancel: boolean;
 
     -- data engine, two beats a job
     job: Job;
@@ -122,6 +134,7 @@ type
 
     -- home
     home_state: array [Line] of HomeState;
+    snooping: array [Line] of boolean;
     owner: array [Line] of boolean;
     version: array [Line] of Version;
     request: array [Line] of Request;
@@ -198,12 +211,12 @@ begin
     end;
   end;
   for l: Line do
-    if s.home_state[l] != H_IDLE | s.commit_pending[l] != 0 then
+    if s.home_state[l] != H_IDLE | s.snooping[l] | s.commit_pending[l] != 0 then
       return false;
     end;
   end;
   return s.issued = WRITES & s.snoops_left = 0 & !s.first.valid & !s.second.valid
-       & s.job = NO_JOB & !s.snoop_link & !s.snoop_first & !s.snoop_second;
+       & !s.held & !s.ready & s.job = NO_JOB & !s.snoop_link & !s.snoop_first & !s.snoop_second;
 end;
 
 function AllApplied(): boolean;
@@ -225,9 +238,11 @@ begin
   end;
   line := (h = 1 | h = 3) ? 0 : 1;
   if h <= 2 then
-    return s.request[line] != NO_REQUEST & s.home_state[line] = H_IDLE;
+    -- a write-back may be granted while a snoop of its line is on its way
+    return s.request[line] != NO_REQUEST & s.home_state[line] = H_IDLE
+         & (!s.snooping[line] | s.request[line] = WRITE_BACK_FULL);
   end;
-  return s.snoops_left > 0 & s.home_state[line] = H_IDLE & !s.snoop_link;
+  return s.snoops_left > 0 & s.home_state[line] = H_IDLE & !s.snooping[line] & !s.snoop_link;
 end;
 
 function TagEventUseful(t: 0..3): boolean;
@@ -283,6 +298,7 @@ begin
   entry.lost := false;
   undefine entry.version;
   entry.timer := 0;
+  entry.grant_held := false;
 end;
 
 procedure NoPointer(var pointer: Pointer);
@@ -341,6 +357,13 @@ begin
   for q: Slot do
     ClearQueue(s.queue[q]);
   end;
+  s.held := false;
+  undefine s.held_slot;
+  undefine s.held_cancel;
+  s.ready := false;
+  undefine s.ready_slot;
+  undefine s.ready_cancel;
+  s.granted_cancel := false;
   s.job := NO_JOB;
   s.job_beat := 0;
   NoPointer(s.job_pointer);
@@ -360,6 +383,7 @@ begin
   for l: Line do
     s.commit_pending[l] := 0;
     s.home_state[l] := H_IDLE;
+    s.snooping[l] := false;
     s.owner[l] := false;
     s.version[l] := 0;
     s.request[l] := NO_REQUEST;
@@ -406,6 +430,9 @@ var
   job_pointer: Pointer;
   job_version: Version;
   version: Version;
+  ready_taken: boolean;
+  held_moves: boolean;
+  granted: boolean;
 begin
   n := s;
   NoPointer(done);
@@ -453,11 +480,11 @@ begin
       undefine n.queue[q].version;
     case JOB_SNOOP:
       line := s.job_line;
-      assert s.home_state[line] = H_SNOOP_WAIT "snoop data without a snoop";
+      assert s.snooping[line] "snoop data without a snoop";
       assert s.job_version = s.version[line] "snoop data of a stale line";
       n.owner[line] := false;
       n.version[line] := s.version[line] + 1;
-      n.home_state[line] := H_IDLE;
+      n.snooping[line] := false;
       undefine n.job_line;
     end;
   elsif s.job != NO_JOB then
@@ -594,24 +621,22 @@ begin
     end;
   end;
 
-  -- start a data job, snoops first
+  -- start a data job, snoops first, then the queue job in the ready stage.
+  -- Without JOB_KIND_MOVES_WITH_JOB the engine takes the kind of the last
+  -- grant, which may belong to the job in the held stage.
   start_job := NO_JOB;
   NoPointer(job_pointer);
   undefine job_version;
+  ready_taken := false;
   if s.job = NO_JOB | s.job_beat = 1 then
-    for j: Slot do
-      if start_job = NO_JOB & s.queue[j].state = Q_CANCEL then
+    if s.ready then
+      ready_taken := true;
+      if JOB_KIND_MOVES_WITH_JOB ? s.ready_cancel : s.granted_cancel then
         start_job := JOB_CANCEL;
-        QueuePointer(job_pointer, j);
-        n.queue[j].state := Q_SENDING;
-      end;
-    end;
-    for j: Slot do
-      if start_job = NO_JOB & s.queue[j].state = Q_DATA then
+      else
         start_job := JOB_MERGE;
-        QueuePointer(job_pointer, j);
-        n.queue[j].state := Q_SENDING;
       end;
+      QueuePointer(job_pointer, s.ready_slot);
     end;
     for i: Entry do
       if start_job = NO_JOB & s.entries[i].state = E_DATA then
@@ -660,7 +685,7 @@ begin
     if found then
       -- the data job takes the engine ahead of any other job
       if start_job = JOB_CANCEL | start_job = JOB_MERGE then
-        n.queue[job_pointer.slot].state := (start_job = JOB_CANCEL) ? Q_CANCEL : Q_DATA;
+        ready_taken := false;
       elsif start_job = JOB_WRITE then
         n.entries[job_pointer.entry].state := E_DATA;
       end;
@@ -674,16 +699,47 @@ begin
       n.snoop_tries := 0;
     elsif !n.snoop_first then
       -- SnpResp at once
-      assert s.home_state[line] = H_SNOOP_WAIT "snoop response without a snoop";
+      assert s.snooping[line] "snoop response without a snoop";
       assert !s.owner[line] "SnpResp from a bridge that holds the line";
       n.version[line] := s.version[line] + 1;
-      n.home_state[line] := H_IDLE;
+      n.snooping[line] := false;
       n.snoop_second := false;
       undefine n.snoop_line;
       NoPointer(n.snoop_hit);
       n.snoop_tries := 0;
     end;
   end;
+  -- move the held job on to ready, and grant one queue job into held
+  if ready_taken then
+    n.ready := false;
+    undefine n.ready_slot;
+    undefine n.ready_cancel;
+  end;
+  held_moves := s.held & (!s.ready | ready_taken);
+  if held_moves then
+    n.ready := true;
+    n.ready_slot := s.held_slot;
+    n.ready_cancel := s.held_cancel;
+    n.held := false;
+    undefine n.held_slot;
+    undefine n.held_cancel;
+  end;
+  granted := false;
+  if !s.held | held_moves then
+    for j: Slot do
+      if !granted & (s.queue[j].state = Q_CANCEL | s.queue[j].state = Q_DATA) then
+        granted := true;
+        n.held := true;
+        n.held_slot := j;
+        n.held_cancel := s.queue[j].state = Q_CANCEL;
+        if !JOB_KIND_MOVES_WITH_JOB then
+          n.granted_cancel := s.queue[j].state = Q_CANCEL;
+        end;
+        n.queue[j].state := Q_SENDING;
+      end;
+    end;
+  end;
+
   if start_job != NO_JOB then
     n.job := start_job;
     n.job_beat := 0;
@@ -748,6 +804,15 @@ begin
     end;
   end;
 
+  -- pass a held write-back grant on once no snoop is on its way
+  for j: Slot do
+    if s.queue[j].grant_held & !s.snoop_link & !s.snoop_first & !s.snoop_second then
+      n.queue[j].grant_held := false;
+      n.queue[j].state := s.queue[j].lost ? Q_CANCEL : Q_DATA;
+      n.queue[j].lost := false;
+    end;
+  end;
+
   -- home: serve a request or send a snoop
   if h = 1 | h = 2 then
     line := h - 1;
@@ -774,14 +839,18 @@ begin
     case WRITE_BACK_FULL:
       q := s.requester[line].slot;
       assert s.queue[q].state = Q_WB_WAIT "CompDBIDResp in an unexpected state";
-      n.queue[q].state := s.queue[q].lost ? Q_CANCEL : Q_DATA;
-      n.queue[q].lost := false;
       n.home_state[line] := H_WRITE_WAIT;
+      if GRANT_WAITS_FOR_SNOOP & (s.snoop_link | s.snoop_first | s.snoop_second) then
+        n.queue[q].grant_held := true;
+      else
+        n.queue[q].state := s.queue[q].lost ? Q_CANCEL : Q_DATA;
+        n.queue[q].lost := false;
+      end;
     end;
   elsif h = 3 | h = 4 then
     line := h - 3;
     n.snoops_left := s.snoops_left - 1;
-    n.home_state[line] := H_SNOOP_WAIT;
+    n.snooping[line] := true;
     n.snoop_link := true;
     n.snoop_link_line := line;
   end;
