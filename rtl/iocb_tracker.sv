@@ -149,7 +149,6 @@ module iocb_tracker
     E_FETCH,
     E_FETCH_WAIT,
     E_MOVE,
-    E_MOVING,
     E_REQ,
     E_GRANT_WAIT,
     E_DATA,
@@ -259,6 +258,7 @@ module iocb_tracker
   // payload reads
   logic [TRACKER_ENTRIES-1:0] payload_request;
   logic [TRACKER_ENTRIES-1:0] payload_grant;
+  logic [TRACKER_ENTRIES-1:0] payload_taken;
   logic [4:0]            payload_grant_index;
   logic                  payload_go;
   logic                  payload_fail;
@@ -355,33 +355,23 @@ module iocb_tracker
   logic                  lookup_next_update;
   logic [3:0]            lookup_next_gmask;
 
-  // fetch port
-  logic [PORTS-1:0]      fetch_request;
-  logic [PORTS-1:0]      fetch_grant;
-  logic                  fetch_go;
-  logic                  fetch_held;
-  logic                  fetch_held_queue;
-  logic [4:0]            fetch_held_index;
-  logic                  fetch_move;
+  // fetch and request ports, each over the tracker and queue entries
+  localparam int FETCH_PORT = 0;
+  localparam int TXQ_PORT = 1;
+  logic [PORTS-1:0]      port_request [2];
+  logic [PORTS-1:0]      port_taken [2];
+  logic                  port_free [2];
+  logic                  port_move [2];
+  logic                  port_held_queue [2];
+  logic [4:0]            port_held_index [2];
   logic                  fetch_fire;
-  logic                  fetch_grant_queue;
-  logic [4:0]            fetch_grant_index;
-
-  // request port
-  logic [PORTS-1:0]      txq_request;
-  logic [PORTS-1:0]      txq_grant;
-  logic                  txq_go;
-  logic                  txq_held;
-  logic                  txq_held_queue;
-  logic [4:0]            txq_held_index;
-  logic                  txq_move;
-  logic                  txq_grant_queue;
-  logic [4:0]            txq_grant_index;
 
   // write-back queue jobs for the engine
   logic [QUEUE-1:0]      queue_job_request;
   logic [QUEUE-1:0]      queue_cancel;
   logic [QUEUE-1:0]      queue_job_grant;
+  logic [QUEUE-1:0]      queue_job_open;
+  logic [QUEUE-1:0]      queue_job_taken;
   logic                  queue_job_go;
   logic                  queue_job_held;
   logic [4:0]            queue_job_held_index;
@@ -403,7 +393,8 @@ module iocb_tracker
   logic                  rsp_entry;
   logic                  rsp_queue;
   logic                  fetch_done_queue;
-  logic                  result_valid;
+  logic [TRACKER_ENTRIES-1:0] result_hit;
+  logic                  result_pass;
 
   // snoops
   logic                  snoop_first_valid;
@@ -700,10 +691,9 @@ module iocb_tracker
                              | (entry_needs_move[i] & !payload_grant[i]);
         entry_needs_data[i] <= (entry_state[i] == E_GRANT_WAIT & rsp_entry & rsp_txnid[5:0] == 6'(i))
                              | (entry_needs_data[i] & !payload_grant[i]);
-        entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_valid & !wr_result_pass
-                                & wr_result_entry == ENTRY_W'(i))
+        entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_hit[i] & !result_pass)
                              | (entry_needs_fail[i] & !payload_grant[i]);
-        entry_needs_lookup[i] <= (second_valid & free_index == 5'(i) & second_lookup & !lookup_direct
+        entry_needs_lookup[i] <= (second_valid & free_onehot[i] & second_lookup & !lookup_direct
                                   & !chain_entry & !chain_queue)
                                | (entry_state[i] == E_WAIT & release_valid & release_index == 5'(i)
                                   & entry_lookup[i])
@@ -726,6 +716,14 @@ module iocb_tracker
   );
 
   assign payload_go = |payload_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_taken <= '0;
+    end else begin
+      payload_taken <= payload_grant;
+    end
+  end
 
   always_comb begin
     payload_grant_index = '0;
@@ -933,66 +931,104 @@ module iocb_tracker
     end
   end
 
-  assign result_valid = wr_result_valid & wr_result_entry < ENTRY_W'(TRACKER_ENTRIES);
+  // Register the check results behind the clamps, decoded per entry, so
+  // that no clamp gate lies in front of the entry states.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_hit <= '0;
+    end else begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        result_hit[i] <= wr_result_valid & wr_result_entry == ENTRY_W'(i);
+      end
+    end
+  end
 
-  // fetch port, queue refetches above the tracker entries
+  always_ff @(posedge clk) begin
+    result_pass <= wr_result_pass;
+  end
+
+  // fetches and refetches, write requests and write-backs
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      fetch_request[i] = entry_state[i] == E_FETCH;
+      port_request[FETCH_PORT][i] = entry_state[i] == E_FETCH;
+      port_request[TXQ_PORT][i] = entry_state[i] == E_REQ;
     end
     for (int q = 0; q < QUEUE; q++) begin
-      fetch_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_REFETCH;
+      port_request[FETCH_PORT][TRACKER_ENTRIES + q] = queue_state[q] == Q_REFETCH;
+      port_request[TXQ_PORT][TRACKER_ENTRIES + q] = queue_state[q] == Q_WB_REQ & !queue_lost[q];
     end
   end
 
   assign fetch_fire = fetch_valid & fetch_ready;
-  assign fetch_move = fetch_held & (!fetch_valid | fetch_fire);
-  assign fetch_go = |fetch_request & (!fetch_held | fetch_move);
+  assign port_free[FETCH_PORT] = !fetch_valid | fetch_fire;
+  assign port_free[TXQ_PORT] = !txq_valid | txq_ready;
 
-  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_fetch_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(fetch_request),
-    .advance(fetch_go),
-    .grant  (fetch_grant)
-  );
+  // The granted entry changes state a cycle after its grant, from the taken
+  // flags, which keeps the arbiter out of the entry-state logic. The taken
+  // flags mask its request in that cycle.
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic [PORTS-1:0] open_request;
+    logic [PORTS-1:0] grant;
+    logic [4:0]       grant_index;
+    logic             held;
+    logic             go;
 
-  always_comb begin
-    fetch_grant_queue = |fetch_grant[PORTS-1:TRACKER_ENTRIES];
-    fetch_grant_index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      fetch_grant_index = fetch_grant_index
-                         | ({5{fetch_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
+    assign open_request = port_request[p] & ~port_taken[p];
+    assign port_move[p] = held & port_free[p];
+    assign go = |open_request & (!held | port_move[p]);
+
+    iocb_tracker_arbiter #(.WIDTH(PORTS)) u_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(open_request),
+      .advance(go),
+      .grant  (grant)
+    );
+
+    always_comb begin
+      grant_index = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        grant_index = grant_index | ({5{grant[k]}} & ((k >= TRACKER_ENTRIES) ? 5'(k - TRACKER_ENTRIES) : 5'(k)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+        port_taken[p] <= '0;
+      end else begin
+        held <= go | (held & !port_move[p]);
+        port_taken[p] <= go ? grant : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (go) begin
+        port_held_queue[p] <= |grant[PORTS-1:TRACKER_ENTRIES];
+        port_held_index[p] <= grant_index;
+      end
     end
   end
 
+  // send the held fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_held <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      fetch_held <= fetch_go | (fetch_held & !fetch_move);
-      fetch_valid <= fetch_move | (fetch_valid & !fetch_fire);
+      fetch_valid <= port_move[FETCH_PORT] | (fetch_valid & !fetch_fire);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_go) begin
-      fetch_held_queue <= fetch_grant_queue;
-      fetch_held_index <= fetch_grant_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_move) begin
-      fetch_again <= fetch_held_queue;
-      if (fetch_held_queue) begin
-        fetch_entry <= ENTRY_W'(32) + ENTRY_W'(fetch_held_index);
-        fetch_line <= queue_line[fetch_held_index];
-        fetch_again_slot <= queue_rslot[fetch_held_index];
+    if (port_move[FETCH_PORT]) begin
+      fetch_again <= port_held_queue[FETCH_PORT];
+      if (port_held_queue[FETCH_PORT]) begin
+        fetch_entry <= ENTRY_W'(32) + ENTRY_W'(port_held_index[FETCH_PORT]);
+        fetch_line <= queue_line[port_held_index[FETCH_PORT]];
+        fetch_again_slot <= queue_rslot[port_held_index[FETCH_PORT]];
       end else begin
-        fetch_entry <= ENTRY_W'(fetch_held_index);
-        fetch_line <= entry_line[fetch_held_index];
+        fetch_entry <= ENTRY_W'(port_held_index[FETCH_PORT]);
+        fetch_line <= entry_line[port_held_index[FETCH_PORT]];
         fetch_again_slot <= '0;
       end
     end
@@ -1000,63 +1036,25 @@ module iocb_tracker
 
   assign fetch_done_queue = fetch_done_entry[5];
 
-  // request port, queue write-backs above the tracker entries
-  always_comb begin
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      txq_request[i] = entry_state[i] == E_REQ;
-    end
-    for (int q = 0; q < QUEUE; q++) begin
-      txq_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_WB_REQ & !queue_lost[q];
-    end
-  end
-
-  assign txq_move = txq_held & (!txq_valid | txq_ready);
-  assign txq_go = |txq_request & (!txq_held | txq_move);
-
-  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_txq_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(txq_request),
-    .advance(txq_go),
-    .grant  (txq_grant)
-  );
-
-  always_comb begin
-    txq_grant_queue = |txq_grant[PORTS-1:TRACKER_ENTRIES];
-    txq_grant_index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      txq_grant_index = txq_grant_index
-                         | ({5{txq_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
-    end
-  end
-
+  // send the held write request or write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      txq_held <= 1'b0;
       txq_valid <= 1'b0;
     end else begin
-      txq_held <= txq_go | (txq_held & !txq_move);
-      txq_valid <= txq_move | (txq_valid & !txq_ready);
+      txq_valid <= port_move[TXQ_PORT] | (txq_valid & !txq_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (txq_go) begin
-      txq_held_queue <= txq_grant_queue;
-      txq_held_index <= txq_grant_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (txq_move) begin
-      if (txq_held_queue) begin
+    if (port_move[TXQ_PORT]) begin
+      if (port_held_queue[TXQ_PORT]) begin
         txq_opcode <= REQ_WRITE_BACK_FULL;
-        txq_txnid <= TXNID_WBQ | TXNID_W'(txq_held_index);
-        txq_line <= queue_line[txq_held_index];
+        txq_txnid <= TXNID_WBQ | TXNID_W'(port_held_index[TXQ_PORT]);
+        txq_line <= queue_line[port_held_index[TXQ_PORT]];
       end else begin
-        txq_opcode <= entry_full[txq_held_index] ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
-        txq_txnid <= TXNID_TRACKER | TXNID_W'(txq_held_index);
-        txq_line <= entry_line[txq_held_index];
+        txq_opcode <= entry_full[port_held_index[TXQ_PORT]] ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
+        txq_txnid <= TXNID_TRACKER | TXNID_W'(port_held_index[TXQ_PORT]);
+        txq_line <= entry_line[port_held_index[TXQ_PORT]];
       end
     end
   end
@@ -1072,13 +1070,14 @@ module iocb_tracker
     end
   end
 
+  assign queue_job_open = queue_job_request & ~queue_job_taken;
   assign queue_job_move = queue_job_held & (!queue_job_valid | queue_job_take);
-  assign queue_job_go = |queue_job_request & (!queue_job_held | queue_job_move);
+  assign queue_job_go = |queue_job_open & (!queue_job_held | queue_job_move);
 
   iocb_tracker_arbiter #(.WIDTH(QUEUE)) u_queue_job_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(queue_job_request),
+    .request(queue_job_open),
     .advance(queue_job_go),
     .grant  (queue_job_grant)
   );
@@ -1094,7 +1093,9 @@ module iocb_tracker
     if (!rst_n) begin
       queue_job_held <= 1'b0;
       queue_job_valid <= 1'b0;
+      queue_job_taken <= '0;
     end else begin
+      queue_job_taken <= queue_job_go ? queue_job_grant : '0;
       queue_job_held <= queue_job_go | (queue_job_held & !queue_job_move);
       queue_job_valid <= queue_job_move | (queue_job_valid & !queue_job_take);
     end
@@ -1152,7 +1153,7 @@ module iocb_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE | entry_state[i] == E_MOVING)
+      snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE)
                           & entry_equal[i];
     end
     for (int q = 0; q < QUEUE; q++) begin
@@ -1163,7 +1164,7 @@ module iocb_tracker
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       snoop_entry_holds[i] = snoop_entry_hit[i] & !entry_lost[i]
-                           & (entry_state[i] == E_MOVE | entry_state[i] == E_MOVING);
+                           & entry_state[i] == E_MOVE;
       snoop_entry_fetching[i] = snoop_entry_hit[i] & entry_state[i] == E_FETCH_WAIT;
       snoop_entry_gone[i] = snoop_entry_hit[i] & entry_state[i] == E_FREE;
     end
@@ -1225,7 +1226,7 @@ module iocb_tracker
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
         case (entry_state[i])
           E_FREE: begin
-            if (second_valid && free_index == 5'(i)) begin
+            if (second_valid && free_onehot[i]) begin
               entry_state[i] <= (chain_entry | chain_queue) ? E_WAIT : second_start;
             end
           end
@@ -1241,13 +1242,13 @@ module iocb_tracker
             end
           end
           E_LOOKUP: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_LOOKUP_WAIT;
             end
           end
           E_LOOKUP_WAIT: begin
-            if (result_valid && wr_result_entry == ENTRY_W'(i)) begin
-              if (!wr_result_pass) begin
+            if (result_hit[i]) begin
+              if (!result_pass) begin
                 entry_state[i] <= E_FAIL;
               end else if (entry_merge[i]) begin
                 entry_state[i] <= E_FETCH;
@@ -1257,7 +1258,7 @@ module iocb_tracker
             end
           end
           E_FETCH: begin
-            if (fetch_go && fetch_grant[i]) begin
+            if (port_taken[FETCH_PORT][i]) begin
               entry_state[i] <= E_FETCH_WAIT;
             end
           end
@@ -1267,17 +1268,12 @@ module iocb_tracker
             end
           end
           E_MOVE: begin
-            if (payload_go && payload_grant[i]) begin
-              entry_state[i] <= E_MOVING;
-            end
-          end
-          E_MOVING: begin
-            if (move_finish && payload_entry == 5'(i)) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_FREE;
             end
           end
           E_REQ: begin
-            if (txq_go && txq_grant[i]) begin
+            if (port_taken[TXQ_PORT][i]) begin
               entry_state[i] <= E_GRANT_WAIT;
             end
           end
@@ -1287,12 +1283,12 @@ module iocb_tracker
             end
           end
           E_DATA: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_SENDING;
             end
           end
           E_FAIL: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_FAILING;
             end
           end
@@ -1316,7 +1312,7 @@ module iocb_tracker
       end
     end else begin
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-        if (second_valid && free_index == 5'(i)) begin
+        if (second_valid && free_onehot[i]) begin
           entry_tail[i] <= 1'b1;
           entry_has_successor[i] <= 1'b0;
           entry_lost[i] <= 1'b0;
@@ -1335,7 +1331,7 @@ module iocb_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (second_valid && free_index == 5'(i)) begin
+      if (second_valid && free_onehot[i]) begin
         entry_line[i] <= second_line;
         entry_lookup[i] <= second_lookup;
         entry_merge[i] <= second_merge;
@@ -1369,11 +1365,11 @@ module iocb_tracker
             end
           end
           Q_WB_REQ: begin
-            if (queue_lost[q]) begin
-              // lost before the write-back left: fetch again at once
-              queue_state[q] <= Q_REFETCH;
-            end else if (txq_go && txq_grant[TRACKER_ENTRIES + q]) begin
+            if (port_taken[TXQ_PORT][TRACKER_ENTRIES + q]) begin
               queue_state[q] <= Q_WB_WAIT;
+            end else if (queue_lost[q]) begin
+              // lost before the write-back was granted: fetch again at once
+              queue_state[q] <= Q_REFETCH;
             end
           end
           Q_WB_WAIT: begin
@@ -1382,7 +1378,7 @@ module iocb_tracker
             end
           end
           Q_DATA, Q_CANCEL: begin
-            if (queue_job_go && queue_job_grant[q]) begin
+            if (queue_job_taken[q]) begin
               queue_state[q] <= Q_SENDING;
             end
           end
@@ -1394,7 +1390,7 @@ module iocb_tracker
             end
           end
           Q_REFETCH: begin
-            if (fetch_go && fetch_grant[TRACKER_ENTRIES + q]) begin
+            if (port_taken[FETCH_PORT][TRACKER_ENTRIES + q]) begin
               queue_state[q] <= Q_REFETCH_WAIT;
             end
           end
@@ -1410,7 +1406,7 @@ module iocb_tracker
           queue_lost[q] <= entry_lost[payload_entry] | snoop_lose_entry[payload_entry];
         end else if (snoop_lose_queue[q]) begin
           queue_lost[q] <= 1'b1;
-        end else if ((queue_state[q] == Q_WB_REQ && queue_lost[q])
+        end else if ((queue_state[q] == Q_WB_REQ && queue_lost[q] && !port_taken[TXQ_PORT][TRACKER_ENTRIES + q])
                      || (queue_state[q] == Q_WB_WAIT && rsp_queue && rsp_txnid[4:0] == 5'(q))) begin
           queue_lost[q] <= 1'b0;
         end
