@@ -168,6 +168,9 @@ module iocb_chi_link
   logic                 grant_bypass;
   logic                 grant_push;
   logic                 grant_pop;
+  logic                 grant_ready;
+  logic [3:0]           grant_count_next;
+  logic [2:0]           grant_head_next;
   logic [2:0]           grant_fence_in;
   logic [1:0]           rsp_consume;
   logic                 tracker_snoop_open;
@@ -189,7 +192,6 @@ module iocb_chi_link
   logic                 txdat_lcrdv_q;
   logic [3:0]           dat_free;
   logic [3:0]           dat_free_next;
-  logic                 dat_free_one;
   logic                 dat_free_three;
 
   // register the receive channels at the ports
@@ -253,17 +255,32 @@ module iocb_chi_link
   assign grant_fence_in = rxrsp_txnid_q[7] ? snoops_ahead - {2'b0, snoop_decided} : 3'd0;
   assign grant_bypass = grant_in & grant_count == 4'd0 & (!rxrsp_txnid_q[7] | snoops_ahead == 3'd0);
   assign grant_push = grant_in & !grant_bypass;
-  assign grant_pop = grant_count != 4'd0 & grant_fence[0] == 3'd0;
+  assign grant_pop = grant_ready;
   assign rsp_consume = {1'b0, rxrsp_valid_q & !grant_push} + {1'b0, grant_pop};
 
   assign rsp_valid = grant_pop | grant_bypass;
   assign rsp_txnid = grant_pop ? grant_txnid[0] : rxrsp_txnid_q;
 
+  // decide a cycle ahead whether the head may leave, from its next fence
+  assign grant_count_next = grant_count + {3'd0, grant_push} - {3'd0, grant_pop};
+
+  always_comb begin
+    if (grant_push && grant_count == {3'd0, grant_pop}) begin
+      grant_head_next = grant_fence_in;
+    end else if (grant_pop) begin
+      grant_head_next = grant_fence[1] - {2'b0, snoop_decided & grant_fence[1] != 3'd0};
+    end else begin
+      grant_head_next = grant_fence[0] - {2'b0, snoop_decided & grant_fence[0] != 3'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_count <= 4'd0;
+      grant_ready <= 1'b0;
     end else begin
-      grant_count <= grant_count + {3'd0, grant_push} - {3'd0, grant_pop};
+      grant_count <= grant_count_next;
+      grant_ready <= grant_count_next != 4'd0 & grant_head_next == 3'd0;
     end
   end
 
@@ -487,13 +504,11 @@ module iocb_chi_link
     if (!rst_n) begin
       txdat_lcrdv_q <= 1'b0;
       dat_free <= 4'd0;
-      dat_free_one <= 1'b0;
       dat_credit_ok <= 1'b0;
       dat_free_three <= 1'b0;
     end else begin
       txdat_lcrdv_q <= chi_txdat_lcrdv;
       dat_free <= dat_free_next;
-      dat_free_one <= dat_free_next >= 4'd1;
       dat_credit_ok <= dat_free_next >= 4'd2 & !tag_waiting;
       dat_free_three <= dat_free_next >= 4'd3;
     end
@@ -501,7 +516,9 @@ module iocb_chi_link
 
   // Send tag beats in cycles without a tracker beat. While a tag beat waits,
   // the tracker reserves no more credits, so that its stream leaves a gap.
-  assign tdat_ready = ~dat_valid & (dat_reserve ? dat_free_three : dat_free_one);
+  // Three free credits cover a reservation in the same cycle, so that the
+  // tracker's load decision stays out of this path.
+  assign tdat_ready = ~dat_valid & dat_free_three;
   assign tag_send = tdat_valid & tdat_ready;
   assign tag_waiting = tdat_valid & ~tag_send;
 

@@ -332,6 +332,8 @@ module iocb_tracker
   logic [4:0]            complete_index;
   logic                  release_valid;
   logic [4:0]            release_index;
+  logic                  release_valid_q;
+  logic [4:0]            release_index_q;
   logic [1:0]            entries_freed;
 
   // lookup port
@@ -472,8 +474,18 @@ module iocb_tracker
     end
   end
 
-  // compare one line a cycle with every entry, a new line before a snoop
-  assign compare_line = first_valid ? first_line : snoop_line;
+  // Compare one line a cycle with every entry, a new line before a snoop.
+  // The line to compare is registered on its own, so that no select lies
+  // in front of the comparators.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      compare_line <= wq_line;
+    end else if (snp_valid && snp_ready) begin
+      compare_line <= snp_line;
+    end else if (first_valid) begin
+      compare_line <= snoop_line;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
@@ -648,8 +660,9 @@ module iocb_tracker
     end
   end
 
-  // count free queue entries, and decide a cycle ahead whether a move can
-  // be granted, so that the payload arbiter starts from flops
+  // Count free queue entries, and decide a cycle ahead whether a move can
+  // be granted, so that the payload arbiter starts from flops. A move that
+  // may be granted in this cycle is counted whether it wins or not.
   assign queue_free_next = queue_free_count + {4'b0, complete_queue} - {4'b0, move_finish};
 
   always_ff @(posedge clk) begin
@@ -658,7 +671,7 @@ module iocb_tracker
       queue_available <= 1'b1;
     end else begin
       queue_free_count <= queue_free_next;
-      queue_available <= queue_free_next > {4'b0, |(payload_grant & entry_needs_move)};
+      queue_available <= queue_free_next > {4'b0, queue_available & |entry_needs_move};
     end
   end
   assign queue_free_onehot = queue_free & (~queue_free + 1'b1);
@@ -695,7 +708,7 @@ module iocb_tracker
                              | (entry_needs_fail[i] & !payload_grant[i]);
         entry_needs_lookup[i] <= (second_valid & free_onehot[i] & second_lookup & !lookup_direct
                                   & !chain_entry & !chain_queue)
-                               | (entry_state[i] == E_WAIT & release_valid & release_index == 5'(i)
+                               | (entry_state[i] == E_WAIT & release_valid_q & release_index_q == 5'(i)
                                   & entry_lookup[i])
                                | (entry_needs_lookup[i] & !payload_grant[i]);
       end
@@ -835,6 +848,19 @@ module iocb_tracker
       release_valid = queue_has_successor[complete_index];
       release_index = queue_successor[complete_index];
     end
+  end
+
+  // release the successor a cycle after its predecessor completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q <= 1'b0;
+    end else begin
+      release_valid_q <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_index_q <= release_index;
   end
 
   always_ff @(posedge clk) begin
@@ -1231,7 +1257,7 @@ module iocb_tracker
             end
           end
           E_WAIT: begin
-            if (release_valid && release_index == 5'(i)) begin
+            if (release_valid_q && release_index_q == 5'(i)) begin
               if (entry_lookup[i]) begin
                 entry_state[i] <= E_LOOKUP;
               end else if (entry_merge[i]) begin

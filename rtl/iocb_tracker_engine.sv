@@ -203,8 +203,10 @@ module iocb_tracker_engine
   assign job_free = !job_valid | (fire & job_beat);
   assign load_snoop = snoop_job_valid;
   assign load_queue = !snoop_job_valid & queue_job_valid;
+  // A write with a commit waits while two commits are owed, without looking
+  // at this cycle's commit_ready, which comes through a clamp.
   assign load_write = !snoop_job_valid & !queue_job_valid & write_job_valid
-                    & (!write_job_commit | commits_owed != 2'd2 | commit_pop);
+                    & (!write_job_commit | commits_owed != 2'd2);
   assign load = job_free & dat_credit_ok & jobs_in_flight != 3'd4
               & (load_snoop | load_queue | load_write);
   assign snoop_job_take = load & load_snoop;
