@@ -166,13 +166,13 @@ These faults were found while the specification's budgets were derived and the u
    * - N1
      - Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream takes every cycle, so the response to a snoop of a dirty tag line and the data of a tag write-back wait as long as the stream runs.
      - Medium
-     - Open. Proposed: hold back the next tracker credit reservation while a tag beat waits, at one TXDAT cycle for each tag beat.
-     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (passes on the first integrated RTL)
+     - While a tag beat waits, the link withholds the tracker's credit reservations, so the beat leaves once the jobs already loaded have sent their beats, at about one TXDAT cycle for each tag beat (Link load).
+     - ``+test=snoops``, whose streams update tags so that snooped lines are dirty (passes)
    * - N2
      - After a snoop takes a pinned tag line, the write completes once its data is sent, before the refetched line has its tags. A read or checked access issued after the B response can then miss and take the home's old tags.
      - High
-     - Open. Proposed: a lookup that matches a fill with a pending commit waits for the commit.
-     - ``+test=tag_order``, a tag-line snoop between a partial write's check and commit, then a checked read after B (passes on the first integrated RTL)
+     - Open. Proposed: a lookup that matches a fill with a pending commit waits for the commit, in the tag partition. The tracker cannot hold the B response instead, because the commit of a merged line rides on its second merge beat and no partition output reports when it is done. That would take a new partition port and clamp.
+     - ``+test=tag_order``, a tag-line snoop between a partial write's check and commit, then a checked read after B (passes, although the fault is open)
    * - N3
      - ``rst_n`` reaches the ports through a three-stage synchronizer, so they could accept transfers for up to three cycles after the pin fell, while the interface stated that they were idle from that cycle.
      - Low
@@ -188,3 +188,13 @@ These faults were found while the specification's budgets were derived and the u
      - High
      - The close also waits until the link holds no tag-line snoop for the partition (Tag power sequence).
      - ``+test=power``, close requested with a tag-line snoop outstanding (``power`` fails on the first integrated RTL)
+   * - N6
+     - With two write-back jobs in the hand-off to the data engine, the cancel flag of the job just granted was applied to the job ahead of it. A merge then left as WriteDataCancel, and the cancel as CopyBackWrData.
+     - High
+     - The cancel flag moves with its job from the held stage to the engine.
+     - Pipeline model with two queue entries (``JOB_KIND_MOVES_WITH_JOB``), ``+test=random +seed=1`` and ``+test=resets`` (pass)
+   * - N7
+     - A SnpUnique that reached the pins before the CompDBIDResp of its line's write-back needed about four cycles to the tracker's decision, and the grant one. The tracker saw the write-back already granted, answered SnpResp for a line it owned and then wrote the line back.
+     - High
+     - The link holds a write-back grant until the tracker has decided every data-line snoop that arrived before it (Tagged partial writes).
+     - Pipeline model (``GRANT_WAITS_FOR_SNOOP``), ``+test=snoops`` (passes)

@@ -54,7 +54,28 @@ The block is hardened in two levels. The tag domain is a partition of its own, s
      - Byte-mask merge of a partial write into the fetched line, one beat a cycle
      - 5,000
 
-The top level is planned at 34,000 cells and the partition at 14,000, counted as placed without fill, decap and taps. Synthesis does not count the port buffers (about 2,400 at the top and 1,300 in ``iocb_tag``), the hold buffers on SRAM inputs and the clock trees, which together add 6,000 to 10,000 cells, so the synthesized count is expected near 40,000. ``TRACKER_ENTRIES`` is planned at 32 and is set from the first placed count. The payload register file has 32 rows, so 24 to 32 entries need no change of macro.
+The top level is planned at 34,000 cells and the partition at 14,000, counted as placed without fill, decap and taps. Synthesis does not count the port buffers (about 2,400 at the top and 1,300 in ``iocb_tag``), the hold buffers on SRAM inputs and the clock trees, which together add 6,000 to 10,000 cells, so the synthesized count is expected near 40,000. ``TRACKER_ENTRIES`` is 32. The payload register file has 32 rows, so 24 to 32 entries need no change of macro. With 24 entries the top synthesizes to 69,082 cells instead of 73,467, but the workload loses rate, so the smaller size is not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload figure, lines per kcycle
+     - 32 entries
+     - 24 entries
+   * - ``read_lines_per_kcycle``
+     - 495.0
+     - 493.2
+   * - ``write_lines_per_kcycle``
+     - 275.0
+     - 240.5
+   * - ``partial_lines_per_kcycle``
+     - 446.3
+     - 355.2
+   * - ``missing_write_lines_per_kcycle``
+     - 90.8
+     - 111.8
+
+By the sizing table below, 24 entries would also hold full-line writes at full rate only up to a round trip of 28 cycles.
 
 Floorplan
 =========
@@ -364,6 +385,8 @@ Tagged partial writes
 
 The tracker checks the line, takes ownership with ReadUnique into a read-buffer slot, and when the line has arrived passes it to a write-back queue entry and frees itself. The queue entry sends WriteBackFull and, after CompDBIDResp, reads the fetched line and the write-buffer line and mask one beat a cycle through ``iocb_merge`` to TXDAT. The tags commit to the cached word with beat 1. A snoop of the line before CompDBIDResp is answered at once with the line as fetched. The write-back's data is then cancelled with two WriteDataCancel beats, the line is fetched again with ReadUnique into the same slot, and the write-back is repeated. With tagging off, partial writes go downstream as WriteUniquePtl, and nothing is merged.
 
+The order of a snoop and a write-back grant is the order in which they reach the pins. A snoop needs about four cycles from the pins to the tracker's decision, and a grant needs one, so the link holds a write-back grant that arrives behind an undecided data-line snoop. For each such grant it counts the data-line snoops ahead of it, in its receive register, its snoop queue and the tracker's snoop stages, and it passes the grant on once the tracker has decided that many snoops. Held grants keep their order in a queue of 8, one for each RXRSP credit, and the credit returns when the grant leaves.
+
 Buffer interleave
 -----------------
 
@@ -434,7 +457,9 @@ Fills go through a fill table of 8 entries, matched on the tag-line address in c
 Tracker match
 -------------
 
-A new line address and a snoop address are each compared with every tracker entry, every write-back queue entry and the line allocated in the previous cycle. The compare runs in one cycle, from a register to a registered hit vector of 32 + 24 + 1 = 57 bits, and encoding and state updates follow in the next cycle. The previous-cycle compare closes the gap left by the one-cycle update, so two writes to one line on consecutive cycles meet in one entry's order. A new line that matches waits behind the youngest matching entry and starts when that entry has retired, so writes to one line take effect in AW order, tags included.
+A new line address and a snoop address are each compared with every tracker entry, every write-back queue entry and the line allocated in the previous cycle. The compare runs in one cycle, from a register to a registered hit vector of 32 + 24 + 1 = 57 bits, and encoding and state updates follow in the next cycle. The previous-cycle compare closes the gap left by the one-cycle update, so two writes to one line on consecutive cycles meet in one entry's order. A new line that matches waits behind the youngest matching entry and starts in the cycle after that entry has retired, so writes to one line take effect in AW order, tags included.
+
+The line to compare is held in a register of its own, loaded with the accepted line or the snoop, so that no select lies in front of the comparators. The payload, fetch, request and queue-job arbiters take their requests from registers. The granted entry changes state in the cycle after its grant, from a registered taken flag that masks its request in that cycle, so no arbiter lies in front of the entry states and every request still leaves in the cycle of its grant. The fetch, request and queue-job ports grant again only while their held or output stage is empty, so they need no ready from the unit downstream. That carries two requests in every three cycles, above the one in two that full rate needs. The write check result is registered for each entry after its clamp, in cycle 5 of the check.
 
 Throughput and sizing
 =====================
@@ -458,17 +483,17 @@ The target is one 64-byte tag-checked line every two cycles each way, 500 lines 
      - 64
      - 118
    * - Tracker entry, full-line write
-     - 2 match, 6 check, 3 to the port, R, 2 response, 5 data out, 1 completion
-     - 51
+     - 2 match, 7 check, 3 to the port, R, 2 response, 5 data out, 1 completion
+     - 52
      - 26
      - 32
-     - 45
+     - 44
    * - Tracker entry, partial write
-     - 2 match, 6 check, 3 to the port, R, 3 for two beats in
-     - 46
-     - 23
+     - 2 match, 7 check, 3 to the port, R, 3 for two beats in
+     - 47
+     - 24
      - 32
-     - 50
+     - 49
    * - Write-back queue entry
      - 3 to the port, R, 2 response, 7 read, merge and data out, 1 completion
      - 45
@@ -494,7 +519,7 @@ The target is one 64-byte tag-checked line every two cycles each way, 500 lines 
      - 8
      - 58
 
-The largest R is where each resource stops holding full rate, from L rising by one cycle (two, for the slots that span two round trips) for each cycle of R. The write-back queue is the tightest. It holds tagged partial writes at full rate up to a round trip of 35 cycles, three cycles over the target, so the queue must not be made smaller than 24 and its pipeline must not grow by more than three cycles. The tracker's 32 entries hold full-line writes up to R = 45. The table assumes that a partial write fetches only after its check has passed, so that a failing line takes no ownership. Overlapping the two would save six cycles of each tracker entry.
+The largest R is where each resource stops holding full rate, from L rising by one cycle (two, for the slots that span two round trips) for each cycle of R. The write-back queue is the tightest. It holds tagged partial writes at full rate up to a round trip of 35 cycles, three cycles over the target, so the queue must not be made smaller than 24 and its pipeline must not grow by more than three cycles. The tracker's 32 entries hold full-line writes up to R = 44. The table assumes that a partial write fetches only after its check has passed, so that a failing line takes no ownership. Overlapping the two would save seven cycles of each tracker entry.
 
 Link load
 ---------
@@ -535,6 +560,8 @@ A tag fill costs one RXDAT beat for each 256-byte block, because reads take thei
 Tagged partial writes alone are the peak phase. They fill AXI W, TXREQ (a fetch and a write-back for each line), RXDAT (the fetched beats) and TXDAT (the merged beats). Their tag updates fit because of the write-side register, which needs one row write for each 256-byte block. In the peak phase these channels have no spare cycle, so a tag fill or write-back lowers the rate in the same way as above.
 
 Full rate on a credited channel also needs its credit loop to be short. With C credits and a loop of L cycles from a flit leaving to its credit being usable again, a channel carries C / L flits a cycle at most. The bridge needs about three cycles of the loop on a transmit channel and two on a receive channel, so the 15 credits of TXREQ, TXDAT and RXDAT hold full rate while the home takes at most 12 and 13 cycles of the loop. RXRSP carries one response every two cycles and needs its 8 credits back within 16 cycles.
+
+Tracker beats and tag-partition beats share TXDAT. The tracker reserves two credits for each line that it loads. A tag beat goes in a cycle without a tracker beat while three credits are free, which also covers a reservation in the same cycle. While a tag beat waits, the link withholds further reservations, so the beat leaves once the tracker's jobs already loaded have sent their beats, at a cost of about one TXDAT cycle of the tracker stream for each tag beat.
 
 Memories
 ========
@@ -649,8 +676,7 @@ Open points and weaknesses
 
 These points were found while the budgets above were derived. They are not yet fixed in the design.
 
-- **Tag beats starve on TXDAT.** Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream fills TXDAT in every cycle, so the response to a snoop of a dirty tag line, and the data of a tag write-back, can wait as long as the stream runs. One fix is to hold back the next tracker credit reservation while a tag beat waits, which costs one TXDAT cycle for each tag beat.
-- **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit.
+- **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit, in the tag partition. The tracker cannot hold the B response instead, because the commit of a merged line rides on its second merge beat and no output of the partition reports when it is done.
 - **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
 
 Protocol models
