@@ -363,6 +363,7 @@ module iocb_tracker
   logic [PORTS-1:0]      port_request [2];
   logic [PORTS-1:0]      port_taken [2];
   logic                  port_free [2];
+  logic                  port_out_valid [2];
   logic                  port_move [2];
   logic                  port_held_queue [2];
   logic [4:0]            port_held_index [2];
@@ -988,10 +989,14 @@ module iocb_tracker
   assign fetch_fire = fetch_valid & fetch_ready;
   assign port_free[FETCH_PORT] = !fetch_valid | fetch_fire;
   assign port_free[TXQ_PORT] = !txq_valid | txq_ready;
+  assign port_out_valid[FETCH_PORT] = fetch_valid;
+  assign port_out_valid[TXQ_PORT] = txq_valid;
 
   // The granted entry changes state a cycle after its grant, from the taken
   // flags, which keeps the arbiter out of the entry-state logic. The taken
-  // flags mask its request in that cycle.
+  // flags mask its request in that cycle. A new grant needs the held stage
+  // empty or the output stage empty, not the ready of the unit downstream,
+  // which leaves a port two requests in every three cycles.
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [PORTS-1:0] open_request;
     logic [PORTS-1:0] grant;
@@ -1001,7 +1006,7 @@ module iocb_tracker
 
     assign open_request = port_request[p] & ~port_taken[p];
     assign port_move[p] = held & port_free[p];
-    assign go = |open_request & (!held | port_move[p]);
+    assign go = |open_request & (!held | !port_out_valid[p]);
 
     iocb_tracker_arbiter #(.WIDTH(PORTS)) u_arbiter (
       .clk    (clk),
@@ -1098,7 +1103,7 @@ module iocb_tracker
 
   assign queue_job_open = queue_job_request & ~queue_job_taken;
   assign queue_job_move = queue_job_held & (!queue_job_valid | queue_job_take);
-  assign queue_job_go = |queue_job_open & (!queue_job_held | queue_job_move);
+  assign queue_job_go = |queue_job_open & (!queue_job_held | !queue_job_valid);
 
   iocb_tracker_arbiter #(.WIDTH(QUEUE)) u_queue_job_arbiter (
     .clk    (clk),
