@@ -17,17 +17,17 @@ Two Murphi models check the protocol at the smallest size at which requests coll
    * - ``pipeline.m``, safety
      - Two tracker entries, one write-back queue entry, one fill entry, three writes to two lines, two snoops, fetch_done 1 to 5 cycles after the data
      - 2,399,054
-     - 137 s
+     - 94 s
      - pass
    * - ``pipeline.m``, liveness
      - As above with one snoop and fetch_done 1 to 2 cycles after the data
      - 446,299
-     - 86 s
+     - 80 s
      - pass
    * - ``pipeline.m``, two queue entries
      - Two tracker entries, two write-back queue entries, two writes to two lines, one snoop, safety and liveness
      - 47,597
-     - 2 s
+     - 16 s
      - pass
 
 The liveness proof of the full pipeline model takes more than seven minutes, so the script checks safety at full size and liveness on the smaller copy. Liveness here means that from every reachable state some sequence of inputs leads to a state in which every write has completed, which covers deadlock and livelock.
