@@ -459,7 +459,7 @@ Tracker match
 
 A new line address and a snoop address are each compared with every tracker entry, every write-back queue entry and the line allocated in the previous cycle. The compare runs in one cycle, from a register to a registered hit vector of 32 + 24 + 1 = 57 bits, and encoding and state updates follow in the next cycle. The previous-cycle compare closes the gap left by the one-cycle update, so two writes to one line on consecutive cycles meet in one entry's order. A new line that matches waits behind the youngest matching entry and starts in the cycle after that entry has retired, so writes to one line take effect in AW order, tags included.
 
-The line to compare is held in a register of its own, loaded with the accepted line or the snoop, so that no select lies in front of the comparators. The payload, fetch, request and queue-job arbiters take their requests from registers. The granted entry changes state in the cycle after its grant, from a registered taken flag that masks its request in that cycle, so no arbiter lies in front of the entry states and every request still leaves in the cycle of its grant. The fetch, request and queue-job ports grant again only while their held or output stage is empty, so they need no ready from the unit downstream. That carries two requests in every three cycles, above the one in two that full rate needs. The write check result is registered for each entry after its clamp, in cycle 5 of the check.
+The line to compare is held in a register of its own, loaded with the accepted line or the snoop, so that no select lies in front of the comparators. The payload, fetch, request and queue-job arbiters take their requests from registers. The granted entry changes state in the cycle after its grant, from a registered taken flag that masks its request in that cycle and also moves the arbiter's priority, so no arbiter lies in front of the entry states or its own state and every request still leaves in the cycle of its grant. The fetch, request and queue-job ports grant again only while their held or output stage is empty, so they need no ready from the unit downstream. That carries two requests in every three cycles, above the one in two that full rate needs. The write check result is registered for each entry after its clamp, in cycle 5 of the check.
 
 Throughput and sizing
 =====================

@@ -672,7 +672,7 @@ module iocb_tracker
       queue_available <= 1'b1;
     end else begin
       queue_free_count <= queue_free_next;
-      queue_available <= queue_free_next > {4'b0, queue_available & |entry_needs_move};
+      queue_available <= queue_free_next > {4'b0, queue_available & |(entry_needs_move & ~payload_taken)};
     end
   end
   assign queue_free_onehot = queue_free & (~queue_free + 1'b1);
@@ -702,30 +702,32 @@ module iocb_tracker
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
         entry_needs_move[i] <= (entry_state[i] == E_FETCH_WAIT & fetch_done_valid & !fetch_done_queue
                                 & fetch_done_entry == ENTRY_W'(i))
-                             | (entry_needs_move[i] & !payload_grant[i]);
+                             | (entry_needs_move[i] & !payload_taken[i]);
         entry_needs_data[i] <= (entry_state[i] == E_GRANT_WAIT & rsp_entry & rsp_txnid[5:0] == 6'(i))
-                             | (entry_needs_data[i] & !payload_grant[i]);
+                             | (entry_needs_data[i] & !payload_taken[i]);
         entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_hit[i] & !result_pass)
-                             | (entry_needs_fail[i] & !payload_grant[i]);
+                             | (entry_needs_fail[i] & !payload_taken[i]);
         entry_needs_lookup[i] <= (second_valid & free_onehot[i] & second_lookup & !lookup_direct
                                   & !chain_entry & !chain_queue)
                                | (entry_state[i] == E_WAIT & release_valid_q & release_index_q == 5'(i)
                                   & entry_lookup[i])
-                               | (entry_needs_lookup[i] & !payload_grant[i]);
+                               | (entry_needs_lookup[i] & !payload_taken[i]);
       end
     end
   end
 
-  assign payload_request = (entry_needs_move & {TRACKER_ENTRIES{queue_available}})
-                         | (entry_needs_data & {TRACKER_ENTRIES{write_job_room}})
-                         | (entry_needs_fail & {TRACKER_ENTRIES{fail_room}})
-                         | (entry_needs_lookup & {TRACKER_ENTRIES{lookup_room}});
+  // A flag stays set in the cycle after its grant, masked by the taken flag.
+  assign payload_request = ((entry_needs_move & {TRACKER_ENTRIES{queue_available}})
+                          | (entry_needs_data & {TRACKER_ENTRIES{write_job_room}})
+                          | (entry_needs_fail & {TRACKER_ENTRIES{fail_room}})
+                          | (entry_needs_lookup & {TRACKER_ENTRIES{lookup_room}}))
+                         & ~payload_taken;
 
   iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_payload_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
     .request(payload_request),
-    .advance(1'b1),
+    .taken  (payload_taken),
     .grant  (payload_grant)
   );
 
@@ -1012,7 +1014,7 @@ module iocb_tracker
       .clk    (clk),
       .rst_n  (rst_n),
       .request(open_request),
-      .advance(go),
+      .taken  (port_taken[p]),
       .grant  (grant)
     );
 
@@ -1109,7 +1111,7 @@ module iocb_tracker
     .clk    (clk),
     .rst_n  (rst_n),
     .request(queue_job_open),
-    .advance(queue_job_go),
+    .taken  (queue_job_taken),
     .grant  (queue_job_grant)
   );
 

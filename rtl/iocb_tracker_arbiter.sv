@@ -5,11 +5,10 @@ module iocb_tracker_arbiter #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
-  input  logic             advance,
+  input  logic [WIDTH-1:0] taken,
   output logic [WIDTH-1:0] grant
 );
 
-  logic [WIDTH-1:0] last_grant;
   logic [WIDTH-1:0] above_last;
   logic [WIDTH-1:0] upper_request;
   logic [WIDTH-1:0] upper_grant;
@@ -21,20 +20,13 @@ module iocb_tracker_arbiter #(
   assign lower_grant = request & (~request + 1'b1);
   assign grant = (|upper_request) ? upper_grant : lower_grant;
 
-  // move the priority past the granted request, a cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_grant <= '0;
-    end else if (advance && |request) begin
-      last_grant <= grant;
-    end
-  end
-
+  // Move the priority past the grant that the owner registered as taken,
+  // so that no path runs from the arbiter back into its own state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_last <= '0;
-    end else begin
-      above_last <= ~(last_grant | (last_grant - 1'b1));
+    end else if (|taken) begin
+      above_last <= ~(taken | (taken - 1'b1));
     end
   end
 
