@@ -54,7 +54,7 @@ The block is hardened in two levels. The tag domain is a partition of its own, s
      - Byte-mask merge of a partial write into the fetched line, one beat a cycle
      - 5,000
 
-The top level is planned at 34,000 cells and the partition at 14,000, counted as placed without fill, decap and taps. Synthesis does not count the port buffers (about 2,400 at the top and 1,300 in ``iocb_tag``), the hold buffers on SRAM inputs and the clock trees, which together add 6,000 to 10,000 cells, so the synthesized count is expected near 40,000. ``TRACKER_ENTRIES`` is 32. The payload register file has 32 rows, so 24 to 32 entries need no change of macro. With 24 entries the top synthesizes to 69,082 cells instead of 73,467, but the workload loses rate, so the smaller size is not taken.
+The top level is planned at 34,000 cells and the partition at 14,000, counted as placed without fill, decap and taps. Synthesis does not count the port buffers (about 2,400 at the top and 1,300 in ``iocb_tag``), the hold buffers on SRAM inputs and the clock trees, which together add 6,000 to 10,000 cells, so the synthesized count is expected near 40,000. ``TRACKER_ENTRIES`` is 32. The payload register file has 32 rows, so 24 to 32 entries need no change of macro. With 24 entries the top synthesizes to 68,787 cells instead of 72,576, but the workload loses rate, so the smaller size is not taken.
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +66,13 @@ The top level is planned at 34,000 cells and the partition at 14,000, counted as
      - 495.0
      - 493.2
    * - ``write_lines_per_kcycle``
-     - 275.0
+     - 275.4
      - 240.5
    * - ``partial_lines_per_kcycle``
-     - 446.3
-     - 355.2
+     - 455.2
+     - 403.2
    * - ``missing_write_lines_per_kcycle``
-     - 90.8
+     - 98.9
      - 111.8
 
 By the sizing table below, 24 entries would also hold full-line writes at full rate only up to a round trip of 28 cycles.
