@@ -149,7 +149,6 @@ module iocb_tracker
     E_FETCH,
     E_FETCH_WAIT,
     E_MOVE,
-    E_MOVING,
     E_REQ,
     E_GRANT_WAIT,
     E_DATA,
@@ -259,6 +258,7 @@ module iocb_tracker
   // payload reads
   logic [TRACKER_ENTRIES-1:0] payload_request;
   logic [TRACKER_ENTRIES-1:0] payload_grant;
+  logic [TRACKER_ENTRIES-1:0] payload_taken;
   logic [4:0]            payload_grant_index;
   logic                  payload_go;
   logic                  payload_fail;
@@ -332,6 +332,8 @@ module iocb_tracker
   logic [4:0]            complete_index;
   logic                  release_valid;
   logic [4:0]            release_index;
+  logic                  release_valid_q;
+  logic [4:0]            release_index_q;
   logic [1:0]            entries_freed;
 
   // lookup port
@@ -355,36 +357,28 @@ module iocb_tracker
   logic                  lookup_next_update;
   logic [3:0]            lookup_next_gmask;
 
-  // fetch port
-  logic [PORTS-1:0]      fetch_request;
-  logic [PORTS-1:0]      fetch_grant;
-  logic                  fetch_go;
-  logic                  fetch_held;
-  logic                  fetch_held_queue;
-  logic [4:0]            fetch_held_index;
-  logic                  fetch_move;
+  // fetch and request ports, each over the tracker and queue entries
+  localparam int FETCH_PORT = 0;
+  localparam int TXQ_PORT = 1;
+  logic [PORTS-1:0]      port_request [2];
+  logic [PORTS-1:0]      port_taken [2];
+  logic                  port_free [2];
+  logic                  port_out_valid [2];
+  logic                  port_move [2];
+  logic                  port_held_queue [2];
+  logic [4:0]            port_held_index [2];
   logic                  fetch_fire;
-  logic                  fetch_grant_queue;
-  logic [4:0]            fetch_grant_index;
-
-  // request port
-  logic [PORTS-1:0]      txq_request;
-  logic [PORTS-1:0]      txq_grant;
-  logic                  txq_go;
-  logic                  txq_held;
-  logic                  txq_held_queue;
-  logic [4:0]            txq_held_index;
-  logic                  txq_move;
-  logic                  txq_grant_queue;
-  logic [4:0]            txq_grant_index;
 
   // write-back queue jobs for the engine
   logic [QUEUE-1:0]      queue_job_request;
   logic [QUEUE-1:0]      queue_cancel;
   logic [QUEUE-1:0]      queue_job_grant;
+  logic [QUEUE-1:0]      queue_job_open;
+  logic [QUEUE-1:0]      queue_job_taken;
   logic                  queue_job_go;
   logic                  queue_job_held;
   logic [4:0]            queue_job_held_index;
+  logic                  queue_job_held_cancel;
   logic                  queue_job_move;
   logic [4:0]            queue_job_grant_index;
   logic                  queue_job_valid;
@@ -402,7 +396,8 @@ module iocb_tracker
   logic                  rsp_entry;
   logic                  rsp_queue;
   logic                  fetch_done_queue;
-  logic                  result_valid;
+  logic [TRACKER_ENTRIES-1:0] result_hit;
+  logic                  result_pass;
 
   // snoops
   logic                  snoop_first_valid;
@@ -480,8 +475,18 @@ module iocb_tracker
     end
   end
 
-  // compare one line a cycle with every entry, a new line before a snoop
-  assign compare_line = first_valid ? first_line : snoop_line;
+  // Compare one line a cycle with every entry, a new line before a snoop.
+  // The line to compare is registered on its own, so that no select lies
+  // in front of the comparators.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      compare_line <= wq_line;
+    end else if (snp_valid && snp_ready) begin
+      compare_line <= snp_line;
+    end else if (first_valid) begin
+      compare_line <= snoop_line;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
@@ -656,8 +661,9 @@ module iocb_tracker
     end
   end
 
-  // count free queue entries, and decide a cycle ahead whether a move can
-  // be granted, so that the payload arbiter starts from flops
+  // Count free queue entries, and decide a cycle ahead whether a move can
+  // be granted, so that the payload arbiter starts from flops. A move that
+  // may be granted in this cycle is counted whether it wins or not.
   assign queue_free_next = queue_free_count + {4'b0, complete_queue} - {4'b0, move_finish};
 
   always_ff @(posedge clk) begin
@@ -666,7 +672,7 @@ module iocb_tracker
       queue_available <= 1'b1;
     end else begin
       queue_free_count <= queue_free_next;
-      queue_available <= queue_free_next > {4'b0, |(payload_grant & entry_needs_move)};
+      queue_available <= queue_free_next > {4'b0, queue_available & |(entry_needs_move & ~payload_taken)};
     end
   end
   assign queue_free_onehot = queue_free & (~queue_free + 1'b1);
@@ -696,35 +702,44 @@ module iocb_tracker
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
         entry_needs_move[i] <= (entry_state[i] == E_FETCH_WAIT & fetch_done_valid & !fetch_done_queue
                                 & fetch_done_entry == ENTRY_W'(i))
-                             | (entry_needs_move[i] & !payload_grant[i]);
+                             | (entry_needs_move[i] & !payload_taken[i]);
         entry_needs_data[i] <= (entry_state[i] == E_GRANT_WAIT & rsp_entry & rsp_txnid[5:0] == 6'(i))
-                             | (entry_needs_data[i] & !payload_grant[i]);
-        entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_valid & !wr_result_pass
-                                & wr_result_entry == ENTRY_W'(i))
-                             | (entry_needs_fail[i] & !payload_grant[i]);
-        entry_needs_lookup[i] <= (second_valid & free_index == 5'(i) & second_lookup & !lookup_direct
+                             | (entry_needs_data[i] & !payload_taken[i]);
+        entry_needs_fail[i] <= (entry_state[i] == E_LOOKUP_WAIT & result_hit[i] & !result_pass)
+                             | (entry_needs_fail[i] & !payload_taken[i]);
+        entry_needs_lookup[i] <= (second_valid & free_onehot[i] & second_lookup & !lookup_direct
                                   & !chain_entry & !chain_queue)
-                               | (entry_state[i] == E_WAIT & release_valid & release_index == 5'(i)
+                               | (entry_state[i] == E_WAIT & release_valid_q & release_index_q == 5'(i)
                                   & entry_lookup[i])
-                               | (entry_needs_lookup[i] & !payload_grant[i]);
+                               | (entry_needs_lookup[i] & !payload_taken[i]);
       end
     end
   end
 
-  assign payload_request = (entry_needs_move & {TRACKER_ENTRIES{queue_available}})
-                         | (entry_needs_data & {TRACKER_ENTRIES{write_job_room}})
-                         | (entry_needs_fail & {TRACKER_ENTRIES{fail_room}})
-                         | (entry_needs_lookup & {TRACKER_ENTRIES{lookup_room}});
+  // A flag stays set in the cycle after its grant, masked by the taken flag.
+  assign payload_request = ((entry_needs_move & {TRACKER_ENTRIES{queue_available}})
+                          | (entry_needs_data & {TRACKER_ENTRIES{write_job_room}})
+                          | (entry_needs_fail & {TRACKER_ENTRIES{fail_room}})
+                          | (entry_needs_lookup & {TRACKER_ENTRIES{lookup_room}}))
+                         & ~payload_taken;
 
   iocb_tracker_arbiter #(.WIDTH(TRACKER_ENTRIES)) u_payload_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
     .request(payload_request),
-    .advance(1'b1),
+    .taken  (payload_taken),
     .grant  (payload_grant)
   );
 
   assign payload_go = |payload_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_taken <= '0;
+    end else begin
+      payload_taken <= payload_grant;
+    end
+  end
 
   always_comb begin
     payload_grant_index = '0;
@@ -838,6 +853,19 @@ module iocb_tracker
     end
   end
 
+  // release the successor a cycle after its predecessor completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q <= 1'b0;
+    end else begin
+      release_valid_q <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_index_q <= release_index;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wc_valid <= 1'b0;
@@ -932,66 +960,108 @@ module iocb_tracker
     end
   end
 
-  assign result_valid = wr_result_valid & wr_result_entry < ENTRY_W'(TRACKER_ENTRIES);
+  // Register the check results behind the clamps, decoded per entry, so
+  // that no clamp gate lies in front of the entry states.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_hit <= '0;
+    end else begin
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        result_hit[i] <= wr_result_valid & wr_result_entry == ENTRY_W'(i);
+      end
+    end
+  end
 
-  // fetch port, queue refetches above the tracker entries
+  always_ff @(posedge clk) begin
+    result_pass <= wr_result_pass;
+  end
+
+  // fetches and refetches, write requests and write-backs
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      fetch_request[i] = entry_state[i] == E_FETCH;
+      port_request[FETCH_PORT][i] = entry_state[i] == E_FETCH;
+      port_request[TXQ_PORT][i] = entry_state[i] == E_REQ;
     end
     for (int q = 0; q < QUEUE; q++) begin
-      fetch_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_REFETCH;
+      port_request[FETCH_PORT][TRACKER_ENTRIES + q] = queue_state[q] == Q_REFETCH;
+      port_request[TXQ_PORT][TRACKER_ENTRIES + q] = queue_state[q] == Q_WB_REQ & !queue_lost[q];
     end
   end
 
   assign fetch_fire = fetch_valid & fetch_ready;
-  assign fetch_move = fetch_held & (!fetch_valid | fetch_fire);
-  assign fetch_go = |fetch_request & (!fetch_held | fetch_move);
+  assign port_free[FETCH_PORT] = !fetch_valid | fetch_fire;
+  assign port_free[TXQ_PORT] = !txq_valid | txq_ready;
+  assign port_out_valid[FETCH_PORT] = fetch_valid;
+  assign port_out_valid[TXQ_PORT] = txq_valid;
 
-  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_fetch_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(fetch_request),
-    .advance(fetch_go),
-    .grant  (fetch_grant)
-  );
+  // The granted entry changes state a cycle after its grant, from the taken
+  // flags, which keeps the arbiter out of the entry-state logic. The taken
+  // flags mask its request in that cycle. A new grant needs the held stage
+  // empty or the output stage empty, not the ready of the unit downstream,
+  // which leaves a port two requests in every three cycles.
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic [PORTS-1:0] open_request;
+    logic [PORTS-1:0] grant;
+    logic [4:0]       grant_index;
+    logic             held;
+    logic             go;
 
-  always_comb begin
-    fetch_grant_queue = |fetch_grant[PORTS-1:TRACKER_ENTRIES];
-    fetch_grant_index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      fetch_grant_index = fetch_grant_index
-                         | ({5{fetch_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
+    assign open_request = port_request[p] & ~port_taken[p];
+    assign port_move[p] = held & port_free[p];
+    assign go = |open_request & (!held | !port_out_valid[p]);
+
+    iocb_tracker_arbiter #(.WIDTH(PORTS)) u_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(open_request),
+      .taken  (port_taken[p]),
+      .grant  (grant)
+    );
+
+    always_comb begin
+      grant_index = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        grant_index = grant_index | ({5{grant[k]}} & ((k >= TRACKER_ENTRIES) ? 5'(k - TRACKER_ENTRIES) : 5'(k)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+        port_taken[p] <= '0;
+      end else begin
+        held <= go | (held & !port_move[p]);
+        port_taken[p] <= go ? grant : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (go) begin
+        port_held_queue[p] <= |grant[PORTS-1:TRACKER_ENTRIES];
+        port_held_index[p] <= grant_index;
+      end
     end
   end
 
+  // send the held fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_held <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      fetch_held <= fetch_go | (fetch_held & !fetch_move);
-      fetch_valid <= fetch_move | (fetch_valid & !fetch_fire);
+      fetch_valid <= port_move[FETCH_PORT] | (fetch_valid & !fetch_fire);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_go) begin
-      fetch_held_queue <= fetch_grant_queue;
-      fetch_held_index <= fetch_grant_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_move) begin
-      fetch_again <= fetch_held_queue;
-      if (fetch_held_queue) begin
-        fetch_entry <= ENTRY_W'(32) + ENTRY_W'(fetch_held_index);
-        fetch_line <= queue_line[fetch_held_index];
-        fetch_again_slot <= queue_rslot[fetch_held_index];
+    if (port_move[FETCH_PORT]) begin
+      fetch_again <= port_held_queue[FETCH_PORT];
+      if (port_held_queue[FETCH_PORT]) begin
+        fetch_entry <= ENTRY_W'(32) + ENTRY_W'(port_held_index[FETCH_PORT]);
+        fetch_line <= queue_line[port_held_index[FETCH_PORT]];
+        fetch_again_slot <= queue_rslot[port_held_index[FETCH_PORT]];
       end else begin
-        fetch_entry <= ENTRY_W'(fetch_held_index);
-        fetch_line <= entry_line[fetch_held_index];
+        fetch_entry <= ENTRY_W'(port_held_index[FETCH_PORT]);
+        fetch_line <= entry_line[port_held_index[FETCH_PORT]];
         fetch_again_slot <= '0;
       end
     end
@@ -999,63 +1069,25 @@ module iocb_tracker
 
   assign fetch_done_queue = fetch_done_entry[5];
 
-  // request port, queue write-backs above the tracker entries
-  always_comb begin
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      txq_request[i] = entry_state[i] == E_REQ;
-    end
-    for (int q = 0; q < QUEUE; q++) begin
-      txq_request[TRACKER_ENTRIES + q] = queue_state[q] == Q_WB_REQ & !queue_lost[q];
-    end
-  end
-
-  assign txq_move = txq_held & (!txq_valid | txq_ready);
-  assign txq_go = |txq_request & (!txq_held | txq_move);
-
-  iocb_tracker_arbiter #(.WIDTH(PORTS)) u_txq_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(txq_request),
-    .advance(txq_go),
-    .grant  (txq_grant)
-  );
-
-  always_comb begin
-    txq_grant_queue = |txq_grant[PORTS-1:TRACKER_ENTRIES];
-    txq_grant_index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      txq_grant_index = txq_grant_index
-                         | ({5{txq_grant[p]}} & ((p >= TRACKER_ENTRIES) ? 5'(p - TRACKER_ENTRIES) : 5'(p)));
-    end
-  end
-
+  // send the held write request or write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      txq_held <= 1'b0;
       txq_valid <= 1'b0;
     end else begin
-      txq_held <= txq_go | (txq_held & !txq_move);
-      txq_valid <= txq_move | (txq_valid & !txq_ready);
+      txq_valid <= port_move[TXQ_PORT] | (txq_valid & !txq_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (txq_go) begin
-      txq_held_queue <= txq_grant_queue;
-      txq_held_index <= txq_grant_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (txq_move) begin
-      if (txq_held_queue) begin
+    if (port_move[TXQ_PORT]) begin
+      if (port_held_queue[TXQ_PORT]) begin
         txq_opcode <= REQ_WRITE_BACK_FULL;
-        txq_txnid <= TXNID_WBQ | TXNID_W'(txq_held_index);
-        txq_line <= queue_line[txq_held_index];
+        txq_txnid <= TXNID_WBQ | TXNID_W'(port_held_index[TXQ_PORT]);
+        txq_line <= queue_line[port_held_index[TXQ_PORT]];
       end else begin
-        txq_opcode <= entry_full[txq_held_index] ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
-        txq_txnid <= TXNID_TRACKER | TXNID_W'(txq_held_index);
-        txq_line <= entry_line[txq_held_index];
+        txq_opcode <= entry_full[port_held_index[TXQ_PORT]] ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
+        txq_txnid <= TXNID_TRACKER | TXNID_W'(port_held_index[TXQ_PORT]);
+        txq_line <= entry_line[port_held_index[TXQ_PORT]];
       end
     end
   end
@@ -1071,14 +1103,15 @@ module iocb_tracker
     end
   end
 
+  assign queue_job_open = queue_job_request & ~queue_job_taken;
   assign queue_job_move = queue_job_held & (!queue_job_valid | queue_job_take);
-  assign queue_job_go = |queue_job_request & (!queue_job_held | queue_job_move);
+  assign queue_job_go = |queue_job_open & (!queue_job_held | !queue_job_valid);
 
   iocb_tracker_arbiter #(.WIDTH(QUEUE)) u_queue_job_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(queue_job_request),
-    .advance(queue_job_go),
+    .request(queue_job_open),
+    .taken  (queue_job_taken),
     .grant  (queue_job_grant)
   );
 
@@ -1093,7 +1126,9 @@ module iocb_tracker
     if (!rst_n) begin
       queue_job_held <= 1'b0;
       queue_job_valid <= 1'b0;
+      queue_job_taken <= '0;
     end else begin
+      queue_job_taken <= queue_job_go ? queue_job_grant : '0;
       queue_job_held <= queue_job_go | (queue_job_held & !queue_job_move);
       queue_job_valid <= queue_job_move | (queue_job_valid & !queue_job_take);
     end
@@ -1102,12 +1137,15 @@ module iocb_tracker
   always_ff @(posedge clk) begin
     if (queue_job_go) begin
       queue_job_held_index <= queue_job_grant_index;
-      queue_job_cancel <= |(queue_job_grant & queue_cancel);
+      queue_job_held_cancel <= |(queue_job_grant & queue_cancel);
     end
   end
 
+  // The kind moves with the job, so that a cancel granted behind a waiting
+  // merge does not turn that merge into a cancel.
   always_ff @(posedge clk) begin
     if (queue_job_move) begin
+      queue_job_cancel <= queue_job_held_cancel;
       queue_job_index <= queue_job_held_index;
       queue_job_line <= queue_line[queue_job_held_index];
       queue_job_wslot <= queue_wslot[queue_job_held_index];
@@ -1148,7 +1186,7 @@ module iocb_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE | entry_state[i] == E_MOVING)
+      snoop_entry_hit[i] <= (entry_state[i] == E_FETCH_WAIT | entry_state[i] == E_MOVE)
                           & entry_equal[i];
     end
     for (int q = 0; q < QUEUE; q++) begin
@@ -1159,7 +1197,7 @@ module iocb_tracker
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       snoop_entry_holds[i] = snoop_entry_hit[i] & !entry_lost[i]
-                           & (entry_state[i] == E_MOVE | entry_state[i] == E_MOVING);
+                           & entry_state[i] == E_MOVE;
       snoop_entry_fetching[i] = snoop_entry_hit[i] & entry_state[i] == E_FETCH_WAIT;
       snoop_entry_gone[i] = snoop_entry_hit[i] & entry_state[i] == E_FREE;
     end
@@ -1221,12 +1259,12 @@ module iocb_tracker
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
         case (entry_state[i])
           E_FREE: begin
-            if (second_valid && free_index == 5'(i)) begin
+            if (second_valid && free_onehot[i]) begin
               entry_state[i] <= (chain_entry | chain_queue) ? E_WAIT : second_start;
             end
           end
           E_WAIT: begin
-            if (release_valid && release_index == 5'(i)) begin
+            if (release_valid_q && release_index_q == 5'(i)) begin
               if (entry_lookup[i]) begin
                 entry_state[i] <= E_LOOKUP;
               end else if (entry_merge[i]) begin
@@ -1237,13 +1275,13 @@ module iocb_tracker
             end
           end
           E_LOOKUP: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_LOOKUP_WAIT;
             end
           end
           E_LOOKUP_WAIT: begin
-            if (result_valid && wr_result_entry == ENTRY_W'(i)) begin
-              if (!wr_result_pass) begin
+            if (result_hit[i]) begin
+              if (!result_pass) begin
                 entry_state[i] <= E_FAIL;
               end else if (entry_merge[i]) begin
                 entry_state[i] <= E_FETCH;
@@ -1253,7 +1291,7 @@ module iocb_tracker
             end
           end
           E_FETCH: begin
-            if (fetch_go && fetch_grant[i]) begin
+            if (port_taken[FETCH_PORT][i]) begin
               entry_state[i] <= E_FETCH_WAIT;
             end
           end
@@ -1263,17 +1301,12 @@ module iocb_tracker
             end
           end
           E_MOVE: begin
-            if (payload_go && payload_grant[i]) begin
-              entry_state[i] <= E_MOVING;
-            end
-          end
-          E_MOVING: begin
-            if (move_finish && payload_entry == 5'(i)) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_FREE;
             end
           end
           E_REQ: begin
-            if (txq_go && txq_grant[i]) begin
+            if (port_taken[TXQ_PORT][i]) begin
               entry_state[i] <= E_GRANT_WAIT;
             end
           end
@@ -1283,12 +1316,12 @@ module iocb_tracker
             end
           end
           E_DATA: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_SENDING;
             end
           end
           E_FAIL: begin
-            if (payload_go && payload_grant[i]) begin
+            if (payload_taken[i]) begin
               entry_state[i] <= E_FAILING;
             end
           end
@@ -1312,7 +1345,7 @@ module iocb_tracker
       end
     end else begin
       for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-        if (second_valid && free_index == 5'(i)) begin
+        if (second_valid && free_onehot[i]) begin
           entry_tail[i] <= 1'b1;
           entry_has_successor[i] <= 1'b0;
           entry_lost[i] <= 1'b0;
@@ -1331,7 +1364,7 @@ module iocb_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      if (second_valid && free_index == 5'(i)) begin
+      if (second_valid && free_onehot[i]) begin
         entry_line[i] <= second_line;
         entry_lookup[i] <= second_lookup;
         entry_merge[i] <= second_merge;
@@ -1365,11 +1398,11 @@ module iocb_tracker
             end
           end
           Q_WB_REQ: begin
-            if (queue_lost[q]) begin
-              // lost before the write-back left: fetch again at once
-              queue_state[q] <= Q_REFETCH;
-            end else if (txq_go && txq_grant[TRACKER_ENTRIES + q]) begin
+            if (port_taken[TXQ_PORT][TRACKER_ENTRIES + q]) begin
               queue_state[q] <= Q_WB_WAIT;
+            end else if (queue_lost[q]) begin
+              // lost before the write-back was granted: fetch again at once
+              queue_state[q] <= Q_REFETCH;
             end
           end
           Q_WB_WAIT: begin
@@ -1378,7 +1411,7 @@ module iocb_tracker
             end
           end
           Q_DATA, Q_CANCEL: begin
-            if (queue_job_go && queue_job_grant[q]) begin
+            if (queue_job_taken[q]) begin
               queue_state[q] <= Q_SENDING;
             end
           end
@@ -1390,7 +1423,7 @@ module iocb_tracker
             end
           end
           Q_REFETCH: begin
-            if (fetch_go && fetch_grant[TRACKER_ENTRIES + q]) begin
+            if (port_taken[FETCH_PORT][TRACKER_ENTRIES + q]) begin
               queue_state[q] <= Q_REFETCH_WAIT;
             end
           end
@@ -1406,7 +1439,7 @@ module iocb_tracker
           queue_lost[q] <= entry_lost[payload_entry] | snoop_lose_entry[payload_entry];
         end else if (snoop_lose_queue[q]) begin
           queue_lost[q] <= 1'b1;
-        end else if ((queue_state[q] == Q_WB_REQ && queue_lost[q])
+        end else if ((queue_state[q] == Q_WB_REQ && queue_lost[q] && !port_taken[TXQ_PORT][TRACKER_ENTRIES + q])
                      || (queue_state[q] == Q_WB_WAIT && rsp_queue && rsp_txnid[4:0] == 5'(q))) begin
           queue_lost[q] <= 1'b0;
         end
