@@ -239,6 +239,16 @@ module iocb_rbuf
   logic                  cur_finish;
   logic                  check_fail_q;
 
+  // link beat held back by a fetched-line read
+  logic                  hold_valid;
+  logic                  hold_beat;
+  logic [SLOT_W-1:0]     hold_slot;
+  logic [DATA_W-1:0]     hold_data;
+  logic                  hold_write;
+  logic                  hold_load;
+  logic                  new_write;
+  logic                  same_macro;
+
   // macro ports
   logic                  write0;
   logic                  write1;
@@ -250,6 +260,8 @@ module iocb_rbuf
   logic                  macro_free;
   logic [SLOT_W-1:0]     data0_addr;
   logic [SLOT_W-1:0]     data1_addr;
+  logic [DATA_W-1:0]     data0_wdata;
+  logic [DATA_W-1:0]     data1_wdata;
   logic [DATA_W-1:0]     data0_rdata;
   logic [DATA_W-1:0]     data1_rdata;
   logic                  aux0_q;
@@ -645,26 +657,64 @@ module iocb_rbuf
 
   assign check_fail = check_fail_q;
 
-  // give link writes the macro, then fetched-line reads, then AXI reads
-  assign write0 = rxd_valid & ~rxd_beat;
-  assign write1 = rxd_valid & rxd_beat;
-  assign aux_rd_ready = ~(rxd_valid & (rxd_beat == aux_rd_beat));
+  // Give fetched-line reads the macro first and hold back a link beat that meets one, so
+  // that a merge, which also needs the write buffer in the same cycle, never waits for the
+  // two write streams to fall into step. AXI reads take what is left, and never meet a
+  // held beat, because its macro is busy until the beat is written.
+  assign same_macro = hold_valid & rxd_valid & (hold_beat == rxd_beat);
+  assign aux_rd_ready = ~(same_macro & (aux_rd_beat == rxd_beat));
   assign aux_go = aux_rd_valid & aux_rd_ready;
   assign aux0 = aux_go & ~aux_rd_beat;
   assign aux1 = aux_go & aux_rd_beat;
+
+  // write the held beat first, then the new one if its macro is still free
+  assign hold_write = hold_valid & ~(aux_go & (aux_rd_beat == hold_beat));
+  assign new_write = rxd_valid & ~same_macro & ~(aux_go & (aux_rd_beat == rxd_beat));
+  assign hold_load = rxd_valid & ~new_write;
+
+  assign write0 = (hold_write & ~hold_beat) | (new_write & ~rxd_beat);
+  assign write1 = (hold_write & hold_beat) | (new_write & rxd_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid & ~hold_write) | hold_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_beat <= rxd_beat;
+      hold_slot <= rxd_slot;
+      hold_data <= rxd_data;
+    end
+  end
+
+  // a fetched-line read never passes a held beat of its own line
+  always_comb begin
+    if (rst_n) begin
+      assert (!(aux_go && hold_valid && !hold_write && aux_rd_slot == hold_slot && aux_rd_beat == hold_beat));
+    end
+  end
+
   assign macro_free = cur_beat ? ~(write1 | aux1) : ~(write0 | aux0);
   assign read0 = issue & ~cur.error & ~cur_beat;
   assign read1 = issue & ~cur.error & cur_beat;
 
-  assign data0_addr = write0 ? rxd_slot : (aux0 ? aux_rd_slot : {1'b0, cur_position});
-  assign data1_addr = write1 ? rxd_slot : (aux1 ? aux_rd_slot : {1'b0, cur_position});
+  assign data0_addr = write0 ? ((hold_write & ~hold_beat) ? hold_slot : rxd_slot)
+                             : (aux0 ? aux_rd_slot : {1'b0, cur_position});
+  assign data1_addr = write1 ? ((hold_write & hold_beat) ? hold_slot : rxd_slot)
+                             : (aux1 ? aux_rd_slot : {1'b0, cur_position});
+  assign data0_wdata = (hold_write & ~hold_beat) ? hold_data : rxd_data;
+  assign data1_wdata = (hold_write & hold_beat) ? hold_data : rxd_data;
 
   iocb_sram_64x256 u_data0 (
     .clk         (clk),
     .ce          (write0 | aux0 | read0),
     .we          (write0),
     .addr        (data0_addr),
-    .wdata       (rxd_data),
+    .wdata       (data0_wdata),
     .rdata       (data0_rdata),
     .bist_enable (bist_active & bist_select[0]),
     .bist_addr   (bist_addr),
@@ -680,7 +730,7 @@ module iocb_rbuf
     .ce          (write1 | aux1 | read1),
     .we          (write1),
     .addr        (data1_addr),
-    .wdata       (rxd_data),
+    .wdata       (data1_wdata),
     .rdata       (data1_rdata),
     .bist_enable (bist_active & bist_select[1]),
     .bist_addr   (bist_addr),
