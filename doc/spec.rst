@@ -369,7 +369,7 @@ Buffer interleave
 
 Both buffers keep beat 0 of every line in ``u_data0`` and beat 1 in ``u_data1``. The home returns a line's two beats in order on consecutive cycles, so the writes alternate between the two macros and each macro has every other cycle free for a read. At full rate each single-ported macro then serves one write and one read every two cycles. In the read buffer the reads go to AXI R, or to the merge in the partial-write phase. In the write buffer they go to TXDAT or to the merge.
 
-The two streams need not run in step. A merge reads both buffers in one cycle, and the write streams into them (AXI W and RXDAT) have phases of their own, so a read that had to wait for a free macro in both would seldom go. Reads from the tracker's engine therefore take the macro first. A beat write that meets such a read is held in a register of one beat and written in the next cycle in which its macro is free. The read waits only when the held beat and a new beat need the same macro as the read, which takes two beat 0 writes in a row. AXI R reads of the read buffer keep the lowest priority and never reach a macro while a beat for it is held, so they never read a beat before it is written. The tracker reads a write-buffer line, and the engine a fetched line, only after the line is complete, so a held beat is always written before its own line is read. Both buffers assert this.
+The two streams need not run in step. A merge reads both buffers in one cycle, and the write streams into them (AXI W and RXDAT) have phases of their own, so a read that had to wait for a free macro in both would seldom go. Reads from the tracker's engine therefore take the macro first. A beat write that meets such a read is held in a register of one beat and written in the next cycle, in which an engine read of that macro waits. The engine's ready then comes from flops alone. In steady state the held beat always belongs to the macro that the engine does not read next, so no read waits. AXI R reads of the read buffer keep the lowest priority and never reach a macro in a cycle in which it is written. A held beat is written one cycle after it arrives, long before its own line can be read.
 
 Tag check
 ---------

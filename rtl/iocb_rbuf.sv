@@ -244,10 +244,8 @@ module iocb_rbuf
   logic                  hold_beat;
   logic [SLOT_W-1:0]     hold_slot;
   logic [DATA_W-1:0]     hold_data;
-  logic                  hold_write;
   logic                  hold_load;
   logic                  new_write;
-  logic                  same_macro;
 
   // macro ports
   logic                  write0;
@@ -659,27 +657,26 @@ module iocb_rbuf
 
   // Give fetched-line reads the macro first and hold back a link beat that meets one, so
   // that a merge, which also needs the write buffer in the same cycle, never waits for the
-  // two write streams to fall into step. AXI reads take what is left, and never meet a
-  // held beat, because its macro is busy until the beat is written.
-  assign same_macro = hold_valid & rxd_valid & (hold_beat == rxd_beat);
-  assign aux_rd_ready = ~(same_macro & (aux_rd_beat == rxd_beat));
+  // two write streams to fall into step. The held beat is written in the next cycle, when
+  // a fetched-line read of its macro waits. AXI reads take what is left, so no read ever
+  // meets a held beat.
+  assign aux_rd_ready = ~(hold_valid & (hold_beat == aux_rd_beat));
   assign aux_go = aux_rd_valid & aux_rd_ready;
   assign aux0 = aux_go & ~aux_rd_beat;
   assign aux1 = aux_go & aux_rd_beat;
 
-  // write the held beat first, then the new one if its macro is still free
-  assign hold_write = hold_valid & ~(aux_go & (aux_rd_beat == hold_beat));
-  assign new_write = rxd_valid & ~same_macro & ~(aux_go & (aux_rd_beat == rxd_beat));
+  // write the held beat, and the new one if its macro is free
+  assign new_write = rxd_valid & ~(hold_valid & (hold_beat == rxd_beat)) & ~(aux_go & (aux_rd_beat == rxd_beat));
   assign hold_load = rxd_valid & ~new_write;
 
-  assign write0 = (hold_write & ~hold_beat) | (new_write & ~rxd_beat);
-  assign write1 = (hold_write & hold_beat) | (new_write & rxd_beat);
+  assign write0 = (hold_valid & ~hold_beat) | (new_write & ~rxd_beat);
+  assign write1 = (hold_valid & hold_beat) | (new_write & rxd_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid & ~hold_write) | hold_load;
+      hold_valid <= hold_load;
     end
   end
 
@@ -691,23 +688,16 @@ module iocb_rbuf
     end
   end
 
-  // a fetched-line read never passes a held beat of its own line
-  always_comb begin
-    if (rst_n) begin
-      assert (!(aux_go && hold_valid && !hold_write && aux_rd_slot == hold_slot && aux_rd_beat == hold_beat));
-    end
-  end
-
   assign macro_free = cur_beat ? ~(write1 | aux1) : ~(write0 | aux0);
   assign read0 = issue & ~cur.error & ~cur_beat;
   assign read1 = issue & ~cur.error & cur_beat;
 
-  assign data0_addr = write0 ? ((hold_write & ~hold_beat) ? hold_slot : rxd_slot)
+  assign data0_addr = write0 ? ((hold_valid & ~hold_beat) ? hold_slot : rxd_slot)
                              : (aux0 ? aux_rd_slot : {1'b0, cur_position});
-  assign data1_addr = write1 ? ((hold_write & hold_beat) ? hold_slot : rxd_slot)
+  assign data1_addr = write1 ? ((hold_valid & hold_beat) ? hold_slot : rxd_slot)
                              : (aux1 ? aux_rd_slot : {1'b0, cur_position});
-  assign data0_wdata = (hold_write & ~hold_beat) ? hold_data : rxd_data;
-  assign data1_wdata = (hold_write & hold_beat) ? hold_data : rxd_data;
+  assign data0_wdata = (hold_valid & ~hold_beat) ? hold_data : rxd_data;
+  assign data1_wdata = (hold_valid & hold_beat) ? hold_data : rxd_data;
 
   iocb_sram_64x256 u_data0 (
     .clk         (clk),

@@ -57,10 +57,8 @@ module iocb_wbuf
   logic                  hold_beat;
   logic [SLOT_W-1:0]     hold_slot;
   logic [DATA_W-1:0]     hold_data;
-  logic                  hold_write;
   logic                  hold_load;
   logic                  new_write;
-  logic                  same_macro;
 
   // macro ports
   logic                  write0;
@@ -144,28 +142,26 @@ module iocb_wbuf
   end
 
   // Give reads the macro and hold back a beat write that meets one, so that a full-rate
-  // read stream never has to fall into step with the write stream. The held beat goes in
-  // the next cycle that its macro is free, and a read waits only when the held beat and a
-  // new beat need the same macro as the read.
-  assign same_macro = hold_valid & wr_valid & (hold_beat == wr_beat);
-  assign rd_ready = ~(same_macro & (rd_beat == wr_beat));
+  // read stream never has to fall into step with the write stream. The held beat is
+  // written in the next cycle, when a read of its macro waits. The ready then comes from
+  // flops alone, and no read ever meets a held beat.
+  assign rd_ready = ~(hold_valid & (hold_beat == rd_beat));
   assign read_go = rd_valid & rd_ready;
   assign read0 = read_go & ~rd_beat;
   assign read1 = read_go & rd_beat;
 
-  // write the held beat first, then the new one if its macro is still free
-  assign hold_write = hold_valid & ~(read_go & (rd_beat == hold_beat));
-  assign new_write = wr_valid & ~same_macro & ~(read_go & (rd_beat == wr_beat));
+  // write the held beat, and the new one if its macro is free
+  assign new_write = wr_valid & ~(hold_valid & (hold_beat == wr_beat)) & ~(read_go & (rd_beat == wr_beat));
   assign hold_load = wr_valid & ~new_write;
 
-  assign write0 = (hold_write & ~hold_beat) | (new_write & ~wr_beat);
-  assign write1 = (hold_write & hold_beat) | (new_write & wr_beat);
+  assign write0 = (hold_valid & ~hold_beat) | (new_write & ~wr_beat);
+  assign write1 = (hold_valid & hold_beat) | (new_write & wr_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid & ~hold_write) | hold_load;
+      hold_valid <= hold_load;
     end
   end
 
@@ -179,17 +175,10 @@ module iocb_wbuf
 
   assign data0_ce = write0 | read0;
   assign data1_ce = write1 | read1;
-  assign data0_addr = write0 ? ((hold_write & ~hold_beat) ? hold_slot : wr_slot) : rd_slot;
-  assign data1_addr = write1 ? ((hold_write & hold_beat) ? hold_slot : wr_slot) : rd_slot;
-  assign data0_wdata = (hold_write & ~hold_beat) ? hold_data : wr_data;
-  assign data1_wdata = (hold_write & hold_beat) ? hold_data : wr_data;
-
-  // a read never passes a held beat of its own line
-  always_comb begin
-    if (rst_n) begin
-      assert (!(read_go && hold_valid && !hold_write && rd_slot == hold_slot && rd_beat == hold_beat));
-    end
-  end
+  assign data0_addr = write0 ? ((hold_valid & ~hold_beat) ? hold_slot : wr_slot) : rd_slot;
+  assign data1_addr = write1 ? ((hold_valid & hold_beat) ? hold_slot : wr_slot) : rd_slot;
+  assign data0_wdata = (hold_valid & ~hold_beat) ? hold_data : wr_data;
+  assign data1_wdata = (hold_valid & hold_beat) ? hold_data : wr_data;
 
   iocb_sram_64x256 u_data0 (
     .clk         (clk),
