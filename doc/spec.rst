@@ -352,7 +352,7 @@ A line is 64 bytes, two beats of 256 bits. The downstream round trip R in this d
 Reads
 -----
 
-A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, a lookup goes to the tag partition at the same time. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
+A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, the line's lookup goes to the tag partition once its first beat has arrived, in return order, so that it sees the tags of every write that the home ordered ahead of the read. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. Results come back in lookup order and wait in a queue of 8 for their line, and a lookup goes only while the queue has room for its result. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
 
 Full-line writes
 ----------------
@@ -653,6 +653,7 @@ These points were found while the budgets above were derived. They are not yet f
 
 - **Tag beats starve on TXDAT.** Tag-partition beats go on TXDAT only in a cycle without a tracker beat. A full-rate write stream fills TXDAT in every cycle, so the response to a snoop of a dirty tag line, and the data of a tag write-back, can wait as long as the stream runs. One fix is to hold back the next tracker credit reservation while a tag beat waits, which costs one TXDAT cycle for each tag beat.
 - **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit.
+- **A read ordered before a write can return the write's tags.** A read's lookup goes when its data arrives, which covers every write that the home ordered ahead of it. A write-back or WriteUnique of the same line that reaches the home just after the ReadOnce, but whose data leaves before the read's data arrives, commits its tags first, so the read returns the old data with the new tags. One fix is to hold a write request of a line while a read of that line sent ahead of it still waits for its lookup.
 - **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
 
 Protocol models

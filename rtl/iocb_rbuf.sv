@@ -95,6 +95,12 @@ module iocb_rbuf
   localparam int POSITIONS = 32;
   localparam int POSITION_W = 5;
 
+  // Lookup results return in lookup order, which is the return order, so they wait in a
+  // short queue for the head line instead of at each position. A tagged line's lookup goes
+  // only while the queue has room for its result.
+  localparam int RESULTS = 8;
+  localparam int RESULT_W = 3;
+
   // read line at its position
   typedef struct packed {
     logic              error;
@@ -120,6 +126,14 @@ module iocb_rbuf
     logic [TAG_W-1:0]  devtag;
     logic              check;
   } lookup_t;
+
+  // lookup result
+  typedef struct packed {
+    logic [SLOT_W-1:0]     slot;
+    logic                  hit;
+    logic [1:0]            fail;
+    logic [LINE_TAG_W-1:0] tags;
+  } result_t;
 
   // AXI read beat
   typedef struct packed {
@@ -191,6 +205,17 @@ module iocb_rbuf
   logic                  lookup_push;
   logic                  lookup_open;
   logic [SLOT_W:0]       lookups_open;
+  logic [RESULT_W:0]     results_due;
+  logic                  result_room;
+  logic                  result_pop;
+
+  // lookup results in return order
+  result_t               result_entry [RESULTS];
+  result_t               result_head;
+  result_t               result_in;
+  logic [RESULT_W-1:0]   result_wr_ptr;
+  logic [RESULT_W-1:0]   result_rd_ptr;
+  logic [RESULT_W:0]     result_count;
 
   // per-position state, where a fetch keeps its tracker entry in the tag bits
   read_line_t            line_at [POSITIONS];
@@ -198,9 +223,6 @@ module iocb_rbuf
   logic                  line_skip [POSITIONS];
   logic [1:0]            low_arrived [POSITIONS];
   logic                  low_fetch [POSITIONS];
-  logic                  line_result [POSITIONS];
-  logic                  line_hit [POSITIONS];
-  logic [1:0]            line_fail [POSITIONS];
   logic [LINE_TAG_W-1:0] line_tags [POSITIONS];
 
   // per-slot state of the fetch half
@@ -219,7 +241,6 @@ module iocb_rbuf
   logic                  rxd_fetch;
   logic                  rxd_both;
   logic [ENTRY_W-1:0]    rxd_entry;
-  logic [POSITION_W-1:0] result_position;
   logic [POSITION_W-1:0] again_position;
 
   // line being read out
@@ -443,7 +464,7 @@ module iocb_rbuf
   // read's data after every write request of the line ahead of it, whose tags commit only when its data
   // leaves, so a lookup made when the data arrives sees the tags that belong to that data.
   assign look_tagged = line_at[look].tagging & ~line_skip[look];
-  assign look_due = (look_count != '0) & (~look_tagged | low_arrived[look][0]);
+  assign look_due = (look_count != '0) & (~look_tagged | (low_arrived[look][0] & result_room));
   assign look_step = look_due & (~lookup_out_valid | lookup_ready);
   assign lookup_push = look_step & look_tagged;
   assign lookup_open = read_go & ~rd_req_error & rd_req_tagged;
@@ -461,6 +482,53 @@ module iocb_rbuf
         lookup_out_valid <= lookup_push;
       end
       lookups_open <= lookups_open + (SLOT_W+1)'(lookup_open) - (SLOT_W+1)'(result_valid);
+    end
+  end
+
+  // count results owed to the queue, from the lookup until the head line takes its result
+  assign result_pop = head_pop & head_line.tagging;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      results_due <= '0;
+      result_room <= 1'b1;
+    end else begin
+      results_due <= results_due + (RESULT_W+1)'(lookup_push) - (RESULT_W+1)'(result_pop);
+      result_room <= (results_due + (RESULT_W+1)'(lookup_push) - (RESULT_W+1)'(result_pop))
+                     < (RESULT_W+1)'(RESULTS);
+    end
+  end
+
+  // queue the results, a miss without its cached tags
+  assign result_in.slot = result_slot;
+  assign result_in.hit = result_hit;
+  assign result_in.fail = result_hit ? result_fail : 2'b00;
+  assign result_in.tags = result_tags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_wr_ptr <= '0;
+      result_rd_ptr <= '0;
+      result_count <= '0;
+    end else begin
+      result_wr_ptr <= result_wr_ptr + RESULT_W'(result_valid);
+      result_rd_ptr <= result_rd_ptr + RESULT_W'(result_pop);
+      result_count <= result_count + (RESULT_W+1)'(result_valid) - (RESULT_W+1)'(result_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      result_entry[result_wr_ptr] <= result_in;
+    end
+  end
+
+  assign result_head = result_entry[result_rd_ptr];
+
+  // each result belongs to the head line that takes it
+  always_comb begin
+    if (rst_n) begin
+      assert (!result_pop || (result_count != '0 && result_head.slot == {1'b0, head}));
     end
   end
 
@@ -518,7 +586,6 @@ module iocb_rbuf
   // track data beats and lookup results
   assign rxd_low = ~rxd_slot[SLOT_W-1];
   assign rxd_position = rxd_slot[POSITION_W-1:0];
-  assign result_position = result_slot[POSITION_W-1:0];
   assign again_position = fetch_again_slot[POSITION_W-1:0];
 
   always_ff @(posedge clk) begin
@@ -526,8 +593,6 @@ module iocb_rbuf
       for (int p = 0; p < POSITIONS; p++) begin
         low_arrived[p] <= 2'b00;
         low_fetch[p] <= 1'b0;
-        line_result[p] <= 1'b0;
-        line_hit[p] <= 1'b0;
         high_arrived[p] <= 2'b00;
       end
     end else begin
@@ -535,18 +600,10 @@ module iocb_rbuf
         if (low_take[p]) begin
           low_arrived[p] <= 2'b00;
           low_fetch[p] <= ~read_go;
-          line_result[p] <= 1'b0;
-          line_hit[p] <= 1'b0;
         end else if (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p)) begin
           low_arrived[p] <= 2'b00;
-        end else begin
-          if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p)) begin
-            low_arrived[p][rxd_beat] <= 1'b1;
-          end
-          if (result_valid && !result_slot[SLOT_W-1] && result_position == POSITION_W'(p)) begin
-            line_result[p] <= 1'b1;
-            line_hit[p] <= result_hit;
-          end
+        end else if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p)) begin
+          low_arrived[p][rxd_beat] <= 1'b1;
         end
         if (high_take[p] || (fetch_again_go && fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
           high_arrived[p] <= 2'b00;
@@ -557,23 +614,17 @@ module iocb_rbuf
     end
   end
 
-  // A hit replaces the tags of the data beats, whichever comes first.
+  // keep the tags of the data beats, or a fetch's tracker entry
   always_ff @(posedge clk) begin
     for (int p = 0; p < POSITIONS; p++) begin
       if ((low_take[p] && !read_go) || (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
         line_tags[p][ENTRY_W-1:0] <= fetch_entry;
       end else begin
-        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p] && !line_hit[p]) begin
+        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p]) begin
           if (rxd_beat) begin
             line_tags[p][2*BEAT_TAG_W-1:BEAT_TAG_W] <= rxd_tag;
           end else begin
             line_tags[p][BEAT_TAG_W-1:0] <= rxd_tag;
-          end
-        end
-        if (result_valid && !result_slot[SLOT_W-1] && result_position == POSITION_W'(p)) begin
-          line_fail[p] <= result_hit ? result_fail : 2'b00;
-          if (result_hit) begin
-            line_tags[p] <= result_tags;
           end
         end
       end
@@ -605,7 +656,7 @@ module iocb_rbuf
 
   // start the head line once its data and tags are in
   assign head_ready = head_line.error
-                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | line_result[head]));
+                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | (result_count != '0)));
   assign head_pop = head_valid & ~line_skip[head] & head_ready & (~cur_valid | cur_finish);
 
   always_ff @(posedge clk) begin
@@ -622,9 +673,9 @@ module iocb_rbuf
     if (head_pop) begin
       cur <= head_line;
       cur_position <= head;
-      cur_hit <= line_hit[head];
-      cur_fail <= line_fail[head];
-      cur_tags <= line_tags[head];
+      cur_hit <= head_line.tagging & result_head.hit;
+      cur_fail <= result_head.fail;
+      cur_tags <= (head_line.tagging & result_head.hit) ? result_head.tags : line_tags[head];
       cur_failed <= 1'b0;
     end else if (issue) begin
       cur.beats[cur_beat] <= 1'b0;
