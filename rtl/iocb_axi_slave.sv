@@ -108,17 +108,16 @@ module iocb_axi_slave
   logic                  arq_wr_ptr;
   logic                  arq_rd_ptr;
   logic [ID_W-1:0]       arq_id [2];
-  logic [ADDR_W-1:0]     arq_addr [2];
+  logic [ADDR_W-1:5]     arq_addr [2];
   logic [7:0]            arq_len [2];
-  logic [2:0]            arq_size [2];
-  logic [1:0]            arq_burst [2];
+  logic                  arq_error [2];
   logic [4:0]            arq_user [2];
   logic                  arready_q;
   logic                  ar_push;
   logic                  ar_pop;
 
   // read burst at the queue head
-  logic [ADDR_W-1:0]     rh_addr;
+  logic [ADDR_W-1:5]     rh_addr;
   logic [7:0]            rh_len;
   logic                  rh_error;
   logic                  rh_start;
@@ -143,10 +142,9 @@ module iocb_axi_slave
   logic [1:0]            awq_count_next;
   logic                  awq_wr_ptr;
   logic                  awq_rd_ptr;
-  logic [ADDR_W-1:0]     awq_addr [2];
+  logic [ADDR_W-1:5]     awq_addr [2];
   logic [7:0]            awq_len [2];
-  logic [2:0]            awq_size [2];
-  logic [1:0]            awq_burst [2];
+  logic                  awq_error [2];
   logic [5:0]            awq_user [2];
   logic                  awready_q;
   logic                  aw_push;
@@ -168,7 +166,7 @@ module iocb_axi_slave
   logic [1:0]            bresp_q;
 
   // write burst at the queue head
-  logic [ADDR_W-1:0]     wh_addr;
+  logic [ADDR_W-1:5]     wh_addr;
   logic [7:0]            wh_len;
   logic [5:0]            wh_user;
   logic                  wh_error;
@@ -241,7 +239,7 @@ module iocb_axi_slave
     next_pointer = (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
   endfunction
 
-  // queue read addresses at the port
+  // queue read addresses at the port, with the burst already checked
   assign ar_push = axi_arvalid & arready_q;
   assign ar_pop = split_load;
   assign arq_count_next = arq_count + {1'b0, ar_push} - {1'b0, ar_pop};
@@ -264,10 +262,9 @@ module iocb_axi_slave
     for (int e = 0; e < 2; e++) begin
       if (ar_push && arq_wr_ptr == 1'(e)) begin
         arq_id[e] <= axi_arid;
-        arq_addr[e] <= axi_araddr;
+        arq_addr[e] <= axi_araddr[ADDR_W-1:5];
         arq_len[e] <= axi_arlen;
-        arq_size[e] <= axi_arsize;
-        arq_burst[e] <= axi_arburst;
+        arq_error[e] <= burst_error(axi_araddr[11:0], axi_arlen, axi_arsize, axi_arburst);
         arq_user[e] <= axi_aruser;
       end
     end
@@ -278,7 +275,7 @@ module iocb_axi_slave
   // decode the first line of the head burst
   assign rh_addr = arq_addr[arq_rd_ptr];
   assign rh_len = arq_len[arq_rd_ptr];
-  assign rh_error = burst_error(rh_addr[11:0], rh_len, arq_size[arq_rd_ptr], arq_burst[arq_rd_ptr]);
+  assign rh_error = arq_error[arq_rd_ptr];
   assign rh_start = ~rh_error & rh_addr[5];
   assign rh_single = rh_start | (rh_len == 8'd0);
   assign rh_rest = rh_single ? rh_len : rh_len - 8'd1;
@@ -325,7 +322,7 @@ module iocb_axi_slave
   assign rd_req_devtag = split_devtag;
   assign rd_req_error = split_error;
 
-  // queue write addresses at the port, each with a response entry
+  // queue write addresses at the port, checked, each with a response entry
   assign aw_push = axi_awvalid & awready_q;
   assign aw_pop = w_take & w_last_burst;
   assign awq_count_next = awq_count + {1'b0, aw_push} - {1'b0, aw_pop};
@@ -348,10 +345,9 @@ module iocb_axi_slave
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (aw_push && awq_wr_ptr == 1'(e)) begin
-        awq_addr[e] <= axi_awaddr;
+        awq_addr[e] <= axi_awaddr[ADDR_W-1:5];
         awq_len[e] <= axi_awlen;
-        awq_size[e] <= axi_awsize;
-        awq_burst[e] <= axi_awburst;
+        awq_error[e] <= burst_error(axi_awaddr[11:0], axi_awlen, axi_awsize, axi_awburst);
         awq_user[e] <= axi_awuser;
       end
     end
@@ -427,7 +423,7 @@ module iocb_axi_slave
   assign wh_addr = awq_addr[awq_rd_ptr];
   assign wh_len = awq_len[awq_rd_ptr];
   assign wh_user = awq_user[awq_rd_ptr];
-  assign wh_error = burst_error(wh_addr[11:0], wh_len, awq_size[awq_rd_ptr], awq_burst[awq_rd_ptr]);
+  assign wh_error = awq_error[awq_rd_ptr];
 
   assign w_beat = w_started ? w_beat_q : (~wh_error & wh_addr[5]);
   assign w_rest = w_started ? w_rest_q : wh_len;
