@@ -371,6 +371,8 @@ Both buffers keep beat 0 of every line in ``u_data0`` and beat 1 in ``u_data1``.
 
 The two streams need not run in step. A merge reads both buffers in one cycle, and the write streams into them (AXI W and RXDAT) have phases of their own, so a read that had to wait for a free macro in both would seldom go. Reads from the tracker's engine therefore take the macro first. A beat write that meets such a read is held in a register of one beat and written in the next cycle, in which an engine read of that macro waits. The engine's ready then comes from flops alone. In steady state the held beat always belongs to the macro that the engine does not read next, so no read waits. AXI R reads of the read buffer keep the lowest priority and never reach a macro in a cycle in which it is written. A held beat is written one cycle after it arrives, long before its own line can be read.
 
+The write buffer's mask register file holds the strobes of both beats of each line, beat 0 in bits 31 to 0 and beat 1 in bits 63 to 32. The first beat of a line writes the whole row, with no strobes for the other beat, so a beat that its burst does not carry reads back with no strobes. A beat opens a line when its slot differs from the slot of the last beat written, because the beats of one line arrive one after the other.
+
 Tag check
 ---------
 

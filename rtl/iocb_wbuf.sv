@@ -49,8 +49,10 @@ module iocb_wbuf
   logic                  alloc_valid_q;
   logic [SLOT_W-1:0]     alloc_slot_q;
 
-  // beats written per slot
-  logic [1:0]            written [WBUF_SLOTS];
+  // slot of the last beat write
+  logic                  last_valid;
+  logic [SLOT_W-1:0]     last_slot;
+  logic                  wr_first;
 
   // beat write held back by a read
   logic                  hold_valid;
@@ -74,13 +76,13 @@ module iocb_wbuf
   logic [DATA_W-1:0]     data1_wdata;
   logic [DATA_W-1:0]     data0_rdata;
   logic [DATA_W-1:0]     data1_rdata;
+  logic [63:0]           mask_wdata;
   logic [63:0]           mask_wmask;
   logic [63:0]           mask_rdata;
 
   // read pipeline
   logic                  read0_q;
   logic                  read1_q;
-  logic                  read_written_q;
   logic [DATA_W-1:0]     rd_data_q;
   logic [STRB_W-1:0]     rd_strb_q;
 
@@ -124,20 +126,24 @@ module iocb_wbuf
   assign alloc_valid = alloc_valid_q;
   assign alloc_slot = alloc_slot_q;
 
-  // track the beats written since allocation
+  // A line's beats arrive one after the other in its own slot, so a beat opens a line when
+  // its slot differs from the last one written. The last slot is forgotten when it is
+  // freed, because the next line can be given the same slot.
+  assign wr_first = ~last_valid | (wr_slot != last_slot);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < WBUF_SLOTS; s++) begin
-        written[s] <= 2'b00;
-      end
-    end else begin
-      for (int s = 0; s < WBUF_SLOTS; s++) begin
-        if (take_onehot[s]) begin
-          written[s] <= 2'b00;
-        end else if (wr_valid && wr_slot == SLOT_W'(s)) begin
-          written[s][wr_beat] <= 1'b1;
-        end
-      end
+      last_valid <= 1'b0;
+    end else if (wr_valid) begin
+      last_valid <= 1'b1;
+    end else if (free_valid && free_slot == last_slot) begin
+      last_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      last_slot <= wr_slot;
     end
   end
 
@@ -212,14 +218,18 @@ module iocb_wbuf
     .bist_fail   (bist_fail[1])
   );
 
-  // strobes of beat 0 in bits 31:0, beat 1 in bits 63:32
-  assign mask_wmask = wr_beat ? {{STRB_W{1'b1}}, {STRB_W{1'b0}}} : {{STRB_W{1'b0}}, {STRB_W{1'b1}}};
+  // Keep the strobes of beat 0 in bits 31:0 and beat 1 in bits 63:32. The first beat of a
+  // line writes the whole row, with no strobes for the other beat, so a beat that never
+  // comes reads back with no strobes.
+  assign mask_wdata = wr_beat ? {wr_strb, {STRB_W{1'b0}}} : {{STRB_W{1'b0}}, wr_strb};
+  assign mask_wmask = wr_first ? {2*STRB_W{1'b1}}
+                               : (wr_beat ? {{STRB_W{1'b1}}, {STRB_W{1'b0}}} : {{STRB_W{1'b0}}, {STRB_W{1'b1}}});
 
   iocb_rf_64x64 u_mask (
     .clk         (clk),
     .we          (wr_valid),
     .waddr       (wr_slot),
-    .wdata       ({wr_strb, wr_strb}),
+    .wdata       (mask_wdata),
     .wmask       (mask_wmask),
     .re          (read_go),
     .raddr       (rd_slot),
@@ -244,15 +254,10 @@ module iocb_wbuf
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_written_q <= written[rd_slot][rd_beat];
-  end
-
   // An idle macro drives unknown data, so each output is gated by its own read flag.
   always_ff @(posedge clk) begin
     rd_data_q <= (data0_rdata & {DATA_W{read0_q}}) | (data1_rdata & {DATA_W{read1_q}});
-    rd_strb_q <= ((mask_rdata[STRB_W-1:0] & {STRB_W{read0_q}}) | (mask_rdata[2*STRB_W-1:STRB_W] & {STRB_W{read1_q}}))
-                 & {STRB_W{read_written_q}};
+    rd_strb_q <= (mask_rdata[STRB_W-1:0] & {STRB_W{read0_q}}) | (mask_rdata[2*STRB_W-1:STRB_W] & {STRB_W{read1_q}});
   end
 
   assign rd_data = rd_data_q;
