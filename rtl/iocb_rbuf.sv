@@ -261,7 +261,8 @@ module iocb_rbuf
   logic                  check_fail_q;
 
   // link beat held back by a fetched-line read
-  logic [1:0]            hold_on;
+  logic                  hold_valid;
+  logic                  hold_beat;
   logic [SLOT_W-1:0]     hold_slot;
   logic [DATA_W-1:0]     hold_data;
   logic                  hold_load;
@@ -710,28 +711,29 @@ module iocb_rbuf
   // two write streams to fall into step. The held beat is written in the next cycle, when
   // a fetched-line read of its macro waits. AXI reads take what is left, so no read ever
   // meets a held beat.
-  assign aux_rd_ready = ~hold_on[aux_rd_beat];
+  assign aux_rd_ready = ~(hold_valid & (hold_beat == aux_rd_beat));
   assign aux_go = aux_rd_valid & aux_rd_ready;
   assign aux0 = aux_go & ~aux_rd_beat;
   assign aux1 = aux_go & aux_rd_beat;
 
   // write the held beat, and the new one if its macro is free
-  assign new_write = rxd_valid & ~hold_on[rxd_beat] & ~(aux_go & (aux_rd_beat == rxd_beat));
+  assign new_write = rxd_valid & ~(hold_valid & (hold_beat == rxd_beat)) & ~(aux_go & (aux_rd_beat == rxd_beat));
   assign hold_load = rxd_valid & ~new_write;
 
-  assign write0 = hold_on[0] | (new_write & ~rxd_beat);
-  assign write1 = hold_on[1] | (new_write & rxd_beat);
+  assign write0 = (hold_valid & ~hold_beat) | (new_write & ~rxd_beat);
+  assign write1 = (hold_valid & hold_beat) | (new_write & rxd_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_on <= 2'b00;
+      hold_valid <= 1'b0;
     end else begin
-      hold_on <= {hold_load & rxd_beat, hold_load & ~rxd_beat};
+      hold_valid <= hold_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
+      hold_beat <= rxd_beat;
       hold_slot <= rxd_slot;
       hold_data <= rxd_data;
     end
@@ -741,12 +743,12 @@ module iocb_rbuf
   assign read0 = issue & ~cur.error & ~cur_beat;
   assign read1 = issue & ~cur.error & cur_beat;
 
-  assign data0_addr = write0 ? (hold_on[0] ? hold_slot : rxd_slot)
+  assign data0_addr = write0 ? ((hold_valid & ~hold_beat) ? hold_slot : rxd_slot)
                              : (aux0 ? aux_rd_slot : {1'b0, cur_position});
-  assign data1_addr = write1 ? (hold_on[1] ? hold_slot : rxd_slot)
+  assign data1_addr = write1 ? ((hold_valid & hold_beat) ? hold_slot : rxd_slot)
                              : (aux1 ? aux_rd_slot : {1'b0, cur_position});
-  assign data0_wdata = hold_on[0] ? hold_data : rxd_data;
-  assign data1_wdata = hold_on[1] ? hold_data : rxd_data;
+  assign data0_wdata = (hold_valid & ~hold_beat) ? hold_data : rxd_data;
+  assign data1_wdata = (hold_valid & hold_beat) ? hold_data : rxd_data;
 
   iocb_sram_64x256 u_data0 (
     .clk         (clk),

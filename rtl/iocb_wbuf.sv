@@ -55,7 +55,8 @@ module iocb_wbuf
   logic                  wr_first;
 
   // beat write held back by a read
-  logic [1:0]            hold_on;
+  logic                  hold_valid;
+  logic                  hold_beat;
   logic [SLOT_W-1:0]     hold_slot;
   logic [DATA_W-1:0]     hold_data;
   logic                  hold_load;
@@ -150,28 +151,29 @@ module iocb_wbuf
   // read stream never has to fall into step with the write stream. The held beat is
   // written in the next cycle, when a read of its macro waits. The ready then comes from
   // flops alone, and no read ever meets a held beat.
-  assign rd_ready = ~hold_on[rd_beat];
+  assign rd_ready = ~(hold_valid & (hold_beat == rd_beat));
   assign read_go = rd_valid & rd_ready;
   assign read0 = read_go & ~rd_beat;
   assign read1 = read_go & rd_beat;
 
   // write the held beat, and the new one if its macro is free
-  assign new_write = wr_valid & ~hold_on[wr_beat] & ~(read_go & (rd_beat == wr_beat));
+  assign new_write = wr_valid & ~(hold_valid & (hold_beat == wr_beat)) & ~(read_go & (rd_beat == wr_beat));
   assign hold_load = wr_valid & ~new_write;
 
-  assign write0 = hold_on[0] | (new_write & ~wr_beat);
-  assign write1 = hold_on[1] | (new_write & wr_beat);
+  assign write0 = (hold_valid & ~hold_beat) | (new_write & ~wr_beat);
+  assign write1 = (hold_valid & hold_beat) | (new_write & wr_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_on <= 2'b00;
+      hold_valid <= 1'b0;
     end else begin
-      hold_on <= {hold_load & wr_beat, hold_load & ~wr_beat};
+      hold_valid <= hold_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
+      hold_beat <= wr_beat;
       hold_slot <= wr_slot;
       hold_data <= wr_data;
     end
@@ -179,10 +181,10 @@ module iocb_wbuf
 
   assign data0_ce = write0 | read0;
   assign data1_ce = write1 | read1;
-  assign data0_addr = write0 ? (hold_on[0] ? hold_slot : wr_slot) : rd_slot;
-  assign data1_addr = write1 ? (hold_on[1] ? hold_slot : wr_slot) : rd_slot;
-  assign data0_wdata = hold_on[0] ? hold_data : wr_data;
-  assign data1_wdata = hold_on[1] ? hold_data : wr_data;
+  assign data0_addr = write0 ? ((hold_valid & ~hold_beat) ? hold_slot : wr_slot) : rd_slot;
+  assign data1_addr = write1 ? ((hold_valid & hold_beat) ? hold_slot : wr_slot) : rd_slot;
+  assign data0_wdata = (hold_valid & ~hold_beat) ? hold_data : wr_data;
+  assign data1_wdata = (hold_valid & hold_beat) ? hold_data : wr_data;
 
   iocb_sram_64x256 u_data0 (
     .clk         (clk),
