@@ -373,7 +373,7 @@ A line is 64 bytes, two beats of 256 bits. The downstream round trip R in this d
 Reads
 -----
 
-A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, a lookup goes to the tag partition at the same time. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
+A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, the line's lookup goes to the tag partition once its first beat has arrived, in return order, so that it sees the tags of every write that the home ordered ahead of the read. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. Results come back in lookup order and wait in a queue of 8 for their line, and a lookup goes only while the queue has room for its result. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
 
 Full-line writes
 ----------------
@@ -391,6 +391,10 @@ Buffer interleave
 -----------------
 
 Both buffers keep beat 0 of every line in ``u_data0`` and beat 1 in ``u_data1``. The home returns a line's two beats in order on consecutive cycles, so the writes alternate between the two macros and each macro has every other cycle free for a read. At full rate each single-ported macro then serves one write and one read every two cycles. In the read buffer the reads go to AXI R, or to the merge in the partial-write phase. In the write buffer they go to TXDAT or to the merge.
+
+The two streams need not run in step. A merge reads both buffers in one cycle, and the write streams into them (AXI W and RXDAT) have phases of their own, so a read that had to wait for a free macro in both would seldom go. Reads from the tracker's engine therefore take the macro first. A beat write that meets such a read is held in a register of one beat and written in the next cycle, in which an engine read of that macro waits. The engine's ready then comes from flops alone. In steady state the held beat always belongs to the macro that the engine does not read next, so no read waits. AXI R reads of the read buffer keep the lowest priority and never reach a macro in a cycle in which it is written. A held beat is written one cycle after it arrives, long before its own line can be read.
+
+The write buffer's mask register file holds the strobes of both beats of each line, beat 0 in bits 31 to 0 and beat 1 in bits 63 to 32. The first beat of a line writes the whole row, with no strobes for the other beat, so a beat that its burst does not carry reads back with no strobes. A beat opens a line when its slot differs from the slot of the last beat written, because the beats of one line arrive one after the other.
 
 Tag check
 ---------
@@ -679,6 +683,7 @@ Open points and weaknesses
 These points were found while the budgets above were derived. They are not yet fixed in the design.
 
 - **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit, in the tag partition. The tracker cannot hold the B response instead, because the commit of a merged line rides on its second merge beat and no output of the partition reports when it is done.
+- **A read ordered before a write can return the write's tags.** A read's lookup goes when its data arrives, which covers every write that the home ordered ahead of it. A write-back or WriteUnique of the same line that reaches the home just after the ReadOnce, but whose data leaves before the read's data arrives, commits its tags first, so the read returns the old data with the new tags. One fix is to hold a write request of a line while a read of that line sent ahead of it still waits for its lookup.
 - **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
 
 Protocol models
