@@ -6,12 +6,13 @@ SHELL := /bin/bash
 THREADS := 4
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
-RTL := rtl/files.f $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/libraries.tcl flow/common.tcl
+RTL := $(call stamp,rtl/files.f $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null))
+CONSTRAINTS := $(call stamp,$(wildcard constraints/*.sdc))
+FLOW_COMMON := $(call stamp,flow/libraries.tcl flow/common.tcl)
+flow = $(call stamp,$(1))
 
-# Source of the partition's abstract: the placed database, or the grid for an early top
-ABSTRACT_SOURCE ?= place_detail
+# Source of the partition's abstract: the routed database, or the grid for an early top
+ABSTRACT_SOURCE ?= final
 
 TAG := build/iocb_tag
 TOP := build/iocb
@@ -19,68 +20,127 @@ TAG_MODES := func shift
 TOP_MODES := tag_on tag_off shift
 CORNERS := slow typical fast
 
-# Run a flow step into its own log, and show the log's end when it fails
+# Content stamps
+# build/ outlives checkouts, which lay every file anew, so a stage depends on a stamp of
+# each source file's hash. The stamp is rewritten only when the hash changes.
+STAMPS := build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $* | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; echo "changed: $*"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Run a flow step inside a shell conditional
+run_inline = mkdir -p $(dir $(2)) $(dir $(2))../reports; echo "$(1): $(2)"; start=$$(date +%s); \
+	if ! $(3) > $(2) 2>&1; then tail -30 $(2); echo "$(1) failed, see $(2)"; exit 1; fi; \
+	seconds=$$(( $$(date +%s) - start )); echo "$(1): done in $$seconds s"; \
+	echo "$(1) $$seconds s $$(date -u +%FT%TZ)" >> $(dir $(2))../reports/wall_times.txt
+
+# Run a flow step into its own log, show the log's end when it fails, and note its wall time
 define run
-	@mkdir -p $(dir $(2))
+	@mkdir -p $(dir $(2)) $(dir $(2))../reports
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
 	if ! $(3) > $(2) 2>&1; then tail -30 $(2); echo "$(1) failed, see $(2)"; exit 1; fi; \
-	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1): done in $$seconds s"; \
+	echo "$(1) $$seconds s $$(date -u +%FT%TZ)" >> $(dir $(2))../reports/wall_times.txt
 endef
 
-.PHONY: all synth place abstract bumps ci-flow check-floorplan test-flow clean-flow \
-	synth-iocb_tag synth-iocb place-iocb_tag place-iocb
+.PHONY: all synth place route abstract bumps ci-flow check-floorplan test-flow clean-flow \
+	synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures
 
-all: place
+all: route
 
 # Synthesis
 synth: synth-iocb_tag synth-iocb
 synth-iocb_tag: $(TAG)/synth/iocb_tag.v
 synth-iocb: $(TOP)/synth/iocb.v
 
-$(TAG)/synth/iocb_tag.v: $(RTL) flow/synth.tcl flow/libraries.tcl
+$(TAG)/synth/iocb_tag.v: $(RTL) $(call flow,flow/synth.tcl flow/libraries.tcl)
 	$(call run,synth iocb_tag,$(TAG)/logs/synth.log,env LEVEL=iocb_tag $(YOSYS) -c flow/synth.tcl)
 
-$(TOP)/synth/iocb.v: $(RTL) flow/synth.tcl flow/libraries.tcl
+$(TOP)/synth/iocb.v: $(RTL) $(call flow,flow/synth.tcl flow/libraries.tcl)
 	$(call run,synth iocb,$(TOP)/logs/synth.log,env LEVEL=iocb $(YOSYS) -c flow/synth.tcl)
 
 # The outline of both levels follows both syntheses
-OUTLINE := $(TAG)/synth/iocb_tag.v $(TOP)/synth/iocb.v flow/outline.tcl flow/macros.tcl
+OUTLINE := $(TAG)/synth/iocb_tag.v $(TOP)/synth/iocb.v $(call flow,flow/outline.tcl flow/macros.tcl)
 
 # Partition
-$(TAG)/floorplan/iocb_tag.odb: $(OUTLINE) flow/iocb_tag/floorplan.tcl $(FLOW_COMMON)
+$(TAG)/floorplan/iocb_tag.odb: $(OUTLINE) $(call flow,flow/iocb_tag/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb_tag,$(TAG)/logs/floorplan.log,env LEVEL=iocb_tag $(OPENROAD) flow/iocb_tag/floorplan.tcl)
 
-$(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb flow/iocb_tag/pdn.tcl
+$(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb $(call flow,flow/iocb_tag/pdn.tcl)
 	$(call run,pdn iocb_tag,$(TAG)/logs/pdn.log,env LEVEL=iocb_tag $(OPENROAD) flow/iocb_tag/pdn.tcl)
 
 # Top
-$(TOP)/floorplan/iocb.odb: $(OUTLINE) $(TAG)/abstract/iocb_tag.lef flow/iocb/floorplan.tcl $(FLOW_COMMON)
+# The top follows the partition's LEF by content, which stays the same from its grid to its
+# routed layout, so an early placement of the top survives the partition's routing
+$(call stamp,$(TAG)/abstract/iocb_tag.lef): $(TAG)/abstract/iocb_tag.lef
+
+$(TOP)/floorplan/iocb.odb: $(OUTLINE) $(call stamp,$(TAG)/abstract/iocb_tag.lef) $(call flow,flow/iocb/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb,$(TOP)/logs/floorplan.log,env LEVEL=iocb $(OPENROAD) flow/iocb/floorplan.tcl)
 
-$(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb flow/iocb/pdn.tcl
+$(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb $(call flow,flow/iocb/pdn.tcl)
 	$(call run,pdn iocb,$(TOP)/logs/pdn.log,env LEVEL=iocb $(OPENROAD) flow/iocb/pdn.tcl)
 
 # Bump feed points for sign-off's IR analysis, a committed file generated from the grid
-bumps: $(TOP)/pdn/iocb.odb flow/iocb/bumps.tcl
+bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 	$(call run,bumps iocb,$(TOP)/logs/bumps.log,env LEVEL=iocb $(OPENROAD) flow/iocb/bumps.tcl)
 
 # Stages common to both levels
+# The scan stitch runs on the global placement when its script exists, and passes the
+# database on unchanged otherwise.
 define level_stages
-build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb flow/tapcell.tcl
+build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb $$(call flow,flow/tapcell.tcl)
 	$$(call run,tapcell $(1),build/$(1)/logs/tap.log,env LEVEL=$(1) $$(OPENROAD) flow/tapcell.tcl)
 
-build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb flow/scan_swap.tcl
+build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb $$(call flow,flow/scan_swap.tcl)
 	$$(call run,scan swap $(1),build/$(1)/logs/scan.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl)
 
-build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl) $$(CONSTRAINTS)
+build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb $$(call flow,flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl)) $$(CONSTRAINTS)
 	$$(call run,global placement $(1),build/$(1)/logs/place_global.log,env LEVEL=$(1) $$(OPENROAD) flow/place_global.tcl)
 
-build/$(1)/place_detail/$(1).odb: build/$(1)/place_global/$(1).odb flow/place_detail.tcl
+build/$(1)/scan_stitch/$(1).odb: build/$(1)/place_global/$(1).odb $$(call flow,$$(wildcard flow/scan_stitch.tcl))
+	@if [ -f flow/scan_stitch.tcl ]; then \
+	  $$(call run_inline,scan stitch $(1),build/$(1)/logs/scan_stitch.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_stitch.tcl); \
+	else \
+	  mkdir -p $$(dir $$@); cp $$< $$@; echo "scan stitch $(1): no flow/scan_stitch.tcl, placement passed on"; \
+	fi
+
+build/$(1)/place_detail/$(1).odb: build/$(1)/scan_stitch/$(1).odb $$(call flow,flow/place_detail.tcl)
 	$$(call run,detailed placement $(1),build/$(1)/logs/place_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/place_detail.tcl)
+
+build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,flow/place_repair.tcl) $$(CONSTRAINTS)
+	$$(call run,placement repair $(1),build/$(1)/logs/place_repair.log,env LEVEL=$(1) $$(OPENROAD) flow/place_repair.tcl)
+
+build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl) $$(CONSTRAINTS)
+	$$(call run,clock tree $(1),build/$(1)/logs/cts.log,env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl)
+
+build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl) $$(CONSTRAINTS)
+	$$(call run,global routing $(1),build/$(1)/logs/route_global.log,env LEVEL=$(1) $$(OPENROAD) flow/route_global.tcl)
+
+build/$(1)/route_detail/$(1).odb: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl)
+	$$(call run,detailed routing $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/route_detail.tcl)
+
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/route_detail/$(1).odb $$(call flow,flow/final.tcl)
+	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) $$(OPENROAD) flow/final.tcl)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(call flow,flow/gds.sh)
+	$$(call run,gds $(1),build/$(1)/logs/gds.log,bash flow/gds.sh $(1))
 endef
 $(eval $(call level_stages,iocb_tag))
 $(eval $(call level_stages,iocb))
+
+# The top's tree and timing take the partition's timing views
+$(TOP)/cts/iocb.odb: $(foreach corner,$(CORNERS),$(TAG)/abstract/iocb_tag_$(corner).lib)
+
+# The top's layout holds the partition's
+$(TOP)/final/iocb.gds: $(TAG)/final/iocb_tag.gds
 
 # Timing of every mode at one stage: build/LEVEL/reports/timing_STAGE.txt
 define timing_report
@@ -94,17 +154,19 @@ define timing_report
 	@cat $(1)/reports/timing_$(2)_*.summary | tee $(1)/reports/timing_$(2).txt
 endef
 
-$(TAG)/reports/timing_%.txt: $(TAG)/%/iocb_tag.odb flow/report_timing.tcl $(CONSTRAINTS)
+$(TAG)/reports/timing_%.txt: $(TAG)/%/iocb_tag.odb $(call flow,flow/report_timing.tcl) $(CONSTRAINTS)
 	$(call timing_report,$(TAG),$*,$(TAG_MODES))
 
-$(TOP)/reports/timing_%.txt: $(TOP)/%/iocb.odb flow/report_timing.tcl $(CONSTRAINTS)
+$(TOP)/reports/timing_%.txt: $(TOP)/%/iocb.odb $(call flow,flow/report_timing.tcl) $(CONSTRAINTS)
 	$(call timing_report,$(TOP),$*,$(TOP_MODES))
 
 # Partition abstract, one corner a session
-$(TAG)/abstract/iocb_tag.lef $(TAG)/abstract/iocb_tag_slow.lib &: $(TAG)/$(ABSTRACT_SOURCE)/iocb_tag.odb flow/iocb_tag/abstract.tcl $(CONSTRAINTS)
+ABSTRACT_INPUTS := $(TAG)/$(ABSTRACT_SOURCE)/iocb_tag.odb $(call flow,flow/iocb_tag/abstract.tcl flow/clock_pins.tcl) $(CONSTRAINTS)
+
+$(TAG)/abstract/iocb_tag.lef $(TAG)/abstract/iocb_tag_slow.lib &: $(ABSTRACT_INPUTS)
 	$(call run,abstract iocb_tag slow,$(TAG)/logs/abstract_slow.log,env LEVEL=iocb_tag CORNER=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/iocb_tag/abstract.tcl)
 
-$(TAG)/abstract/iocb_tag_%.lib: $(TAG)/$(ABSTRACT_SOURCE)/iocb_tag.odb flow/iocb_tag/abstract.tcl $(CONSTRAINTS)
+$(TAG)/abstract/iocb_tag_%.lib: $(ABSTRACT_INPUTS)
 	$(call run,abstract iocb_tag $*,$(TAG)/logs/abstract_$*.log,env LEVEL=iocb_tag CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/iocb_tag/abstract.tcl)
 
 abstract: $(foreach corner,$(CORNERS),$(TAG)/abstract/iocb_tag_$(corner).lib) $(TAG)/abstract/iocb_tag.lef
@@ -113,6 +175,19 @@ abstract: $(foreach corner,$(CORNERS),$(TAG)/abstract/iocb_tag_$(corner).lib) $(
 place-iocb_tag: $(TAG)/place_detail/iocb_tag.odb $(TAG)/reports/timing_place_detail.txt
 place-iocb: abstract $(TOP)/place_detail/iocb.odb $(TOP)/reports/timing_place_detail.txt
 place: place-iocb_tag place-iocb check-floorplan
+
+# Routing, fill and GDS of both levels, partition first, with timing at each stage after the tree
+ROUTED_REPORTS = $(foreach stage,cts route_global final,build/$(1)/reports/timing_$(stage).txt)
+route-iocb_tag: $(TAG)/final/iocb_tag.gds $(call ROUTED_REPORTS,iocb_tag)
+route-iocb: abstract $(TOP)/final/iocb.gds $(call ROUTED_REPORTS,iocb)
+route: route-iocb_tag route-iocb
+
+# Layout pictures of the final stage, committed under runs/
+pictures: $(TAG)/final/iocb_tag.def $(TOP)/final/iocb.def
+	python3 scripts/layout_picture.py $(TAG)/final/iocb_tag.def runs/iocb_tag_final.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	python3 scripts/layout_picture.py $(TOP)/final/iocb.def runs/iocb_final.png $(TAG)/abstract/iocb_tag.lef \
+	  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Floorplan and scan targets of the placed design
 check-floorplan:

@@ -8,13 +8,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Loads on the partition's outputs
 set_load 4 [all_outputs]
 
-# Drive the data inputs
+# Drive every input, except for the partition's timing views
+# write_timing_model would count the drivers into the arcs of the abstract, and the top
+# times the real drivers against it.
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-
-# Drive the clock too, except for the partition's timing views
-# write_timing_model would count the clock's driver into every arc of the abstract.
 if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

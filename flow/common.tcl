@@ -92,10 +92,31 @@ proc free_scan_enable {} {
   puts "timing: scan_en left free"
 }
 
+# Read several corners into one session, for repair at slow and fast
+proc read_timing_corners {corners} {
+  global vt_flavours level tag_abstract
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [cell_libraries $corner $vt_flavours] {
+      read_liberty -corner $corner $library
+    }
+    foreach library [macro_libraries [level_macros]] {
+      read_liberty -corner $corner $library
+    }
+    if {$level eq "iocb"} {
+      read_liberty -corner $corner $tag_abstract/iocb_tag_$corner.lib
+    }
+  }
+}
+
 # Checkpoints: build/LEVEL/STAGE/LEVEL.odb
-proc load_checkpoint {stage} {
+proc load_checkpoint {stage {corners slow}} {
   global out level
-  read_timing
+  if {[llength $corners] > 1} {
+    read_timing_corners $corners
+  } else {
+    read_timing $corners
+  }
   read_db $out/$stage/$level.odb
 }
 
@@ -121,4 +142,34 @@ proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Clamp gates: released for repair, then back on the cell that the RTL instantiates
+# Repair refuses to touch a dont_touch pin, and it must buffer the clamp-enable nets.
+proc clamp_gates {} {
+  set clamps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_iso\..*u_clamp_(and|or)$} [$inst getName] -> kind]} {
+      lappend clamps [list $inst [string toupper $kind]2x2_ASAP7_75t_R]
+    }
+  }
+  return $clamps
+}
+
+proc release_clamps {} {
+  foreach clamp [clamp_gates] {
+    [lindex $clamp 0] setDoNotTouch 0
+  }
+}
+
+proc hold_clamps {} {
+  foreach clamp [clamp_gates] {
+    lassign $clamp inst master_name
+    set master [[ord::get_db] findMaster $master_name]
+    if {[$inst getMaster] ne $master} {
+      puts "clamps: [$inst getName] back from [[$inst getMaster] getName]"
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch 1
+  }
 }

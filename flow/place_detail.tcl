@@ -1,6 +1,6 @@
 # Detailed placement
 source flow/common.tcl
-load_checkpoint place_global
+load_checkpoint scan_stitch
 
 # Release the cells that the floorplan placed beside their pins
 foreach inst [[ord::get_db_block] getInsts] {

@@ -46,17 +46,7 @@ repair_design
 global_connect
 
 # Keep the clamp gates as they are from here on
-# Repair must buffer the clamp-enable nets, which it refuses at a dont_touch pin, so the
-# gates are marked only now, each back on the cell that the RTL instantiates.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_iso\..*u_clamp_(and|or)$} [$inst getName] -> kind]} continue
-  set master [[ord::get_db] findMaster [string toupper $kind]2x2_ASAP7_75t_R]
-  if {[$inst getMaster] ne $master} {
-    puts "place: [$inst getName] back from [[$inst getMaster] getName]"
-    $inst swapMaster $master
-  }
-  $inst setDoNotTouch 1
-}
+hold_clamps
 
 report_design_area
 

@@ -1,13 +1,34 @@
 # Timing of one mode after placement
 source flow/common.tcl
-load_checkpoint $::env(STAGE)
+set stage $::env(STAGE)
 set mode $::env(MODE)
+
+# Before the tree: slow corner, ideal clocks, placement estimates
+# From the tree on: slow and fast corners, propagated clocks, and the routes' parasitics once
+# there are routes.
+if {$stage in {cts route_global route_detail final}} {
+  load_checkpoint $stage {slow fast}
+  set clock_tree_built 1
+} else {
+  load_checkpoint $stage
+}
 read_constraints $mode
 set_parasitics
-estimate_parasitics -placement
+if {$stage in {route_detail final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$stage/$level.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$stage/$level.spef
+  }
+} elseif {$stage eq "route_global"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-# Report setup and hold at the slow corner
-set report $reports/timing_$::env(STAGE)_$mode.txt
+# Report setup and hold
+set report $reports/timing_${stage}_$mode.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 >> $report
 set setup_wns [sta::worst_slack_cmd max]

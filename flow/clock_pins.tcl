@@ -1,0 +1,208 @@
+# Clock arrival helpers
+
+# Latest arrival of a rising clock at a pin or port, in ps at the slow corner
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set corner [lindex [$path tag] 1]
+    if {$corner ni {default slow} || ![string match "*(clock prop)*" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no propagated clock reaches [get_full_name $pin]"
+  }
+  return $latest
+}
+
+# Mean clock arrival over the registers of a clock, macros and clock gates left out
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [[get_cells -of_objects $pin] cell]
+    if {[string match ICG* [get_name $cell]] || [string match fake* [get_name $cell]] || [get_name $cell] eq "iocb_tag"} continue
+    set total [expr {$total + [clock_arrival $pin]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register on clock $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# Output pin of the instance or port that drives a net, as an STA pin
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    return [sta::find_pin [$bterm getName]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Nets of the buffered tree below a root net, through buffers only
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[$iterm getBBox] ne ""} {
+    set box [$iterm getBBox]
+  }
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Connect a clock pin to the tree net that brings the clock nearest a target arrival
+# Only nets with a sink within 30 um are taken, each judged by the arrival at that sink,
+# so that the new branch stays short.
+proc hang_clock_pin {iterm root target {reach 30.0}} {
+  lassign [iterm_location $iterm] pin_x pin_y
+  set best ""
+  set nearest_any ""
+  foreach net [tree_nets $root] {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [iterm_location $sink] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} continue
+      set arrival [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq "" || $miss < [lindex $best 3]} {
+        set best [list $net $arrival $distance $miss]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree net within $reach um of [[$iterm getInst] getName]"
+  }
+  lassign $best net arrival distance
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s, %.1f ps at a sink %.1f um away, for a target of %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $distance $target]
+  return $arrival
+}
+
+# Hang every early pin, then correct each target by the delay seen from the chosen sink to
+# the clock pin itself, over a few rounds, keeping the best round of each pin
+# A pin still over 10 ps off looks further afield in each round.
+proc hang_early_pins {entries root mean rounds} {
+  set offsets {}
+  set best {}
+  foreach entry $entries {
+    lappend offsets [lindex $entry 2]
+    lappend best ""
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set sinks {}
+    set index 0
+    foreach entry $entries {
+      lassign $entry pin lead offset hang
+      if {[$hang getNet] ne "NULL"} {
+        $hang disconnect
+      }
+      set target [expr {$mean - $lead - [lindex $offsets $index]}]
+      set reach 30.0
+      if {[lindex $best $index] ne "" && [lindex $best $index 1] > 10.0} {
+        set reach [expr {30.0 * $round}]
+      }
+      lappend sinks [hang_clock_pin $hang $root $target $reach]
+      incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach entry $entries {
+      lassign $entry pin lead offset hang
+      set arrival [clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+      set miss [expr {abs($mean - $lead - $arrival)}]
+      puts [format "cts: round %d, %s/%s at %.1f ps, %.1f ps off its target" $round \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $miss]
+      if {[lindex $best $index] eq "" || $miss < [lindex $best $index 1]} {
+        lset best $index [list [$hang getNet] $miss]
+      }
+      lset offsets $index [expr {$arrival - [lindex $sinks $index]}]
+      incr index
+    }
+  }
+
+  # Return each pin to its best round
+  set index 0
+  foreach entry $entries {
+    set hang [lindex $entry 3]
+    $hang disconnect
+    $hang connect [lindex $best $index 0]
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
+# Drive a macro's clock pin from a buffer of its own beside the pin
+# The macro's clock pin loads a net like forty register clock pins, which would delay
+# every register on the tree net that it hangs on.
+proc buffer_clock_pin {iterm master} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set name [string map {. _ / _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_early_$name]
+  set net [odb::dbNet_create $block clknet_early_$name]
+  $net setSigType CLOCK
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+
+  # Put it just outside the macro, level with the pin, on the side the pin faces
+  set box [$iterm getBBox]
+  set macro [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+    set x [expr {[$macro xMin] - [ord::microns_to_dbu 3.0]}]
+  } else {
+    set x [expr {[$macro xMax] + [ord::microns_to_dbu 2.0]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+proc report_early_pins {entries mean} {
+  foreach entry $entries {
+    lassign $entry iterm lead
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival $pin]
+    puts [format "cts: %-40s arrival %6.1f ps, %5.1f ps ahead of the registers' mean (%.1f asked)" \
+      [get_full_name $pin] $arrival [expr {$mean - $arrival}] $lead]
+  }
+}
+
+# The partition's insertion delay, from the clock-tree timing of its abstract
+proc partition_insertion_delay {liberty} {
+  set stream [open $liberty]
+  set text [read $stream]
+  close $stream
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> delay]} {
+    error "$liberty gives no max_clock_tree_path for the partition's clock"
+  }
+  return $delay
+}

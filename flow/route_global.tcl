@@ -1,0 +1,59 @@
+# Global routing
+source flow/common.tcl
+load_checkpoint cts {slow fast}
+set clock_tree_built 1
+read_constraints $main_mode
+set_parasitics
+set_level_layers
+set_dont_use $dont_use_cells
+if {$level eq "iocb"} {
+  set_dont_touch [get_nets disp_out*]
+}
+
+# Leave a share of every layer's tracks to the detailed router
+# M2 and M3 carry most of the pin access, so they keep more in reserve.
+set top_signal_layer [expr {$level eq "iocb_tag" ? "M5" : "M7"}]
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+
+# Route and judge the overflow before any repair
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+set overflow 0
+if {[regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> total]} {
+  set overflow $total
+}
+puts "route: global overflow $overflow"
+if {$overflow > 0} {
+  save_checkpoint route_global_congested
+  error "global routing left $overflow overflow, see $reports/congestion.rpt"
+}
+
+# Repair with the global routes' parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+release_clamps
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+
+hold_clamps
+
+# Legalize the repair and route the nets that it changed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_checkpoint route_global
