@@ -76,24 +76,33 @@ proc iterm_location {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Connect a clock pin to the tree net that brings the clock nearest a target arrival
-# Only nets with a sink within 30 um are taken, each judged by the arrival at that sink,
-# so that the new branch stays short.
-proc hang_clock_pin {iterm root target {reach 30.0}} {
-  lassign [iterm_location $iterm] pin_x pin_y
-  set best ""
-  set nearest_any ""
+# Sinks of the tree below a root net, each with its net, place and clock arrival
+proc tree_sinks {root} {
+  set sinks {}
   foreach net [tree_nets $root] {
     foreach sink [$net getITerms] {
       if {![$sink isInputSignal]} continue
       lassign [iterm_location $sink] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance > $reach} continue
       set arrival [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
-      set miss [expr {abs($arrival - $target)}]
-      if {$best eq "" || $miss < [lindex $best 3]} {
-        set best [list $net $arrival $distance $miss]
-      }
+      lappend sinks [list $net $x $y $arrival]
+    }
+  }
+  return $sinks
+}
+
+# Connect a clock pin to the tree net that brings the clock nearest a target arrival
+# Only nets with a sink within reach are taken, each judged by the arrival at that sink,
+# so that the new branch stays short.
+proc hang_clock_pin {iterm sinks target reach} {
+  lassign [iterm_location $iterm] pin_x pin_y
+  set best ""
+  foreach sink $sinks {
+    lassign $sink net x y arrival
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} continue
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < [lindex $best 3]} {
+      set best [list $net $arrival $distance $miss]
     }
   }
   if {$best eq ""} {
@@ -101,26 +110,36 @@ proc hang_clock_pin {iterm root target {reach 30.0}} {
   }
   lassign $best net arrival distance
   $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f ps at a sink %.1f um away, for a target of %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $distance $target]
   return $arrival
 }
 
+# Mean clock arrival over a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 # Hang every early pin, then correct each target by the delay seen from the chosen sink to
-# the clock pin itself, over a few rounds, keeping the best round of each pin
-# A pin still over 10 ps off looks further afield in each round.
+# the pins that it clocks, over a few rounds, keeping the best round of each
+# An entry holds a label, the pins whose mean arrival is aimed at, their lead on the
+# registers' mean, a first guess of the delay from the tree to them, and the pin hung on the
+# tree. A pin still over 10 ps off looks further afield in each round.
 proc hang_early_pins {entries root mean rounds} {
   set offsets {}
   set best {}
   foreach entry $entries {
-    lappend offsets [lindex $entry 2]
+    lappend offsets [lindex $entry 3]
     lappend best ""
   }
   for {set round 1} {$round <= $rounds} {incr round} {
+    set tree [tree_sinks $root]
     set sinks {}
     set index 0
     foreach entry $entries {
-      lassign $entry pin lead offset hang
+      lassign $entry label pins lead offset hang
       if {[$hang getNet] ne "NULL"} {
         $hang disconnect
       }
@@ -129,29 +148,30 @@ proc hang_early_pins {entries root mean rounds} {
       if {[lindex $best $index] ne "" && [lindex $best $index 1] > 10.0} {
         set reach [expr {30.0 * $round}]
       }
-      lappend sinks [hang_clock_pin $hang $root $target $reach]
+      lappend sinks [hang_clock_pin $hang $tree $target $reach]
       incr index
     }
     estimate_parasitics -placement
     set index 0
+    set worst 0.0
     foreach entry $entries {
-      lassign $entry pin lead offset hang
-      set arrival [clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+      lassign $entry label pins lead offset hang
+      set arrival [mean_arrival $pins]
       set miss [expr {abs($mean - $lead - $arrival)}]
-      puts [format "cts: round %d, %s/%s at %.1f ps, %.1f ps off its target" $round \
-        [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $miss]
+      set worst [expr {max($worst, $miss)}]
       if {[lindex $best $index] eq "" || $miss < [lindex $best $index 1]} {
         lset best $index [list [$hang getNet] $miss]
       }
       lset offsets $index [expr {$arrival - [lindex $sinks $index]}]
       incr index
     }
+    puts [format "cts: round %d, %d pins hung, worst %.1f ps off its target" $round [llength $entries] $worst]
   }
 
   # Return each pin to its best round
   set index 0
   foreach entry $entries {
-    set hang [lindex $entry 3]
+    set hang [lindex $entry 4]
     $hang disconnect
     $hang connect [lindex $best $index 0]
     incr index
@@ -159,17 +179,30 @@ proc hang_early_pins {entries root mean rounds} {
   estimate_parasitics -placement
 }
 
-# Drive a macro's clock pin from a buffer of its own beside the pin
+# Report the lead of each entry on the registers' mean
+proc report_early_pins {entries mean} {
+  foreach entry $entries {
+    lassign $entry label pins lead
+    set arrival [mean_arrival $pins]
+    puts [format "cts: %-40s arrival %6.1f ps, %5.1f ps ahead of the registers' mean (%.1f asked)" \
+      $label $arrival [expr {$mean - $arrival}] $lead]
+  }
+}
+
+# Drive a macro's clock pins from a buffer of its own beside them
 # The macro's clock pin loads a net like forty register clock pins, which would delay
 # every register on the tree net that it hangs on.
-proc buffer_clock_pin {iterm master} {
+proc buffer_clock_pins {iterms master} {
   set block [ord::get_db_block]
+  set iterm [lindex $iterms 0]
   set inst [$iterm getInst]
   set name [string map {. _ / _} [$inst getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_early_$name]
   set net [odb::dbNet_create $block clknet_early_$name]
   $net setSigType CLOCK
-  $iterm connect $net
+  foreach pin $iterms {
+    $pin connect $net
+  }
   [$buffer findITerm Y] connect $net
 
   # Put it just outside the macro, level with the pin, on the side the pin faces
@@ -186,23 +219,18 @@ proc buffer_clock_pin {iterm master} {
   return [$buffer findITerm A]
 }
 
-proc report_early_pins {entries mean} {
-  foreach entry $entries {
-    lassign $entry iterm lead
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [clock_arrival $pin]
-    puts [format "cts: %-40s arrival %6.1f ps, %5.1f ps ahead of the registers' mean (%.1f asked)" \
-      [get_full_name $pin] $arrival [expr {$mean - $arrival}] $lead]
-  }
-}
-
-# The partition's insertion delay, from the clock-tree timing of its abstract
+# The partition's insertion delay, midway between its earliest and latest register
 proc partition_insertion_delay {liberty} {
   set stream [open $liberty]
   set text [read $stream]
   close $stream
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> delay]} {
-    error "$liberty gives no max_clock_tree_path for the partition's clock"
+  set delays {}
+  foreach kind {min max} {
+    set start [string first "${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp {values\("([0-9.]+)"} [string range $text $start [expr {$start + 200}]] -> delay]} {
+      error "$liberty gives no ${kind}_clock_tree_path for the partition's clock"
+    }
+    lappend delays $delay
   }
-  return $delay
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }

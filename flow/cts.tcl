@@ -13,32 +13,49 @@ set macro_clock_lead 40.0
 
 # Take the early clock pins off the clock net
 # The tree builder would put the macros on a tree of their own, balanced apart from the
-# registers. Their pins are hung on the register tree afterwards, at a chosen lead.
-set early_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "iocb_tag"} continue
-  lappend early_pins [list [$inst findITerm clk] $macro_clock_lead]
-}
-
-# Give the top's tag clock gate the partition's own insertion delay as lead
-# The gate drives only the partition's clock pin, so its clock input is hung on the tree
-# early enough that the partition's registers see the clock with the top's.
-if {$level eq "iocb"} {
-  set tag_gate_delay 25.0
-  set tag_gate [$block findInst u_tag_clock_gate.u_icg]
-  set tag_insertion [partition_insertion_delay build/iocb_tag/abstract/iocb_tag_slow.lib]
-  set gate_lead [expr {$tag_insertion + $tag_gate_delay}]
-  puts [format "cts: iocb_tag insertion %.1f ps, tag clock gate hung %.1f ps early" $tag_insertion $gate_lead]
-  lappend early_pins [list [$tag_gate findITerm CLK] $gate_lead]
-}
-
+# registers. The register tree is built without them, and each is hung on it afterwards at
+# a chosen lead. An entry holds a label, the pins whose mean arrival is aimed at, their
+# lead on the registers' mean, a first guess of the delay from the tree to them, and the
+# pin that is hung on the tree.
 set root [[$block findBTerm clk] getNet]
-foreach entry $early_pins {
-  set iterm [lindex $entry 0]
-  if {[$iterm getNet] ne $root} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on the clk net"
+set early_pins {}
+# A register file's read and write clocks share one entry.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "iocb_tag"} continue
+  set clock_pins {}
+  set sta_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $root} {
+      lappend clock_pins $iterm
+      lappend sta_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
   }
-  $iterm disconnect
+  if {![llength $clock_pins]} {
+    error "[$inst getName] has no pin on the clk net"
+  }
+  lappend early_pins [list [$inst getName] $sta_pins $macro_clock_lead 60.0 $clock_pins]
+}
+
+# Hang the top's tag clock gate by the partition's own insertion delay
+# The gate drives only the partition's clock pin, which must see the clock that much ahead
+# of the top's registers, so that the registers of both levels see it together.
+if {$level eq "iocb"} {
+  set tag_insertion [partition_insertion_delay build/iocb_tag/abstract/iocb_tag_slow.lib]
+  puts [format "cts: iocb_tag insertion %.1f ps" $tag_insertion]
+  # Drive the partition's root buffer, about 20 fF, from a strong gate
+  set tag_gate [$block findInst u_tag_clock_gate.u_icg]
+  $tag_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  lappend early_pins [list u_tag/clk [get_pins u_tag/clk] $tag_insertion 25.0 [$tag_gate findITerm CLK]]
+}
+
+foreach entry $early_pins {
+  foreach pin [lindex $entry 4] {
+    if {[$pin getNet] ne $root} {
+      error "[lindex $entry 0] is not clocked from the clk net"
+    }
+    $pin disconnect
+  }
 }
 puts "cts: [llength $early_pins] clock pins taken off the tree"
 
@@ -54,20 +71,17 @@ estimate_parasitics -placement
 set mean [mean_register_arrival clk]
 puts [format "cts: mean register clock arrival %.1f ps" $mean]
 
-# Give each macro its own buffer, then hang the buffers and the other early pins
-# An entry holds the clock pin, its lead, a first guess of the delay from the tree to the
-# pin, and the pin that is hung on the tree.
+# Give each macro its own buffer, then hang every early pin on the tree
 set early_buffer BUFx6f_ASAP7_75t_L
-set hung_pins {}
+set index 0
 foreach entry $early_pins {
-  lassign $entry iterm lead
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend hung_pins [list $iterm $lead 60.0 [buffer_clock_pin $iterm $early_buffer]]
-  } else {
-    lappend hung_pins [list $iterm $lead 0.0 $iterm]
+  set pins [lindex $entry 4]
+  if {[[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    lset early_pins $index 4 [buffer_clock_pins $pins $early_buffer]
   }
+  incr index
 }
-hang_early_pins $hung_pins $root $mean 4
+hang_early_pins $early_pins $root $mean 4
 report_early_pins $early_pins $mean
 
 # Legalize the tree buffers

@@ -28,28 +28,11 @@ set liberty $abstract/iocb_tag_$corner.lib
 write_timing_model -library_name iocb_tag_$corner -cell_name iocb_tag $liberty
 puts "abstract: $liberty from $stage"
 
-# Add the clock's insertion delay as clock-tree timing on the clk pin
-# The top hangs the partition's clock early by this much, so that the registers of both
-# levels see the clock together.
+# Report the clock-tree timing that the model carries on clk
+# write_timing_model gives the earliest and latest register of the tree as min and max
+# clock-tree paths, and the top hangs the partition's clock early by their midpoint.
 if {$built} {
-  set insertion [format %.2f [mean_register_arrival clk]]
-  set stream [open $liberty]
-  set text [read $stream]
-  close $stream
-  set tree_timing ""
-  foreach kind {min max} {
-    append tree_timing "      timing() \{\n        timing_type : ${kind}_clock_tree_path;\n"
-    append tree_timing "        timing_sense : positive_unate;\n"
-    append tree_timing "        cell_rise(scalar) \{ values(\"$insertion\"); \}\n"
-    append tree_timing "        cell_fall(scalar) \{ values(\"$insertion\"); \}\n      \}\n"
-  }
-  if {![regsub {(pin\s*\(\s*"?clk"?\s*\)\s*\{\n)} $text "\\1$tree_timing" text]} {
-    error "no clk pin in $liberty"
-  }
-  set stream [open $liberty w]
-  puts -nonewline $stream $text
-  close $stream
-  puts "abstract: clock insertion delay $insertion ps at $corner"
+  puts [format "abstract: clock insertion delay %.1f ps at %s" [partition_insertion_delay $liberty] $corner]
 }
 
 # LEF once, from the slow session
@@ -63,5 +46,16 @@ if {$corner eq "slow"} {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_occupied_layers $abstract/iocb_tag.lef
+
+  # Drop the threshold implant layers, which the top does not route on
+  # They would change with every Vt swap inside the partition, and the top follows this
+  # file by content.
+  set stream [open $abstract/iocb_tag.lef]
+  set text [read $stream]
+  close $stream
+  regsub -all {\n\s*LAYER (S?L|R)VT[NP] ;\n\s*RECT[^;]*;} $text "" text
+  set stream [open $abstract/iocb_tag.lef w]
+  puts -nonewline $stream $text
+  close $stream
   puts "abstract: $abstract/iocb_tag.lef"
 }
