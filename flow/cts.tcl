@@ -1,0 +1,120 @@
+# Clock tree
+source flow/common.tcl
+source flow/clock_pins.tcl
+load_checkpoint place_repair {slow fast}
+read_constraints $main_mode
+set_parasitics
+set_level_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Lead of the SRAM and register-file clocks over the registers, in ps
+set macro_clock_lead 40.0
+
+# Take the early clock pins off the clock net
+# The tree builder would put the macros on a tree of their own, balanced apart from the
+# registers. The register tree is built without them, and each is hung on it afterwards at
+# a chosen lead. An entry holds a label, the pins whose mean arrival is aimed at, their
+# lead on the registers' mean, a first guess of the delay from the tree to them, and the
+# pin that is hung on the tree.
+set root [[$block findBTerm clk] getNet]
+set early_pins {}
+# A register file's read and write clocks share one entry.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "iocb_tag"} continue
+  set clock_pins {}
+  set sta_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $root} {
+      lappend clock_pins $iterm
+      lappend sta_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "[$inst getName] has no pin on the clk net"
+  }
+  lappend early_pins [list [$inst getName] $sta_pins $macro_clock_lead 60.0 $clock_pins]
+}
+
+# Hang the top's tag clock gate by the partition's own insertion delay
+# The gate drives only the partition's clock pin, which must see the clock that much ahead
+# of the top's registers, so that the registers of both levels see it together.
+if {$level eq "iocb"} {
+  set tag_insertion [partition_insertion_delay build/iocb_tag/abstract/iocb_tag_slow.lib]
+  puts [format "cts: iocb_tag insertion %.1f ps" $tag_insertion]
+  # Drive the partition's root buffer, about 20 fF, from a strong gate
+  set tag_gate [$block findInst u_tag_clock_gate.u_icg]
+  $tag_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  lappend early_pins [list u_tag/clk [get_pins u_tag/clk] $tag_insertion 25.0 [$tag_gate findITerm CLK]]
+}
+
+foreach entry $early_pins {
+  foreach pin [lindex $entry 4] {
+    if {[$pin getNet] ne $root} {
+      error "[lindex $entry 0] is not clocked from the clk net"
+    }
+    $pin disconnect
+  }
+}
+puts "cts: [llength $early_pins] clock pins taken off the tree"
+
+# Build the register tree with strong buffers, wires estimated on M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the registers' mean arrival
+set mean [mean_register_arrival clk]
+puts [format "cts: mean register clock arrival %.1f ps" $mean]
+
+# Give each macro its own buffer, then hang every early pin on the tree
+set early_buffer BUFx6f_ASAP7_75t_L
+set index 0
+foreach entry $early_pins {
+  set pins [lindex $entry 4]
+  if {[[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    lset early_pins $index 4 [buffer_clock_pins $pins $early_buffer]
+  }
+  incr index
+}
+hang_early_pins $early_pins $root $mean 4
+report_early_pins $early_pins $mean
+
+# Legalize the tree buffers
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_clock_skew
+
+# Time with the tree, reading the constraints again so that the port budgets follow it
+set clock_tree_built 1
+read_constraints $main_mode
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at the fast corner
+# The hold margin in ps covers the gap between placement estimates and extracted wires.
+set hold_margin 10
+release_clamps
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+hold_clamps
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_early_pins $early_pins [mean_register_arrival clk]
+report_design_area
+
+save_checkpoint cts
