@@ -76,7 +76,10 @@ build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb flow/scan_swap.tcl
 build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl) $$(CONSTRAINTS)
 	$$(call run,global placement $(1),build/$(1)/logs/place_global.log,env LEVEL=$(1) $$(OPENROAD) flow/place_global.tcl)
 
-build/$(1)/place_detail/$(1).odb: build/$(1)/place_global/$(1).odb flow/place_detail.tcl
+build/$(1)/stitch/$(1).odb: build/$(1)/place_global/$(1).odb flow/scan_stitch.tcl
+	$$(call run,scan stitch $(1),build/$(1)/logs/stitch.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_stitch.tcl)
+
+build/$(1)/place_detail/$(1).odb: build/$(1)/stitch/$(1).odb flow/place_detail.tcl
 	$$(call run,detailed placement $(1),build/$(1)/logs/place_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/place_detail.tcl)
 endef
 $(eval $(call level_stages,iocb_tag))

@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $output
   incr swapped
 }
+
+# Move every clock gate's test enable from its tie to scan_en
+# Synthesis ties SE low; in shift every gate must pass the clock whatever its enable holds.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "scan: $gates clock gates with their test enable on scan_en"
 global_connect
 
 # Count flops left without scan

@@ -1,0 +1,268 @@
+# Scan chain stitching
+source flow/common.tcl
+load_checkpoint place_global
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# Chains of each level by clock: scan port bits, lowest first
+set level_chains [dict create \
+  iocb_tag {clk {0 1 2 3}} \
+  iocb {clk {0 1 2 3 4 5 6 7} ring_clk {8}}]
+set chains [dict get $level_chains $level]
+
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sort the scan flops by clock
+# A synchronizer's stages are marked so that no chain ends on one of them: its output would
+# then reach a port as well as the next stage.
+set flops [dict create]
+set edges [dict create]
+set unknown 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> edge]} continue
+  set clock [clock_root [$inst findITerm CLK]]
+  if {![dict exists $chains $clock]} {
+    puts "stitch: [$inst getName] has no known clock ($clock)"
+    incr unknown
+    continue
+  }
+  lassign [center $inst] x y
+  set synchronizer [regexp {_sync\.} [$inst getName]]
+  dict lappend flops $clock [list $inst $x $y $synchronizer]
+  dict incr edges "$clock $edge"
+}
+if {$unknown} {
+  error "stitch: $unknown scan flops on no chain's clock"
+}
+puts "stitch: scan flops by clock and edge: $edges"
+
+# Find the net behind a scan input port, with a buffer between
+proc scan_input {bit} {
+  global block buffer_master
+  set bterm [$block findBTerm "scan_in\[$bit\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_${bit}_port"]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_in_${bit}_chain"]
+      }
+      return [$output getNet]
+    }
+  }
+  set chain_net [odb::dbNet_create $block "scan_in_${bit}_chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${bit}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  place_at_port $buffer $bterm
+  return $chain_net
+}
+
+# Drive a scan output port from a chain's last flop through a new buffer
+# The RTL ties the port low, so its tie cell or the buffer behind it is cut off first.
+proc scan_output {bit net} {
+  global block buffer_master
+  set bterm [$block findBTerm "scan_out\[$bit\]"]
+  set old_net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${bit}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  place_at_port $buffer $bterm
+  if {$old_net ne "NULL"} {
+    remove_dead_driver $old_net
+  }
+}
+
+# Remove a net that drives nothing, and a buffer or tie cell that only drove it
+proc remove_dead_driver {net} {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  set input_net "NULL"
+  if {$driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    set outputs 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr outputs
+      }
+    }
+    if {$outputs == 1} {
+      if {[$driver findITerm A] ne "NULL"} {
+        set input_net [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$input_net ne "NULL"} {
+    remove_dead_driver $input_net
+  }
+}
+
+# Place a new port buffer on the row nearest its pin; detailed placement legalizes it
+proc place_at_port {inst bterm} {
+  global block
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$pin yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Order one chain's flops in a U from the west edge and back
+# The lower half runs east and the upper half returns west, so both ends lie near the
+# scan ports on the west side. A synchronizer stage is moved off the chain's end.
+proc order_chain {members} {
+  set members [lsort -integer -index 2 $members]
+  set half [expr {[llength $members] / 2}]
+  set outward [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+  set inward [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+  set order [concat $outward $inward]
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![lindex $order $index 3]} break
+  }
+  if {$index < 0} {
+    error "stitch: every flop of a chain is a synchronizer stage"
+  }
+  if {$index != $last} {
+    set moved [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $moved
+  }
+  return $order
+}
+
+# Stitch each clock's flops into its chains by location
+# Bands of equal count are taken from south to north, so the chains differ by one flop at most.
+# The kit's scan flops have only QN, so every flop inverts the bit that it passes on.
+file mkdir $reports
+set report [open $reports/scan_chains.txt w]
+puts $report "# chain clock length first last"
+set members_report [open $reports/scan_chain_members.txt w]
+foreach {clock bits} $chains {
+  if {![dict exists $flops $clock]} {
+    error "stitch: no scan flop on $clock"
+  }
+  set sorted [lsort -integer -index 2 [dict get $flops $clock]]
+  set count [llength $sorted]
+  set chain_count [llength $bits]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bit [lindex $bits $chain]
+    set first [expr {$chain * $count / $chain_count}]
+    set next [expr {($chain + 1) * $count / $chain_count}]
+    set order [order_chain [lrange $sorted $first [expr {$next - 1}]]]
+
+    set net [scan_input $bit]
+    foreach member $order {
+      set inst [lindex $member 0]
+      set scan_pin [$inst findITerm SI]
+      $scan_pin disconnect
+      $scan_pin connect $net
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+      }
+      set net [$output getNet]
+      puts $members_report "$bit [$inst getName]"
+    }
+    scan_output $bit $net
+
+    set length [llength $order]
+    puts $report "$bit $clock $length [[lindex $order 0 0] getName] [[lindex $order end 0] getName]"
+    puts [format "stitch: chain %2d on %-8s %5d flops" $bit $clock $length]
+  }
+}
+close $report
+close $members_report
+
+# Check that every clock gate takes its test enable from scan_en or its buffer tree
+set enable_nets [dict create]
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $enable_nets [$output getName]]} {
+        lappend next $output
+      }
+    }
+  }
+  set frontier $next
+}
+set gates 0
+set loose 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
+    puts "stitch: clock gate [$inst getName] has its test enable off scan_en"
+    incr loose
+  }
+}
+if {$loose} {
+  error "stitch: $loose of $gates clock gates with their test enable off scan_en"
+}
+puts "stitch: $gates clock gates with their test enable on scan_en"
+
+global_connect
+save_checkpoint stitch
