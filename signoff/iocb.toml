@@ -67,3 +67,48 @@ lib = { slow = "build/iocb_tag/abstract/iocb_tag_slow.lib", typical = "build/ioc
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# scan flops, chains and clock-gate test enables added by the flow
+# The RTL declares the scan ports and ties scan_out low; the flow swaps every flop for a scan
+# flop, stitches the chains between the ports and moves each clock gate's SE from its tie to
+# scan_en. With scan_en and test_mode at 0 the netlist matches the RTL.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted after synthesis, by the scan swap and stitch stages of the flow"
+
+# resets into their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["tag_on", "tag_off"]
+stages = 3
+reason = "rst_n and ring_rst_n are asynchronous at the pins and each enters a three-stage reset synchronizer of its own clock"
+
+# resets in shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every scan flop takes its scan input, so neither reset reaches a register; the scan shift simulation covers the chains"
+
+# each synchronized reset into the other clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.stage*", "u_ring_rst_sync.stage*"]
+stages = 3
+reason = "iocb_regs takes each synchronized reset into the other clock through a three-stage reset synchronizer, so that either reset clears both sides of the register handshake"
+
+# register handshake between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_request*", "u_regs.clk_ack*"]
+stages = 2
+reason = "request and acknowledge of the register handshake, each through a two-stage synchronizer"
+
+# data of the register handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write*", "u_regs.hold_addr*", "u_regs.hold_wdata*", "u_regs.hold_start*", "u_regs.clk_rdata*"]
+reason = "held on one side from before the request or acknowledge rises until it falls, and loaded on the other side only under the synchronized request or acknowledge"

@@ -57,3 +57,13 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# scan flops, chains and clock-gate test enables added by the flow
+# The RTL declares the scan ports and ties scan_out low; the flow swaps every flop for a scan
+# flop, stitches the chains between the ports and moves each clock gate's SE from its tie to
+# scan_en. With scan_en and test_mode at 0 the netlist matches the RTL.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted after synthesis, by the scan swap and stitch stages of the flow"
