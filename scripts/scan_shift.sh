@@ -67,7 +67,8 @@ iverilog -g2012 "${defines[@]}" -s scan_shift_tb -o "$work/sim" \
   tests/scan_shift_tb.sv "${cell_models[@]}" tb/models/*.sv "${sources[@]}" > "$work/compile.log" 2>&1 || {
   grep -v 'sorry: ifnone' "$work/compile.log" | tail -20; echo "scan shift: FAIL compile"; exit 1; }
 echo "scan shift: running"
-timeout 7200 vvp -n "$work/sim" "${lengths[@]}" > "$work/sim.log" 2>&1 &
+: > "$work/sim.log"
+timeout 7200 stdbuf -oL vvp -n "$work/sim" "${lengths[@]}" > "$work/sim.log" 2>&1 &
 simulation=$!
 tail -n +1 --pid=$simulation -f "$work/sim.log" | grep --line-buffered '^scan shift' || true
 wait $simulation || { echo "scan shift: FAIL, the simulation stopped with an error, see $work/sim.log"; exit 1; }

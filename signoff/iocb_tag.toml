@@ -67,3 +67,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted after synthesis, by the scan swap and stitch stages of the flow"
+
+# test_mode, declared but not read here
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition declares test_mode so that its ports match the top's test pins; the clamps that test_mode holds open stand at the top"
