@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
-  set synchronizer [regexp {_sync\.} [$inst getName]]
+  set synchronizer [regexp {(_sync|\.u_ring_reset_clk|\.u_reset_ring)\.} [$inst getName]]
   dict lappend flops $clock [list $inst $x $y $synchronizer]
   dict incr edges "$clock $edge"
 }

@@ -27,7 +27,14 @@
 
   always @(negedge clk) begin
     #0.1;
-    if (axi_rvalid === 1'b1 && axi_rready) begin
+    if (rst_n !== 1'b1) begin
+      for (int id = 0; id < 4; id++) begin
+        r_head[id] = 0;
+        r_tail[id] = 0;
+      end
+      b_head = 0;
+      b_tail = 0;
+    end else if (axi_rvalid === 1'b1 && axi_rready) begin
       if (axi_rid > 3) begin
         fail($sformatf("R beat with ID %h, which no read used", axi_rid));
       end else begin
@@ -37,7 +44,7 @@
         r_tail[axi_rid]++;
       end
     end
-    if (axi_bvalid === 1'b1 && axi_bready) begin
+    if (rst_n === 1'b1 && axi_bvalid === 1'b1 && axi_bready) begin
       b_resp[b_tail % BEATS] = axi_bresp;
       b_tail++;
     end
