@@ -86,13 +86,6 @@ modes = ["tag_on", "tag_off"]
 stages = 3
 reason = "rst_n and ring_rst_n are asynchronous at the pins and each enters a three-stage reset synchronizer of its own clock"
 
-# resets in shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every scan flop takes its scan input, so neither reset reaches a register; the scan shift simulation covers the chains"
-
 # each synchronized reset into the other clock
 [[crossing]]
 scheme = "synchroniser"
@@ -112,3 +105,9 @@ reason = "request and acknowledge of the register handshake, each through a two-
 scheme = "qualified"
 from = ["u_regs.hold_write*", "u_regs.hold_addr*", "u_regs.hold_wdata*", "u_regs.hold_start*", "u_regs.clk_rdata*"]
 reason = "held on one side from before the request or acknowledge rises until it falls, and loaded on the other side only under the synchronized request or acknowledge"
+
+# constant outputs of the partition
+[[crossing]]
+scheme = "static"
+from = ["u_tag.treq_txnid[4]", "u_tag.treq_txnid[5]", "u_tag.treq_txnid[6]", "u_tag.treq_txnid[7]", "u_tag.tdat_opcode[3]"]
+reason = "the partition ties these bits: every tag transaction ID lies in 0xA0 to 0xAF, and no data opcode that it sends reaches 8, so its abstract gives them no clock arc"
