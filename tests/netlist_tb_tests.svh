@@ -83,6 +83,23 @@
     end
   endtask
 
+  // Poll TAG_STATUS as software would while the domain is off
+  task automatic status_polls(longint end_cycle);
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    while (cycle < end_cycle) begin
+      wait_cycles(487);
+      reg_read(REG_TAG_STATUS, status);
+      polls++;
+      if ($isunknown(status) || (status & (STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON | STATUS_TAGGING)) !==
+          (STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON)) begin
+        fail($sformatf("TAG_STATUS reads %08h while the domain is off", status));
+      end
+    end
+    $display("netlist: TAG_STATUS read %0d times while isolated", polls);
+  endtask
+
   task automatic wait_home_idle();
     int waited;
     bit open;
@@ -186,6 +203,7 @@
       untagged_reads(end_cycle);
       untagged_writes(end_cycle);
       snoops(end_cycle);
+      status_polls(end_cycle);
     join
     wait_home_idle();
     watch_always_on = 1'b0;
