@@ -163,15 +163,26 @@ proc place_at_port {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-# Order one chain's flops in a U from the west edge and back
-# The lower half runs east and the upper half returns west, so both ends lie near the
-# scan ports on the west side. A synchronizer stage is moved off the chain's end.
+# Order one chain's flops in strips about eight rows tall, alternately east and west
+# An even count of strips brings the chain back to the west side, where its scan ports are.
+# A synchronizer stage is moved off the chain's end.
 proc order_chain {members} {
   set members [lsort -integer -index 2 $members]
-  set half [expr {[llength $members] / 2}]
-  set outward [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set inward [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-  set order [concat $outward $inward]
+  set bottom [lindex $members 0 2]
+  set height [expr {[lindex $members end 2] - $bottom + 1}]
+  set strips [expr {max(2, round($height / double([ord::microns_to_dbu 2.16])))}]
+  set strips [expr {$strips + $strips % 2}]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set row {}
+    foreach member $members {
+      if {min($strips - 1, ([lindex $member 2] - $bottom) * $strips / $height) == $strip} {
+        lappend row $member
+      }
+    }
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    set order [concat $order [lsort -integer $direction -index 1 $row]]
+  }
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
     if {![lindex $order $index 3]} break
@@ -208,7 +219,13 @@ foreach {clock bits} $chains {
     set order [order_chain [lrange $sorted $first [expr {$next - 1}]]]
 
     set net [scan_input $bit]
+    set wiring 0
+    set previous ""
     foreach member $order {
+      if {$previous ne ""} {
+        set wiring [expr {$wiring + abs([lindex $member 1] - [lindex $previous 1]) + abs([lindex $member 2] - [lindex $previous 2])}]
+      }
+      set previous $member
       set inst [lindex $member 0]
       set scan_pin [$inst findITerm SI]
       $scan_pin disconnect
@@ -224,7 +241,7 @@ foreach {clock bits} $chains {
 
     set length [llength $order]
     puts $report "$bit $clock $length [[lindex $order 0 0] getName] [[lindex $order end 0] getName]"
-    puts [format "stitch: chain %2d on %-8s %5d flops" $bit $clock $length]
+    puts [format "stitch: chain %2d on %-8s %5d flops, %.0f um between flops" $bit $clock $length [ord::dbu_to_microns $wiring]]
   }
 }
 close $report
