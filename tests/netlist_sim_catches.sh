@@ -37,10 +37,15 @@ echo "catches: BIST with an address bit of tag way 2 tied low"
 python3 tests/break_netlist.py "$partition" 'u_way2.u_ram' addr_in "1'b0" "$work/way2.v"
 expect_failure bist_way2 bist "$top" "$work/way2.v"
 
-# Exit: the OR clamp of idle left open, so the forced domain reaches the tag-idle logic
+# Exit: the OR clamp of idle left open, so the forced domain reaches TAG_STATUS
 echo "catches: exit with the idle clamp left open"
 python3 tests/break_netlist.py "$top" 'u_iso.u_or.g_bit[5].u_clamp_or' B "1'b0" "$work/open_clamp.v"
 expect_failure exit_open_clamp exit "$work/open_clamp.v" "$partition" +isolated=1000
+
+# Exit: the AND clamp of rd_result_valid left open, so the forced domain reaches the read buffer
+echo "catches: exit with the rd_result_valid clamp left open"
+python3 tests/break_netlist.py "$top" 'u_iso.u_and.g_bit[424].u_clamp_and' B "1'b1" "$work/open_valid_clamp.v"
+expect_failure exit_open_valid_clamp exit "$work/open_valid_clamp.v" "$partition" +isolated=1000
 
 [ "$missed" -eq 0 ] && echo "catches: every netlist simulation failed on its broken netlist"
 [ "$missed" -eq 0 ]
