@@ -34,12 +34,6 @@ $(STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-# Run a flow step inside a shell conditional
-run_inline = mkdir -p $(dir $(2)) $(dir $(2))../reports; echo "$(1): $(2)"; start=$$(date +%s); \
-	if ! $(3) > $(2) 2>&1; then tail -30 $(2); echo "$(1) failed, see $(2)"; exit 1; fi; \
-	seconds=$$(( $$(date +%s) - start )); echo "$(1): done in $$seconds s"; \
-	echo "$(1) $$seconds s $$(date -u +%FT%TZ)" >> $(dir $(2))../reports/wall_times.txt
-
 # Run a flow step into its own log, show the log's end when it fails, and note its wall time
 define run
 	@mkdir -p $(dir $(2)) $(dir $(2))../reports
@@ -93,8 +87,6 @@ bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 	$(call run,bumps iocb,$(TOP)/logs/bumps.log,env LEVEL=iocb $(OPENROAD) flow/iocb/bumps.tcl)
 
 # Stages common to both levels
-# The scan stitch runs on the global placement when its script exists, and passes the
-# database on unchanged otherwise.
 define level_stages
 build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb $$(call flow,flow/tapcell.tcl)
 	$$(call run,tapcell $(1),build/$(1)/logs/tap.log,env LEVEL=$(1) $$(OPENROAD) flow/tapcell.tcl)
@@ -105,14 +97,10 @@ build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb $$(call flow,flow/scan_swap.tc
 build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb $$(call flow,flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl)) $$(CONSTRAINTS)
 	$$(call run,global placement $(1),build/$(1)/logs/place_global.log,env LEVEL=$(1) $$(OPENROAD) flow/place_global.tcl)
 
-build/$(1)/scan_stitch/$(1).odb: build/$(1)/place_global/$(1).odb $$(call flow,$$(wildcard flow/scan_stitch.tcl))
-	@if [ -f flow/scan_stitch.tcl ]; then \
-	  $$(call run_inline,scan stitch $(1),build/$(1)/logs/scan_stitch.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_stitch.tcl); \
-	else \
-	  mkdir -p $$(dir $$@); cp $$< $$@; echo "scan stitch $(1): no flow/scan_stitch.tcl, placement passed on"; \
-	fi
+build/$(1)/stitch/$(1).odb: build/$(1)/place_global/$(1).odb $$(call flow,flow/scan_stitch.tcl)
+	$$(call run,scan stitch $(1),build/$(1)/logs/stitch.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_stitch.tcl)
 
-build/$(1)/place_detail/$(1).odb: build/$(1)/scan_stitch/$(1).odb $$(call flow,flow/place_detail.tcl)
+build/$(1)/place_detail/$(1).odb: build/$(1)/stitch/$(1).odb $$(call flow,flow/place_detail.tcl)
 	$$(call run,detailed placement $(1),build/$(1)/logs/place_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/place_detail.tcl)
 
 build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,flow/place_repair.tcl) $$(CONSTRAINTS)
