@@ -458,6 +458,8 @@ The first commit to a clean unique line also rewrites the directory row to make 
 
 Fills go through a fill table of 8 entries, matched on the tag-line address in cycle 3. A second miss to a line being filled waits on that fill, and the victim way is chosen and reserved at the first miss, so no tag line is ever valid in two ways.
 
+Lookups that wait on a fill are parked in 8 entries and replayed when the fill lands. With 4 entries the park filled during the first writes of each 256-byte block, and the tracker then ran out of entries behind it, which held full-line writes to 350 lines per kcycle in the workload run. With 8 the workload run gives 500 lines per kcycle for reads and for full-line writes.
+
 Snoops, installs, pending-word writes and flush steps share the lookup pipeline's macro cycle. The word kept from the read is the one that the op needs: the hit way's for a lookup or a snoop, the target way's for an install, and the first dirty way's for a flush step. The partition's tag-line requests and data beats leave from output registers that load only when empty, so each of the two ports carries at most one transfer every two cycles. Tag fills and write-backs come at most once for each 256-byte block, so this rate is not a limit.
 
 Tracker match

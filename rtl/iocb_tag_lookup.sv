@@ -3,7 +3,7 @@ module iocb_tag_lookup
   import iocb_pkg::*;
 #(
   parameter int PIN_ENTRIES = 8,
-  parameter int PARK_ENTRIES = 4
+  parameter int PARK_ENTRIES = 8
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
