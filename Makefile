@@ -46,7 +46,7 @@ define run
 endef
 
 .PHONY: all synth place route abstract bumps ci-flow check-floorplan test-flow clean-flow \
-	synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures
+	outline-area synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures
 
 all: route
 
@@ -61,11 +61,14 @@ $(TAG)/synth/iocb_tag.v: $(RTL) $(call flow,flow/synth.tcl flow/libraries.tcl)
 $(TOP)/synth/iocb.v: $(RTL) $(call flow,flow/synth.tcl flow/libraries.tcl)
 	$(call run,synth iocb,$(TOP)/logs/synth.log,env LEVEL=iocb $(YOSYS) -c flow/synth.tcl)
 
-# The outline of both levels follows both syntheses
-OUTLINE := $(TAG)/synth/iocb_tag.v $(TOP)/synth/iocb.v $(call flow,flow/outline.tcl flow/macros.tcl)
+# The outline of both levels follows the synthesis areas frozen in flow/outline_area.tcl
+OUTLINE := $(call flow,flow/outline.tcl flow/outline_area.tcl flow/macros.tcl)
+
+outline-area: $(TAG)/synth/iocb_tag.v $(TOP)/synth/iocb.v
+	tclsh flow/outline_area_write.tcl
 
 # Partition
-$(TAG)/floorplan/iocb_tag.odb: $(OUTLINE) $(call flow,flow/iocb_tag/floorplan.tcl) $(FLOW_COMMON)
+$(TAG)/floorplan/iocb_tag.odb: $(TAG)/synth/iocb_tag.v $(OUTLINE) $(call flow,flow/iocb_tag/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb_tag,$(TAG)/logs/floorplan.log,env LEVEL=iocb_tag $(OPENROAD) flow/iocb_tag/floorplan.tcl)
 
 $(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb $(call flow,flow/iocb_tag/pdn.tcl)
@@ -76,7 +79,7 @@ $(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb $(call flow,flow/iocb_tag
 # routed layout, so an early placement of the top survives the partition's routing
 $(call stamp,$(TAG)/abstract/iocb_tag.lef): $(TAG)/abstract/iocb_tag.lef
 
-$(TOP)/floorplan/iocb.odb: $(OUTLINE) $(call stamp,$(TAG)/abstract/iocb_tag.lef) $(call flow,flow/iocb/floorplan.tcl) $(FLOW_COMMON)
+$(TOP)/floorplan/iocb.odb: $(TOP)/synth/iocb.v $(OUTLINE) $(call stamp,$(TAG)/abstract/iocb_tag.lef) $(call flow,flow/iocb/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb,$(TOP)/logs/floorplan.log,env LEVEL=iocb $(OPENROAD) flow/iocb/floorplan.tcl)
 
 $(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb $(call flow,flow/iocb/pdn.tcl)

@@ -14,34 +14,12 @@ set core_margin 2.16
 # a multiple of both the row height and the M4 pitch
 set tag_core_margin 2.16
 
-# Sum cell and macro area from a synthesis report
-# Macros count at their LEF size, which is about 2% above their Liberty area.
-proc synthesis_area {report} {
-  global lef_dir
-  set cells 0.0
-  set macros 0.0
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {![regexp {^\s+(\d+)\s+([0-9.]+(?:E[+-]?[0-9]+)?)\s+(\S+)$} $line -> count area master]} continue
-    if {[string match "*_ASAP7_75t_*" $master]} {
-      set cells [expr {$cells + $area}]
-    } elseif {[file exists $lef_dir/$master.lef]} {
-      set lef [open $lef_dir/$master.lef]
-      regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef] -> width height
-      close $lef
-      set macros [expr {$macros + $count * $width * $height}]
-    }
-  }
-  close $stream
-  return [list $cells $macros]
-}
-
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-lassign [synthesis_area build/iocb/reports/synth_stat.txt] top_cell_area top_macro_area
-lassign [synthesis_area build/iocb_tag/reports/synth_stat.txt] tag_cell_area tag_macro_area
+# Size the core from the frozen synthesis areas
+source flow/outline_area.tcl
 set synthesis_area [expr {$top_cell_area + $top_macro_area + $tag_cell_area + $tag_macro_area}]
 set core_area_target [expr {$synthesis_area / $target_utilisation}]
 
