@@ -48,9 +48,20 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 hold_clamps
 
 # Legalize the repair and route the nets that it changed
+# The incremental route also leaves its few overflowed edges to the detailed router
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
+set route_log [utl::teeStringEnd]
+if {[regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> total]} {
+  set overflow $total
+}
+puts "route: global overflow after repair $overflow"
+if {$overflow > 100} {
+  save_checkpoint route_global_congested
+  error "global routing after repair left $overflow overflow, see $reports/congestion_repair.rpt"
+}
 global_connect
 check_placement -verbose
 
