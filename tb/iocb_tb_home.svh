@@ -45,6 +45,7 @@
   int home_jitter = 0;
   int home_rxdat_gap_pct = 0;
   int home_credit_gap_pct = 0;
+  bit home_txreq_credit_hold = 1'b0;
   int home_snoop_permille = 0;
   int home_tag_snoop_pct = 50;
   int home_tag_snoop_bound = 0;
@@ -172,6 +173,7 @@
     home_rxsnp_credits = 0;
     home_fetch_snoop_armed = 1'b0;
     home_fetch_tag_snoop_armed = 1'b0;
+    home_txreq_credit_hold = 1'b0;
   endfunction
 
   function automatic bit home_idle();
@@ -796,7 +798,7 @@
 
       if (clk_up_next()) begin
         // return credits
-        pulse = home_txreq_owed > 0 && !chance(home_credit_gap_pct);
+        pulse = home_txreq_owed > 0 && !home_txreq_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txreq_owed--;
           home_txreq_held++;

@@ -312,6 +312,7 @@
     if (control[10:0] != select) begin
       fail($sformatf("BIST_CTRL reads memory select %03h, written %03h", control[10:0], select));
     end
+    reg_expect(REG_BIST_STATUS, 32'h30000, 32'h10000, "BIST busy after START");
     reg_poll(REG_BIST_STATUS, 32'h30000, 32'h20000, 2000, "BIST done");
     reg_read(REG_BIST_STATUS, status);
     if (status[10:0] != expected_fails) begin

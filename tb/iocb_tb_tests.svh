@@ -235,8 +235,9 @@
 
     say("power: register map after reset");
     reg_expect(REG_TAG_CTRL, '1, CTRL_RESET, "TAG_CTRL after reset");
-    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_DIR_INIT_DONE | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
-               STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS after reset");
+    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_DIR_INIT_DONE | STATUS_TAG_IDLE | STATUS_FLUSH_BUSY |
+               STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_CLAMPS_CLOSED | STATUS_TAG_IDLE | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS after reset");
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, '1, 32'h10cb0001, "ID after a write");
     reg_write(8'h09, 32'hffffffff);
@@ -321,6 +322,39 @@
     tag_domain_open = 1'b0;
     wait_burst(write, 3000);
     wait_burst(cold_write, 3000);
+    wait_home_idle(3000);
+    compare_memory(1'b1, 1'b1);
+
+    say("power: close requested while earlier tag updates still commit");
+    tag_power_on();
+    home_round_trip = 150;
+    for (int index = 0; index < 4; index++) begin
+      write_address = 40'h00_2400_0000 + 40'(index * 32'h2040);
+      void'(write_burst(write_address, 1, 1'b1, 1'b1, current_tag(write_address), STROBE_PARTIAL, 4'(randint(0, 15))));
+      wait_cycles(60);
+    end
+    polls = 0;
+    while ((aw_pending.size() > 0 || w_pending.size() > 0) && polls < 1000) begin
+      @(posedge clk);
+      polls++;
+    end
+    wait_cycles(8);
+    bench_tag_mode = TAGS_EITHER;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_CLAMP_OPEN);
+    bench_tag_mode = TAGS_OFF;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON);
+    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_FLUSH_BUSY, STATUS_FLUSH_BUSY, "close requested under pending tag updates");
+    reg_poll(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED, STATUS_CLAMPS_CLOSED, 100, "clamps closing after the tag updates");
+    foreach (home_writes[txnid]) begin
+      if (home_writes[txnid].opcode == REQ_WRITE_BACK_FULL) begin
+        fail("clamps closed before a tag-updating partial write was merged");
+      end
+    end
+    reg_expect(REG_TAG_STATUS, STATUS_FLUSH_BUSY | STATUS_TAG_IDLE | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_TAG_IDLE | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS after the close");
+    reg_write(REG_TAG_CTRL, CTRL_RESET);
+    tag_domain_open = 1'b0;
+    wait_axi_idle(3000);
     wait_home_idle(3000);
     compare_memory(1'b1, 1'b1);
     home_round_trip = 32;
@@ -661,6 +695,40 @@
     finish_test();
   endtask
 
+  // Stop returning TXREQ credits and spend the bridge's own on reads, so that its next request waits.
+  task automatic starve_txreq(bit [39:0] region);
+    int reads;
+    int waited;
+    home_txreq_credit_hold = 1'b1;
+    wait_cycles(1);
+    reads = home_txreq_held + 2;
+    for (int index = 0; index < reads; index++) begin
+      void'(read_burst(region + 40'(64 * index), 1, 1'b0, 4'h0));
+    end
+    waited = 0;
+    while (home_txreq_held > 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (home_txreq_held > 0) begin
+      fail($sformatf("bridge still holds %0d TXREQ credits after %0d reads", home_txreq_held, reads));
+    end
+  endtask
+
+  task automatic wait_home_request(bit [3:0] opcode, int limit);
+    longint sent_before;
+    int waited;
+    sent_before = home_requests[opcode];
+    waited = 0;
+    while (home_requests[opcode] == sent_before && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (home_requests[opcode] == sent_before) begin
+      fail($sformatf("no TXREQ opcode %0d in %0d cycles", opcode, limit));
+    end
+  endtask
+
   // snoops of tag lines in a full-rate stream, and of lines owned by partial writes
   task automatic test_snoops();
     bit [39:0] address;
@@ -668,6 +736,7 @@
     axi_burst b;
     longint cancels_before;
     int delays[8] = '{1, 3, 8, 20, 40, 60, 75, 90};
+    int starved_delays[6] = '{1, 2, 3, 5, 8, 14};
     watchdog_cycles = 60000;
     bring_up(1'b1);
 
@@ -722,6 +791,69 @@
     end
     home_round_trip = 32;
 
+    say("snoops: data-line snoops on partial writes whose write-back waits for a TXREQ credit");
+    home_round_trip = 60;
+    foreach (starved_delays[index]) begin
+      address = 40'h00_7200_0000 + 40'(index * 32'h1040);
+      b = write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_PARTIAL, 4'h0);
+      strobes = {b.strobes[1], b.strobes[0]};
+      home_fetch_snoop_line = line_of(address);
+      home_fetch_snoop_delay = starved_delays[index];
+      home_fetch_snoop_data = {rand256(), rand256()};
+      home_fetch_snoop_strobes = ~strobes & {rand32(), rand32()};
+      home_fetch_snoop_armed = 1'b1;
+      wait_home_request(REQ_READ_UNIQUE, 500);
+      starve_txreq(40'h00_7300_0000 + 40'(index * 32'h800));
+      // queue full-line writes ahead of the write-back, so that it waits inside the tracker
+      for (int line = 0; line < 3; line++) begin
+        void'(write_burst(40'h00_7340_0000 + 40'(index * 32'h800 + line * 64), 1, 1'b0, 1'b0, 4'h0, STROBE_FULL, 4'h0));
+      end
+      wait_cycles(home_round_trip + starved_delays[index] + 30);
+      home_txreq_credit_hold = 1'b0;
+      wait_burst(b, 4000);
+      wait_axi_idle(4000);
+      wait_home_idle(2000);
+      home_fetch_snoop_armed = 1'b0;
+      check_read(address, current_tag(address));
+    end
+    home_round_trip = 32;
+
+    say("snoops: tag-line snoops of a dirty victim whose write-back waits for a TXREQ credit");
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] victim_base;
+      axi_burst cold;
+      longint fills_before;
+      victim_base = 40'h00_7400_c700 + 40'(round * 32'h100);
+      for (int way = 0; way < 4; way++) begin
+        store_tags(victim_base + (40'(way) << 16), 4'(randint(0, 15)));
+      end
+      home_round_trip = 120;
+      fills_before = home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE];
+      address = victim_base + (40'd4 << 16);
+      cold = write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0);
+      while (home_requests[REQ_READ_TAG_SHARED] + home_requests[REQ_READ_TAG_UNIQUE] == fills_before) begin
+        @(posedge clk);
+      end
+      starve_txreq(40'h00_7380_0000 + 40'(round * 32'h800));
+      // queue a tag fill ahead of the victim's write-back
+      address = 40'h00_7480_0000 + 40'(round * 32'h800);
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+      wait_cycles(home_round_trip + 10 + 20 * round);
+      for (int way = 0; way < 4; way++) begin
+        snoop_tag_line(victim_base + (40'(way) << 16));
+      end
+      wait_cycles(60);
+      home_txreq_credit_hold = 1'b0;
+      wait_burst(cold, 4000);
+      wait_axi_idle(4000);
+      wait_home_idle(2000);
+      home_round_trip = 32;
+      for (int way = 0; way < 5; way++) begin
+        address = victim_base + (40'(way) << 16);
+        check_read(address, current_tag(address));
+      end
+    end
+
     say("snoops: random snoops among random traffic");
     start_random_traffic();
     home_snoop_permille = 30;
@@ -735,9 +867,12 @@
     bring_up(1'b1);
 
     say("errors: tag mismatches one burst at a time, with the line counters");
-    reg_write(REG_READ_LINES, 32'h0);
-    reg_write(REG_WRITE_LINES, 32'h0);
-    reg_write(REG_CHECK_FAILS, 32'h0);
+    reg_write(REG_READ_LINES, rand32() | 32'h1);
+    reg_write(REG_WRITE_LINES, rand32() | 32'h1);
+    reg_write(REG_CHECK_FAILS, 32'hffffffff);
+    reg_expect(REG_READ_LINES, '1, 32'h0, "READ_LINES cleared by a write");
+    reg_expect(REG_WRITE_LINES, '1, 32'h0, "WRITE_LINES cleared by a write");
+    reg_expect(REG_CHECK_FAILS, '1, 32'h0, "CHECK_FAILS cleared by a write");
     count_read_lines = 0;
     count_write_lines = 0;
     count_check_fails = 0;
