@@ -597,6 +597,36 @@
     gen_set_blocks = 6;
     gen_partial_pct = 80;
     wait_cycles(1500);
+    gen_on = 1'b0;
+    wait_axi_idle(10000);
+    wait_home_idle(3000);
+    gen_partial_pct = 50;
+    home_snoop_permille = 0;
+
+    // The reads' requests leave before the evictions' WriteBackTag, and their data after it.
+    say("cache: reads issued after B while their dirty tag lines are evicted");
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] base;
+      bit [39:0] address;
+      base = 40'h00_5200_a000 + 40'(round * 32'h100);
+      for (int way = 0; way < 4; way++) begin
+        address = base + (40'(way) << 16);
+        store_tags(address, current_tag(address) + 4'h1);
+      end
+      home_round_trip = 100;
+      for (int block = 4; block < 8; block++) begin
+        address = base + (40'(block) << 16);
+        void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+      end
+      wait_cycles(90);
+      for (int way = 0; way < 4; way++) begin
+        address = base + (40'(way) << 16) + 40'd64;
+        void'(read_burst(address, 1, 1'b1, current_tag(address)));
+      end
+      wait_axi_idle(4000);
+      wait_home_idle(2000);
+      home_round_trip = 32;
+    end
     finish_test();
   endtask
 
