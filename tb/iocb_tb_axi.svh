@@ -636,6 +636,7 @@
   int stream_write_style = STROBE_FULL;
   int stream_update_pct = 0;
   bit stream_check = 1'b1;
+  bit stream_new_tags = 1'b0;
   int stream_read_issued = 0;
   int stream_write_issued = 0;
 
@@ -655,7 +656,8 @@
         stream_write_next = (stream_write_next + 1) % stream_write_blocks;
         stream_write_issued++;
         tag = current_tag(address);
-        void'(write_burst(address, 7, stream_check && !gen_plain, !gen_plain && chance(stream_update_pct), tag, stream_write_style, tag));
+        void'(write_burst(address, 7, stream_check && !gen_plain, !gen_plain && chance(stream_update_pct), tag, stream_write_style,
+                          stream_new_tags ? 4'(randint(0, 15)) : tag));
       end
     end
   end

@@ -716,12 +716,59 @@
   endtask
 
   task automatic test_tag_order();
+    bit [39:0] address;
     watchdog_cycles = 50000;
     bring_up(1'b1);
     for (int index = 0; index < 4; index++) begin
       say($sformatf("tag order: sequences on block %0d", index));
       tag_sequences(40'h00_6000_0000 + 40'(index) * 40'h1_0140);
     end
+
+    say("tag order: tag updates pending on eight tag lines at once, over all four ways of two sets");
+    for (int round = 0; round < 2; round++) begin
+      for (int block = 0; block < 8; block++) begin
+        address = 40'h00_6800_2000 + 40'(round * 32'h300) + (40'(block % 4) << 16) + 40'((block / 4) * 32'h100);
+        store_tags(address, current_tag(address) + 4'h1);
+      end
+      home_round_trip = 150;
+      for (int index = 0; index < 8; index++) begin
+        int block;
+        block = round == 0 ? index : 7 - index;
+        address = 40'h00_6800_2000 + 40'(round * 32'h300) + (40'(block % 4) << 16) + 40'((block / 4) * 32'h100);
+        void'(write_burst(address + 40'(64 * (index % 4)), 1, 1'b1, 1'b1, current_tag(address + 40'(64 * (index % 4))),
+                          STROBE_PARTIAL, 4'(randint(0, 15))));
+      end
+      wait_axi_idle(8000);
+      home_round_trip = 32;
+      for (int block = 0; block < 8; block++) begin
+        for (int line = 0; line < 4; line++) begin
+          address = 40'h00_6800_2000 + 40'(round * 32'h300) + (40'(block % 4) << 16) + 40'((block / 4) * 32'h100) + 40'(64 * line);
+          check_read(address, current_tag(address));
+        end
+      end
+    end
+
+    say("tag order: full-rate stream of full and partial writes, each changing its tags");
+    stream_write_base = 40'h00_6900_0000;
+    stream_write_blocks = 32;
+    stream_write_next = 0;
+    stream_write_style = STROBE_RANDOM;
+    stream_update_pct = 100;
+    stream_new_tags = 1'b1;
+    stream_writes = 1'b1;
+    wait_streams(0, 96, 4000);
+    stream_writes = 1'b0;
+    wait_axi_idle(8000);
+    stream_new_tags = 1'b0;
+    stream_update_pct = 0;
+    stream_write_style = STROBE_FULL;
+    stream_read_base = stream_write_base;
+    stream_read_blocks = 32;
+    stream_read_next = 0;
+    stream_reads = 1'b1;
+    wait_streams(32, 0, 4000);
+    stream_reads = 1'b0;
+    wait_axi_idle(4000);
     finish_test();
   endtask
 
