@@ -51,13 +51,14 @@ proc net_driver {net} {
 }
 
 # Nets of the buffered tree below a root net, through buffers only
+# The macros' own early buffers are left out, since they are hung and unhung in turn.
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_early_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
@@ -233,4 +234,49 @@ proc partition_insertion_delay {liberty} {
     lappend delays $delay
   }
   return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Move cells that lie outside the core, or over a macro or the partition, to the nearest
+# free edge
+# The tree builder can drop a buffer over a block or past the die's edge, where the
+# legalizer finds no row within reach.
+proc pull_off_macros {} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 3.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+    lassign [$inst getLocation] x y
+
+    # Bring a cell left outside the core back to its edge
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      set x $inside_x
+      set y $inside_y
+      $inst setLocation $x $y
+      incr moved
+    }
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+      set moves [list [list [expr {$x - $left}] [expr {$left - $margin}] $y] \
+        [list [expr {$right - $x}] [expr {$right + $margin}] $y] \
+        [list [expr {$y - $bottom}] $x [expr {$bottom - $margin}]] \
+        [list [expr {$top - $y}] $x [expr {$top + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "cts: $moved cells moved into the core and off the macros"
 }

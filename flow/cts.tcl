@@ -84,8 +84,21 @@ foreach entry $early_pins {
 hang_early_pins $early_pins $root $mean 4
 report_early_pins $early_pins $mean
 
-# Legalize the tree buffers
-detailed_placement
+# Legalize the tree buffers, reaching further if a buffer finds no site near it
+pull_off_macros
+if {[catch {detailed_placement} message]} {
+  puts "cts: legalization failed ($message), again with a reach of 100 um"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set inside [[ord::get_db_block] getCoreArea]
+      if {$x < [$inside xMin] || $x > [$inside xMax] || $y < [$inside yMin] || $y > [$inside yMax]} {
+        puts "cts: [$inst getName] outside the core at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      }
+    }
+  }
+  detailed_placement -max_displacement {100 100}
+}
 global_connect
 estimate_parasitics -placement
 report_clock_skew
@@ -99,9 +112,13 @@ report_worst_slack -min
 
 # Repair setup, then hold at the fast corner
 # The hold margin in ps covers the gap between placement estimates and extracted wires.
+# The top repairs setup at placement only: after the tree its repair ran 20 minutes on
+# 1,728 endpoints without finishing a pass.
 set hold_margin 10
 release_clamps
-repair_timing -setup -repair_tns 100 -max_passes 10
+if {$level eq "iocb_tag"} {
+  repair_timing -setup -repair_tns 100 -max_passes 10
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 report_worst_slack -max
 report_worst_slack -min

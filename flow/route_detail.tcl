@@ -1,10 +1,9 @@
 # Detailed routing
 source flow/common.tcl
 load_checkpoint route_global
-set top_signal_layer [expr {$level eq "iocb_tag" ? "M5" : "M7"}]
+set_level_layers
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
 # Check antennas by the technology LEF's rules
 # The kit's LEF states no antenna rules and no diode cell, so a finding here stops the flow

@@ -40,17 +40,23 @@ if {$overflow > 100} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair slew, setup and hold
+# The top repairs setup at the tree only. The partition's repair here took about 15 of its
+# 19 minutes at 30,000 cells, and the top has three times as many.
 release_clamps
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+if {$level eq "iocb_tag"} {
+  repair_timing -setup -repair_tns 100 -max_passes 10
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-
 hold_clamps
 
 # Legalize the repair and route the nets that it changed
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 10 \
+  -allow_congestion
 global_connect
 check_placement -verbose
 
