@@ -83,6 +83,31 @@
     end
   endtask
 
+  // Drive the display bus and check each beat two cycles later
+  task automatic display_traffic(longint end_cycle);
+    bit [287:0] sent [3];
+    longint beats;
+    longint wrong;
+    integer display_seed;
+    beats = 0;
+    wrong = 0;
+    display_seed = 7;
+    while (cycle < end_cycle) begin
+      @(negedge clk);
+      #0.1;
+      if (beats >= 2 && disp_out !== sent[(beats - 2) % 3]) begin
+        wrong++;
+        if (wrong <= 5) begin
+          fail($sformatf("disp_out %h... two cycles after disp_in %h...", disp_out[31:0], sent[(beats - 2) % 3][31:0]));
+        end
+      end
+      disp_in = {9{$random(display_seed)}};
+      sent[beats % 3] = disp_in;
+      beats++;
+    end
+    $display("netlist: %0d display beats, %0d wrong", beats, wrong);
+  endtask
+
   // Poll TAG_STATUS as software would while the domain is off
   task automatic status_polls(longint end_cycle);
     bit [31:0] status;
@@ -204,6 +229,7 @@
       untagged_writes(end_cycle);
       snoops(end_cycle);
       status_polls(end_cycle);
+      display_traffic(end_cycle);
     join
     wait_home_idle();
     watch_always_on = 1'b0;
