@@ -1,4 +1,4 @@
-include = "signoff/iocb.limits.toml"
+include = ["signoff/iocb.limits.toml", "flow/iocb/bumps.toml"]
 design = "designs/iocb.json"
 patience = 4
 
