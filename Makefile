@@ -198,7 +198,7 @@ ci-flow:
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # The floorplan check must fail on broken settings
-test-flow: $(TAG)/pdn/iocb_tag.odb $(TOP)/pdn/iocb.odb
+test-flow: $(TAG)/pdn/iocb_tag.odb $(TOP)/pdn/iocb.odb $(TOP)/place_detail/iocb.odb
 	bash tests/check_floorplan_catches.sh
 
 # Protocol models, outside CI (needs rumur)

@@ -363,7 +363,7 @@ if {$share > 25.0} {
   pass [format "SLVT in %.1f%% of the cells (%d of %d)" $share $slvt [llength $cells]]
 }
 
-# Scan: every flop a scan flop, its enable on scan_en or its buffer tree; chains by clock once stitched
+# Scan: every flop a scan flop, its enable on scan_en or its buffer tree
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_nets [dict create [$scan_enable getName] 1]
 set frontier [list $scan_enable]
@@ -410,7 +410,154 @@ if {$stage in {floorplan pdn tap}} {
 } else {
   pass "every flop is a scan flop, by clock net: $domains"
 }
-puts "note scan chains are not stitched yet, so chains per domain and clock are not judged"
+
+# Scan chains: trace each from its scan_in port through buffers and scan flops to its scan_out
+# A stitched chain stays on one clock. The top's chains 9 to 12 run through the partition, and
+# leave it through one clamp gate each.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Scan inputs, block pins and scan outputs that a net reaches through repeaters
+proc chain_sinks {net {depth 0}} {
+  set sinks {}
+  if {$net eq "NULL" || $depth > 40} {
+    return $sinks
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend sinks [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend sinks [list flop $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend sinks [list block $inst $pin]
+    } elseif {[is_repeater $master] || ([string match AND2* $master] && [string match *u_iso* [$inst getName]])} {
+      lappend sinks {*}[chain_sinks [repeater_output $inst] [expr {$depth + 1}]]
+    }
+  }
+  return $sinks
+}
+
+# Port that a clock pin's net comes from, through buffers and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      return [$driver getName]
+    }
+  }
+  return none
+}
+
+set expected_chains [expr {$level eq "iocb" ? {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk 9 block 10 block 11 block 12 block} : {0 clk 1 clk 2 clk 3 clk}}]
+if {$stage in {floorplan pdn tap scan place_global}} {
+  pass "scan chains not yet stitched at $stage"
+} else {
+  set chained 0
+  set chain_failures 0
+  foreach {bit kind} $expected_chains {
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    if {$port eq "NULL"} {
+      fail "scan chain $bit: no port scan_in\[$bit\]"
+      incr chain_failures
+      continue
+    }
+    set sinks [chain_sinks [$port getNet]]
+    set flops 0
+    set clocks {}
+    set end ""
+    while {$end eq ""} {
+      if {[llength $sinks] != 1} {
+        set end "a branch or an open after $flops flops ([llength $sinks] sinks)"
+        break
+      }
+      lassign [lindex $sinks 0] sink_kind sink sink_pin
+      if {$sink_kind eq "port"} {
+        set end $sink
+      } elseif {$sink_kind eq "block"} {
+        set block_out [$sink findITerm [string map {scan_in scan_out} $sink_pin]]
+        set sinks [chain_sinks [$block_out getNet]]
+        dict set clocks block 1
+        if {$flops} {
+          dict set clocks "flops before the partition" 1
+        }
+        if {[llength $sinks] == 1 && [lindex $sinks 0 0] eq "port"} {
+          set end [lindex $sinks 0 1]
+        } else {
+          set end "no scan_out port after the partition"
+        }
+      } else {
+        incr flops
+        dict set clocks [clock_root [[$sink findITerm CLK] getNet]] 1
+        set sinks [chain_sinks [[$sink findITerm QN] getNet]]
+        if {$flops > 100000} {
+          set end "a loop"
+        }
+      }
+    }
+    incr chained $flops
+    set clock_list [dict keys $clocks]
+    if {$end ne "scan_out\[$bit\]"} {
+      fail "scan chain $bit ends at $end"
+      incr chain_failures
+    } elseif {$clock_list ne [list $kind]} {
+      fail "scan chain $bit runs on [join $clock_list {, }], expected $kind"
+      incr chain_failures
+    } else {
+      puts "ok   scan chain $bit: [expr {$kind eq "block" ? "through the partition" : "$flops flops on $kind"}]"
+    }
+  }
+  set scan_flops 0
+  foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  if {$chained != $scan_flops} {
+    fail "$chained of $scan_flops scan flops lie on the chains"
+  } elseif {!$chain_failures} {
+    pass "[expr {[llength $expected_chains] / 2}] scan chains hold all $scan_flops scan flops"
+  }
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failures"

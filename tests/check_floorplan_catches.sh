@@ -53,5 +53,23 @@ $openroad "$scratch/break.tcl" > "$scratch/break.log" 2>&1 || { echo "could not 
 expect turned_macro fail "FAIL macro u_way2.u_ram is R0" LEVEL=iocb_tag STAGE=pdn DATABASE="$scratch/broken.odb"
 expect moved_macro fail "FAIL macro u_way2.u_ram stands 5.00 um from the south core edge" LEVEL=iocb_tag STAGE=pdn DATABASE="$scratch/broken.odb"
 
+# Placed top with one scan input opened and one flop moved to another clock
+cat > "$scratch/break_chains.tcl" <<TCL
+read_db build/iocb/place_detail/iocb.odb
+set block [ord::get_db_block]
+set flops {}
+foreach inst [\$block getInsts] {
+  if {[string match SDF* [[\$inst getMaster] getName]] && [string match u_tracker.* [\$inst getName]]} {
+    lappend flops \$inst
+  }
+}
+[[lindex \$flops 0] findITerm SI] disconnect
+[[lindex \$flops end] findITerm CLK] connect [[\$block findBTerm ring_clk] getNet]
+write_db $scratch/broken_chains.odb
+TCL
+$openroad "$scratch/break_chains.tcl" > "$scratch/break_chains.log" 2>&1 || { echo "could not write the broken chains"; tail -5 "$scratch/break_chains.log"; exit 1; }
+expect open_chain fail "FAIL scan chain .* ends at a branch or an open" LEVEL=iocb STAGE=place_detail DATABASE="$scratch/broken_chains.odb"
+expect chain_clock fail "FAIL scan chain .* runs on .*ring_clk" LEVEL=iocb STAGE=place_detail DATABASE="$scratch/broken_chains.odb"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
