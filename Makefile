@@ -45,7 +45,7 @@ define run
 	echo "$(1) $$seconds s $$(date -u +%FT%TZ)" >> $(dir $(2))../reports/wall_times.txt
 endef
 
-.PHONY: all synth place route abstract bumps ci-flow check-floorplan test-flow clean-flow \
+.PHONY: all signoff synth place route abstract bumps ci-flow check-floorplan test-flow clean-flow \
 	outline-area synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures
 
 all: route
@@ -196,6 +196,15 @@ ci-flow:
 	env LEVEL=iocb STAGE=place_detail $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan_ci.log 2>&1 || \
 	{ echo "ci-flow failed"; tail -5 $(TAG)/logs/check_floorplan_ci.log $(TOP)/logs/check_floorplan_ci.log 2>/dev/null; exit 1; }; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
+
+# The whole sign-off, outside CI: both levels to GDS, the partition's run first, then the
+# project's own netlist checks on the final netlists
+signoff: route
+	@status=0; \
+	signoff run signoff/iocb_tag.toml -j $(THREADS) --out build/signoff/iocb_tag || status=1; \
+	signoff run signoff/iocb.toml -j $(THREADS) --out build/signoff/iocb || status=1; \
+	bash scripts/netlist_checks.sh final || status=1; \
+	exit $$status
 
 # The floorplan check must fail on broken settings
 test-flow: $(TAG)/pdn/iocb_tag.odb $(TOP)/pdn/iocb.odb $(TOP)/place_detail/iocb.odb
