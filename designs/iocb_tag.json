@@ -62,7 +62,17 @@
     "seconds": 40,
     "instance": "dut.u_tag",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=power",
+      "+test=resets",
+      "+test=same_line",
+      "+test=cache",
+      "+test=tag_order",
+      "+test=snoops",
+      "+test=errors",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
