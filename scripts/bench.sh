@@ -13,7 +13,8 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 rtl=$(sed -n 's/^\(rtl\/[^ ]*\.sv\)$/\1/p' rtl/files.f)
 mkdir -p "$obj"
 echo "bench: compiling into $obj"
-verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -j "$jobs" --build-jobs "$jobs" \
+  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module iocb_tb -Itb -Mdir "$obj" -o iocb_tb \
   $rtl tb/models/*.sv \
   $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
