@@ -258,6 +258,7 @@ module iocb
   logic [LINE_W-1:0]     rd_lookup_line;
   logic [TAG_W-1:0]      rd_lookup_devtag;
   logic                  rd_lookup_check;
+  logic [31:0]           rd_lookup_wait;
   logic                  wr_lookup_valid;
   logic [ENTRY_W-1:0]    wr_lookup_entry;
   logic [LINE_W-1:0]     wr_lookup_line;
@@ -562,6 +563,22 @@ module iocb
     .result_hit      (rd_result_hit),
     .result_tags     (rd_result_tags),
     .result_fail     (rd_result_fail),
+    .lookup_wait     (rd_lookup_wait),
+    .treq_valid      (treq_valid),
+    .treq_ready      (treq_ready),
+    .treq_opcode     (treq_opcode),
+    .treq_txnid      (treq_txnid),
+    .treq_tline      (treq_tline),
+    .tsnp_valid      (tsnp_valid),
+    .tsnp_ready      (tsnp_ready),
+    .tsnp_tline      (tsnp_tline),
+    .tsnp_resp_valid (tsnp_resp_valid),
+    .tsnp_resp_ready (tsnp_resp_ready),
+    .tdat_valid      (tdat_valid),
+    .tdat_ready      (tdat_ready),
+    .tdat_opcode     (tdat_opcode),
+    .tdat_txnid      (tdat_txnid),
+    .tdat_data       (tdat_data),
     .busy            (rbuf_busy),
     .tag_busy        (rbuf_tag_busy),
     .check_fail      (rbuf_check_fail),
@@ -792,6 +809,7 @@ module iocb
     .tsnp_resp_valid(tsnp_resp_valid),
     .tsnp_resp_ready(tsnp_resp_ready),
     .tsnp_resp_txnid(tsnp_resp_txnid),
+    .lookup_wait    (rd_lookup_wait),
     .busy           (link_busy)
   );
 

@@ -90,6 +90,9 @@ module iocb_chi_link
   output logic                  tsnp_resp_ready,
   input  logic [TXNID_W-1:0]    tsnp_resp_txnid,
 
+  // tagged reads whose lookup has not gone
+  input  logic [31:0]           lookup_wait,
+
   // activity
   output logic                  busy
 );
@@ -159,6 +162,11 @@ module iocb_chi_link
   logic                 responder_take;
   logic                 responder_valid;
   logic [TXNID_W-1:0]   responder_txnid;
+
+  // line keys of the ReadOnce sent from each read position
+  logic [11:0]          read_key [32];
+  logic [31:0]          read_match;
+  logic                 txq_held;
 
   // tracker grants held behind older data-line snoops
   logic [TXNID_W-1:0]   grant_txnid [GRANT_DEPTH];
@@ -406,6 +414,23 @@ module iocb_chi_link
     end
   end
 
+  // Hold a write request while a ReadOnce of its line waits for its tag lookup. The home
+  // orders that read first and returns the old data, but the write's tags would commit
+  // before the lookup. Only line bits 11:0 are compared, so an alias just delays the write.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 32; p++) begin
+      if (rq_ready && rq_opcode == REQ_READ_ONCE && rq_txnid[TXNID_W-1:5] == '0 && rq_txnid[4:0] == 5'(p)) begin
+        read_key[p] <= rq_line[11:0];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 32; p++) begin : g_read_match
+    assign read_match[p] = lookup_wait[p] & (read_key[p] == txq_line[11:0]);
+  end
+
+  assign txq_held = |read_match;
+
   // arbitrate TXREQ
   iocb_chi_link_credit u_txreq_credit (
     .clk      (clk),
@@ -418,7 +443,7 @@ module iocb_chi_link
   iocb_chi_link_arbiter u_txreq_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request({treq_valid, txq_valid, rq_valid}),
+    .request({treq_valid, txq_valid & ~txq_held, rq_valid}),
     .enable (req_credit),
     .grant  (req_grant)
   );

@@ -72,6 +72,24 @@ module iocb_rbuf
   input  logic                  result_hit,
   input  logic [LINE_TAG_W-1:0] result_tags,
   input  logic [1:0]            result_fail,
+  output logic [31:0]           lookup_wait,
+
+  // tag-line write-backs, snoops and their data at the partition
+  input  logic                  treq_valid,
+  input  logic                  treq_ready,
+  input  logic [OPCODE_W-1:0]   treq_opcode,
+  input  logic [TXNID_W-1:0]    treq_txnid,
+  input  logic [ADDR_W-9:0]     treq_tline,
+  input  logic                  tsnp_valid,
+  input  logic                  tsnp_ready,
+  input  logic [ADDR_W-9:0]     tsnp_tline,
+  input  logic                  tsnp_resp_valid,
+  input  logic                  tsnp_resp_ready,
+  input  logic                  tdat_valid,
+  input  logic                  tdat_ready,
+  input  logic [OPCODE_W-1:0]   tdat_opcode,
+  input  logic [TXNID_W-1:0]    tdat_txnid,
+  input  logic [63:0]           tdat_data,
 
   // activity
   output logic                  busy,
@@ -100,6 +118,11 @@ module iocb_rbuf
   // only while the queue has room for its result.
   localparam int RESULTS = 8;
   localparam int RESULT_W = 3;
+
+  // The partition answers tag-line snoops one at a time in the order it takes them, and
+  // holds at most two, so four entries never fill.
+  localparam int SNOOPS = 4;
+  localparam int SNOOP_W = 2;
 
   // read line at its position
   typedef struct packed {
@@ -224,6 +247,49 @@ module iocb_rbuf
   logic [1:0]            low_arrived [POSITIONS];
   logic                  low_fetch [POSITIONS];
   logic [LINE_TAG_W-1:0] line_tags [POSITIONS];
+
+  // tag-line snoops of open reads
+  logic [POSITIONS-1:0]  line_open;
+  logic [POSITIONS-1:0]  line_resolved;
+  logic [POSITIONS-1:0]  line_marked;
+  logic [SNOOP_W-1:0]    line_mark_slot [POSITIONS];
+  logic [POSITIONS-1:0]  line_snooped;
+  logic [POSITIONS-1:0]  snoop_hits;
+  logic [POSITIONS-1:0]  snoop_patch;
+  logic [POSITIONS-1:0]  result_at;
+  logic [SNOOPS-1:0]     snoop_held;
+  logic [ADDR_W-9:0]     snoop_tline [SNOOPS];
+  logic [SNOOP_W-1:0]    snoop_wr_ptr;
+  logic [SNOOP_W-1:0]    snoop_rd_ptr;
+  logic                  snoop_take;
+  logic                  snoop_answer;
+  logic                  snoop_dirty;
+  logic [SNOOPS-1:0]     snoop_same;
+  logic                  new_marked;
+  logic [SNOOP_W-1:0]    new_mark_slot;
+  logic                  new_patched;
+  logic [POSITIONS-1:0]  lookup_wait_q;
+
+  // partition transfers seen at the link, a cycle late
+  logic                  wbt_request_q;
+  logic [2:0]            wbt_request_index_q;
+  logic [ADDR_W-9:0]     wbt_request_tline_q;
+  logic                  resp_taken_q;
+  logic                  tdat_seen_q;
+  logic                  tdat_taken_q;
+  logic [OPCODE_W-1:0]   tdat_opcode_q;
+  logic [2:0]            tdat_index_q;
+  logic [63:0]           tdat_word_q;
+
+  // tag-line write-backs whose data has not left
+  logic [7:0]            wbt_open;
+  logic [7:0]            wbt_stale;
+  logic [ADDR_W-9:0]     wbt_tline [8];
+  logic [2:0]            wbt_index;
+  logic                  wbt_request;
+  logic                  wbt_data;
+  logic                  wbt_apply;
+  logic [POSITIONS-1:0]  wbt_patch;
 
   // per-slot state of the fetch half
   logic [1:0]            high_arrived [POSITIONS];
@@ -546,7 +612,207 @@ module iocb_rbuf
   assign lookup_line = lookup_out.line;
   assign lookup_devtag = lookup_out.devtag;
   assign lookup_check = lookup_out.check;
-  assign tag_busy = lookups_open != '0;
+  assign tag_busy = (lookups_open != '0) | (|snoop_held);
+
+  // flag each tagged read from its position until its lookup is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_wait_q <= '0;
+    end else begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (lookup_open && tail == POSITION_W'(p)) begin
+          lookup_wait_q[p] <= 1'b1;
+        end else if (lookup_out_valid && lookup_ready && lookup_out.slot == {1'b0, POSITION_W'(p)}) begin
+          lookup_wait_q[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lookup_wait = lookup_wait_q;
+
+  // Register the partition's answers and tag data as the link takes them, so that the link's
+  // ready signals drive no more than these flops. Every use below is a cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbt_request_q <= 1'b0;
+      resp_taken_q <= 1'b0;
+      tdat_seen_q <= 1'b0;
+      tdat_taken_q <= 1'b0;
+    end else begin
+      wbt_request_q <= treq_valid & treq_ready & (treq_opcode == REQ_WRITE_BACK_TAG);
+      resp_taken_q <= tsnp_resp_valid & tsnp_resp_ready;
+      tdat_seen_q <= tdat_valid;
+      tdat_taken_q <= tdat_valid & tdat_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wbt_request_index_q <= treq_txnid[2:0];
+    wbt_request_tline_q <= treq_tline;
+    tdat_opcode_q <= tdat_opcode;
+    tdat_index_q <= tdat_txnid[2:0];
+    tdat_word_q <= tdat_data;
+  end
+
+  // Queue the tag-line snoops that the partition has taken until it answers them, which it
+  // does in the order taken.
+  assign snoop_take = tsnp_valid & tsnp_ready;
+  assign snoop_dirty = tdat_taken_q & (tdat_opcode_q == DAT_SNP_RESP_DATA) & snoop_held[snoop_rd_ptr];
+  assign snoop_answer = (resp_taken_q | (tdat_taken_q & (tdat_opcode_q == DAT_SNP_RESP_DATA))) & snoop_held[snoop_rd_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_held <= '0;
+      snoop_wr_ptr <= '0;
+      snoop_rd_ptr <= '0;
+    end else begin
+      snoop_wr_ptr <= snoop_wr_ptr + SNOOP_W'(snoop_take);
+      snoop_rd_ptr <= snoop_rd_ptr + SNOOP_W'(snoop_answer);
+      for (int e = 0; e < SNOOPS; e++) begin
+        if (snoop_take && snoop_wr_ptr == SNOOP_W'(e)) begin
+          snoop_held[e] <= 1'b1;
+        end else if (snoop_answer && snoop_rd_ptr == SNOOP_W'(e)) begin
+          snoop_held[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SNOOPS; e++) begin
+      if (snoop_take && snoop_wr_ptr == SNOOP_W'(e)) begin
+        snoop_tline[e] <= tsnp_tline;
+      end
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!snoop_take || !snoop_held[snoop_wr_ptr]);
+    end
+  end
+
+  // The home can serve a read before a snoop takes the bridge's dirty tag line, and the
+  // read's lookup then misses and would return the home's older tags. A tagged read whose
+  // result was still due when the snoop was taken therefore waits for the answer and, when
+  // the answer carries the tag word, takes its tags from that word.
+  for (genvar e = 0; e < SNOOPS; e++) begin : g_snoop_same
+    assign snoop_same[e] = snoop_held[e] & (snoop_tline[e] == snoop_tline[snoop_rd_ptr]);
+  end
+
+  for (genvar p = 0; p < POSITIONS; p++) begin : g_snoop_line
+    assign result_at[p] = result_valid & (result_slot == {1'b0, POSITION_W'(p)});
+    assign snoop_hits[p] = snoop_take & line_open[p] & ~line_resolved[p] & ~result_at[p]
+                           & (line_addr[p][LINE_W-1:2] == tsnp_tline);
+    assign snoop_patch[p] = snoop_dirty & line_open[p] & line_marked[p] & snoop_same[line_mark_slot[p]];
+  end
+
+  // mark a new read behind the youngest held snoop of its block, or patch it from the one answered now
+  always_comb begin
+    new_marked = 1'b0;
+    new_mark_slot = '0;
+    for (int i = 0; i < SNOOPS; i++) begin
+      if (snoop_held[SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i))]
+          && !(snoop_answer && i == 0)
+          && snoop_tline[SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i))] == rd_req_line[LINE_W-1:2]) begin
+        new_marked = 1'b1;
+        new_mark_slot = SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i));
+      end
+    end
+    if (snoop_take && tsnp_tline == rd_req_line[LINE_W-1:2]) begin
+      new_marked = 1'b1;
+      new_mark_slot = snoop_wr_ptr;
+    end
+  end
+
+  assign new_patched = (snoop_dirty & (snoop_tline[snoop_rd_ptr] == rd_req_line[LINE_W-1:2]))
+                       | (wbt_apply & (wbt_tline[wbt_index] == rd_req_line[LINE_W-1:2]));
+
+  // Give the word of a tag-line write-back to the open reads of its block whose results are
+  // still due, since the partition stops finding that word soon after its data leaves. A word
+  // that a snoop took first is stale and is not given.
+  assign wbt_request = wbt_request_q;
+  assign wbt_index = tdat_index_q;
+  assign wbt_data = tdat_seen_q & (tdat_opcode_q == DAT_COPY_BACK);
+  assign wbt_apply = wbt_data & wbt_open[wbt_index] & ~wbt_stale[wbt_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbt_open <= '0;
+      wbt_stale <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (wbt_request && wbt_request_index_q == 3'(e)) begin
+          wbt_open[e] <= 1'b1;
+          wbt_stale[e] <= 1'b0;
+        end else begin
+          if (wbt_data && tdat_taken_q && wbt_index == 3'(e)) begin
+            wbt_open[e] <= 1'b0;
+          end
+          if (snoop_dirty && wbt_open[e] && wbt_tline[e] == snoop_tline[snoop_rd_ptr]) begin
+            wbt_stale[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (wbt_request && wbt_request_index_q == 3'(e)) begin
+        wbt_tline[e] <= wbt_request_tline_q;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < POSITIONS; p++) begin : g_wbt_line
+    assign wbt_patch[p] = wbt_apply & line_open[p] & ~line_resolved[p] & ~snoop_patch[p]
+                          & (line_addr[p][LINE_W-1:2] == wbt_tline[wbt_index]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_open <= '0;
+      line_resolved <= '0;
+      line_marked <= '0;
+      line_snooped <= '0;
+    end else begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (read_go && tail == POSITION_W'(p)) begin
+          line_open[p] <= rd_req_tagged & ~rd_req_error;
+          line_resolved[p] <= 1'b0;
+          line_marked[p] <= rd_req_tagged & ~rd_req_error & new_marked;
+          line_snooped[p] <= rd_req_tagged & ~rd_req_error & new_patched;
+        end else begin
+          if (head_pop && head == POSITION_W'(p)) begin
+            line_open[p] <= 1'b0;
+          end
+          if (result_at[p]) begin
+            line_resolved[p] <= 1'b1;
+          end
+          if (snoop_hits[p]) begin
+            line_marked[p] <= 1'b1;
+          end else if (snoop_answer && line_mark_slot[p] == snoop_rd_ptr) begin
+            line_marked[p] <= 1'b0;
+          end
+          if (snoop_patch[p] || wbt_patch[p]) begin
+            line_snooped[p] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (read_go && tail == POSITION_W'(p)) begin
+        line_mark_slot[p] <= new_mark_slot;
+      end else if (snoop_hits[p]) begin
+        line_mark_slot[p] <= snoop_wr_ptr;
+      end
+    end
+  end
 
   // advance the return order, keeping a position until its line has been read out
   assign head_line = line_at[head];
@@ -619,8 +885,12 @@ module iocb_rbuf
     for (int p = 0; p < POSITIONS; p++) begin
       if ((low_take[p] && !read_go) || (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
         line_tags[p][ENTRY_W-1:0] <= fetch_entry;
+      end else if (read_go && tail == POSITION_W'(p) && new_patched) begin
+        line_tags[p] <= tdat_word_q[16*rd_req_line[1:0] +: 16];
+      end else if (snoop_patch[p] || wbt_patch[p]) begin
+        line_tags[p] <= tdat_word_q[16*line_addr[p][1:0] +: 16];
       end else begin
-        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p]) begin
+        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p] && !line_snooped[p]) begin
           if (rxd_beat) begin
             line_tags[p][2*BEAT_TAG_W-1:BEAT_TAG_W] <= rxd_tag;
           end else begin
@@ -656,7 +926,7 @@ module iocb_rbuf
 
   // start the head line once its data and tags are in
   assign head_ready = head_line.error
-                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | (result_count != '0)));
+                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | ((result_count != '0) & ~line_marked[head])));
   assign head_pop = head_valid & ~line_skip[head] & head_ready & (~cur_valid | cur_finish);
 
   always_ff @(posedge clk) begin
