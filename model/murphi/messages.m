@@ -14,9 +14,13 @@ const
   READ_HITS_WRITE_BACK: true;
   HOME_ORDERS_TAG_FIELD: true;
   LOST_ENTRY_GIVES_NO_DATA: true;
+  LOOKUP_AT_ARRIVAL: true;
+  READ_KEEPS_LEAVING_WORD: true;
+  WRITE_WAITS_FOR_READ_LOOKUP: true;
+  HOME_ORDERS_LINE_REQUESTS: true;
 
   -- A read's data and tags are checked together when this is true.
-  JOINT_READ_CHECK: false;
+  JOINT_READ_CHECK: true;
 
 type
   Address: enum { LINE0, LINE1, TAG_LINE };
@@ -102,6 +106,9 @@ var
   read_data_tag: boolean;
   read_hit: boolean;
   read_cached_tag: boolean;
+  read_kept: boolean;
+  read_kept_tag: boolean;
+  read_behind_write: boolean;
   read_seen: array [0..3] of boolean;
 
   -- snoops and their replies
@@ -242,6 +249,9 @@ begin
   undefine read_data_tag;
   undefine read_hit;
   undefine read_cached_tag;
+  read_kept := false;
+  undefine read_kept_tag;
+  read_behind_write := false;
   for i: 0..3 do
     read_seen[i] := false;
   end;
@@ -300,6 +310,11 @@ begin
   else
     tag_data := COPY_BACK;
     tag_data_word := write_back_word;
+    -- a read still waiting for its lookup keeps the word that leaves
+    if read = R_SENT & LOOKUP_AT_ARRIVAL & READ_KEEPS_LEAVING_WORD then
+      read_kept := true;
+      read_kept_tag := write_back_word.line0;
+    end;
   end;
   write_back_tag := WBT_NONE;
   write_back_lost := false;
@@ -321,6 +336,11 @@ begin
     write_back_lost := true;
   else
     reply_tag := SNP_RESP;
+  end;
+  -- a read still waiting for its lookup keeps the snooped word
+  if reply_tag = SNP_RESP_DATA & read = R_SENT & LOOKUP_AT_ARRIVAL & READ_KEEPS_LEAVING_WORD then
+    read_kept := true;
+    read_kept_tag := reply_tag_word.line0;
   end;
   -- a pinned way stays reserved for its commit, with its old word
   tag_state := TAG_I;
@@ -391,6 +411,7 @@ end;
 
 rule "partial write sends WriteBackFull"
   partial = P_WB_REQ
+  & !(LOOKUP_AT_ARRIVAL & WRITE_WAITS_FOR_READ_LOOKUP & read = R_SENT)
 ==>
 begin
   if partial_lost then
@@ -534,9 +555,7 @@ end;
 ---------------------------------------------------------------------------
 -- Bridge: tagged read of line 0
 
-rule "read sends ReadOnce"
-  read = R_IDLE
-==>
+procedure ReadLookup();
 begin
   if tag_state != TAG_I then
     read_hit := true;
@@ -544,9 +563,22 @@ begin
   elsif READ_HITS_WRITE_BACK & write_back_tag != WBT_NONE & !write_back_lost then
     read_hit := true;
     read_cached_tag := write_back_word.line0;
+  elsif read_kept then
+    read_hit := true;
+    read_cached_tag := read_kept_tag;
   else
     read_hit := false;
   end;
+end;
+
+rule "read sends ReadOnce"
+  read = R_IDLE
+==>
+begin
+  if !LOOKUP_AT_ARRIVAL then
+    ReadLookup();
+  end;
+  read_behind_write := partial_write_back_request;
   read_request := true;
   read := R_SENT;
   Observe();
@@ -559,6 +591,10 @@ var
   tag: boolean;
   truth: TagWord;
 begin
+  -- the lookup goes once the data is in
+  if LOOKUP_AT_ARRIVAL then
+    ReadLookup();
+  end;
   if read_hit & READ_USES_CACHED_TAGS then
     tag := read_cached_tag;
   else
@@ -577,6 +613,8 @@ begin
   undefine read_data_tag;
   undefine read_hit;
   undefine read_cached_tag;
+  read_kept := false;
+  undefine read_kept_tag;
   for i: 0..3 do
     read_seen[i] := false;
   end;
@@ -645,6 +683,7 @@ rule "home serves WriteBackFull"
 ==>
 begin
   partial_write_back_request := false;
+  read_behind_write := false;
   partial_grant := true;
   home_state[LINE0] := H_WRITE_WAIT;
   Observe();
@@ -687,9 +726,11 @@ begin
   Observe();
 end;
 
--- The home fills the tag field only from a tag line at rest.
+-- The home fills the tag field only from a tag line at rest, and serves the
+-- requests of a line in the order they arrive.
 rule "home serves ReadOnce"
   read_request & home_state[LINE0] = H_IDLE
+  & !(read_behind_write & HOME_ORDERS_LINE_REQUESTS)
   & (home_state[TAG_LINE] = H_IDLE | home_state[TAG_LINE] = H_DATA_OUT | !HOME_ORDERS_TAG_FIELD)
 ==>
 begin
