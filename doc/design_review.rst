@@ -186,7 +186,7 @@ These faults were found while the specification's budgets were derived and the u
    * - N5
      - A tag-line snoop handed to the partition in the cycle in which the clamps closed lost its response, and the home waited for it.
      - High
-     - The close also waits until the link holds no tag-line snoop for the partition (Tag power sequence).
+     - The close also waits until the link holds no tag-line snoop for the partition and every snoop that the partition has taken is answered (Tag power sequence).
      - ``+test=power``, close requested with a tag-line snoop outstanding (``power`` fails on the first integrated RTL)
    * - N6
      - With two write-back jobs in the hand-off to the data engine, the cancel flag of the job just granted was applied to the job ahead of it. A merge then left as WriteDataCancel, and the cancel as CopyBackWrData.
@@ -198,3 +198,13 @@ These faults were found while the specification's budgets were derived and the u
      - High
      - The link holds a write-back grant until the tracker has decided every data-line snoop that arrived before it (Tagged partial writes).
      - Pipeline model (``GRANT_WAITS_FOR_SNOOP``), ``+test=snoops`` (passes)
+   * - N8
+     - A read's lookup goes when its data arrives. A WriteBackFull or WriteUniqueFull of the same line that reached the home just after the ReadOnce sent its data before the read's data came back, and its tags committed first. The read returned the old data with the new tags.
+     - High
+     - The link holds a write request while a ReadOnce of a matching line, sent earlier, still waits for its lookup (Reads). The message model checks a read's data and tags together (``WRITE_WAITS_FOR_READ_LOOKUP``, ``HOME_ORDERS_LINE_REQUESTS``).
+     - ``+test=random`` with seeds 3 to 20 (pass), message model with the joint read check (passes)
+   * - N9
+     - A SnpTagUnique or WriteBackTag took the bridge's dirty tag line after the home had served a read of its block from the older copy, but before the read's lookup. The lookup missed and the read returned the older tags of CompData.
+     - High
+     - A read whose lookup result is still due keeps the word that leaves for its block and uses it on a miss, and waits for the answer of a tag-line snoop taken in that time (Reads). Message model (``READ_KEEPS_LEAVING_WORD``).
+     - ``+test=cache``, ``+test=random +seed=2`` and ``+test=random`` with seeds 3 to 20 (pass)

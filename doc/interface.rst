@@ -295,6 +295,8 @@ The home must meet the following rules.
 - The home sends no snoop for a line while a ReadUnique, ReadTagShared or ReadTagUnique of the bridge for that line is waiting for its data.
 - After the home sends CompDBIDResp for a WriteBackFull, it sends no snoop for that line until it has received the write-back's data.
 - Tags change at the home only through WriteBackTag. The tag field of CompData carries the tags as the home holds them.
+- The home serves the requests of one data line in the order in which they arrive on TXREQ. A ReadOnce that arrives after a write request of its line returns data that contains that write.
+- The home fills the tag field of CompData only from a tag line that no snoop or write-back of it is changing, that is, not from a SnpTagUnique until its response has arrived, and not from a WriteBackTag until its data has arrived.
 
 Snoops
 ~~~~~~
@@ -324,6 +326,8 @@ The bridge answers every snoop, gives up the line, and never makes a snoop wait 
      - SnpResp from the always-on responder
 
 A tag line that pending writes still have to update stays reserved in its way after a snoop takes it. A write that then commits its tags fetches the line again with ReadTagUnique first.
+
+While the bridge holds a dirty tag line, CompData of a read in its block carries the home's older tags, and the read takes its tags from the bridge's word. When that word leaves in SnpRespData or in WriteBackTag data before the read's tag lookup, the home may still have served the read from its older copy. The read then takes its tags from the word that left. A read is ordered before a write of the same line that the bridge sends after it, so the bridge holds such a write request until the read's lookup has been made.
 
 Display pass-through
 --------------------
