@@ -248,15 +248,16 @@ module iocb_rbuf
   logic                  low_fetch [POSITIONS];
   logic [LINE_TAG_W-1:0] line_tags [POSITIONS];
 
-  // tag-line snoops of open reads
+  // tag words kept by open reads
   logic [POSITIONS-1:0]  line_open;
   logic [POSITIONS-1:0]  line_resolved;
-  logic [POSITIONS-1:0]  line_marked;
-  logic [SNOOP_W-1:0]    line_mark_slot [POSITIONS];
-  logic [POSITIONS-1:0]  line_snooped;
-  logic [POSITIONS-1:0]  snoop_hits;
-  logic [POSITIONS-1:0]  snoop_patch;
+  logic [SNOOPS-1:0]     line_waits [POSITIONS];
+  logic [POSITIONS-1:0]  line_kept;
+  logic [POSITIONS-1:0]  keep_word;
   logic [POSITIONS-1:0]  result_at;
+  logic                  leave_valid;
+  logic [SNOOPS-1:0]     new_waits;
+  logic                  new_keeps;
   logic [SNOOPS-1:0]     snoop_held;
   logic [ADDR_W-9:0]     snoop_tline [SNOOPS];
   logic [SNOOP_W-1:0]    snoop_wr_ptr;
@@ -264,10 +265,6 @@ module iocb_rbuf
   logic                  snoop_take;
   logic                  snoop_answer;
   logic                  snoop_dirty;
-  logic [SNOOPS-1:0]     snoop_same;
-  logic                  new_marked;
-  logic [SNOOP_W-1:0]    new_mark_slot;
-  logic                  new_patched;
   logic [POSITIONS-1:0]  lookup_wait_q;
 
   // partition transfers seen at the link, a cycle late
@@ -280,16 +277,14 @@ module iocb_rbuf
   logic [OPCODE_W-1:0]   tdat_opcode_q;
   logic [2:0]            tdat_index_q;
   logic [63:0]           tdat_word_q;
+  logic [ADDR_W-9:0]     leave_tline_q;
 
   // tag-line write-backs whose data has not left
   logic [7:0]            wbt_open;
   logic [7:0]            wbt_stale;
   logic [ADDR_W-9:0]     wbt_tline [8];
-  logic [2:0]            wbt_index;
-  logic                  wbt_request;
   logic                  wbt_data;
   logic                  wbt_apply;
-  logic [POSITIONS-1:0]  wbt_patch;
 
   // per-slot state of the fetch half
   logic [1:0]            high_arrived [POSITIONS];
@@ -614,7 +609,8 @@ module iocb_rbuf
   assign lookup_check = lookup_out.check;
   assign tag_busy = (lookups_open != '0) | (|snoop_held);
 
-  // flag each tagged read from its position until its lookup is taken
+  // Flag each tagged read from its position until its lookup result is back. The partition
+  // can park a lookup that it has taken, so the flag does not end when the lookup is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_wait_q <= '0;
@@ -622,7 +618,7 @@ module iocb_rbuf
       for (int p = 0; p < POSITIONS; p++) begin
         if (lookup_open && tail == POSITION_W'(p)) begin
           lookup_wait_q[p] <= 1'b1;
-        end else if (lookup_out_valid && lookup_ready && lookup_out.slot == {1'b0, POSITION_W'(p)}) begin
+        end else if (result_at[p]) begin
           lookup_wait_q[p] <= 1'b0;
         end
       end
@@ -647,12 +643,14 @@ module iocb_rbuf
     end
   end
 
+  // name the block of each tag word, the snoop at the head for snoop data
   always_ff @(posedge clk) begin
     wbt_request_index_q <= treq_txnid[2:0];
     wbt_request_tline_q <= treq_tline;
     tdat_opcode_q <= tdat_opcode;
     tdat_index_q <= tdat_txnid[2:0];
     tdat_word_q <= tdat_data;
+    leave_tline_q <= (tdat_opcode == DAT_SNP_RESP_DATA) ? snoop_tline[snoop_rd_ptr] : wbt_tline[tdat_txnid[2:0]];
   end
 
   // Queue the tag-line snoops that the partition has taken until it answers them, which it
@@ -693,49 +691,10 @@ module iocb_rbuf
     end
   end
 
-  // The home can serve a read before a snoop takes the bridge's dirty tag line, and the
-  // read's lookup then misses and would return the home's older tags. A tagged read whose
-  // result was still due when the snoop was taken therefore waits for the answer and, when
-  // the answer carries the tag word, takes its tags from that word.
-  for (genvar e = 0; e < SNOOPS; e++) begin : g_snoop_same
-    assign snoop_same[e] = snoop_held[e] & (snoop_tline[e] == snoop_tline[snoop_rd_ptr]);
-  end
-
-  for (genvar p = 0; p < POSITIONS; p++) begin : g_snoop_line
-    assign result_at[p] = result_valid & (result_slot == {1'b0, POSITION_W'(p)});
-    assign snoop_hits[p] = snoop_take & line_open[p] & ~line_resolved[p] & ~result_at[p]
-                           & (line_addr[p][LINE_W-1:2] == tsnp_tline);
-    assign snoop_patch[p] = snoop_dirty & line_open[p] & line_marked[p] & snoop_same[line_mark_slot[p]];
-  end
-
-  // mark a new read behind the youngest held snoop of its block, or patch it from the one answered now
-  always_comb begin
-    new_marked = 1'b0;
-    new_mark_slot = '0;
-    for (int i = 0; i < SNOOPS; i++) begin
-      if (snoop_held[SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i))]
-          && !(snoop_answer && i == 0)
-          && snoop_tline[SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i))] == rd_req_line[LINE_W-1:2]) begin
-        new_marked = 1'b1;
-        new_mark_slot = SNOOP_W'(snoop_rd_ptr + SNOOP_W'(i));
-      end
-    end
-    if (snoop_take && tsnp_tline == rd_req_line[LINE_W-1:2]) begin
-      new_marked = 1'b1;
-      new_mark_slot = snoop_wr_ptr;
-    end
-  end
-
-  assign new_patched = (snoop_dirty & (snoop_tline[snoop_rd_ptr] == rd_req_line[LINE_W-1:2]))
-                       | (wbt_apply & (wbt_tline[wbt_index] == rd_req_line[LINE_W-1:2]));
-
-  // Give the word of a tag-line write-back to the open reads of its block whose results are
-  // still due, since the partition stops finding that word soon after its data leaves. A word
-  // that a snoop took first is stale and is not given.
-  assign wbt_request = wbt_request_q;
-  assign wbt_index = tdat_index_q;
+  // Keep the word of a tag-line write-back until its data leaves. A word that a snoop took
+  // first is stale and is not given to reads.
   assign wbt_data = tdat_seen_q & (tdat_opcode_q == DAT_COPY_BACK);
-  assign wbt_apply = wbt_data & wbt_open[wbt_index] & ~wbt_stale[wbt_index];
+  assign wbt_apply = wbt_data & wbt_open[tdat_index_q] & ~wbt_stale[tdat_index_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -743,14 +702,14 @@ module iocb_rbuf
       wbt_stale <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        if (wbt_request && wbt_request_index_q == 3'(e)) begin
+        if (wbt_request_q && wbt_request_index_q == 3'(e)) begin
           wbt_open[e] <= 1'b1;
           wbt_stale[e] <= 1'b0;
         end else begin
-          if (wbt_data && tdat_taken_q && wbt_index == 3'(e)) begin
+          if (wbt_data && tdat_taken_q && tdat_index_q == 3'(e)) begin
             wbt_open[e] <= 1'b0;
           end
-          if (snoop_dirty && wbt_open[e] && wbt_tline[e] == snoop_tline[snoop_rd_ptr]) begin
+          if (snoop_dirty && wbt_open[e] && wbt_tline[e] == leave_tline_q) begin
             wbt_stale[e] <= 1'b1;
           end
         end
@@ -760,30 +719,45 @@ module iocb_rbuf
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (wbt_request && wbt_request_index_q == 3'(e)) begin
+      if (wbt_request_q && wbt_request_index_q == 3'(e)) begin
         wbt_tline[e] <= wbt_request_tline_q;
       end
     end
   end
 
-  for (genvar p = 0; p < POSITIONS; p++) begin : g_wbt_line
-    assign wbt_patch[p] = wbt_apply & line_open[p] & ~line_resolved[p] & ~snoop_patch[p]
-                          & (line_addr[p][LINE_W-1:2] == wbt_tline[wbt_index]);
+  // The home can serve a read before the bridge's dirty tag word for its block leaves in
+  // snoop data or write-back data, and the read's lookup then misses and would return the
+  // home's older tags. A tagged read whose result is still due therefore keeps a word that
+  // leaves for its block. It also waits for the answer of every snoop that the partition
+  // takes in that time, because the partition drops the line before the word leaves.
+  assign leave_valid = snoop_dirty | wbt_apply;
+
+  for (genvar p = 0; p < POSITIONS; p++) begin : g_keep
+    assign result_at[p] = result_valid & (result_slot == {1'b0, POSITION_W'(p)});
+    assign keep_word[p] = leave_valid & line_open[p] & (line_addr[p][LINE_W-1:2] == leave_tline_q)
+                          & (snoop_dirty ? line_waits[p][snoop_rd_ptr] : ~line_resolved[p]);
   end
+
+  // a new read waits for the snoops held, and keeps a word that leaves in its first cycle
+  assign new_waits = (snoop_held & ~(snoop_answer ? (SNOOPS'(1) << snoop_rd_ptr) : '0))
+                     | (snoop_take ? (SNOOPS'(1) << snoop_wr_ptr) : '0);
+  assign new_keeps = leave_valid & (leave_tline_q == rd_req_line[LINE_W-1:2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_open <= '0;
       line_resolved <= '0;
-      line_marked <= '0;
-      line_snooped <= '0;
+      line_kept <= '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        line_waits[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < POSITIONS; p++) begin
         if (read_go && tail == POSITION_W'(p)) begin
           line_open[p] <= rd_req_tagged & ~rd_req_error;
           line_resolved[p] <= 1'b0;
-          line_marked[p] <= rd_req_tagged & ~rd_req_error & new_marked;
-          line_snooped[p] <= rd_req_tagged & ~rd_req_error & new_patched;
+          line_waits[p] <= (rd_req_tagged & ~rd_req_error) ? new_waits : '0;
+          line_kept[p] <= rd_req_tagged & ~rd_req_error & new_keeps;
         end else begin
           if (head_pop && head == POSITION_W'(p)) begin
             line_open[p] <= 1'b0;
@@ -791,25 +765,17 @@ module iocb_rbuf
           if (result_at[p]) begin
             line_resolved[p] <= 1'b1;
           end
-          if (snoop_hits[p]) begin
-            line_marked[p] <= 1'b1;
-          end else if (snoop_answer && line_mark_slot[p] == snoop_rd_ptr) begin
-            line_marked[p] <= 1'b0;
+          for (int e = 0; e < SNOOPS; e++) begin
+            if (snoop_take && snoop_wr_ptr == SNOOP_W'(e)) begin
+              line_waits[p][e] <= line_open[p] & ~line_resolved[p] & ~result_at[p];
+            end else if (snoop_answer && snoop_rd_ptr == SNOOP_W'(e)) begin
+              line_waits[p][e] <= 1'b0;
+            end
           end
-          if (snoop_patch[p] || wbt_patch[p]) begin
-            line_snooped[p] <= 1'b1;
+          if (keep_word[p]) begin
+            line_kept[p] <= 1'b1;
           end
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      if (read_go && tail == POSITION_W'(p)) begin
-        line_mark_slot[p] <= new_mark_slot;
-      end else if (snoop_hits[p]) begin
-        line_mark_slot[p] <= snoop_wr_ptr;
       end
     end
   end
@@ -885,12 +851,12 @@ module iocb_rbuf
     for (int p = 0; p < POSITIONS; p++) begin
       if ((low_take[p] && !read_go) || (fetch_again_go && !fetch_again_slot[SLOT_W-1] && again_position == POSITION_W'(p))) begin
         line_tags[p][ENTRY_W-1:0] <= fetch_entry;
-      end else if (read_go && tail == POSITION_W'(p) && new_patched) begin
+      end else if (read_go && tail == POSITION_W'(p) && new_keeps) begin
         line_tags[p] <= tdat_word_q[16*rd_req_line[1:0] +: 16];
-      end else if (snoop_patch[p] || wbt_patch[p]) begin
+      end else if (keep_word[p]) begin
         line_tags[p] <= tdat_word_q[16*line_addr[p][1:0] +: 16];
       end else begin
-        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p] && !line_snooped[p]) begin
+        if (rxd_valid && rxd_low && rxd_position == POSITION_W'(p) && !low_fetch[p] && !line_kept[p]) begin
           if (rxd_beat) begin
             line_tags[p][2*BEAT_TAG_W-1:BEAT_TAG_W] <= rxd_tag;
           end else begin
@@ -926,7 +892,7 @@ module iocb_rbuf
 
   // start the head line once its data and tags are in
   assign head_ready = head_line.error
-                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | ((result_count != '0) & ~line_marked[head])));
+                      | ((low_arrived[head] == 2'b11) & (~head_line.tagging | ((result_count != '0) & ~|line_waits[head])));
   assign head_pop = head_valid & ~line_skip[head] & head_ready & (~cur_valid | cur_finish);
 
   always_ff @(posedge clk) begin
