@@ -201,10 +201,10 @@ These faults were found while the specification's budgets were derived and the u
    * - N8
      - A read's lookup goes when its data arrives. A WriteBackFull or WriteUniqueFull of the same line that reached the home just after the ReadOnce sent its data before the read's data came back, and its tags committed first. The read returned the old data with the new tags.
      - High
-     - The link holds a write request while a ReadOnce of a matching line, sent earlier, still waits for its lookup (Reads). The message model checks a read's data and tags together (``WRITE_WAITS_FOR_READ_LOOKUP``, ``HOME_ORDERS_LINE_REQUESTS``).
+     - The link holds a write request while a ReadOnce of a matching line, sent earlier, still waits for its lookup result (Reads). The message model checks a read's data and tags together (``WRITE_WAITS_FOR_READ_LOOKUP``, ``HOME_ORDERS_LINE_REQUESTS``).
      - ``+test=random`` with seeds 3 to 20 (pass), message model with the joint read check (passes)
    * - N9
      - A SnpTagUnique or WriteBackTag took the bridge's dirty tag line after the home had served a read of its block from the older copy, but before the read's lookup. The lookup missed and the read returned the older tags of CompData.
      - High
-     - A read whose lookup result is still due keeps the word that leaves for its block and uses it on a miss, and waits for the answer of a tag-line snoop taken in that time (Reads). Message model (``READ_KEEPS_LEAVING_WORD``).
+     - A read whose lookup result is still due keeps the word that leaves for its block and uses it on a miss, and waits for the answer of every tag-line snoop taken in that time (Reads). Message model (``READ_KEEPS_LEAVING_WORD``).
      - ``+test=cache``, ``+test=random +seed=2`` and ``+test=random`` with seeds 3 to 20 (pass)

@@ -327,7 +327,7 @@ The bridge answers every snoop, gives up the line, and never makes a snoop wait 
 
 A tag line that pending writes still have to update stays reserved in its way after a snoop takes it. A write that then commits its tags fetches the line again with ReadTagUnique first.
 
-While the bridge holds a dirty tag line, CompData of a read in its block carries the home's older tags, and the read takes its tags from the bridge's word. When that word leaves in SnpRespData or in WriteBackTag data before the read's tag lookup, the home may still have served the read from its older copy. The read then takes its tags from the word that left. A read is ordered before a write of the same line that the bridge sends after it, so the bridge holds such a write request until the read's lookup has been made.
+While the bridge holds a dirty tag line, CompData of a read in its block carries the home's older tags, and the read takes its tags from the bridge's word. When that word leaves in SnpRespData or in WriteBackTag data before the read's tag lookup, the home may still have served the read from its older copy. The read then takes its tags from the word that left. A read is ordered before a write of the same line that the bridge sends after it, so the bridge holds such a write request until the read's tag lookup has returned.
 
 Display pass-through
 --------------------

@@ -375,7 +375,7 @@ Reads
 
 A read takes a read-buffer slot, whose number is the downstream transaction ID, and sends ReadOnce. It needs no tracker entry because it takes no ownership. With tagging on, the line's lookup goes to the tag partition once its first beat has arrived, in return order, so that it sees the tags of every write that the home ordered ahead of the read. On a tag hit the check and RUSER use the cached tag word, and on a miss they use the tags of the returned beats, so a read never waits for a tag fill. Results come back in lookup order and wait in a queue of 8 for their line, and a lookup goes only while the queue has room for its result. The line leaves on AXI R in address order once both beats and the lookup result have arrived.
 
-Two rules keep a read's data and tags from the same version of the line. First, the link holds a write request (WriteUniqueFull, WriteUniquePtl or WriteBackFull) while a ReadOnce sent earlier from a read position whose line matches it in address bits 17 to 6 still waits for its lookup. The home orders that read first and returns the old data, and the write's tags would otherwise commit before the lookup. A partial match only delays the write. Second, a tagged read whose lookup result is still due keeps the tag word that leaves the bridge for its block, either in SnpRespData or in the data of a WriteBackTag. The home may have served the read before that word reached it, so the returned tags can be older, and the lookup misses once the word has left. A miss then uses the kept word instead of the returned tags. A read whose result is still due when the partition takes a tag-line snoop of its block also waits for the snoop's answer before it leaves, because the partition drops the line before it sends the word. A write-back word that a snoop has already taken is not kept.
+Two rules keep a read's data and tags from the same version of the line. First, the link holds a write request (WriteUniqueFull, WriteUniquePtl or WriteBackFull) while a ReadOnce sent earlier from a read position whose line matches it in address bits 17 to 6 still waits for its lookup result. The home orders that read first and returns the old data, and the write's tags would otherwise commit before the lookup. The hold lasts until the result is back, not until the lookup is taken, because the partition can park a lookup it has taken. A partial match only delays the write. Second, a tagged read whose lookup result is still due keeps the tag word that leaves the bridge for its block, either in SnpRespData or in the data of a WriteBackTag. The home may have served the read before that word reached it, so the returned tags can be older, and the lookup misses once the word has left. A miss then uses the kept word instead of the returned tags. A read whose result is still due when the partition takes a tag-line snoop also waits for the snoop's answer before it leaves, because the partition drops the line before it sends the word. The wait covers snoops of every block, which saves an address compare for each read position. A write-back word that a snoop has already taken is not kept.
 
 Full-line writes
 ----------------
@@ -687,7 +687,7 @@ Open points and weaknesses
 These points were found while the budgets above were derived. They are not yet fixed in the design.
 
 - **A write's B response can precede its tag commit.** When a snoop takes a pinned tag line, the commit fetches the line again with ReadTagUnique, but the write completes as soon as its data is sent. A read or a checked access issued after the B response can then miss in the tag cache and take the home's old tags, against the ordering in the IOCB interface. One fix is to make lookups that match a fill with a pending commit wait for that commit, in the tag partition. The tracker cannot hold the B response instead, because the commit of a merged line rides on its second merge beat and no output of the partition reports when it is done.
-- **A snoop word can hold tags of a later write.** A read takes the word of a tag-line snoop that the partition took while the read's lookup result was still due. The write hold ends when the lookup is taken, so a write of the same line issued after the read could commit into that word before the snoop takes it only if the snoop waited in the partition for longer than the write's round trip. The design does not bound that wait.
+- **A snoop word can hold tags of a later write.** A read takes the word of a tag-line snoop that the partition took while the read's lookup result was still due. The write hold ends when the lookup result is back, so a write of the same line issued after the read could commit into that word before the snoop takes it only if the snoop waited in the partition for longer than the write's round trip. The design does not bound that wait.
 - **A kept word can be older than a tag change made at the home by another agent.** A read that keeps a leaving word ignores tags that the home changed after it received that word and before it served the read.
 - **Data and tags of a snooped pinned line become visible at different times at the home.** The merged data reaches the home before the refetched tag line is updated, so another agent can see the new data with the old tags for about one round trip.
 
