@@ -90,7 +90,7 @@ module iocb_chi_link
   output logic                  tsnp_resp_ready,
   input  logic [TXNID_W-1:0]    tsnp_resp_txnid,
 
-  // tagged reads whose lookup has not gone
+  // tagged reads whose lookup result is due
   input  logic [31:0]           lookup_wait,
 
   // activity
@@ -414,7 +414,7 @@ module iocb_chi_link
     end
   end
 
-  // Hold a write request while a ReadOnce of its line waits for its tag lookup. The home
+  // Hold a write request while a ReadOnce of its line waits for its lookup result. The home
   // orders that read first and returns the old data, but the write's tags would commit
   // before the lookup. Only line bits 11:0 are compared, so an alias just delays the write.
   always_ff @(posedge clk) begin
