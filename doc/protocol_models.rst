@@ -11,7 +11,7 @@ Two Murphi models check the protocol at the smallest size at which requests coll
      - Verdict
    * - ``messages.m``
      - Two data lines in one tag line, one tag way with one fill entry, one CPU with two data writes and one tag write, spurious snoops allowed
-     - 265,664
+     - 164,240
      - 3 s
      - pass
    * - ``pipeline.m``, safety
@@ -88,6 +88,18 @@ Every rule below is a switch in its model. With the switch cleared, the model fa
    * - ``HOME_ORDERS_TAG_FIELD``
      - The home fills the tag field of CompData only from a tag line that no snoop or write-back of it is changing.
      - A read returns tags older than the last write-back.
+   * - ``LOOKUP_AT_ARRIVAL``
+     - A read's tag lookup goes when its data arrives, as the read buffer sends it.
+     - With the lookup at the send, a read returns new data with old tags.
+   * - ``READ_KEEPS_LEAVING_WORD``
+     - A read whose lookup is still due keeps a tag word of its block that leaves the bridge in SnpRespData or WriteBackTag data, and uses it when its lookup misses.
+     - A read returns the home's older tags.
+   * - ``WRITE_WAITS_FOR_READ_LOOKUP``
+     - A WriteBackFull waits for the lookup result of a read of its line that was sent before it.
+     - A read returns old data with new tags.
+   * - ``HOME_ORDERS_LINE_REQUESTS``
+     - The home serves the requests of one line in their order of arrival.
+     - A read returns old data with the tags of a write that was ahead of it.
    * - ``PREVIOUS_CYCLE_COMPARE``
      - A new line is also compared with the line allocated in the previous cycle.
      - Two writes to one line on consecutive cycles both start.
@@ -126,7 +138,7 @@ The models found three points in the IOCB interface and the unit contract that n
 
 - The home rule in section Downstream link forbids a snoop only while a ReadUnique waits for its data. A snoop can therefore arrive in the cycle after the last data beat, before the read buffer reports fetch_done. The tracker compares such a snoop again for up to four retries of two cycles, so the read buffer must report fetch_done within eight cycles of the last data beat at the pins. The model needs one retry for a fetch_done delay of five cycles.
 - A read that misses in the tag cache takes its tags from CompData, whose tag field is the home's copy. The home must therefore not fill that field while a snoop or a write-back of the tag line is in progress, and the tag partition must treat a tag line in its write-back buffer as a hit. Neither rule is written in the IOCB interface yet.
-- With ``JOINT_READ_CHECK`` set, the message model checks a read's data and tags together and fails. A read whose lookup missed before a partial write of the same line took the tag line returns the new data with the old tags. Section Ordering where requests meet of the IOCB interface asks for the line as it was before or after the write, per line, so either the read must take its lookup after its data or the interface must allow data and tags to be ordered apart. The committed run checks data and tags separately.
+- With ``JOINT_READ_CHECK`` set, the message model checks a read's data and tags together and fails. A read whose lookup missed before a partial write of the same line took the tag line returns the new data with the old tags. Section Ordering where requests meet of the IOCB interface asks for the line as it was before or after the write, per line, so the read takes its lookup after its data (``LOOKUP_AT_ARRIVAL``). The committed run sets ``JOINT_READ_CHECK`` and passes. Clearing any of the four read switches above, ``HOME_ORDERS_TAG_FIELD``, ``READ_HITS_WRITE_BACK`` or ``READ_USES_CACHED_TAGS`` gives "read returned a line that never existed".
 
 The pipeline model also fixed the snoop rule for the write-back queue. A queue entry that was snooped before it sent WriteBackFull does not send it, and fetches the line again at once.
 
