@@ -13,12 +13,13 @@ set scan_delay 455
 # Hold scan off
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Close the AND clamps at 0
-# The clamp-enable net is held at its closed value on every clamp gate, so no path from the
-# unpowered tag partition is timed, while the always-on paths around it are.
-set_case_analysis 0 [get_pins u_iso.*.u_clamp_and/B]
-# Close the OR clamps alike, at 1
-set_case_analysis 1 [get_pins u_iso.*.u_clamp_or/B]
+# Cut every path from the unpowered partition at its clamps
+# The clamp gates' data arcs are disabled rather than their enables held closed. Held
+# constants would stop the clock gates whose enables follow a clamped output, and the scan
+# inputs behind those registers would be left unconstrained, although the registers only
+# hold their value. The always-on paths through the clamps' enables stay timed.
+set_disable_timing -from A -to Y [get_cells u_iso.*.u_clamp_and]
+set_disable_timing -from A -to Y [get_cells u_iso.*.u_clamp_or]
 
 # Clocks and interfaces
 source constraints/iocb_common.sdc

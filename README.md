@@ -2,26 +2,30 @@
 
 The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for each I/O cluster. It takes AXI4 traffic from the I/O fabric with 4-bit allocation tags on every 16-byte granule, checks device tags against the allocation tags held in memory, merges byte-masked partial writes into the fetched line and its tags, and issues credited CHI-style traffic to the coherent interconnect. The tag engine (`iocb_tag`) is a hardened partition on its own supply, VDD_TAG, which the SoC removes when software runs without tagging; the bridge then carries untagged traffic. A 288-bit display bus passes through in exactly two cycles, and a register ring node on `ring_clk` runs the tag power sequence and a march BIST of all 11 SRAM macros. The target is ASAP7 at 1.1 GHz (clk 0.909 ns at SS, 0.63 V, 100 C).
 
-![Top level after detailed placement](runs/iocb_place_detail.png)
+![Top level after its clock tree](runs/iocb_cts.png)
 
-The picture is the top level after detailed placement in the CI run at commit c2dd665, drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit).
+The picture is the top level after its clock tree, in the layout pass at commit c30b25e, drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit, among them about 17,000 hold buffers).
 
 ## State
 
-The design is not signed off. Both levels synthesize at full size and place, and the testbench runs on the integrated RTL, but several bench runs fail, the design is far over its planned size, and placed timing misses the clock. No clock tree, routing or GDS exists yet. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates, both levels are placed within the clock with ideal clocks, and the partition has a clock tree and a detailed route with router markers left. The top stops at global routing, whose overflow is too high, and neither level has a clean route or a whole sign-off that passes. RTL freeze is not declared. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read lines per kcycle, round trip 32 | at least 500 | 494.2 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
-| Write lines per kcycle, round trip 32 | at least 500 | 267.1 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
-| Tagged partial writes per kcycle | 500 | 398.4 | bench `+test=workload` at commit 56da223, `runs/trial_bench.rst` |
-| Bench runs passing | 11 of 11 | 7 of 11 | CI run at commit 56da223, `runs/trial_bench.rst` |
-| Synthesized cells, top level | plan 34,000 (placed) | 91,907 | CI run at commit c2dd665, `runs/runs.rst` |
-| Synthesized cells, partition | plan 14,000 (placed) | 30,522 | CI run at commit c2dd665, `runs/runs.rst` |
-| Setup WNS after placement, `iocb_tag` func | about -45 ps | -307.9 ps | flow trial `make place` on the tracker's shortened paths (commit not recorded), `runs/flow_trials.rst` |
-| Setup WNS after detailed placement, `iocb` tag_on | about -45 ps | -429.4 ps (tag_off -429.4, shift +535.9) | CI run at commit c2dd665, `runs/runs.rst` |
+| Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7, `runs/rtl_trials.rst` |
+| Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
+| Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
+| Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit {{FN_COMMIT}} |
+| Line and branch coverage | at least 90% each | {{COV_TOP}} (top), {{COV_TAG}} (partition) | `signoff run --only coverage` at commit {{FN_COMMIT}} |
+| Mutants caught | 26 of 30, 14 of 20 in control | {{MUTANTS}} | `signoff run --only mutants` at commit {{FN_COMMIT}} |
+| Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
+| Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
+| Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
+| Setup and hold WNS after global routing, `iocb_tag` func | 0 ps | -47.2 ps and +0.3 ps | layout pass at c30b25e |
+| Global routing overflow | 0 | `iocb_tag` 17 edges, `iocb` 393 edges (stopped) | layout pass at c30b25e |
+| Router markers after detailed routing, `iocb_tag` | 0 | {{MARKERS}} after 4 iterations | layout pass at c30b25e |
+| Whole sign-off, `iocb_tag` | SIGNOFF PASS | {{TAG_VERDICT}} | `make signoff`'s first step at commit c30b25e's layout, `runs/runs.rst` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
-| SLVT share, IR drop, skew, utilisation | see `signoff/*.limits.toml` | not measured | |
 
 ## Layout of the repository
 
@@ -45,20 +49,17 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI runs: the lock, design and bench checks of both levels, the flow through detailed placement of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check's test on bad inputs |
-| `make synth`, `make place` | Synthesis and placement of both levels |
-| `make ci-flow` | What CI runs of the flow |
-| `model/run_models.sh` | Both Murphi models (outside CI) |
-| `signoff run signoff/iocb.toml --only bench` | The bench on the RTL |
+| `bash .ci/run` | The test command that CI runs: the lock, design, bench and coverage checks of both levels, the flow through detailed placement and scan stitching of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check with its test on bad inputs |
+| `make synth`, `make place`, `make route` | Synthesis, placement, and the clock tree, routing, fill and GDS of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each (partition first), then `scripts/netlist_checks.sh final`; outside CI |
+| `make ci-flow`, `make test-flow` | What CI runs of the flow, and the floorplan check's test on broken inputs |
+| `make outline-area` | Rewrites `flow/outline_area.tcl`, the frozen synthesis areas that size the outline |
+| `scripts/bench.sh [DIR] [TEST...]` | Builds the testbench as the sign-off builds it and runs some or all of its tests |
+| `scripts/netlist_checks.sh STAGE` | The scan shift simulation of every chain, the four-state reset and exit tests, and BIST, on the netlists of a stage; `tests/scan_shift_catches.sh` and `tests/netlist_sim_catches.sh` show each failing on broken netlists |
+| `make model` | Both Murphi models (outside CI) |
 
-CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its grid and taps. Mutants join CI once every bench run passes, and coverage at RTL freeze.
+CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its grid and taps. Mutants are not in CI yet: {{MUTANT_REASON}}
 
 ## Open items
 
-- Bench runs `power`, `resets`, `cache` and `random +seed=1` fail: a write-back queue entry cancels a write-back that no snoop took, an owned partial-write line is answered with SnpResp, and one checked read in the set-conflict stream sees old tags.
-- The full-line write rate is 267.1 lines per kcycle and the tagged partial-write rate 398.4, against 500.
-- The partition's level runs the workload alone; its other cases are covered where it stands in the top's bench.
-- Open design faults N1 (tag beats can wait behind a full-rate write stream on TXDAT) and N2 (a B response can come before the tag commit of a line whose tag line was snooped away), in `doc/design_review.rst`.
-- Both levels are two to three times their planned cell count: the tracker, the read buffer and the tag control hold most of it.
-- Placed timing misses the clock at both levels in the functional modes (top -429.4 ps, partition -307.9 ps).
-- No clock tree, routing, GDS, scan stitching, power or IR analysis yet.
+{{OPEN_ITEMS}}
