@@ -2,9 +2,15 @@
 source flow/common.tcl
 load_checkpoint route_detail
 
-# Fill every row gap, decaps first
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row gap, decaps first, in each threshold flavour
+# The filler must match its neighbours' threshold implant (DPL-0050 with RVT alone).
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 report_design_area
