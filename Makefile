@@ -186,13 +186,14 @@ check-floorplan:
 	$(call run,check floorplan iocb,$(TOP)/logs/check_floorplan.log,env LEVEL=iocb STAGE=place_detail $(OPENROAD) scripts/check_floorplan.tcl)
 
 # What CI runs: the top through placement on an early abstract of the partition, written
-# from its grid and taps; legalization is kept, since the keep-outs are judged on it
+# from its stitched global placement so that its scan outputs have arcs; legalization is
+# kept, since the keep-outs are judged on it
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(THREADS) synth && \
-	$(MAKE) --no-print-directory ABSTRACT_SOURCE=tap abstract && \
-	$(MAKE) --no-print-directory ABSTRACT_SOURCE=tap $(TOP)/reports/timing_place_detail.txt && \
-	env LEVEL=iocb_tag STAGE=tap $(OPENROAD) scripts/check_floorplan.tcl > $(TAG)/logs/check_floorplan_ci.log 2>&1 && \
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=stitch abstract && \
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=stitch $(TOP)/reports/timing_place_detail.txt && \
+	env LEVEL=iocb_tag STAGE=stitch $(OPENROAD) scripts/check_floorplan.tcl > $(TAG)/logs/check_floorplan_ci.log 2>&1 && \
 	env LEVEL=iocb STAGE=place_detail $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan_ci.log 2>&1 || \
 	{ echo "ci-flow failed"; tail -5 $(TAG)/logs/check_floorplan_ci.log $(TOP)/logs/check_floorplan_ci.log 2>/dev/null; exit 1; }; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"

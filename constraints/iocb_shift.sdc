@@ -11,6 +11,12 @@ set scan_delay 3000
 # Shift through every chain
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# Hold the partition's tied opcode bit at its value
+# The partition's two DAT opcodes (3 and 4) leave tdat_opcode[3] tied low, and its timing
+# view has no arc for a tied output. With the clamps held open in test mode, the read
+# buffer's register behind that bit would otherwise have no constrained path.
+set_case_analysis 0 [get_pins {u_tag/tdat_opcode[3]}]
+
 # Clocks and interfaces
 source constraints/iocb_common.sdc
 
