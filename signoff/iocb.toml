@@ -111,3 +111,10 @@ reason = "held on one side from before the request or acknowledge rises until it
 scheme = "static"
 from = ["u_tag.treq_txnid[4]", "u_tag.treq_txnid[5]", "u_tag.treq_txnid[6]", "u_tag.treq_txnid[7]", "u_tag.tdat_opcode[3]"]
 reason = "the partition ties these bits: every tag transaction ID lies in 0xA0 to 0xAF, and no data opcode that it sends reaches 8, so its abstract gives them no clock arc"
+
+# Yosys reads this module's variable-offset part-select writes as $shiftx, which the mutant
+# build then simulates as zero, so every tag commit to lines 1 to 3 of a tag line loses its
+# tags there while the RTL passes. The module is simulated as written, with no mutant inside.
+[[mutants.keep]]
+module = "iocb_tag_pin"
+reason = "Yosys's reading of its variable-offset part-select writes simulates as zero in the mutant build, so the unmutated bench fails"

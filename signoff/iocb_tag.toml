@@ -73,3 +73,10 @@ reason = "scan is inserted after synthesis, by the scan swap and stitch stages o
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition declares test_mode so that its ports match the top's test pins; the clamps that test_mode holds open stand at the top"
+
+# Yosys reads this module's variable-offset part-select writes as $shiftx, which the mutant
+# build then simulates as zero, so every tag commit to lines 1 to 3 of a tag line loses its
+# tags there while the RTL passes. The module is simulated as written, with no mutant inside.
+[[mutants.keep]]
+module = "iocb_tag_pin"
+reason = "Yosys's reading of its variable-offset part-select writes simulates as zero in the mutant build, so the unmutated bench fails"
