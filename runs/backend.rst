@@ -1,11 +1,13 @@
 Back end of both levels
 =======================
 
-These runs took the partition and the top from detailed placement through timing repair,
-the clock tree, global and detailed routing, fill and GDS. Timing is at SS with 5% OCV,
-10% on the fakeram views, 27 ps of setup and 8 ps of hold uncertainty, from the flow's own
-sessions, so every figure is an estimate until sign-off extracts it. The top's figures
-rest on the partition's abstract.
+These runs brought the flow past detailed placement: timing repair, the clock tree,
+global routing and the first passes of detailed routing. The development runs used the
+RTL of commit 680feee in the back end's own build. The last entries read the logs and
+databases of the pass on main with the final partition RTL. Neither reached fill or GDS.
+Timing is at SS with 5% OCV, 10% on the fakeram views, 27 ps of setup and 8 ps of hold
+uncertainty, from the flow's own sessions, so every figure is an estimate until sign-off
+extracts it. The top's figures rest on the partition's abstract.
 
 Repair at placement
 -------------------
@@ -47,7 +49,8 @@ from the chosen sink to the macro pin, the partition's macros ended within 4.4 p
     cts: u_way3.u_ram/clk  arrival  292.6 ps,  35.6 ps ahead of the registers' mean (40.0 asked)
 
 At the top the same rounds left the six macros 9 to 34 ps ahead of a mean of 498 ps, since
-the rounds look no further than 120 um for an early enough net.
+the rounds look no further than 120 um for an early enough net. After legalization and hold
+repair the mean read 521.7 ps and the macros 33 to 60 ps ahead of it.
 
 The partition's clock reaches the top through ``u_tag_clock_gate``. Its abstract carries
 the partition's tree as min and max clock-tree paths on ``clk`` (184 and 256 ps from the
@@ -56,6 +59,8 @@ to ICGx5 to drive the partition's 20 fF root buffer, so that ``u_tag/clk`` leads
 registers by their midpoint::
 
     cts: u_tag/clk         arrival  285.1 ps, 213.3 ps ahead of the registers' mean (219.9 asked)
+
+After legalization and hold repair the same pin read 236.7 ps ahead.
 
 Clock gates
 -----------
@@ -87,6 +92,16 @@ where about 1,300 pins stand on every second M4 track (congestion report, x from
 The 56 overflowed edges are left to the detailed router. The incremental route after
 repair then looped the same way, so it also runs with ``-allow_congestion``.
 
+The top, on M2 to M7 with the same reserve, routed in about 9 minutes with 225 overflowed
+edges, 129 of them on M6 and 76 on M4. They gather around (120, 100) um, in the pocket
+between the read-buffer column and the write buffer's second macro, where the buffer
+reads cross the columns. Over 1.8 million units of demand that is 0.01%. The flow stops
+above 100 overflowed edges and leaves fewer to the detailed router::
+
+    M4              717169        349444           48.73%             3 /  0 / 76
+    M6              693374        225482           32.52%             3 /  0 / 129
+    Total          4607895       1781308           38.66%             8 /  3 / 225
+
 Detached buffer at the top
 --------------------------
 
@@ -95,18 +110,282 @@ The top's first tree failed legalization::
     [INFO DPL-0035]  clkbuf_leaf_56_clk
     [ERROR DPL-0036] Detailed placement failed.
 
-The tree builder had dropped a leaf buffer over a block, out of the legalizer's reach. The
-flow now moves any cell that lies over a macro or the partition just past the block's
-nearest edge before legalizing the tree.
+The tree builder had put that leaf buffer at (128.0, 169.3) um, past the die's top edge at
+168.5 um. Moving the 32 cells that lay over macros did not help, and a second legalization
+with a reach of 100 um placed it. The flow now brings any cell outside the core back to its
+edge, and moves any cell over a macro or the partition past the block's nearest edge,
+before legalizing the tree, and retries with the longer reach if that still fails.
 
 Restart by content
 ------------------
 
 Each stage depends on a stamp of every source file's hash under ``build/stamps``, which is
-rewritten only when the hash changes. A fresh checkout over an old ``build/`` reran
-nothing (``make`` with every file touched and OPENROAD set to ``false`` ran no stage),
-built. The top's floorplan follows the partition's LEF the same way, so the partition's
-routing leaves the top's placement standing. That LEF first changed with every Vt swap in
-the partition (its SLVT implant appeared after repair), so the abstract now drops the
-threshold implant layers, which the top does not route on. The top was placed once more
-with that LEF.
+rewritten only when the hash changes. With every source file touched, as a fresh checkout
+lays them, ``make OPENROAD=false`` on both placed databases ran no stage. The top's
+floorplan follows the partition's LEF the same way, so the partition's routing leaves the
+top's placement standing. That LEF first changed with every Vt swap in the partition (its
+SLVT implant appeared after repair), so the abstract now drops the threshold implant
+layers, which the top does not route on. The top was placed once more with that LEF.
+During development some stamps were rewritten by hand, with their old dates, after edits
+that did not change what a finished stage had done, so that its database was kept. The
+development partition's tree therefore comes from the clock-tree scripts of commit
+61e53a2, and its global route from those of 4a32d56.
+
+Hold buffers
+------------
+
+Hold repair after the tree, with a margin of 10 ps at FF, inserted these buffers:
+
+============================== ============ =========== ===========
+Run                            Endpoints    Buffers     Hold after
+============================== ============ =========== ===========
+development ``iocb_tag``       930          2,507       +10.0 ps
+main ``iocb_tag`` (stitched)   2,671        4,444       +10.0 ps
+main ``iocb``                  9,710        17,250      -68.0 ps
+============================== ============ =========== ===========
+
+The development run had no scan chains yet (each flop's scan input took its own output),
+so the 1,700 more endpoints on main come with the stitch. A read of main's partition
+database (each hold buffer chain followed to its last load) gave 2,482 of its 4,533 hold
+buffers ending on an SDFH's SI, 593 on an SDFH's D and 960 on a buffer. Of the 4,383 scan
+links, 1,821 carry hold buffers. The 1,541 links between two flops on the same clock leaf
+net needed buffers only three times, while 1,818 of the 2,842 links that cross leaf nets
+needed them, at the same length (2.0 um against 1.9 um). A link across two leaves sees
+their skew and 5% OCV on the clock path that they do not share, so the stitch order, and
+not the 10 ps margin, sets most of the count. A chain ordered by leaf net would cross
+leaves about once per leaf. The stitch is not changed here.
+
+Hold repair could use the kit's delay cells, which the cell list bars with every other
+``xp`` size. At FF the Liberty gives HB4xp67 about 34 ps at its first load point against
+13 ps for BUFx2. That change is not in the flow yet and has not been run.
+
+At the top, main's tree left ``u_tag/clk`` short of its lead after four rounds::
+
+    cts: round 1, 7 pins hung, worst 182.3 ps off its target
+    cts: round 4, 7 pins hung, worst 64.1 ps off its target
+    cts: u_tag/clk     arrival  305.9 ps, 158.2 ps ahead of the registers' mean (222.4 asked)
+
+The partition's registers then see the clock about 64 ps after the top's, which costs
+hold on every partition input. Up to eight rounds, with a pin still more than 10 ps off
+searching twice as far each round, is the next change; it is not in the flow yet.
+
+Main's top at global routing
+----------------------------
+
+Main's top, with the partition's views from its tree stage, stopped at global routing with
+393 overflowed edges, above the limit::
+
+    M4              743800        343022           46.12%             3 /  0 / 149
+    M6              712665        229845           32.25%             3 /  0 / 205
+    Total          4761136       1778228           37.35%             8 /  4 / 393
+
+Of the 283 congested gcells in ``build/iocb/reports/congestion.rpt``, 162 lie in the 20 um
+square at (120, 100) um. That is the west end of the 22 um gap between the write buffer's
+two data macros (x from 128.0 to 161.3 um, y from 99.3 to 121.7 um), which the read-buffer
+column closes on its west side, so the logic that the placer put there can leave only
+eastward below M5 or over the macros on M5 to M7. The next 28 lie at (180, 80) um, at the
+partition's pin edge. A soft placement blockage over every gap under 30 um between macros
+of one column, which at the top are that gap and the one between the mask and the second
+data macro, is the next change; it is not in the flow yet.
+
+Detailed routing of the partition
+---------------------------------
+
+The development run's detailed routing, on two cores, needed 45 minutes for its first
+pass and ended it with 23,658 markers, spread over every layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   1900    147   1697     65    930     45    302
+    eolKeepOut           0   4278      0   2000      0   1799      0    330
+    Metal Spacing       16    476      0   2930      0    450      0    202
+
+Its second pass ran at about 10% every 4 to 8 minutes, and the run was stopped there.
+
+Main's partition, with 17 overflowed edges at global routing, left 14,964 markers after
+the first pass (16 minutes on six threads) and 4,981 after the second (22 minutes), from
+``build/iocb_tag/reports/route_drc.rpt-1.rpt``::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    168      0     80      0
+    EOL                  0    171      0    145      0     77      0     13
+    Metal Spacing       14     97      0   1116      0    130      0     25
+    Short                0    258     20    373      8    261      7     18
+    eolKeepOut           0    810      0    450      0    461      0     63
+
+Binned by the centre of each marker against the floorplan (pins at x = 0, macro columns
+from 38.1 to 54.9 um and from 72.9 um to the east edge):
+
+================================== ========
+Region                             Markers
+================================== ========
+Pin edge, x below 5 um             2,161
+Strip west of the columns          1,446
+Lookup channel                     843
+Within 3 um of a macro pin edge    345
+Gaps between macros                174
+Over a macro (M5)                  12
+================================== ========
+
+Along x in 5 um steps the strip holds 118 to 286 markers a step and the channel 298 to
+332, while the first step holds 2,161, mostly between y = 80 and 120 um. A read of the
+placed database (cells by the x of their origin, 5 um columns over the full height) gives
+the reason:
+
+=============== ========== =========== ===========
+Column          Cell fill  Fullest bin Cell pins
+=============== ========== =========== ===========
+0 to 5 um       75%        100%        24,331
+5 to 35 um      45 to 48%  58 to 69%   14,311 to 15,664
+55 to 70 um     30 to 42%  44 to 55%   10,569 to 14,200
+=============== ========== =========== ===========
+
+The first 5 um hold 1,787 hold buffers, 1,305 port buffers, 736 scan flops and 600 taps,
+beside the 1,300 pins that stand on every second M4 track. The markers there are the
+router's pin access and end-of-line rules on M2 to M4 in a band that is both full of
+cells and crossed by every port's wire, so the cause is the cell density at the pin edge,
+of which hold buffers are the largest share. Routing on M2 to M5 only is not the limit
+elsewhere: away from the edge the strip reaches at most 69% in a 5 um bin and leaves
+about 200 markers a step after two passes.
+
+Two changes follow, neither in the flow yet: the delay cells for hold repair (above), and a soft
+placement blockage of 5 um along the partition's pin edge, which keeps the placer's logic
+out of that band and still lets port buffers and repair cells be legalized into it.
+
+Results
+-------
+
+Setup and hold are the worst slack of the main mode from the flow's own sessions, at SS
+for setup and SS or FF for hold, with ideal clocks before the tree, propagated after it,
+placement estimates up to the tree and global-route estimates at global routing. The
+development run used the RTL of commit 680feee without scan chains; main's run used the
+final partition RTL with stitched chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Area, utilisation
+   * - development
+     - ``iocb_tag``
+     - place_detail
+     - -257.6
+     - -39,432
+     - n/a
+     - not routed
+     - 57%
+   * - development
+     - ``iocb_tag``
+     - place_repair
+     - +2.6
+     - 0
+     - n/a
+     - not routed
+     - 57%
+   * - development
+     - ``iocb_tag``
+     - cts
+     - -58.4
+     - -491
+     - +10.0
+     - not routed
+     - 8,472 um2, 60%
+   * - development
+     - ``iocb_tag``
+     - route_global
+     - -110.3
+     - -14,712
+     - -20.0
+     - 56
+     - 8,487 um2, 60%
+   * - development
+     - ``iocb``
+     - place_repair
+     - -20.6
+     - -80
+     - n/a
+     - not routed
+     - 74%
+   * - development
+     - ``iocb``
+     - cts
+     - -242.1
+     - -105,025
+     - +10.0
+     - not routed
+     - 33,336 um2, 77%
+   * - development
+     - ``iocb``
+     - route_global, before repair
+     - -375.6
+     - not read
+     - -189.7
+     - 225
+     - stopped
+   * - main
+     - ``iocb_tag``
+     - place_repair
+     - +13.0
+     - 0
+     - n/a
+     - not routed
+     - 7,954 um2, 55%
+   * - main
+     - ``iocb_tag``
+     - cts
+     - -0.1
+     - -0.1
+     - +10.0
+     - not routed
+     - 8,451 um2, 58%
+   * - main
+     - ``iocb_tag``
+     - route_global
+     - -47.2
+     - -622
+     - +0.3
+     - 17
+     - 8,466 um2, 58%
+   * - main
+     - ``iocb``
+     - place_repair
+     - -21.9
+     - -52
+     - n/a
+     - not routed
+     - 32,486 um2, 73%
+   * - main
+     - ``iocb``
+     - cts
+     - -435.5
+     - -31,756
+     - -68.0
+     - not routed
+     - 34,567 um2, 77%
+
+Wall time of each stage in the development run, from ``build/LEVEL/reports/wall_times.txt``
+(the last run of each):
+
+================== ============ ========
+Stage              ``iocb_tag`` ``iocb``
+================== ============ ========
+Global placement   117 s        731 s
+Placement repair   22 s         81 s
+Clock tree         267 s        479 s
+Global routing     1,118 s      stopped
+Detailed routing   stopped      not run
+================== ============ ========
+
+Not run or not reached in the development run: detailed routing to the end, fill, GDS,
+the final netlist, the partition's views from its routed database (the top was built
+against the views from its tree stage), the layout pictures of the final stage, and
+sign-off of timing and layout. The picture ``iocb_tag_route_global.png`` shows the
+partition at global routing in the development run, and ``iocb_cts.png`` the top after
+its tree in main's pass at commit c30b25e.
+``signoff run signoff/iocb_tag.toml --early build/iocb_tag/route_global/iocb_tag.odb``
+passed placement (taps), exceptions, constrained and sdc.
