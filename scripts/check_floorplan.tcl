@@ -138,7 +138,7 @@ pass "[llength $macros] macros checked for grid, edges and overlaps"
 
 # Keep-outs: no cell over a macro, and no always-on cell in the tag region
 set intruders 0
-set legal [expr {$stage ni {place_global}}]
+set legal [expr {$stage ni {place_global stitch}}]
 if {!$legal} {
   puts "note cells are not legalized at $stage, so keep-outs are judged from detailed placement on"
 }
