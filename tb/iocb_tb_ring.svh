@@ -227,6 +227,14 @@
     end
   endtask
 
+  // change test_mode mid-cycle, clear of both clock edges
+  task automatic set_test_mode(bit value);
+    @(posedge clk);
+    #(clk_period_ns * 0.5);
+    away_from_edges();
+    test_mode = value;
+  endtask
+
   // tag power sequence
   bit tag_domain_open = 1'b0;
 

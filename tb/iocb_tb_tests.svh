@@ -244,6 +244,23 @@
     reg_expect(8'h09, '1, 32'h0, "unused address after a write");
     reg_expect(8'h80, '1, 32'h0, "unused address");
 
+    // Test mode holds the clamps open, so DIR_INIT_DONE reads 1 while CLAMPS_CLOSED is still 1.
+    say("power: TAG_ENABLE set while the clamps are closed");
+    set_test_mode(1'b1);
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_RESET);
+    wait_cycles(16);
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON);
+    reg_poll(REG_TAG_STATUS, STATUS_DIR_INIT_DONE, STATUS_DIR_INIT_DONE, 40, "directory initialisation in test mode");
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_ENABLE);
+    wait_cycles(8);
+    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON, "TAG_ENABLE with the clamps closed");
+    reg_write(REG_TAG_CTRL, CTRL_RESET);
+    wait_cycles(4);
+    set_test_mode(1'b0);
+    reg_expect(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED | STATUS_DIR_INIT_DONE | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_CLAMPS_CLOSED | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS back out of test mode");
+
     say("power: untagged traffic with snoops while the tag domain is off");
     start_random_traffic();
     home_snoop_permille = 20;
@@ -1001,6 +1018,13 @@
     tag_power_on();
     say("bist: all eleven memories with the tag domain on");
     bist_run(11'h7ff, 11'h000);
+
+    say("bist: a stuck bit in the tag ways, then cleared on the next START");
+    fakeram_256x64_fault::stuck_high = 64'h1 << randint(0, 63);
+    bist_run(11'h01f, 11'h00f);
+    fakeram_256x64_fault::stuck_high = '0;
+    bist_run(11'h01f, 11'h000);
+
     say("bist: reset, restore and traffic");
     apply_reset(1'b1, 1'b0);
     tag_power_on();

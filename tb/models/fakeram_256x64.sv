@@ -1,4 +1,10 @@
 // Simulation model, fakeram_256x64
+
+// Bits set here read as 1 from every instance, so that a BIST case can see a faulty macro.
+package fakeram_256x64_fault;
+  logic [63:0] stuck_high = '0;
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -16,7 +22,7 @@ module fakeram_256x64 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | fakeram_256x64_fault::stuck_high;
     end else begin
       rd_out <= 'x;
     end
