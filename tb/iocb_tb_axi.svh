@@ -33,6 +33,7 @@
   localparam int STROBE_PARTIAL = 1;
   localparam int STROBE_NONE = 2;
   localparam int STROBE_RANDOM = 3;
+  localparam int STROBE_MIXED = 4;
 
   iocb_ref model;
   initial model = new();
@@ -652,11 +653,16 @@
       if (stream_writes && aw_pending.size() < 2 && b_expected.size() < 24 && w_pending.size() < 24) begin
         bit [39:0] address;
         bit [3:0] tag;
+        int style;
         address = stream_write_base + 40'(256 * stream_write_next);
         stream_write_next = (stream_write_next + 1) % stream_write_blocks;
         stream_write_issued++;
         tag = current_tag(address);
-        void'(write_burst(address, 7, stream_check && !gen_plain, !gen_plain && chance(stream_update_pct), tag, stream_write_style,
+        style = stream_write_style;
+        if (style == STROBE_MIXED) begin
+          style = chance(50) ? STROBE_FULL : STROBE_PARTIAL;
+        end
+        void'(write_burst(address, 7, stream_check && !gen_plain, !gen_plain && chance(stream_update_pct), tag, style,
                           stream_new_tags ? 4'(randint(0, 15)) : tag));
       end
     end

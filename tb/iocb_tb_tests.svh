@@ -786,6 +786,31 @@
     wait_streams(32, 0, 4000);
     stream_reads = 1'b0;
     wait_axi_idle(4000);
+
+    // Whole-line commits wait behind merge commits here, so the bridge's commit queue fills.
+    say("tag order: full-rate stream of whole full or whole partial bursts, each changing its tags");
+    stream_write_base = 40'h00_6a00_0000;
+    stream_write_next = 0;
+    stream_write_issued = 0;
+    stream_write_style = STROBE_MIXED;
+    stream_update_pct = 100;
+    stream_new_tags = 1'b1;
+    stream_writes = 1'b1;
+    wait_streams(0, 128, 6000);
+    stream_writes = 1'b0;
+    wait_axi_idle(8000);
+    stream_new_tags = 1'b0;
+    stream_update_pct = 0;
+    stream_write_style = STROBE_FULL;
+
+    say("tag order: read the mixed stream's blocks back");
+    stream_read_base = stream_write_base;
+    stream_read_next = 0;
+    stream_read_issued = 0;
+    stream_reads = 1'b1;
+    wait_streams(32, 0, 4000);
+    stream_reads = 1'b0;
+    wait_axi_idle(4000);
     finish_test();
   endtask
 
@@ -957,6 +982,7 @@
 
   // tag mismatches, error bursts and the line counters
   task automatic test_errors();
+    int deep_polls;
     watchdog_cycles = 60000;
     bring_up(1'b1);
 
@@ -1000,6 +1026,32 @@
     gen_on = 1'b0;
     wait_axi_idle(10000);
     wlast_random = 1'b0;
+
+    // Hold B until every queue position is taken, then let it trickle so that new bursts wrap
+    // around behind B responses still waiting, error ones among them.
+    say("errors: error bursts queued up to 32 deep behind held B responses");
+    gen_read_pct = 0;
+    gen_write_pct = 60;
+    gen_max_writes = 40;
+    gen_len_max = 1;
+    b_stall_pct = 100;
+    gen_on = 1'b1;
+    deep_polls = 0;
+    while (b_expected.size() < 32 && deep_polls < 3000) begin
+      @(posedge clk);
+      deep_polls++;
+    end
+    if (b_expected.size() < 32) begin
+      fail($sformatf("only %0d B responses queued behind a held BREADY", b_expected.size()));
+    end
+    b_stall_pct = 92;
+    wait_cycles(4000);
+    gen_on = 1'b0;
+    b_stall_pct = 0;
+    wait_axi_idle(10000);
+    gen_read_pct = 30;
+    gen_max_writes = 6;
+    gen_len_max = 15;
 
     say("errors: checks ignored with tagging off");
     tag_power_off();
