@@ -389,3 +389,26 @@ partition at global routing in the development run, and ``iocb_cts.png`` the top
 its tree in main's pass at commit c30b25e.
 ``signoff run signoff/iocb_tag.toml --early build/iocb_tag/route_global/iocb_tag.odb``
 passed placement (taps), exceptions, constrained and sdc.
+
+Main's partition to GDS
+-----------------------
+
+Main's pass at commit c30b25e took the partition through five bounded passes of detailed
+routing (``flow/route_detail.tcl``, 4,302 s on four threads), fill and GDS. The markers fell
+at every pass and were still falling when the bound stopped the router::
+
+    [INFO DRT-0199]   Number of violations = 14964.
+    [INFO DRT-0199]   Number of violations = 4981.
+    [INFO DRT-0199]   Number of violations = 4621.
+    [INFO DRT-0199]   Number of violations = 1275.
+    [INFO DRT-0199]   Number of violations = 1047.
+
+The whole sign-off of the partition on that layout (``runs/signoff_iocb_tag.txt``) passed 18
+checks and failed 10: routing, drc and lvs on the markers left, slack (setup -71.9 ps at SS
+in func, hold -4.0 ps at FF), clocks (slew up to 127.7 ps at TT against 60), electrical
+(slew), structure (tied and unread port bits), gatesim (an RTL assertion of the read buffer
+fires from random starts), mutants of the partition's own draw (20 of 30) and record. It
+gave 39.8 mW in the peak window, 0.26% of IR drop, 31,222 placed cells and a clock latency
+of 280 ps with 94 ps of skew. The flow's own final report read the shift mode's hold as
+-273.3 ps on scan_en, which it leaves free; the sign-off, which holds it by case analysis,
+read -4.0 ps. More passes of the router are the first change for the next run.

@@ -56,6 +56,96 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - not routed
      - 35,370 um2 of cells, 73%
      - 91,907
+   * - Trial at commit 680feee, clock gates (``rtl_trials.rst``)
+     - ``iocb_tag``
+     - detailed placement
+     - -257.6 (func)
+     - -39,432
+     - 17.6
+     - not routed
+     - not routed
+     - 57%
+     - 25,995
+   * - Trial at commit 680feee, clock gates (``rtl_trials.rst``)
+     - ``iocb``
+     - detailed placement
+     - -517.6 (tag_on)
+     - -219,977
+     - 19.1
+     - not routed
+     - not routed
+     - 74%
+     - 72,784
+   * - Layout pass at commit c30b25e (``backend.rst``)
+     - ``iocb_tag``
+     - placement repair, ideal clocks
+     - +13.0 (func)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     -
+     - 24,773
+   * - Layout pass at commit c30b25e
+     - ``iocb_tag``
+     - clock tree and hold repair (4,444 hold buffers)
+     - -0.1 (func)
+     -
+     - +10.0
+     - not routed
+     - not routed
+     -
+     - 24,773
+   * - Layout pass at commit c30b25e
+     - ``iocb_tag``
+     - global routing and repair
+     - -47.2 (func)
+     -
+     - +0.3
+     - 17
+     - not routed
+     - 8,466 um2 with macros, 58%
+     - 24,773
+   * - Layout pass at commit c30b25e
+     - ``iocb_tag``
+     - detailed routing, five passes, fill and GDS
+     - -71.9 (func)
+     -
+     - -4.0
+     - 17
+     - 1,047 router markers
+     -
+     - 24,773
+   * - Layout pass at commit c30b25e
+     - ``iocb``
+     - placement repair, ideal clocks
+     - -21.9 (tag_on)
+     - -22,227
+     - not timed
+     - not routed
+     - not routed
+     -
+     - 73,530
+   * - Layout pass at commit c30b25e
+     - ``iocb``
+     - clock tree and hold repair (17,250 hold buffers)
+     - -435.5 (tag_on)
+     -
+     - -68.0
+     - not routed
+     - not routed
+     - 34,567 um2 with macros, 77%
+     - 73,530
+   * - Layout pass at commit c30b25e
+     - ``iocb``
+     - global routing (stopped)
+     -
+     -
+     -
+     - 393
+     - not routed
+     -
+     - 73,530
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 

@@ -15,16 +15,16 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7, `runs/rtl_trials.rst` |
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
-| Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit {{FN_COMMIT}} |
-| Line and branch coverage | at least 90% each | {{COV_TOP}} (top), {{COV_TAG}} (partition) | `signoff run --only coverage` at commit {{FN_COMMIT}} |
-| Mutants caught | 26 of 30, 14 of 20 in control | {{MUTANTS}} | `signoff run --only mutants` at commit {{FN_COMMIT}} |
+| Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit 70213d7 |
+| Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top), lines 99.5%, branches 99.4% (partition) | `signoff run --only coverage` at commit 70213d7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | CI run at commit 18021b8 (top's bench, both levels) |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
 | Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
 | Setup and hold WNS after global routing, `iocb_tag` func | 0 ps | -47.2 ps and +0.3 ps | layout pass at c30b25e |
 | Global routing overflow | 0 | `iocb_tag` 17 edges, `iocb` 393 edges (stopped) | layout pass at c30b25e |
-| Router markers after detailed routing, `iocb_tag` | 0 | {{MARKERS}} after 4 iterations | layout pass at c30b25e |
-| Whole sign-off, `iocb_tag` | SIGNOFF PASS | {{TAG_VERDICT}} | `make signoff`'s first step at commit c30b25e's layout, `runs/runs.rst` |
+| Router markers after detailed routing, `iocb_tag` | 0 | 1,047 after 5 passes (14,964, 4,981, 4,621, 1,275, 1,047) | layout pass at c30b25e |
+| Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (bench, coverage, equiv, rtl, crossings, power 39.8 mW, IR 0.26%, constrained, sdc and more), 10 fail | `signoff run signoff/iocb_tag.toml` on the layout of commit c30b25e, `runs/signoff_iocb_tag.txt` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 
 ## Layout of the repository
@@ -49,7 +49,7 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI runs: the lock, design, bench and coverage checks of both levels, the flow through detailed placement and scan stitching of `iocb` on an early abstract of `iocb_tag`, early sign-off of both levels, and the floorplan check with its test on bad inputs |
+| `bash .ci/run` | The test command that CI runs: the lock, design, bench and coverage checks of both levels, the flow through detailed placement and scan stitching of `iocb` on an early abstract of `iocb_tag`, mutants, early sign-off of both levels, and the floorplan check with its test on bad inputs |
 | `make synth`, `make place`, `make route` | Synthesis, placement, and the clock tree, routing, fill and GDS of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each (partition first), then `scripts/netlist_checks.sh final`; outside CI |
 | `make ci-flow`, `make test-flow` | What CI runs of the flow, and the floorplan check's test on broken inputs |
@@ -58,8 +58,19 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 | `scripts/netlist_checks.sh STAGE` | The scan shift simulation of every chain, the four-state reset and exit tests, and BIST, on the netlists of a stage; `tests/scan_shift_catches.sh` and `tests/netlist_sim_catches.sh` show each failing on broken netlists |
 | `make model` | Both Murphi models (outside CI) |
 
-CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its grid and taps. Mutants are not in CI yet: {{MUTANT_REASON}}
+CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its stitched global placement, which is not legalized. CI also draws the mutants with the top's bench, which holds both levels.
 
 ## Open items
 
-{{OPEN_ITEMS}}
+- Routing. The partition's detailed route is bounded at four iterations and leaves 1,047 router markers after five passes, still falling. After the second pass 43% of them lay within 5 um of its west pin edge, where cells fill 75% of the rows (hold buffers, port buffers and scan flops). The top stops at global routing with 393 overflowed edges, most of them in the gap between the write buffer's two data macros and on M4 and M6. Neither level has a clean route, so the top has no GDS and no whole sign-off.
+- Hold buffers. The trees took 4,444 hold buffers in the partition and 17,250 at the top, most of them on scan links between flops on different clock leaf nets. A stitch ordered by leaf net, and the kit's delay cells for hold repair, are the next steps (`runs/backend.rst`).
+- Timing after the clock tree. The top's setup is -435.5 ps after its tree (setup is repaired only at placement there), and its partition clock pin arrives 64 ps short of its lead. The partition's setup is -47.2 ps after global routing.
+- The layout pass is on the RTL of commit c30b25e. The read-buffer and link fixes of commit 70213d7 came after it and grew the top to 85,036 synthesized cells, so the top must be placed again.
+- Mutants. The top's draw over both levels passes in CI (29 of 30, control 17 of 20), but the partition's own draw catches 20 of 30. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
+- The partition's whole sign-off fails gatesim (an RTL assertion of the read buffer fires from random starts before reset settles), structure (tied and unread port bits), routing, drc and lvs (the router's markers), slack (setup -71.9 ps, hold -4.0 ps), clocks (slew 127.7 ps against 60) and electrical (slew). `runs/signoff.csv` is not recorded.
+- Cell counts. Both levels stay well over their plan (top 85,036 synthesized against 34,000 placed, partition 24,773 against 14,000). About one inverter follows each flop, since the kit's scan flops give only QN.
+- Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
+- Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`.
+- Not run. Flat timing of both levels in `sta`, the top's power and IR analysis, the netlist checks on final netlists (they pass on the stitched netlists), and the partition's views written from its routed database (they come from its clock-tree stage). RTL freeze is not declared.
+- The exit test starts from a state loaded through the scan chains, not from power-up unknowns, from which the synthesized netlist goes unknown on `axi_bvalid` (gate-level pessimism on an unqualified tracker register).
+- The two register-file wrappers differ only in size and are not merged.
