@@ -23,14 +23,14 @@ pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
-set overflow 0
-if {[regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> total]} {
-  set overflow $total
-}
-puts "route: global overflow $overflow"
 
 # Leave a few overflowed edges to the detailed router, and stop on more
-# The router can use the pins' own M4 tracks, which the global grid counts as blocked.
+# The router can use the pins' own M4 tracks, which the global grid counts as blocked. A
+# route log without its congestion total stops the flow too.
+if {![regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  error "global routing printed no congestion total"
+}
+puts "route: global overflow $overflow"
 if {$overflow > 100} {
   save_checkpoint route_global_congested
   error "global routing left $overflow overflow, see $reports/congestion.rpt"
@@ -54,20 +54,12 @@ hold_clamps
 
 # Legalize the repair and route the nets that it changed
 # The incremental route also leaves its few overflowed edges to the detailed router
+# It prints no congestion total and writes no report, so its overflow is not judged here;
+# the detailed route's markers and the sign-off's routing check judge the result.
 global_route -start_incremental
 detailed_placement
-utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 10 \
   -allow_congestion
-set route_log [utl::teeStringEnd]
-if {[regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> total]} {
-  set overflow $total
-}
-puts "route: global overflow after repair $overflow"
-if {$overflow > 100} {
-  save_checkpoint route_global_congested
-  error "global routing after repair left $overflow overflow, see $reports/congestion_repair.rpt"
-}
 global_connect
 check_placement -verbose
 

@@ -102,7 +102,7 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - -47.2 (func)
      -
      - +0.3
-     - 17
+     - 17 (before repair)
      - not routed
      - 8,466 um2 with macros, 58%
      - 24,773
@@ -112,7 +112,7 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - -71.9 (func)
      -
      - -4.0
-     - 17
+     - 17 (before repair)
      - 1,047 router markers
      -
      - 24,773

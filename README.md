@@ -22,7 +22,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
 | Setup and hold WNS after global routing, `iocb_tag` func | 0 ps | -47.2 ps and +0.3 ps | layout pass at c30b25e |
-| Global routing overflow | 0 | `iocb_tag` 17 edges, `iocb` 393 edges (stopped) | layout pass at c30b25e |
+| Global routing overflow | 0 | `iocb_tag` 17 edges before repair (the incremental route after repair prints no total), `iocb` 393 edges (stopped) | layout pass at c30b25e |
 | Router markers after detailed routing, `iocb_tag` | 0 | 1,047 after 5 passes (14,964, 4,981, 4,621, 1,275, 1,047) | layout pass at c30b25e |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (bench, coverage, equiv, rtl, crossings, power 39.8 mW, IR 0.26%, constrained, sdc and more), 10 fail | `signoff run signoff/iocb_tag.toml` on the layout of commit c30b25e, `runs/signoff_iocb_tag.txt` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
