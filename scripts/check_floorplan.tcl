@@ -546,12 +546,7 @@ if {$stage in {floorplan pdn tap scan place_global}} {
       puts "ok   scan chain $bit: [expr {$kind eq "block" ? "through the partition" : "$flops flops on $kind"}]"
     }
   }
-  set scan_flops 0
-  foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_flops
-    }
-  }
+  set scan_flops [tcl::mathop::+ 0 {*}[dict values $domains]]
   if {$chained != $scan_flops} {
     fail "$chained of $scan_flops scan flops lie on the chains"
   } elseif {!$chain_failures} {
