@@ -18,6 +18,8 @@
     int made[$];
     int low[$];
     int failed_lines;
+    block_t update_blocks[$];
+    int update_losses[$];
     longint accepted;
     bit done;
   endclass
@@ -202,6 +204,9 @@
             any_fail = 1'b1;
             b.failed_lines++;
             count_check_fails++;
+          end else if (with_tags && update) begin
+            b.update_blocks.push_back(block_of(line));
+            b.update_losses.push_back(tag_losses_of(block_of(line)));
           end
         end
       end
@@ -269,6 +274,16 @@
     end
     foreach (b.lines[index]) begin
       model.commit(b.lines[index], b.made[index]);
+    end
+
+    // A tag update holds its tag line unique from its check to its commit, which comes before B, so the
+    // line is still held unique at B unless a snoop or a write-back has given it up since the AW.
+    foreach (b.update_blocks[index]) begin
+      if (tag_losses_of(b.update_blocks[index]) == b.update_losses[index] &&
+          hold_of(b.update_blocks[index]) != HOLD_UNIQUE) begin
+        fail($sformatf("assertion: B of the tag update at %010h while the bridge does not hold tag line %010h unique (state %0d)",
+                       b.address, {b.update_blocks[index], 8'd0}, hold_of(b.update_blocks[index])));
+      end
     end
     b.done = 1'b1;
     if (measure_on) begin

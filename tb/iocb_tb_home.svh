@@ -96,6 +96,9 @@
   bit home_fetch_tag_snoop_armed = 1'b0;
   block_t home_fetch_tag_snoop_block;
 
+  // hold tag-fill data back, so that fills return on consecutive cycles once released
+  bit home_fill_hold = 1'b0;
+
   // statistics
   longint home_requests[16];
   longint home_cancels = 0;
@@ -108,6 +111,10 @@
   longint home_snoop_max = 0;
   longint home_tag_snoop_max = 0;
   bit home_measure = 1'b0;
+
+  // tag fills of each block, and each time the bridge gave a tag line up by a snoop or a write-back
+  int home_fills[block_t];
+  int home_tag_losses[block_t];
 
   // Use if here: the simulator returns zero from a conditional operator over wide function results.
   function automatic bit [511:0] home_line(line_t line);
@@ -144,6 +151,25 @@
     return home_tag_wb.exists(block) ? home_tag_wb[block] : 0;
   endfunction
 
+  function automatic int fills_of(block_t block);
+    return home_fills.exists(block) ? home_fills[block] : 0;
+  endfunction
+
+  function automatic int tag_losses_of(block_t block);
+    return home_tag_losses.exists(block) ? home_tag_losses[block] : 0;
+  endfunction
+
+  function automatic int tag_fills_outstanding();
+    int count;
+    count = 0;
+    foreach (home_reads[txnid]) begin
+      if (home_reads[txnid].opcode == REQ_READ_TAG_SHARED || home_reads[txnid].opcode == REQ_READ_TAG_UNIQUE) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // drop every transaction and credit, as a reset of the link does; memory stays
   function automatic void home_link_reset();
     home_reads.delete();
@@ -174,6 +200,7 @@
     home_fetch_snoop_armed = 1'b0;
     home_fetch_tag_snoop_armed = 1'b0;
     home_txreq_credit_hold = 1'b0;
+    home_fill_hold = 1'b0;
   endfunction
 
   function automatic bit home_idle();
@@ -297,6 +324,7 @@
         end
         home_hold[r.block] = HOLD_FILLING;
         home_crossed[r.block] = 1'b0;
+        home_fills[r.block] = fills_of(r.block) + 1;
         home_reads[flit.txnid] = r;
         home_dat_queue.push_back(r);
       end
@@ -317,6 +345,7 @@
                          flit.address, hold_of(r.block)));
         end
         home_tag_wb[r.block] = tag_wb_of(r.block) + 1;
+        home_tag_losses[r.block] = tag_losses_of(r.block) + 1;
         home_writes[flit.txnid] = r;
         home_rsp_queue.push_back(r);
         home_block_writes[r.block].push_back(r.order);
@@ -584,6 +613,7 @@
         home_crossed[s.block] = 1'b1;
       end
       home_hold[s.block] = HOLD_NONE;
+      home_tag_losses[s.block] = tag_losses_of(s.block) + 1;
     end
     home_snoops[s.txnid] = s;
     home_snoops_sent++;
@@ -621,6 +651,9 @@
       bit tag_line;
       r = home_dat_queue[index];
       tag_line = r.opcode == REQ_READ_TAG_SHARED || r.opcode == REQ_READ_TAG_UNIQUE;
+      if (tag_line && home_fill_hold) begin
+        continue;
+      end
       if (r.ready <= cycle + 1 && !home_blocked(r) && home_rxdat_credits >= (tag_line ? 1 : 2)) begin
         home_dat_queue.delete(index);
         return r;

@@ -579,10 +579,152 @@
     finish_test();
   endtask
 
+  // compare the home's tags of a line, and count its tag line's fills
+  function automatic void expect_home_tags(bit [39:0] address, string what);
+    line_state_t state;
+    bit [15:0] held;
+    state = model.latest(line_of(address));
+    held = line_tags(home_word(block_of(line_of(address))), line_of(address));
+    if (held != state.tags) begin
+      fail($sformatf("%s: the home holds tags %04h for line %010h, the model %04h", what, held, address, state.tags));
+    end
+  endfunction
+
+  function automatic void expect_fills(bit [39:0] address, int earlier, int count, string what);
+    int fills;
+    fills = fills_of(block_of(line_of(address))) - earlier;
+    if (fills != count) begin
+      fail($sformatf("%s: tag line %010h filled %0d times, expected %0d", what, {block_of(line_of(address)), 8'd0}, fills, count));
+    end
+  endfunction
+
+  // residency, pinned ways and a full fill table in a fresh cache
+  task automatic cache_residency();
+    bit [39:0] base;
+    bit [39:0] address;
+    int fills[8];
+    int pinned_fills;
+    int held;
+    axi_burst b;
+
+    // Set 0x40 is fresh after the directory clear, so each miss takes an empty way that no other fill
+    // has reserved, and the four lines fill the set.
+    say("cache: four tag lines of a fresh set missing together, each filled once and then kept");
+    base = 40'h00_5300_4000;
+    home_round_trip = 60;
+    for (int way = 0; way < 4; way++) begin
+      address = base + (40'(way) << 16);
+      fills[way] = fills_of(block_of(line_of(address)));
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    end
+    wait_axi_idle(4000);
+    for (int way = 0; way < 4; way++) begin
+      address = base + (40'(way) << 16) + 40'd64;
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    end
+    wait_axi_idle(4000);
+    for (int way = 0; way < 4; way++) begin
+      expect_fills(base + (40'(way) << 16), fills[way], 1, "four lines of one set");
+    end
+
+    // The first line's tag update pins its way until the merge commits, with a tag update of another set
+    // pinned ahead of it. The next four misses of the set reserve the three other ways and leave the
+    // fourth waiting, never evicting the pinned line.
+    say("cache: a pinned tag line kept while four more lines of its set miss");
+    home_round_trip = 100;
+    address = 40'h00_5300_5080;
+    void'(write_burst(address, 1, 1'b1, 1'b1, current_tag(address), STROBE_PARTIAL, current_tag(address) + 4'h2));
+    wait_home_request(REQ_READ_UNIQUE, 1000);
+    pinned_fills = fills_of(block_of(line_of(base)));
+    b = write_burst(base + 40'd128, 1, 1'b1, 1'b1, current_tag(base + 40'd128), STROBE_PARTIAL, current_tag(base) + 4'h5);
+    wait_home_request(REQ_READ_UNIQUE, 1000);
+    for (int way = 4; way < 8; way++) begin
+      address = base + (40'(way) << 16);
+      fills[way] = fills_of(block_of(line_of(address)));
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    end
+    wait_axi_idle(6000);
+    home_round_trip = 32;
+    expect_fills(base, pinned_fills, 1, "pinned line, upgraded once for its update");
+    for (int way = 4; way < 8; way++) begin
+      expect_fills(base + (40'(way) << 16), fills[way], 1, "misses beside a pinned line");
+    end
+    check_read(base + 40'd128, current_tag(base + 40'd128));
+
+    // The write lane's last word moves from a unique tag line to one that a check has just filled shared.
+    // A tag update of the shared block must then take it unique before its check.
+    say("cache: a tag update of a tag line that a check has just filled shared");
+    address = 40'h00_5500_8000;
+    store_tags(address, current_tag(address) + 4'h3);
+    address = 40'h00_5500_8100;
+    b = write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0);
+    wait_burst(b, 2000);
+    b = write_burst(address + 40'd64, 1, 1'b1, 1'b1, current_tag(address + 40'd64), STROBE_FULL, current_tag(address) + 4'h7);
+    wait_burst(b, 2000);
+    check_read(address + 40'd64, current_tag(address + 40'd64));
+
+    // Eight misses in eight sets fill most of the fill table. Holding their data back makes them return
+    // on consecutive cycles, faster than they install.
+    say("cache: tag fills of eight sets returned on consecutive cycles");
+    base = 40'h00_5400_0000;
+    home_fill_hold = 1'b1;
+    for (int set = 0; set < 8; set++) begin
+      address = base + 40'(set * 32'h100);
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    end
+    for (int waited = 0; waited < 400 && tag_fills_outstanding() < 7; waited++) begin
+      @(posedge clk);
+    end
+    wait_cycles(home_round_trip + 4);
+    held = tag_fills_outstanding();
+    home_fill_hold = 1'b0;
+    say($sformatf("cache: %0d tag fills released together", held));
+    if (held < 7) begin
+      fail($sformatf("stimulus: only %0d tag fills outstanding for eight missing sets", held));
+    end
+    wait_axi_idle(4000);
+    wait_home_idle(2000);
+
+    // A snoop takes the pinned line of a partial write before its commit, so the commit fetches the line
+    // again. Seven other fills hold the rest of the fill table, so the refetch takes its last entry and
+    // returns last of the group, and a second snoop arrives while it waits to install.
+    say("cache: a snoop of a tag line fetched again for a commit, before the line is installed");
+    address = 40'h00_5600_0300;
+    home_round_trip = 100;
+    home_fetch_tag_snoop_block = block_of(line_of(address));
+    home_fetch_tag_snoop_armed = 1'b1;
+    b = write_burst(address, 1, 1'b1, 1'b1, current_tag(address), STROBE_PARTIAL, current_tag(address) + 4'h1);
+    wait_home_request(REQ_READ_UNIQUE, 1000);
+    home_fetch_tag_snoop_armed = 1'b0;
+    home_round_trip = 32;
+    home_fill_hold = 1'b1;
+    for (int set = 0; set < 7; set++) begin
+      void'(write_burst(40'h00_5700_1000 + 40'(set * 32'h100), 1, 1'b1, 1'b0, current_tag(40'h00_5700_1000 + 40'(set * 32'h100)),
+                        STROBE_FULL, 4'h0));
+    end
+    pinned_fills = fills_of(block_of(line_of(address)));
+    for (int waited = 0; waited < 1000 && fills_of(block_of(line_of(address))) == pinned_fills; waited++) begin
+      @(posedge clk);
+    end
+    if (fills_of(block_of(line_of(address))) == pinned_fills) begin
+      fail("stimulus: the commit never fetched its snooped tag line again");
+    end
+    snoop_tag_line(address);
+    wait_cycles(home_round_trip + 4);
+    say($sformatf("cache: %0d tag fills released with the refetch", tag_fills_outstanding()));
+    home_fill_hold = 1'b0;
+    wait_burst(b, 3000);
+    wait_axi_idle(4000);
+    wait_home_idle(2000);
+    expect_home_tags(address, "snoop of a tag line fetched again for its commit");
+    check_read(address, current_tag(address));
+  endtask
+
   // cold-cache streams and set conflicts
   task automatic test_cache();
     watchdog_cycles = 60000;
     bring_up(1'b1);
+    cache_residency();
 
     say("cache: cold streams over 512 KB each way, with tag updates");
     stream_read_base = 40'h00_4000_0000;
@@ -701,10 +843,12 @@
     evict_set(address, 1'b1);
     check_read(address, tag);
 
+    // the stored tags make the tag line dirty, so its snoop must return the word
     tag = tag + 4'h1;
     store_tags(address, tag);
     snoop_tag_line(address);
     wait_home_idle(2000);
+    expect_home_tags(address, "snoop of a dirty tag line");
     check_read(address, tag);
 
     // a tag-line snoop between the check of a partial write and its commit
