@@ -46,6 +46,7 @@
   int home_rxdat_gap_pct = 0;
   int home_credit_gap_pct = 0;
   bit home_txreq_credit_hold = 1'b0;
+  bit home_txdat_credit_hold = 1'b0;
   int home_snoop_permille = 0;
   int home_tag_snoop_pct = 50;
   int home_tag_snoop_bound = 0;
@@ -200,6 +201,7 @@
     home_fetch_snoop_armed = 1'b0;
     home_fetch_tag_snoop_armed = 1'b0;
     home_txreq_credit_hold = 1'b0;
+    home_txdat_credit_hold = 1'b0;
     home_fill_hold = 1'b0;
   endfunction
 
@@ -374,8 +376,13 @@
     home_writes.delete(w.txnid);
   endfunction
 
+  // A tag-line snoop counts as a loss when it is sent and again when it is answered, so that a write
+  // accepted while the bridge still held the line is never judged as if the snoop came first.
   function automatic void home_snoop_done(home_snoop s);
     longint latency;
+    if (s.opcode == SNP_TAG_UNIQUE) begin
+      home_tag_losses[s.block] = tag_losses_of(s.block) + 1;
+    end
     latency = cycle - s.sent;
     if (latency > home_snoop_max) begin
       home_snoop_max = latency;
@@ -843,7 +850,7 @@
           home_txrsp_held++;
         end
         chi_txrsp_lcrdv <= pulse;
-        pulse = home_txdat_owed > 0 && !chance(home_credit_gap_pct);
+        pulse = home_txdat_owed > 0 && !home_txdat_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txdat_owed--;
           home_txdat_held++;

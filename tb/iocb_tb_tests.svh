@@ -605,7 +605,9 @@
     int fills[8];
     int pinned_fills;
     int held;
+    longint reads_before;
     axi_burst b;
+    axi_burst reads[8];
 
     // Set 0x40 is fresh after the directory clear, so each miss takes an empty way that no other fill
     // has reserved, and the four lines fill the set.
@@ -718,6 +720,51 @@
     wait_home_idle(2000);
     expect_home_tags(address, "snoop of a tag line fetched again for its commit");
     check_read(address, current_tag(address));
+
+    // Reads reach the home ahead of the eviction of their dirty tag lines, and their data comes back while
+    // the evicted words still wait for TXDAT credits, so each read must take its tags from its word. A
+    // miss taken while the write-back beats wait must get a fill of its own, and exactly one.
+    say("cache: reads served from the words of tag write-backs that wait for TXDAT credits");
+    base = 40'h00_5800_6000;
+    for (int block = 0; block < 8; block++) begin
+      address = base + 40'((block / 4) * 32'h100) + (40'(block % 4) << 16);
+      void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_NONE, current_tag(address) + 4'h9));
+    end
+    wait_axi_idle(4000);
+    home_round_trip = 250;
+    reads_before = home_requests[REQ_READ_ONCE];
+    for (int block = 0; block < 8; block++) begin
+      address = base + 40'((block / 4) * 32'h100) + (40'(block % 4) << 16) + 40'd64;
+      reads[block] = read_burst(address, 1, 1'b1, current_tag(address));
+    end
+    for (int waited = 0; waited < 1000 && home_requests[REQ_READ_ONCE] < reads_before + 8; waited++) begin
+      @(posedge clk);
+    end
+    home_round_trip = 20;
+    starve_txdat(40'h00_5880_0000);
+    reads_before = home_requests[REQ_WRITE_BACK_TAG];
+    for (int set = 0; set < 2; set++) begin
+      address = base + 40'(set * 32'h100) + (40'd4 << 16);
+      void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    end
+    for (int waited = 0; waited < 500 && home_requests[REQ_WRITE_BACK_TAG] < reads_before + 2; waited++) begin
+      @(posedge clk);
+    end
+    if (home_requests[REQ_WRITE_BACK_TAG] < reads_before + 2) begin
+      fail("stimulus: the two evictions sent no WriteBackTag");
+    end
+    wait_cycles(home_round_trip + 8);
+    address = base + 40'h200;
+    pinned_fills = fills_of(block_of(line_of(address)));
+    void'(write_burst(address, 1, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+    foreach (reads[block]) begin
+      wait_burst(reads[block], 1000);
+    end
+    home_txdat_credit_hold = 1'b0;
+    wait_axi_idle(4000);
+    wait_home_idle(2000);
+    expect_fills(base + 40'h200, pinned_fills, 1, "miss while tag write-backs wait for TXDAT credits");
+    home_round_trip = 32;
   endtask
 
   // cold-cache streams and set conflicts
@@ -975,6 +1022,23 @@
     end
     if (home_txreq_held > 0) begin
       fail($sformatf("bridge still holds %0d TXREQ credits after %0d reads", home_txreq_held, reads));
+    end
+  endtask
+
+  // Stop returning TXDAT credits and spend the bridge's own on writes, so that it holds fewer than three.
+  task automatic starve_txdat(bit [39:0] region);
+    int waited;
+    home_txdat_credit_hold = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      void'(write_burst(region + 40'(64 * index), 1, 1'b0, 1'b0, 4'h0, STROBE_FULL, 4'h0));
+    end
+    waited = 0;
+    while (home_txdat_held >= 3 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (home_txdat_held >= 3) begin
+      fail($sformatf("stimulus: bridge still holds %0d TXDAT credits after eight writes", home_txdat_held));
     end
   endtask
 
