@@ -767,11 +767,66 @@
     home_round_trip = 32;
   endtask
 
+  // A write lookup of a tag line whose dirty word is being written back waits for that write-back. Six
+  // lookups of other sets wait on held fills meanwhile, so that it takes the seventh park entry. The link
+  // takes the write-back beat one cycle later in each trial, so that in one trial the beat leaves in the
+  // cycle in which the lookup starts to wait, and the lookup must still be woken.
+  task automatic write_back_wake_sweep();
+    bit [39:0] base;
+    bit [39:0] address;
+    axi_burst writes[4];
+    longint wb_before;
+    say("cache: a waiting write lookup of a tag line whose write-back beat leaves at each offset");
+    home_round_trip = 20;
+    for (int offset = 0; offset < 24; offset++) begin
+      base = 40'h00_5900_0000 + 40'(offset * 32'h100);
+      for (int way = 0; way < 4; way++) begin
+        address = base + (40'(way) << 16);
+        void'(write_burst(address, 0, 1'b0, 1'b1, 4'h0, STROBE_NONE, current_tag(address) + 4'h6));
+      end
+      wait_axi_idle(2000);
+      starve_txdat(40'h00_5980_0000 + 40'(offset * 32'h200));
+      wb_before = home_requests[REQ_WRITE_BACK_TAG];
+      address = base + (40'd4 << 16);
+      void'(write_burst(address, 0, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+      for (int waited = 0; waited < 300 && home_requests[REQ_WRITE_BACK_TAG] == wb_before; waited++) begin
+        @(posedge clk);
+      end
+      if (home_requests[REQ_WRITE_BACK_TAG] == wb_before) begin
+        fail("stimulus: the eviction sent no WriteBackTag");
+      end
+      wait_cycles(home_round_trip + 8);
+      home_fill_hold = 1'b1;
+      for (int set = 0; set < 6; set++) begin
+        address = 40'h00_5a00_8000 + (40'(offset) << 16) + 40'(set * 32'h100);
+        void'(write_burst(address, 0, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0));
+      end
+      for (int waited = 0; waited < 300 && tag_fills_outstanding() < 6; waited++) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+      for (int way = 0; way < 4; way++) begin
+        address = base + (40'(way) << 16) + 40'd128;
+        writes[way] = write_burst(address, 0, 1'b1, 1'b0, current_tag(address), STROBE_FULL, 4'h0);
+      end
+      wait_cycles(offset);
+      home_txdat_credit_hold = 1'b0;
+      home_fill_hold = 1'b0;
+      foreach (writes[way]) begin
+        wait_burst(writes[way], 1000);
+      end
+      wait_axi_idle(2000);
+    end
+    wait_home_idle(2000);
+    home_round_trip = 32;
+  endtask
+
   // cold-cache streams and set conflicts
   task automatic test_cache();
     watchdog_cycles = 60000;
     bring_up(1'b1);
     cache_residency();
+    write_back_wake_sweep();
 
     say("cache: cold streams over 512 KB each way, with tag updates");
     stream_read_base = 40'h00_4000_0000;
