@@ -17,7 +17,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
 | Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit 70213d7 |
 | Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top), lines 99.5%, branches 99.4% (partition) | `signoff run --only coverage` at commit 70213d7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | CI run at commit 18021b8 (top's bench, both levels) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control (CI run at commit 18021b8); partition's draw 27 of 30, 20 of 20 in control | `signoff run --only mutants` of each level, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
 | Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
@@ -66,7 +66,7 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - Hold buffers. The trees took 4,444 hold buffers in the partition and 17,250 at the top, most of them on scan links between flops on different clock leaf nets. A stitch ordered by leaf net, and the kit's delay cells for hold repair, are the next steps (`runs/backend.rst`).
 - Timing after the clock tree. The top's setup is -435.5 ps after its tree (setup is repaired only at placement there), and its partition clock pin arrives 64 ps short of its lead. The partition's setup is -47.2 ps after global routing.
 - The layout pass is on the RTL of commit c30b25e. The read-buffer and link fixes of commit 70213d7 came after it and grew the top to 85,036 synthesized cells, so the top must be placed again.
-- Mutants. The top's draw over both levels passes in CI (29 of 30, control 17 of 20), but the partition's own draw catches 20 of 30. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
+- Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
 - The partition's whole sign-off fails gatesim (an RTL assertion of the read buffer fires from random starts before reset settles), structure (tied and unread port bits), routing, drc and lvs (the router's markers), slack (setup -71.9 ps, hold -4.0 ps), clocks (slew 127.7 ps against 60) and electrical (slew). `runs/signoff.csv` is not recorded.
 - Cell counts. Both levels stay well over their plan (top 85,036 synthesized against 34,000 placed, partition 24,773 against 14,000). About one inverter follows each flop, since the kit's scan flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
