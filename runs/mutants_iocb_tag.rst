@@ -112,6 +112,9 @@ Results
      - 18 caught
      - 20 caught
 
+The top's own draw over both levels, run on the same bench, still catches 29 of 30 and 17 of 20 in
+control, as before.
+
 The survivors were checked one at a time on a local build of the sign-off's mutant netlist before
 each whole run. The directed phases added 12,751 cycles to the eleven runs, 222,309 before and
 235,060 after, or 202 and 214 us of simulated time. Nearly all of it is in ``cache``, whose write-back

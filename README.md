@@ -17,7 +17,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
 | Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit 70213d7 |
 | Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top), lines 99.5%, branches 99.4% (partition) | `signoff run --only coverage` at commit 70213d7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control (CI run at commit 18021b8); partition's draw 27 of 30, 20 of 20 in control | `signoff run --only mutants` of each level, `runs/mutants_iocb_tag.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | `signoff run --only mutants` of each level on the bench of commit 3aebcdc, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
 | Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
