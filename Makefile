@@ -4,11 +4,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 4
+export THREADS
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
-RTL := $(call stamp,rtl/files.f $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null))
-CONSTRAINTS := $(call stamp,$(wildcard constraints/*.sdc))
-FLOW_COMMON := $(call stamp,flow/libraries.tcl flow/common.tcl)
+RTL = $(call stamp,rtl/files.f $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null))
+CONSTRAINTS = $(call stamp,$(wildcard constraints/*.sdc))
+FLOW_COMMON = $(call stamp,flow/libraries.tcl flow/common.tcl)
 flow = $(call stamp,$(1))
 
 # Source of the partition's abstract: the routed database, or the grid for an early top
@@ -71,7 +72,7 @@ outline-area: $(TAG)/synth/iocb_tag.v $(TOP)/synth/iocb.v
 $(TAG)/floorplan/iocb_tag.odb: $(TAG)/synth/iocb_tag.v $(OUTLINE) $(call flow,flow/iocb_tag/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb_tag,$(TAG)/logs/floorplan.log,env LEVEL=iocb_tag $(OPENROAD) flow/iocb_tag/floorplan.tcl)
 
-$(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb $(call flow,flow/iocb_tag/pdn.tcl)
+$(TAG)/pdn/iocb_tag.odb: $(TAG)/floorplan/iocb_tag.odb $(call flow,flow/iocb_tag/pdn.tcl) $(FLOW_COMMON)
 	$(call run,pdn iocb_tag,$(TAG)/logs/pdn.log,env LEVEL=iocb_tag $(OPENROAD) flow/iocb_tag/pdn.tcl)
 
 # Top
@@ -82,7 +83,7 @@ $(call stamp,$(TAG)/abstract/iocb_tag.lef): $(TAG)/abstract/iocb_tag.lef
 $(TOP)/floorplan/iocb.odb: $(TOP)/synth/iocb.v $(OUTLINE) $(call stamp,$(TAG)/abstract/iocb_tag.lef) $(call flow,flow/iocb/floorplan.tcl) $(FLOW_COMMON)
 	$(call run,floorplan iocb,$(TOP)/logs/floorplan.log,env LEVEL=iocb $(OPENROAD) flow/iocb/floorplan.tcl)
 
-$(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb $(call flow,flow/iocb/pdn.tcl)
+$(TOP)/pdn/iocb.odb: $(TOP)/floorplan/iocb.odb $(call flow,flow/iocb/pdn.tcl) $(FLOW_COMMON)
 	$(call run,pdn iocb,$(TOP)/logs/pdn.log,env LEVEL=iocb $(OPENROAD) flow/iocb/pdn.tcl)
 
 # Bump feed points for sign-off's IR analysis, a committed file generated from the grid
@@ -91,37 +92,37 @@ bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 
 # Stages common to both levels
 define level_stages
-build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb $$(call flow,flow/tapcell.tcl)
+build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb $$(call flow,flow/tapcell.tcl) $$(FLOW_COMMON)
 	$$(call run,tapcell $(1),build/$(1)/logs/tap.log,env LEVEL=$(1) $$(OPENROAD) flow/tapcell.tcl)
 
-build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb $$(call flow,flow/scan_swap.tcl)
+build/$(1)/scan/$(1).odb: build/$(1)/tap/$(1).odb $$(call flow,flow/scan_swap.tcl) $$(FLOW_COMMON)
 	$$(call run,scan swap $(1),build/$(1)/logs/scan.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl)
 
-build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb $$(call flow,flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl)) $$(CONSTRAINTS)
+build/$(1)/place_global/$(1).odb: build/$(1)/scan/$(1).odb $$(call flow,flow/place_global.tcl $$(wildcard flow/$(1)/preplace.tcl)) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,global placement $(1),build/$(1)/logs/place_global.log,env LEVEL=$(1) $$(OPENROAD) flow/place_global.tcl)
 
-build/$(1)/stitch/$(1).odb: build/$(1)/place_global/$(1).odb $$(call flow,flow/scan_stitch.tcl)
+build/$(1)/stitch/$(1).odb: build/$(1)/place_global/$(1).odb $$(call flow,flow/scan_stitch.tcl) $$(FLOW_COMMON)
 	$$(call run,scan stitch $(1),build/$(1)/logs/stitch.log,env LEVEL=$(1) $$(OPENROAD) flow/scan_stitch.tcl)
 
-build/$(1)/place_detail/$(1).odb: build/$(1)/stitch/$(1).odb $$(call flow,flow/place_detail.tcl)
+build/$(1)/place_detail/$(1).odb: build/$(1)/stitch/$(1).odb $$(call flow,flow/place_detail.tcl) $$(FLOW_COMMON)
 	$$(call run,detailed placement $(1),build/$(1)/logs/place_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/place_detail.tcl)
 
-build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,flow/place_repair.tcl) $$(CONSTRAINTS)
+build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,flow/place_repair.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,placement repair $(1),build/$(1)/logs/place_repair.log,env LEVEL=$(1) $$(OPENROAD) flow/place_repair.tcl)
 
-build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl) $$(CONSTRAINTS)
+build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl flow/scan_order.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,clock tree $(1),build/$(1)/logs/cts.log,env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl) $$(CONSTRAINTS)
+build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,global routing $(1),build/$(1)/logs/route_global.log,env LEVEL=$(1) $$(OPENROAD) flow/route_global.tcl)
 
-build/$(1)/route_detail/$(1).odb: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl)
+build/$(1)/route_detail/$(1).odb: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)
 	$$(call run,detailed routing $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/route_detail.tcl)
 
-build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/route_detail/$(1).odb $$(call flow,flow/final.tcl)
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/route_detail/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
 	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) $$(OPENROAD) flow/final.tcl)
 
-build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(call flow,flow/gds.sh)
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(call flow,flow/gds.sh) $$(FLOW_COMMON)
 	$$(call run,gds $(1),build/$(1)/logs/gds.log,bash flow/gds.sh $(1))
 endef
 $(eval $(call level_stages,iocb_tag))
@@ -152,7 +153,7 @@ $(TOP)/reports/timing_%.txt: $(TOP)/%/iocb.odb $(call flow,flow/report_timing.tc
 	$(call timing_report,$(TOP),$*,$(TOP_MODES))
 
 # Partition abstract, one corner a session
-ABSTRACT_INPUTS := $(TAG)/$(ABSTRACT_SOURCE)/iocb_tag.odb $(call flow,flow/iocb_tag/abstract.tcl flow/clock_pins.tcl) $(CONSTRAINTS)
+ABSTRACT_INPUTS := $(TAG)/$(ABSTRACT_SOURCE)/iocb_tag.odb $(call flow,flow/iocb_tag/abstract.tcl flow/clock_pins.tcl) $(CONSTRAINTS) $(FLOW_COMMON)
 
 $(TAG)/abstract/iocb_tag.lef $(TAG)/abstract/iocb_tag_slow.lib &: $(ABSTRACT_INPUTS)
 	$(call run,abstract iocb_tag slow,$(TAG)/logs/abstract_slow.log,env LEVEL=iocb_tag CORNER=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/iocb_tag/abstract.tcl)

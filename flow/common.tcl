@@ -16,6 +16,11 @@ set level_modes [dict create \
 set modes [dict get $level_modes $level]
 set main_mode [lindex [dict keys $modes] 0]
 
+# Scan chains of each level by clock: scan port bits, lowest first
+set level_chains [dict create \
+  iocb_tag {clk {0 1 2 3}} \
+  iocb {clk {0 1 2 3 4 5 6 7} ring_clk {8}}]
+
 # Partition views for the top
 set tag_abstract build/iocb_tag/abstract
 
@@ -171,5 +176,44 @@ proc hold_clamps {} {
       $inst swapMaster $master
     }
     $inst setDoNotTouch 1
+  }
+}
+
+# Soft placement blockages in the top's gaps under 30 um between stacked macros, and over
+# the partition's 5 um pin band
+# In the partition the gaps between stacked macros are open to both sides, and blocking them
+# moved their logic into the lookup channel, whose global routing then overflowed (200 edges).
+proc soft_blockages {} {
+  global level
+  set block [ord::get_db_block]
+  set gap_limit [ord::microns_to_dbu 30]
+  set boxes {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  if {$level eq "iocb_tag"} {
+    set macros {}
+  }
+  foreach a $macros {
+    foreach b $macros {
+      if {$a eq $b} continue
+      set x0 [expr {max([$a xMin], [$b xMin])}]
+      set x1 [expr {min([$a xMax], [$b xMax])}]
+      if {$x1 > $x0 && [$b yMin] > [$a yMax] && [$b yMin] - [$a yMax] < $gap_limit} {
+        lappend boxes [list $x0 [$a yMax] $x1 [$b yMin]]
+      }
+    }
+  }
+  if {$level eq "iocb_tag"} {
+    set core [$block getCoreArea]
+    lappend boxes [list [$core xMin] [$core yMin] [expr {[$core xMin] + [ord::microns_to_dbu 5]}] [$core yMax]]
+  }
+  foreach box $boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    puts [format "place: soft blockage %.1f %.1f %.1f %.1f um" {*}[lmap value $box {ord::dbu_to_microns $value}]]
   }
 }

@@ -81,8 +81,12 @@ foreach entry $early_pins {
   }
   incr index
 }
-hang_early_pins $early_pins $root $mean 4
+hang_early_pins $early_pins $root $mean 8
 report_early_pins $early_pins $mean
+
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+order_scan_by_leaf [dict get $level_chains $level] $reports/scan_chains.txt
 
 # Legalize the tree buffers, reaching further if a buffer finds no site near it
 pull_off_macros
@@ -119,7 +123,11 @@ release_clamps
 if {$level eq "iocb_tag"} {
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
+# Free the delay cells for hold repair only, since each gives about 34 ps at FF where BUFx2 gives 13
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $delay_cells
 report_worst_slack -max
 report_worst_slack -min
 report_tns

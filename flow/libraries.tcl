@@ -4,8 +4,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# Threads in every tool
-set thread_count 4
+# Threads, pinned by make, since results repeat exactly only at one count
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Corners: kit suffix, Liberty dates
 set corner_suffix {slow SS typical TT fast FF}

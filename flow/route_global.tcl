@@ -18,6 +18,15 @@ set top_signal_layer [expr {$level eq "iocb_tag" ? "M5" : "M7"}]
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
 set_global_routing_layer_adjustment M2 0.2
 
+# Take the tree's non-default rules off
+# With them, the router spent a round of ten extra iterations on each clock net whose rule it
+# dropped in turn, and had not finished after ten minutes.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route and judge the overflow before any repair
 pin_access
 utl::teeStringBegin
@@ -42,14 +51,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, setup and hold
-# The top repairs setup at the tree only. The partition's repair here took about 15 of its
+# The top repairs setup at placement and at the tree only. The partition's repair here took about 15 of its
 # 19 minutes at 30,000 cells, and the top has three times as many.
 release_clamps
 repair_design
 if {$level eq "iocb_tag"} {
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $delay_cells
 hold_clamps
 
 # Legalize the repair and route the nets that it changed

@@ -6,10 +6,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
-# Chains of each level by clock: scan port bits, lowest first
-set level_chains [dict create \
-  iocb_tag {clk {0 1 2 3}} \
-  iocb {clk {0 1 2 3 4 5 6 7} ring_clk {8}}]
 set chains [dict get $level_chains $level]
 
 # Find the clock port behind a clock pin, through buffers, inverters and clock gates

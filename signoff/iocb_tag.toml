@@ -52,6 +52,17 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# tied and unread bits of the tag ports, kept at full width to match the link's fields
+[[allow]]
+what = "constant_output"
+names = ["treq_txnid[4]", "treq_txnid[5]", "treq_txnid[6]", "treq_txnid[7]", "tdat_opcode[3]"]
+reason = "every tag transaction ID lies in 0xA0 to 0xAF, so its top four bits are fixed, and neither data opcode that the partition sends (SnpRespData, CopyBackWrData) sets bit 3; the ports keep the link's full field widths"
+
+[[allow]]
+what = "unread_input"
+names = ["tfill_txnid[3]", "tfill_txnid[4]", "tfill_txnid[5]", "tfill_txnid[6]", "tfill_txnid[7]", "trsp_txnid[3]", "trsp_txnid[4]", "trsp_txnid[5]", "trsp_txnid[6]", "trsp_txnid[7]"]
+reason = "the top routes only responses to tag transactions here, and the partition has at most eight open, so the entry is the ID's low three bits; the ports keep the link's full field width"
+
 # the peak window: tagged partial writes at full rate, pass-through at half toggle
 [power]
 workload = "test=workload"
