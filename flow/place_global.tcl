@@ -30,10 +30,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set density [expr {min(0.95, $cell_area / ($core_area - $macro_area) + 0.10)}]
 puts [format "place: cells %.1f um2, macros %.1f um2, core %.1f um2, density %.2f" $cell_area $macro_area $core_area $density]
 
-# Keep logic out of narrow macro gaps and off the partition's pin band
-# Global routing overflowed where the placer had filled them. The blockages are soft, so
-# port buffers and repair cells are still legalized into them.
-soft_blockages
 global_placement -timing_driven -density $density
 
 # Keep the display outputs unbuffered

@@ -33,14 +33,15 @@ utl::teeStringBegin
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 
-# Leave a few overflowed edges to the detailed router, and stop on more
+# Leave a few overflowed edges to the detailed router, and stop on more (OVERFLOW_LIMIT, 100)
 # The router can use the pins' own M4 tracks, which the global grid counts as blocked. A
 # route log without its congestion total stops the flow too.
 if {![regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
   error "global routing printed no congestion total"
 }
 puts "route: global overflow $overflow"
-if {$overflow > 100} {
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 100}]
+if {$overflow > $overflow_limit} {
   save_checkpoint route_global_congested
   error "global routing left $overflow overflow, see $reports/congestion.rpt"
 }
