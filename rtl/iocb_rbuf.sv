@@ -586,9 +586,19 @@ module iocb_rbuf
 
   assign result_head = result_entry[result_rd_ptr];
 
+  // Judge the assertions only after a reset, because every flop and the reset synchronizer
+  // start unknown. The flag has no load in synthesis, which ignores assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // each result belongs to the head line that takes it
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!result_pop || (result_count != '0 && result_head.slot == {1'b0, head}));
     end
   end
@@ -686,7 +696,7 @@ module iocb_rbuf
   end
 
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!snoop_take || !snoop_held[snoop_wr_ptr]);
     end
   end

@@ -429,9 +429,19 @@ module iocb_tracker_engine
 
   assign busy = job_valid | jobs_in_flight != 3'd0 | commit_full[0];
 
+  // Judge the assertion only after a reset, because every flop and the reset synchronizer
+  // start unknown. The flag has no load in synthesis, which ignores assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a merged beat leaves exactly when the merge unit returns it
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!beat4_valid || merge_out_valid);
     end
   end
