@@ -245,10 +245,12 @@
     reg_expect(8'h80, '1, 32'h0, "unused address");
 
     // Test mode holds the clamps open, so DIR_INIT_DONE reads 1 while CLAMPS_CLOSED is still 1.
+    // Reset the tag domain with its clock on before test mode opens the clamps, because its
+    // flops have not been clocked since power-up and would drive the link with their start state.
     say("power: TAG_ENABLE set while the clamps are closed");
-    set_test_mode(1'b1);
     reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_RESET);
     wait_cycles(16);
+    set_test_mode(1'b1);
     reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON);
     reg_poll(REG_TAG_STATUS, STATUS_DIR_INIT_DONE, STATUS_DIR_INIT_DONE, 40, "directory initialisation in test mode");
     reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_ENABLE);
