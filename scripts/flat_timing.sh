@@ -3,7 +3,9 @@
 #   scripts/flat_timing.sh STAGE [--no-parasitics] [--modes "tag_on ..."] [--corners "slow ..."]
 # STAGE is final or route_detail, with each level's netlist from final/ and its SPEF from
 # STAGE/, or synth, whose netlists have no parasitics and no clock tree. TOP_NETLIST,
-# TAG_NETLIST, TOP_SPEF, TAG_SPEF and FLAT_OUT override the inputs and the report folder.
+# TAG_NETLIST, TOP_SPEF, TAG_SPEF, SDC (one mode's file) and FLAT_OUT override the inputs
+# and the report folder. Exit 0 when every run meets setup and hold, 2 when all were timed
+# and some miss, and 1 when any could not be timed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +46,7 @@ else
   export TOP_SPEF= TAG_SPEF=
 fi
 out=${FLAT_OUT:-build/flat/$stage}
+[[ $out == build/* ]] || { echo "flat: FAIL the report folder must lie under build/"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 export STAGE=$stage OUT=$out CLOCKS=$clocks
@@ -64,7 +67,7 @@ run() {
   env MODE=$mode CORNER=$corner sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1
   local status=$?
   echo $status > "$out/status_${mode}_$corner"
-  grep '^flat: ' "$log" | grep -v '^flat: case '
+  grep '^flat: ' "$log"
   if [[ $status -ne 0 && $status -ne 2 ]] && ! grep -q '^flat: FAIL' "$log"; then
     tail -5 "$log"
   fi
@@ -101,7 +104,7 @@ missed=0
   echo "Clocks: $clocks. Slack and TNS in ps; failing counts endpoints with negative slack."
   echo
   printf "%-8s %-8s %-5s %-10s %-5s %9s %11s %6s  %-4s %9s %11s %6s  %7s\n" \
-    mode corner rc clocks "" "WNS" "TNS" failing "" "WNS" "TNS" failing endpoints
+    mode corner wires clocks check WNS TNS failing check WNS TNS failing endpoints
 } > "$summary"
 row='^[a-z_]+ +[a-z]+ +(spef|none) +(ideal|propagated) +setup +-?[0-9.]+ +-?[0-9.]+ +[0-9]+  hold +-?[0-9.]+ +-?[0-9.]+ +[0-9]+ +[0-9]+$'
 for corner in $corners; do
@@ -131,4 +134,8 @@ done
 echo
 cat "$summary"
 echo "flat: done in $((SECONDS - start)) s"
-[[ $failed -eq 0 && $missed -eq 0 ]]
+if [[ $failed -gt 0 ]]; then
+  exit 1
+elif [[ $missed -gt 0 ]]; then
+  exit 2
+fi

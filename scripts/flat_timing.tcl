@@ -54,12 +54,15 @@ note "stage $stage, clocks $clocks"
 if {[dict exists $mode_files $mode] == 0} {
   fail "no mode $mode, the top has [dict keys $mode_files]"
 }
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  dict set mode_files $mode $::env(SDC)
+}
 if {$corner ni [dict keys $corner_suffix]} {
   fail "no corner $corner, the kit gives [dict keys $corner_suffix]"
 }
 
 # Check every input before reading any
-set inputs [list $top_netlist $tag_netlist]
+set inputs [list $top_netlist $tag_netlist [dict get $mode_files $mode]]
 foreach spef [list $top_spef $tag_spef] {
   if {$spef ne ""} {
     lappend inputs $spef
@@ -89,7 +92,7 @@ set text [captured "reading the netlists" {
 }]
 if {[llength [warnings $text]]} {
   puts $text
-  fail "[llength [warnings $text]] warnings while linking"
+  fail "[llength [warnings $text]] warnings while linking, first: [string trim [lindex [warnings $text] 0]]"
 }
 set partition [get_cells -quiet u_tag]
 if {$partition eq ""} {
@@ -137,7 +140,7 @@ if {$tag_spef ne ""} {
 }
 if {[llength [warnings $text]]} {
   puts [join [lrange [warnings $text] 0 9] "\n"]
-  fail "[llength [warnings $text]] warnings while reading the parasitics"
+  fail "[llength [warnings $text]] warnings while reading the parasitics, first: [string trim [lindex [warnings $text] 0]]"
 }
 
 # Count drivers without parasitics in each level that has a SPEF
@@ -252,7 +255,7 @@ set text [captured "constraints of $mode" {
 }]
 puts -nonewline $text
 if {[llength [warnings $text]]} {
-  fail "[llength [warnings $text]] warnings while reading the constraints of $mode"
+  fail "[llength [warnings $text]] warnings while reading the constraints of $mode, first: [string trim [lindex [warnings $text] 0]]"
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
