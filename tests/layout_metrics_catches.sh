@@ -1,0 +1,104 @@
+#!/bin/bash
+# Layout metrics on clean and broken inputs
+# The cases run on the partition's clock-tree checkpoint and its placement before the tree.
+set -u
+cd "$(dirname "$0")/.."
+database=build/iocb_tag/cts/iocb_tag.odb
+for file in $database build/iocb_tag/place_repair/iocb_tag.odb; do
+  [[ -f $file ]] || { echo "missing $file"; exit 1; }
+done
+scratch=$(mktemp -d build/layout_metrics_test.XXXXXX)
+trap 'rm -rf "$scratch"' EXIT
+openroad="openroad -no_init -threads 2 -exit"
+failed=0
+passed=0
+
+# Run the metrics and expect a verdict and every given line of their output
+expect() {
+  local name=$1 verdict=$2
+  shift 2
+  local lines=()
+  while [[ $1 != -- ]]; do
+    lines+=("$1")
+    shift
+  done
+  shift
+  echo "case $name: expecting $verdict"
+  env THREADS=2 "$@" $openroad scripts/layout_metrics.tcl > "$scratch/$name.log" 2>&1
+  local status=$?
+  if [[ $verdict == pass && $status -ne 0 ]] || [[ $verdict == fail && $status -eq 0 ]]; then
+    echo "  wrong verdict, exit $status"
+    tail -5 "$scratch/$name.log"
+    failed=$((failed + 1))
+    return
+  fi
+  for line in "${lines[@]}"; do
+    if ! grep -q -- "$line" "$scratch/$name.log"; then
+      echo "  missing line: $line"
+      failed=$((failed + 1))
+      return
+    fi
+    echo "  $(grep -m1 -- "$line" "$scratch/$name.log")"
+  done
+  passed=$((passed + 1))
+}
+
+# Clean checkpoint: every figure is measured and the SLVT share passes. Its placed cells
+# stand over the plan, an open item, so the run fails on that line alone.
+expect clean fail "^ok  *SLVT in" "^FAIL  *[0-9]* placed cells, plan 14000" "^figure clk skew" \
+  "^figure u_way0.u_ram clock .* ahead" "^note  *tag-check latency not measured" -- LEVEL=iocb_tag STAGE=cts
+
+# Limits with a lowered cell ceiling
+sed 's/^cells = .*/cells = 1000/' signoff/iocb_tag.limits.toml > "$scratch/lowered.toml"
+expect lowered_ceiling fail "^FAIL  *[0-9]* placed cells, ceiling 1000" -- LEVEL=iocb_tag STAGE=cts LIMITS=$scratch/lowered.toml
+
+# Limits without a cell count
+grep -v '^cells = ' signoff/iocb_tag.limits.toml > "$scratch/no_cells.toml"
+expect no_ceiling fail "^FAIL  *.*sets no cells" -- LEVEL=iocb_tag STAGE=cts LIMITS=$scratch/no_cells.toml
+
+# Missing checkpoint
+expect missing_database fail "^FAIL  *missing $scratch/none.odb" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/none.odb
+
+# Placement before the clock tree
+expect before_tree fail "^FAIL  *place_repair comes before the clock tree" -- LEVEL=iocb_tag STAGE=place_repair
+
+# Checkpoint with every third logic cell on SLVT
+cat > "$scratch/slvt.tcl" <<TCL
+read_db $database
+set swapped 0
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[\$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[RL]\$} \$name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} \$name]} continue
+  if {[incr index] % 3} continue
+  set master [[ord::get_db] findMaster \${base}_ASAP7_75t_SL]
+  if {\$master ne "NULL" && [\$inst swapMaster \$master]} {
+    incr swapped
+  }
+}
+puts "swapped \$swapped cells to SLVT"
+write_db $scratch/slvt.odb
+TCL
+$openroad "$scratch/slvt.tcl" > "$scratch/slvt_write.log" 2>&1 || { echo "could not write the SLVT checkpoint"; tail -5 "$scratch/slvt_write.log"; exit 1; }
+expect slvt_share fail "^FAIL  *SLVT in [0-9.]*% of cells" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/slvt.odb
+
+# Checkpoint with a tag way's clock pin opened and one cell unplaced
+cat > "$scratch/open.tcl" <<TCL
+read_db $database
+set block [ord::get_db_block]
+[[\$block findInst u_way0.u_ram] findITerm clk] disconnect
+write_db $scratch/open_clock.odb
+foreach inst [\$block getInsts] {
+  if {[string match DFF* [[\$inst getMaster] getName]] || [string match SDF* [[\$inst getMaster] getName]]} {
+    \$inst setPlacementStatus NONE
+    break
+  }
+}
+write_db $scratch/unplaced.odb
+TCL
+$openroad "$scratch/open.tcl" > "$scratch/open_write.log" 2>&1 || { echo "could not write the broken checkpoints"; tail -5 "$scratch/open_write.log"; exit 1; }
+expect open_macro_clock fail "^FAIL  *4 of 5 macros clocked by clk" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/open_clock.odb
+expect unplaced_cell fail "^FAIL  *1 cells are not placed" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/unplaced.odb
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
