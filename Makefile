@@ -46,7 +46,8 @@ define run
 endef
 
 .PHONY: all signoff synth place route abstract bumps ci-flow check-floorplan test-flow clean-flow \
-	outline-area synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures
+	outline-area synth-iocb_tag synth-iocb place-iocb_tag place-iocb route-iocb_tag route-iocb pictures \
+	flat-timing layout-metrics
 
 all: route
 
@@ -179,6 +180,18 @@ pictures: $(TAG)/final/iocb_tag.def $(TOP)/final/iocb.def
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 	python3 scripts/layout_picture.py $(TOP)/final/iocb.def runs/iocb_final.png $(TAG)/abstract/iocb_tag.lef \
 	  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Flat timing of both levels at the final stage, every mode and corner, outside CI
+flat-timing: $(TAG)/reports/timing_final.txt $(TOP)/reports/timing_final.txt
+	bash scripts/flat_timing.sh final
+
+# Layout metrics of both levels at the final stage, outside CI
+layout-metrics: $(TAG)/final/iocb_tag.odb $(TOP)/final/iocb.odb
+	@status=0; \
+	for level in iocb_tag iocb; do \
+	  env THREADS=$(THREADS) LEVEL=$$level STAGE=final $(OPENROAD) scripts/layout_metrics.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Floorplan and scan targets of the placed design
 check-floorplan:

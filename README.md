@@ -56,6 +56,8 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 | `make outline-area` | Rewrites `flow/outline_area.tcl`, the frozen synthesis areas that size the outline |
 | `scripts/bench.sh [DIR] [TEST...]` | Builds the testbench as the sign-off builds it and runs some or all of its tests |
 | `scripts/netlist_checks.sh STAGE` | The scan shift simulation of every chain, the four-state reset and exit tests, and BIST, on the netlists of a stage; `tests/scan_shift_catches.sh` and `tests/netlist_sim_catches.sh` show each failing on broken netlists |
+| `make flat-timing` | Setup and hold of both levels timed flat in `sta` from the final netlists and SPEFs, in every mode and corner, into `build/flat/final/summary.txt` (outside CI); `tests/flat_timing_catches.sh` shows it failing on broken inputs |
+| `make layout-metrics` | The SLVT share, placed cells against plan and ceiling, utilisation, clock insertion delay and skew of each level's final database (outside CI); `tests/layout_metrics_catches.sh` shows it failing on broken inputs |
 | `make model` | Both Murphi models (outside CI) |
 
 CI runs the partition's early sign-off on its synthesized netlist, since CI takes the partition only as far as its stitched global placement, which is not legalized. CI also draws the mutants with the top's bench, which holds both levels.
