@@ -47,11 +47,11 @@ proc captured {description script} {
 }
 
 proc warnings {text} {
-  return [regexp -all -inline -line {^.*(Warning|Error).*$} $text]
+  return [regexp -all -inline -line {^.*(?:Warning|Error).*$} $text]
 }
 
 note "stage $stage, clocks $clocks"
-if {[dict exists $mode_files $mode] == 0} {
+if {![dict exists $mode_files $mode]} {
   fail "no mode $mode, the top has [dict keys $mode_files]"
 }
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
@@ -90,9 +90,15 @@ set text [captured "reading the netlists" {
   read_verilog $tag_netlist
   link_design iocb
 }]
-if {[llength [warnings $text]]} {
+set link_warnings {}
+foreach line [warnings $text] {
+  if {![regexp {module (TAPCELL|FILLER|DECAP)\S* not found} $line]} {
+    lappend link_warnings [string trim $line]
+  }
+}
+if {[llength $link_warnings]} {
   puts $text
-  fail "[llength [warnings $text]] warnings while linking, first: [string trim [lindex [warnings $text] 0]]"
+  fail "[llength $link_warnings] warnings while linking, first: [lindex $link_warnings 0]"
 }
 set partition [get_cells -quiet u_tag]
 if {$partition eq ""} {
@@ -103,7 +109,8 @@ if {[$partition is_leaf] || [get_name [$partition cell]] ne "iocb_tag"} {
 }
 
 # Count leaf cells without a timing view
-# Taps, fillers and decaps have no Liberty and no signal pins, so they are only counted.
+# Taps, fillers and decaps have no Liberty and no signal pins, so they are only counted, and
+# the link's warnings about them are passed over.
 set leaf_cells 0
 set tag_cells 0
 set physical 0
@@ -127,21 +134,25 @@ if {[llength $unlinked]} {
 note "linked $leaf_cells leaf cells, $tag_cells of them in u_tag, $physical taps, fillers and decaps"
 
 # Read each level's parasitics
-set text ""
-if {$top_spef ne ""} {
-  append text [captured "reading $top_spef" {
-    read_spef $top_spef
-  }]
+proc read_parasitics {} {
+  global top_spef tag_spef
+  set text ""
+  if {$top_spef ne ""} {
+    append text [captured "reading $top_spef" {
+      read_spef $top_spef
+    }]
+  }
+  if {$tag_spef ne ""} {
+    append text [captured "reading $tag_spef" {
+      read_spef -path u_tag $tag_spef
+    }]
+  }
+  if {[llength [warnings $text]]} {
+    puts [join [lrange [warnings $text] 0 9] "\n"]
+    fail "[llength [warnings $text]] warnings while reading the parasitics, first: [string trim [lindex [warnings $text] 0]]"
+  }
 }
-if {$tag_spef ne ""} {
-  append text [captured "reading $tag_spef" {
-    read_spef -path u_tag $tag_spef
-  }]
-}
-if {[llength [warnings $text]]} {
-  puts [join [lrange [warnings $text] 0 9] "\n"]
-  fail "[llength [warnings $text]] warnings while reading the parasitics, first: [string trim [lindex [warnings $text] 0]]"
-}
+read_parasitics
 
 # Count drivers without parasitics in each level that has a SPEF
 set parasitics [expr {$top_spef eq "" && $tag_spef eq "" ? "none" : "spef"}]
@@ -152,29 +163,16 @@ if {$parasitics eq "spef"} {
   set stream [open $out/annotation_${mode}_$corner.txt w]
   puts $stream $text
   close $stream
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated_count] || \
-      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_count]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> whole] || \
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     fail "no annotation counts in the report, see $out/annotation_${mode}_$corner.txt"
   }
 
-  # Count each unannotated driver in its own level, and each partial one in the levels of its
-  # open loads, which the report lists below it
+  # Count each listed driver in its own level; a partial one lists its open loads below it
   set unannotated [dict create iocb {} iocb_tag {}]
-  set section ""
   foreach line [split $text "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
-      set section [expr {$partial eq "" ? "whole" : "partial"}]
-      continue
-    }
     if {[regexp {^ (\S+)$} $line -> pin]} {
-      set driver $pin
-      if {$section eq "partial"} continue
-    } elseif {![regexp {^  (\S+)$} $line -> pin] || $section ne "partial"} {
-      continue
-    }
-    set pin_level [expr {[string match u_tag/* $pin] ? "iocb_tag" : "iocb"}]
-    if {$driver ni [dict get $unannotated $pin_level]} {
-      dict lappend unannotated $pin_level $driver
+      dict lappend unannotated [expr {[string match u_tag/* $pin] ? "iocb_tag" : "iocb"}] $pin
     }
   }
   set unannotated [dict map {level drivers} $unannotated {llength $drivers}]
@@ -184,6 +182,11 @@ if {$parasitics eq "spef"} {
       fail "$count drivers without parasitics in $level, at most $unannotated_allowance, see $out/annotation_${mode}_$corner.txt"
     }
     note "$level: [expr {$spef eq "" ? "no parasitics" : "$count drivers without parasitics, $spef"}]"
+  }
+
+  # Check the report's own totals, in case its list is cut short
+  if {$top_spef ne "" && $tag_spef ne "" && $whole + $partial > 2 * $unannotated_allowance} {
+    fail "[expr {$whole + $partial}] drivers without full parasitics, at most [expr {2 * $unannotated_allowance}], see $out/annotation_${mode}_$corner.txt"
   }
 } else {
   note "no parasitics read: cell delays and pin loads only"
@@ -259,6 +262,12 @@ if {[llength [warnings $text]]} {
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# Read the parasitics again after the SDC's port loads
+# OpenSTA times a load set after the SPEF wrongly until the SPEF is read again.
+if {$parasitics eq "spef"} {
+  read_parasitics
 }
 
 # Leave scan_en free in shift
