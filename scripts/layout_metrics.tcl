@@ -58,7 +58,9 @@ if {![regexp -line {^\s*cells\s*=\s*(\d+)\s*$} $limits_text -> ceiling]} {
 
 # Read the checkpoint at the slow corner
 read_timing slow
-read_db $database
+if {[catch {read_db $database} message]} {
+  unreadable "$database cannot be read: $message"
+}
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   unreadable "$database holds no block"
@@ -198,8 +200,15 @@ foreach clock $clock_names {
   }
   dict for {name pins} $macro_pins {
     set lead [expr {$mean - [mean_arrival $pins]}]
-    set planned_lead [expr {$name eq "u_tag" ? "the partition's own insertion delay" : "about 40 ps"}]
-    record figure [format "%s clock %.1f ps ahead of the registers' mean, planned %s" $name $lead $planned_lead]
+    if {$name eq "u_tag"} {
+      if {[catch {partition_insertion_delay $tag_abstract/iocb_tag_slow.lib} delay]} {
+        unreadable $delay
+      }
+      set planned [format "%.1f ps, the partition's insertion delay" $delay]
+    } else {
+      set planned "about 40 ps"
+    }
+    record figure [format "%s clock leads the registers' mean by %.1f ps, planned %s" $name $lead $planned]
   }
 }
 

@@ -46,7 +46,7 @@ expect() {
 # Clean checkpoint: every figure is measured and the SLVT share passes. Its placed cells
 # stand over the plan, an open item, so the run fails on that line alone.
 expect clean fail "^ok  *SLVT in" "^FAIL  *[0-9]* placed cells, plan 14000" "^figure clk skew" \
-  "^figure u_way0.u_ram clock .* ahead" "^note  *tag-check latency not measured" -- LEVEL=iocb_tag STAGE=cts
+  "^figure u_way0.u_ram clock leads the registers. mean by" "^note  *tag-check latency not measured" -- LEVEL=iocb_tag STAGE=cts
 
 # Limits with a lowered cell ceiling
 sed 's/^cells = .*/cells = 1000/' signoff/iocb_tag.limits.toml > "$scratch/lowered.toml"
@@ -58,6 +58,10 @@ expect no_ceiling fail "^FAIL  *.*sets no cells" -- LEVEL=iocb_tag STAGE=cts LIM
 
 # Missing checkpoint
 expect missing_database fail "^FAIL  *missing $scratch/none.odb" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/none.odb
+
+# Checkpoint that is not a database
+echo "not a database" > "$scratch/corrupt.odb"
+expect corrupt_database fail "^FAIL  *$scratch/corrupt.odb cannot be read" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/corrupt.odb
 
 # Placement before the clock tree
 expect before_tree fail "^FAIL  *place_repair comes before the clock tree" -- LEVEL=iocb_tag STAGE=place_repair
