@@ -67,7 +67,7 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - Timing after the clock tree. The top's setup is -435.5 ps after its tree (setup is repaired only at placement there), and its partition clock pin arrives 64 ps short of its lead. The partition's setup is -47.2 ps after global routing.
 - The layout pass is on the RTL of commit c30b25e. The read-buffer and link fixes of commit 70213d7 came after it and grew the top to 85,036 synthesized cells, so the top must be placed again.
 - Mutants. The top's draw over both levels passes in CI (29 of 30, control 17 of 20), but the partition's own draw catches 20 of 30. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
-- The partition's whole sign-off fails gatesim (an RTL assertion of the read buffer fires from random starts before reset settles), structure (tied and unread port bits), routing, drc and lvs (the router's markers), slack (setup -71.9 ps, hold -4.0 ps), clocks (slew 127.7 ps against 60) and electrical (slew). `runs/signoff.csv` is not recorded.
+- The partition's whole sign-off fails gatesim (the final netlist's runs, not repeated since assertions before reset and the power run's test-mode step were fixed, `runs/gatesim_reset.rst`), structure (tied and unread port bits), routing, drc and lvs (the router's markers), slack (setup -71.9 ps, hold -4.0 ps), clocks (slew 127.7 ps against 60) and electrical (slew). `runs/signoff.csv` is not recorded.
 - Cell counts. Both levels stay well over their plan (top 85,036 synthesized against 34,000 placed, partition 24,773 against 14,000). About one inverter follows each flop, since the kit's scan flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`.
