@@ -16,6 +16,8 @@ Assertions before reset
 
 The read buffer's two assertions and the tracker engine's assertion are immediate assertions in ``always_comb``, guarded by the module's ``rst_n``. That input is ``rst_n_clk``, the last stage of the reset synchronizer, which has no reset of its own and starts at a random value. It reads 1 for up to three cycles while the pin is already low, so the assertions judged the random start state at time 0. Each of the two modules now has a ``reset_seen`` flag, declared 0 and set by the first clock edge with ``rst_n`` low, and the assertions are judged only once it is set. Synthesis ignores assertions, so the flag has no load and is removed. A synthesis of ``iocb_rbuf`` and of ``iocb_tracker_engine`` alone, before and after the change, gives the same count of cells of every type.
 
+To show that the guarded assertions still judge after reset, a copy of the RTL with the read buffer's result assertion reduced to ``!result_pop`` was run. It fired at 869 ns in the workload run from zeros and from the seed-2 start, and at 3,136 ns in the power run from all ones. The tracker engine's assertion, reduced the same way in that copy, was not reached first, so its guard was not seen to fire.
+
 Test mode before the tag domain is clocked
 ------------------------------------------
 
