@@ -412,3 +412,122 @@ gave 39.8 mW in the peak window, 0.26% of IR drop, 31,222 placed cells and a clo
 of 280 ps with 94 ps of skew. The flow's own final report read the shift mode's hold as
 -273.3 ps on scan_en, which it leaves free; the sign-off, which holds it by case analysis,
 read -4.0 ps. More passes of the router are the first change for the next run.
+
+Second layout pass
+------------------
+
+The second pass rebuilt both levels from synthesis on the RTL of commit 2b0f782, with three
+changes to the flow: scan chains ordered by clock leaf after the tree, the kit's delay cells
+for hold repair, and the tree's non-default rules taken off before global routing.
+
+Scan order by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scan_order.tcl`` runs in the tree stage, once the leaves exist. It traces each chain
+from its port, regroups each clock's flops so that a leaf's flops follow each other, and cuts
+the new order into chains of the stitched lengths, with no chain ending on a synchronizer
+stage. Links between flops on different leaves fell by a factor of six::
+
+    scan order: clk 4387 flops on 374 leaves, links across leaves 2842 -> 373, 2 idle buffers removed
+    scan order: clk 15191 flops on 1759 leaves, links across leaves 10917 -> 1758, 92 idle buffers removed
+    scan order: ring_clk 254 flops on 26 leaves, links across leaves 148 -> 25, 0 idle buffers removed
+
+Hold repair at the tree may now use HB1xp67 to HB4xp67 (R and L), which the cell list bars
+for every other step. Both changes together cut the hold buffers at the tree:
+
+============ ============================= =====================
+Level        Pass at c30b25e               This pass
+============ ============================= =====================
+``iocb_tag`` 4,444                         1,205
+``iocb``     17,250 (hold -68.0 ps after)  3,292 (hold +10.0 ps)
+============ ============================= =====================
+
+The partition's tree stage met setup (+1.7 ps) and hold (+10.0 ps) at its own estimates.
+Eight hang rounds brought the top's partition clock pin within 4.3 ps of its lead::
+
+    cts: u_tag/clk     arrival  283.3 ps, 227.1 ps ahead of the registers' mean (222.8 asked)
+
+The top still repairs no setup after its tree, and read -421.5 ps there.
+
+Placement blockages
+~~~~~~~~~~~~~~~~~~~
+
+Soft placement blockages were tried at both levels and dropped, since each made global
+routing worse:
+
+=========================================================== ============ ==================
+Blockages                                                   Level        Overflowed edges
+=========================================================== ============ ==================
+none (pass at c30b25e)                                      ``iocb_tag`` 17
+gaps between stacked macros and a 5 um band at the pin edge ``iocb_tag`` 200
+5 um band at the pin edge                                   ``iocb_tag`` 437
+none                                                        ``iocb_tag`` 0
+none (pass at c30b25e, 17,250 hold buffers)                 ``iocb``     393
+gap between the write buffer's data macros                  ``iocb``     1,798
+=========================================================== ============ ==================
+
+In the partition the gaps between stacked macros are open to the west strip and to the
+lookup channel, so blocking them moved their logic into the channel (overflow at x 50 to
+75 um, y 80 to 120 um). The pin band moved the port logic against the west macro column
+(115 of 437 edges in the 5 um column at x 35 um, y 40 to 60 um). At the top, the blocked gap
+pushed its logic onto the macros' west pin edges, where 803 overflowed edges lay in the
+20 um square at (120, 100) um.
+
+Global routing
+~~~~~~~~~~~~~~
+
+With non-default rules on the tree's nets, the router ran a round of ten extra iterations
+for each clock net whose rule it then dropped (``GRT-0273``), one net a round, and had not
+finished after ten minutes. The flow now takes the rules off before routing.
+
+Make stamps
+~~~~~~~~~~
+
+``RTL``, ``CONSTRAINTS`` and ``FLOW_COMMON`` in the Makefile were expanded before the stamp
+function was defined, so they were empty and no change to the RTL, the SDC or
+``flow/common.tcl`` started a stage. They are now expanded late, and every stage depends on
+``flow/common.tcl`` and ``flow/libraries.tcl``. Stamps of four edits made during this pass,
+which did not change what a finished stage had done, were rewritten by hand with an old
+date: the assertion guards in ``rtl/iocb_rbuf.sv`` and ``rtl/iocb_tracker_engine.sv``
+(assertions only, which synthesis drops), the removal of the unused blockage procedure from
+``flow/common.tcl`` and ``flow/place_global.tcl``, and the overflow limit in
+``flow/route_global.tcl``.
+
+Partition to GDS
+~~~~~~~~~~~~~~~~
+
+With no overflow at global routing, the partition's detailed route ran ten bounded passes
+(``ROUTE_ITERATIONS=10``, 3,290 s on six threads) and ended clean at the ninth::
+
+    [INFO DRT-0199]   Number of violations = 12497.
+    [INFO DRT-0199]   Number of violations = 3564.
+    [INFO DRT-0199]   Number of violations = 3020.
+    [INFO DRT-0199]   Number of violations = 193.
+    [INFO DRT-0199]   Number of violations = 73.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 violations after detailed routing
+
+Global routing took 519 s, most of it in repair. The flow's own timing after each stage,
+at SS for setup and at FF for hold (``build/iocb_tag/reports/timing_*.txt``):
+
+=================== ============== ============== ==============
+Stage               Setup WNS (ps) Setup TNS (ps) Hold WNS (ps)
+=================== ============== ============== ==============
+tree                +1.7           0              +10.0
+global routing      -30.5          -298.5         -6.9
+final (extracted)   -87.6          -2,782.5       -4.8
+=================== ============== ============== ==============
+
+The final stage's own report reads shift-mode hold as -306.0 ps, on ``scan_en``, which the
+flow leaves free. ``scripts/layout_metrics.tcl`` on the final database gave 27,911 placed
+cells (plan 14,000, ceiling 28,000), 1.0% SLVT, a mean clock insertion delay of 190.8 ps at
+SS with 47.9 ps of skew, and the tag macros 24 to 55 ps ahead of the registers' mean. The
+scan shift simulation passed all four chains of the final netlist, and the floorplan check
+passed on the final database.
+
+The partition's views from its final database give the clock tree paths as 97.0 ps (min)
+and 182.2 ps (max) at SS, a midpoint of 139.6 ps, against 222.4 ps in the views from its
+tree stage, which the top's first tree of this pass was hung by.
