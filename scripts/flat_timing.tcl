@@ -18,10 +18,11 @@ set mode_files [dict create \
   tag_off {constraints/iocb_tag_off.sdc} \
   shift {constraints/iocb_shift.sdc}]
 
-# Nets that may stay without parasitics in each level that has a SPEF
-# Tie cells that drive a pin beside them have no routed wire, and the extractor writes no
-# net for them. More than this many means a SPEF of another netlist or a broken extraction.
-set unannotated_allowance 16
+# Drivers that may stay without parasitics in each level that has a SPEF
+# Drivers with no load, such as the clock tree's dummy loads, have no wire and are passed
+# over. Any other driver without parasitics points to a SPEF of another netlist or a broken
+# extraction, so only a few are allowed.
+set unannotated_allowance 8
 
 proc fail {message} {
   global label
@@ -168,13 +169,32 @@ if {$parasitics eq "spef"} {
     fail "no annotation counts in the report, see $out/annotation_${mode}_$corner.txt"
   }
 
-  # Count each listed driver in its own level; a partial one lists its open loads below it
+  # Count each listed driver that has a load in its own level
+  # A partial driver lists its open loads below it, indented further.
   set unannotated [dict create iocb {} iocb_tag {}]
+  set unloaded 0
   foreach line [split $text "\n"] {
-    if {[regexp {^ (\S+)$} $line -> pin]} {
-      dict lappend unannotated [expr {[string match u_tag/* $pin] ? "iocb_tag" : "iocb"}] $pin
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      fail "the annotation report lists $name, which is not a pin"
     }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {!$loads} {
+      incr unloaded
+      continue
+    }
+    dict lappend unannotated [expr {[string match u_tag/* $name] ? "iocb_tag" : "iocb"}] $name
   }
+  note "$unloaded drivers without a load and without parasitics passed over"
   set unannotated [dict map {level drivers} $unannotated {llength $drivers}]
   foreach {level spef} [list iocb $top_spef iocb_tag $tag_spef] {
     set count [dict get $unannotated $level]
@@ -185,8 +205,8 @@ if {$parasitics eq "spef"} {
   }
 
   # Check the report's own totals, in case its list is cut short
-  if {$top_spef ne "" && $tag_spef ne "" && $whole + $partial > 2 * $unannotated_allowance} {
-    fail "[expr {$whole + $partial}] drivers without full parasitics, at most [expr {2 * $unannotated_allowance}], see $out/annotation_${mode}_$corner.txt"
+  if {$top_spef ne "" && $tag_spef ne "" && $whole + $partial - $unloaded > 2 * $unannotated_allowance} {
+    fail "[expr {$whole + $partial - $unloaded}] loaded drivers without full parasitics, at most [expr {2 * $unannotated_allowance}], see $out/annotation_${mode}_$corner.txt"
   }
 } else {
   note "no parasitics read: cell delays and pin loads only"

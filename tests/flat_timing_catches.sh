@@ -84,7 +84,7 @@ expect missing_spef 1 "FAIL tag_on slow: missing input $scratch/none.spef" \
   bash scripts/flat_timing.sh final --corners slow --modes tag_on
 
 # SPEFs that annotate only the clock port's net
-expect unannotated 1 "FAIL tag_on slow: [0-9]* drivers without parasitics in iocb, at most 16" \
+expect unannotated 1 "FAIL tag_on slow: [0-9]* drivers without parasitics in iocb, at most 8" \
   TOP_NETLIST=$top TAG_NETLIST=$tag TOP_SPEF=$scratch/clock_only.spef TAG_SPEF=$scratch/clock_only.spef \
   bash scripts/flat_timing.sh final --corners slow --modes tag_on
 
