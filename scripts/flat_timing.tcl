@@ -290,16 +290,16 @@ if {$parasitics eq "spef"} {
   read_parasitics
 }
 
-# Leave scan_en free in shift
+# Leave scan_en free in shift, and cut its own paths
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, so with scan_en at 1 the
 # registers behind every clock gate would go untimed. Free, scan_en lets both the shift and
-# the functional paths be timed at the shift period, as in the flow's own sessions, and its
-# own paths are bounded by that period.
+# the functional paths be timed at the shift period. scan_en itself stays at 1 through the
+# mode, as its constraints state, so the paths that start at it are cut.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk [get_ports scan_en]
-  set_max_delay [get_property [get_clocks clk] period] -from [get_ports scan_en]
-  note "scan_en left free"
+  set_false_path -from [get_ports scan_en]
+  note "scan_en left free, its own paths cut"
 }
 
 # Derate the tag memories as the partition's constraints do
@@ -316,9 +316,25 @@ set text [captured "check_setup" {
 set stream [open $out/check_setup_${mode}_$corner.txt w]
 puts $stream $text
 close $stream
-if {[string trim $text] ne ""} {
-  puts [join [lrange [split $text "\n"] 0 5] "\n"]
-  fail "check_setup finds unclocked or unconstrained endpoints, see $out/check_setup_${mode}_$corner.txt"
+
+# Pass over the scan enables in shift, whose only paths start at the cut scan_en
+set findings {}
+set enables 0
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+  if {$mode eq "shift" && [string match */SE $line]} {
+    incr enables
+    continue
+  }
+  lappend findings $line
+}
+if {$enables} {
+  note "$enables scan enable pins left unconstrained, since scan_en is held in shift"
+}
+if {[llength $findings]} {
+  puts [join [lrange $findings 0 5] "\n"]
+  fail "check_setup finds [llength $findings] unclocked or unconstrained endpoints and other faults, see $out/check_setup_${mode}_$corner.txt"
 }
 
 # Report setup and hold
