@@ -322,7 +322,7 @@ set findings {}
 set enables 0
 foreach line [split $text "\n"] {
   set line [string trim $line]
-  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+  if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} continue
   if {$mode eq "shift" && [string match */SE $line]} {
     incr enables
     continue

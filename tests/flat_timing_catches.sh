@@ -98,6 +98,12 @@ expect sdc_error 1 "FAIL tag_on slow: .*warnings while reading the constraints" 
 expect partition_pin 1 "names a pin of u_tag outside set_case_analysis" \
   SDC=$scratch/partition_pin.sdc bash scripts/flat_timing.sh synth $one --modes tag_on
 
+# Constraints that hold scan_en at 1 in a functional mode, which leaves every register
+# behind a clock gate without a clock
+{ cat constraints/iocb_tag_on.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > "$scratch/gated.sdc"
+expect unclocked 1 "FAIL tag_on slow: check_setup finds [0-9]* unclocked or unconstrained" \
+  SDC=$scratch/gated.sdc bash scripts/flat_timing.sh synth $one --modes tag_on
+
 # Synthesized netlists asked for with parasitics
 expect synth_spef 1 "FAIL synthesized netlists have no SPEF" bash scripts/flat_timing.sh synth --modes tag_on
 
