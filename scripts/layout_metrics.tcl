@@ -150,6 +150,10 @@ set_parasitics
 if {$stage in {route_detail final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $reports/layout_metrics_$stage.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set wires "extracted"
 } else {
   estimate_parasitics -placement
