@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Flat timing of both levels at one stage
 #   scripts/flat_timing.sh STAGE [--no-parasitics] [--modes "tag_on ..."] [--corners "slow ..."]
-# STAGE is final or route_detail, with each level's netlist from final/ and its SPEF from
-# STAGE/, or synth, whose netlists have no parasitics and no clock tree. TOP_NETLIST,
+# STAGE is final, with each level's netlist and SPEF from final/ (route_detail takes the SPEF
+# from route_detail/), or synth, whose netlists have no wires and no clock tree. TOP_NETLIST,
 # TAG_NETLIST, TOP_SPEF, TAG_SPEF, SDC (one mode's file) and FLAT_OUT override the inputs
 # and the report folder. Exit 0 when every run meets setup and hold, 2 when all were timed
 # and some miss, and 1 when any could not be timed.
