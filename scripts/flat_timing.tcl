@@ -18,10 +18,11 @@ set mode_files [dict create \
   tag_off {constraints/iocb_tag_off.sdc} \
   shift {constraints/iocb_shift.sdc}]
 
-# Nets that may stay without parasitics in each level that has a SPEF
-# Tie cells that drive a pin beside them have no routed wire, and the extractor writes no
-# net for them. More than this many means a SPEF of another netlist or a broken extraction.
-set unannotated_allowance 16
+# Drivers that may stay without parasitics in each level that has a SPEF
+# Drivers with no load, such as the clock tree's dummy loads, have no wire and are passed
+# over. Any other driver without parasitics points to a SPEF of another netlist or a broken
+# extraction, so only a few are allowed.
+set unannotated_allowance 8
 
 proc fail {message} {
   global label
@@ -168,13 +169,32 @@ if {$parasitics eq "spef"} {
     fail "no annotation counts in the report, see $out/annotation_${mode}_$corner.txt"
   }
 
-  # Count each listed driver in its own level; a partial one lists its open loads below it
+  # Count each listed driver that has a load in its own level
+  # A partial driver lists its open loads below it, indented further.
   set unannotated [dict create iocb {} iocb_tag {}]
+  set unloaded 0
   foreach line [split $text "\n"] {
-    if {[regexp {^ (\S+)$} $line -> pin]} {
-      dict lappend unannotated [expr {[string match u_tag/* $pin] ? "iocb_tag" : "iocb"}] $pin
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      fail "the annotation report lists $name, which is not a pin"
     }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {!$loads} {
+      incr unloaded
+      continue
+    }
+    dict lappend unannotated [expr {[string match u_tag/* $name] ? "iocb_tag" : "iocb"}] $name
   }
+  note "$unloaded drivers without a load and without parasitics passed over"
   set unannotated [dict map {level drivers} $unannotated {llength $drivers}]
   foreach {level spef} [list iocb $top_spef iocb_tag $tag_spef] {
     set count [dict get $unannotated $level]
@@ -185,8 +205,8 @@ if {$parasitics eq "spef"} {
   }
 
   # Check the report's own totals, in case its list is cut short
-  if {$top_spef ne "" && $tag_spef ne "" && $whole + $partial > 2 * $unannotated_allowance} {
-    fail "[expr {$whole + $partial}] drivers without full parasitics, at most [expr {2 * $unannotated_allowance}], see $out/annotation_${mode}_$corner.txt"
+  if {$top_spef ne "" && $tag_spef ne "" && $whole + $partial - $unloaded > 2 * $unannotated_allowance} {
+    fail "[expr {$whole + $partial - $unloaded}] loaded drivers without full parasitics, at most [expr {2 * $unannotated_allowance}], see $out/annotation_${mode}_$corner.txt"
   }
 } else {
   note "no parasitics read: cell delays and pin loads only"
@@ -270,16 +290,16 @@ if {$parasitics eq "spef"} {
   read_parasitics
 }
 
-# Leave scan_en free in shift
+# Leave scan_en free in shift, and cut its own paths
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, so with scan_en at 1 the
 # registers behind every clock gate would go untimed. Free, scan_en lets both the shift and
-# the functional paths be timed at the shift period, as in the flow's own sessions, and its
-# own paths are bounded by that period.
+# the functional paths be timed at the shift period. scan_en itself stays at 1 through the
+# mode, as its constraints state, so the paths that start at it are cut.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk [get_ports scan_en]
-  set_max_delay [get_property [get_clocks clk] period] -from [get_ports scan_en]
-  note "scan_en left free"
+  set_false_path -from [get_ports scan_en]
+  note "scan_en left free, its own paths cut"
 }
 
 # Derate the tag memories as the partition's constraints do
@@ -296,9 +316,25 @@ set text [captured "check_setup" {
 set stream [open $out/check_setup_${mode}_$corner.txt w]
 puts $stream $text
 close $stream
-if {[string trim $text] ne ""} {
-  puts [join [lrange [split $text "\n"] 0 5] "\n"]
-  fail "check_setup finds unclocked or unconstrained endpoints, see $out/check_setup_${mode}_$corner.txt"
+
+# Pass over the scan enables in shift, whose only paths start at the cut scan_en
+set findings {}
+set enables 0
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {$mode eq "shift" && [string match */SE $line]} {
+    incr enables
+    continue
+  }
+  lappend findings $line
+}
+if {$enables} {
+  note "$enables scan enable pins left unconstrained, since scan_en is held in shift"
+}
+if {[llength $findings]} {
+  puts [join [lrange $findings 0 5] "\n"]
+  fail "check_setup finds [llength $findings] unclocked or unconstrained endpoints and other faults, see $out/check_setup_${mode}_$corner.txt"
 }
 
 # Report setup and hold

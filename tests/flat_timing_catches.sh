@@ -84,7 +84,7 @@ expect missing_spef 1 "FAIL tag_on slow: missing input $scratch/none.spef" \
   bash scripts/flat_timing.sh final --corners slow --modes tag_on
 
 # SPEFs that annotate only the clock port's net
-expect unannotated 1 "FAIL tag_on slow: [0-9]* drivers without parasitics in iocb, at most 16" \
+expect unannotated 1 "FAIL tag_on slow: [0-9]* drivers without parasitics in iocb, at most 8" \
   TOP_NETLIST=$top TAG_NETLIST=$tag TOP_SPEF=$scratch/clock_only.spef TAG_SPEF=$scratch/clock_only.spef \
   bash scripts/flat_timing.sh final --corners slow --modes tag_on
 
@@ -97,6 +97,12 @@ expect sdc_error 1 "FAIL tag_on slow: .*warnings while reading the constraints" 
 { cat constraints/iocb_tag_on.sdc; echo 'set_false_path -hold -through [get_pins {u_tag/idle}]'; } > "$scratch/partition_pin.sdc"
 expect partition_pin 1 "names a pin of u_tag outside set_case_analysis" \
   SDC=$scratch/partition_pin.sdc bash scripts/flat_timing.sh synth $one --modes tag_on
+
+# Constraints that hold scan_en at 1 in a functional mode, which leaves every register
+# behind a clock gate without a clock
+{ cat constraints/iocb_tag_on.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > "$scratch/gated.sdc"
+expect unclocked 1 "FAIL tag_on slow: check_setup finds [0-9]* unclocked or unconstrained" \
+  SDC=$scratch/gated.sdc bash scripts/flat_timing.sh synth $one --modes tag_on
 
 # Synthesized netlists asked for with parasitics
 expect synth_spef 1 "FAIL synthesized netlists have no SPEF" bash scripts/flat_timing.sh synth --modes tag_on
