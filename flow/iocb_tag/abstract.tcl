@@ -17,6 +17,13 @@ set_parasitics
 if {$stage in {route_detail final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # Read the extracted wires back, since the timer sees none until the SPEF is read
+  # Without it the final views gave clock-tree paths of 97 to 182 ps at SS, against a latency
+  # of 312 ps that the sign-off reads from the same layout.
+  file mkdir $out/abstract
+  write_spef $out/abstract/iocb_tag_$corner.spef
+  read_spef $out/abstract/iocb_tag_$corner.spef
 } elseif {$stage ne "floorplan"} {
   estimate_parasitics -placement
 }

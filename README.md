@@ -8,23 +8,24 @@ The picture is the top level after its clock tree, in the layout pass at commit 
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates, both levels are placed within the clock with ideal clocks, and the partition has a clock tree and a detailed route with router markers left. The top stops at global routing, whose overflow is too high, and neither level has a clean route or a whole sign-off that passes. RTL freeze is not declared. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates. The partition is routed with no router marker, reaches GDS, and passes its whole sign-off except timing, clock and data slew, the mutants of its own draw and the record. The top overflows at global routing (1,901 edges at the write buffer's macro pocket) and has no GDS and no whole sign-off. RTL freeze is not declared. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7, `runs/rtl_trials.rst` |
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
-| Bench runs passing | 11 of 11 | 11 of 11 | `signoff run signoff/iocb.toml --only bench` at commit 70213d7 |
-| Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top), lines 99.5%, branches 99.4% (partition) | `signoff run --only coverage` at commit 70213d7 |
+| Bench runs passing | 11 of 11 | 11 of 11 | whole sign-off of `iocb_tag`, second layout pass, `runs/signoff_iocb_tag.txt` |
+| Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top, commit 70213d7), lines 99.7%, branches 99.7% (partition) | `signoff run --only coverage`; the partition's from its whole sign-off, second layout pass |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | CI run at commit 18021b8 (top's bench, both levels) |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
-| Synthesized cells, partition | plan 14,000 placed, ceiling 28,000 | 24,773 | synthesis at commit c30b25e |
+| Placed cells, partition | plan 14,000, ceiling 28,000 | 27,911 (24,768 synthesized) | second layout pass, `scripts/layout_metrics.tcl` and sign-off |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS after global routing, `iocb_tag` func | 0 ps | -47.2 ps and +0.3 ps | layout pass at c30b25e |
-| Global routing overflow | 0 | `iocb_tag` 17 edges before repair (the incremental route after repair prints no total), `iocb` 393 edges (stopped) | layout pass at c30b25e |
-| Router markers after detailed routing, `iocb_tag` | 0 | 1,047 after 5 passes (14,964, 4,981, 4,621, 1,275, 1,047) | layout pass at c30b25e |
-| Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (bench, coverage, equiv, rtl, crossings, power 39.8 mW, IR 0.26%, constrained, sdc and more), 10 fail | `signoff run signoff/iocb_tag.toml` on the layout of commit c30b25e, `runs/signoff_iocb_tag.txt` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -87.6 ps at SS and -4.8 ps at FF | whole sign-off of `iocb_tag`, second layout pass |
+| Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 1,901 edges | second layout pass, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb_tag` | 0 | 0 after 9 passes (12,497 after the first) | second layout pass |
+| Hold buffers at the clock tree | | `iocb_tag` 1,205, `iocb` 3,292 (4,444 and 17,250 in the pass at c30b25e) | second layout pass, scan chains ordered by clock leaf |
+| Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, equiv, rtl, crossings, power 39.5 mW, IR 0.27% and more); slack, clocks, electrical, mutants and record are open; five failed only on pending rows that nothing failed under any more, which are now removed | `signoff run signoff/iocb_tag.toml` on the second layout pass, `runs/signoff_iocb_tag.txt` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 
 ## Layout of the repository
@@ -64,15 +65,14 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 
 ## Open items
 
-- Routing. The partition's detailed route is bounded at four iterations and leaves 1,047 router markers after five passes, still falling. After the second pass 43% of them lay within 5 um of its west pin edge, where cells fill 75% of the rows (hold buffers, port buffers and scan flops). The top stops at global routing with 393 overflowed edges, most of them in the gap between the write buffer's two data macros and on M4 and M6. Neither level has a clean route, so the top has no GDS and no whole sign-off.
-- Hold buffers. The trees took 4,444 hold buffers in the partition and 17,250 at the top, most of them on scan links between flops on different clock leaf nets. A stitch ordered by leaf net, and the kit's delay cells for hold repair, are the next steps (`runs/backend.rst`).
-- Timing after the clock tree. The top's setup is -435.5 ps after its tree (setup is repaired only at placement there), and its partition clock pin arrives 64 ps short of its lead. The partition's setup is -47.2 ps after global routing.
-- The layout pass is on the RTL of commit c30b25e. The read-buffer and link fixes of commit 70213d7 came after it and grew the top to 85,036 synthesized cells, so the top must be placed again.
+- Top routing. The top overflows at global routing on 1,901 edges, 784 of them in the 20 um square at (120, 100) um, the pocket west of the write buffer's two data macros that the read-buffer column closes. A soft blockage over the gap between those macros made it worse (1,798 edges, with 2,000 fewer cells at that stage). The floorplan of that corner is the next change. The top therefore has no GDS, no whole sign-off, no power and IR analysis, and no flat timing with the partition, and the netlist checks have not run on final netlists.
+- Partition views. Until the second pass the views written from a routed database carried no wires, since the timer read no SPEF after extraction, so their clock-tree paths read 97 to 182 ps at SS against the 312 ps latency that the sign-off reads. `flow/iocb_tag/abstract.tcl` now reads the SPEF back. The top's tree in the second pass was hung by the views without wires, so the partition's registers see the clock later than the top's.
+- Timing. The partition misses setup by 87.6 ps at SS and hold by 4.8 ps at FF, and breaks the 60 ps clock slew (115.2 ps) and the 0.32 ns data slew (63 pins at SS). The top's setup after its tree is -358.4 ps (it repairs setup only at placement).
 - Mutants. The top's draw over both levels passes in CI (29 of 30, control 17 of 20), but the partition's own draw catches 20 of 30. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
-- The partition's whole sign-off fails gatesim (the final netlist's runs, not repeated since assertions before reset and the power run's test-mode step were fixed, `runs/gatesim_reset.rst`), structure (tied and unread port bits), routing, drc and lvs (the router's markers), slack (setup -71.9 ps, hold -4.0 ps), clocks (slew 127.7 ps against 60) and electrical (slew). `runs/signoff.csv` is not recorded.
-- Cell counts. Both levels stay well over their plan (top 85,036 synthesized against 34,000 placed, partition 24,773 against 14,000). About one inverter follows each flop, since the kit's scan flops give only QN.
+- `runs/signoff.csv` is not recorded, since no level is clean yet.
+- Cell counts. Both levels stay well over their plan (top 85,036 synthesized and 93,918 placed at its tree, over the ceiling of 68,000, against 34,000; partition 27,911 placed against 14,000, within its ceiling of 28,000). About one inverter follows each flop, since the kit's scan flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`.
-- Not run. Flat timing of both levels in `sta`, the top's power and IR analysis, the netlist checks on final netlists (they pass on the stitched netlists), and the partition's views written from its routed database (they come from its clock-tree stage). RTL freeze is not declared.
+- RTL freeze is not declared, since the top's layout has not yet run to sign-off.
 - The exit test starts from a state loaded through the scan chains, not from power-up unknowns, from which the synthesized netlist goes unknown on `axi_bvalid` (gate-level pessimism on an unqualified tracker register).
 - The two register-file wrappers differ only in size and are not merged.
