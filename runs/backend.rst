@@ -531,3 +531,38 @@ passed on the final database.
 The partition's views from its final database give the clock tree paths as 97.0 ps (min)
 and 182.2 ps (max) at SS, a midpoint of 139.6 ps, against 222.4 ps in the views from its
 tree stage, which the top's first tree of this pass was hung by.
+
+Views without wires
+~~~~~~~~~~~~~~~~~~~
+
+The views written from the routed partition gave its clock-tree paths as 97.0 and 182.2 ps
+at SS, a midpoint of 139.6 ps, where the sign-off reads a latency of 312 ps from the same
+layout. The abstract's session extracted the wires but never read them back, so the timer
+saw none. With the SPEF written and read back, a trial session on the same database gave
+187.4 and 335.0 ps, a midpoint of 261.2 ps, and the same LEF. The top's second tree of this
+pass was hung by the views without wires (``cts: iocb_tag insertion 139.6 ps``), so its
+partition clock leads by about 120 ps too little.
+
+Top at global routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Without the blockage the top overflowed on 1,901 edges, more than the 393 of the pass at
+c30b25e, where the RTL had 11,500 fewer cells::
+
+    M4              743800        428308           57.58%             5 /  1 / 673
+    M6              712665        316123           44.36%             3 /  0 / 889
+    Total          4753796       2081274           43.78%            16 /  8 / 1901
+
+784 of them lie in the 20 um square at (120, 100) um, the pocket west of the write buffer's
+data macros, and most of the rest within 40 um of it. The run went on to repair with
+``OVERFLOW_LIMIT=2500`` and bounded detailed routing, to reach a GDS however dirty; its
+outcome is in the run table.
+
+Flat timing, mixed stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.sh`` ran on the top's netlist from its first tree of this pass, with
+wires estimated from placement, and the partition's final netlist and SPEF at ``u_tag``
+(``runs/flat_timing_trial.txt``). It is no sign-off figure, since the top is not routed.
+Setup missed by 418.3 ps at SS in tag_on and tag_off, and hold by 9.5 ps at FF on 24
+endpoints, all inside the partition, 4.7 ps worse than the partition's own sign-off read.

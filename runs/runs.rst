@@ -146,6 +146,66 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - not routed
      -
      - 73,530
+   * - Second layout pass, RTL of 2b0f782 (``backend.rst``)
+     - ``iocb_tag``
+     - clock tree, scan ordered by leaf (1,205 hold buffers)
+     - +1.7 (func)
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 57%
+     - 24,768
+   * - Second layout pass
+     - ``iocb_tag``
+     - global routing and repair
+     - -30.5 (func)
+     - -298.5
+     - -6.9
+     - 0
+     - not routed
+     -
+     - 24,768
+   * - Second layout pass
+     - ``iocb_tag``
+     - detailed routing (nine passes), fill, GDS; sign-off figures
+     - -87.6 (func)
+     - -2,782.5 (flow's report)
+     - -4.8 (FF)
+     - 0
+     - 0 router markers
+     - 27,911 placed cells, 56.4%
+     - 24,768
+   * - Second layout pass
+     - ``iocb``
+     - placement repair, ideal clocks
+     - -20.2 (tag_on)
+     - -20.2
+     - not timed
+     - not routed
+     - not routed
+     - 34,077 um2 with macros, 76%
+     - 85,036
+   * - Second layout pass, first tree (views from the partition's tree)
+     - ``iocb``
+     - clock tree and hold repair (3,292 hold buffers)
+     - -421.5 (tag_on)
+     -
+     - +10.0
+     - 1,798 (with the gap blockage, stopped)
+     - not routed
+     - 35,325 um2 with macros, 79%
+     - 85,036
+   * - Second layout pass, second tree (views from the routed partition, without wires)
+     - ``iocb``
+     - clock tree, global routing
+     - -358.4 (tag_on)
+     -
+     - -68.3 before repair
+     - 1,901
+     - not routed
+     -
+     - 85,036
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 
