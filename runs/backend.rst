@@ -555,8 +555,10 @@ c30b25e, where the RTL had 11,500 fewer cells::
 
 784 of them lie in the 20 um square at (120, 100) um, the pocket west of the write buffer's
 data macros, and most of the rest within 40 um of it. The run went on to repair with
-``OVERFLOW_LIMIT=2500`` and bounded detailed routing, to reach a GDS however dirty; its
-outcome is in the run table.
+``OVERFLOW_LIMIT=2500``, to reach a GDS however dirty. Hold repair at global routing found
+2,069 endpoints below the margin, worst -156.5 ps, and had not finished its first iteration
+after 17 minutes on ten threads, so the run was stopped there. The top has no detailed route
+and no GDS in this pass.
 
 Flat timing, mixed stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -198,10 +198,10 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 85,036
    * - Second layout pass, second tree (views from the routed partition, without wires)
      - ``iocb``
-     - clock tree, global routing
+     - clock tree, global routing (stopped in hold repair)
      - -358.4 (tag_on)
      -
-     - -68.3 before repair
+     - -156.5 at global routing
      - 1,901
      - not routed
      -

@@ -65,7 +65,7 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 
 ## Open items
 
-- Top routing. The top overflows at global routing on 1,901 edges, 784 of them in the 20 um square at (120, 100) um, the pocket west of the write buffer's two data macros that the read-buffer column closes. A soft blockage over the gap between those macros made it worse (1,798 edges, with 2,000 fewer cells at that stage). The floorplan of that corner is the next change. The top therefore has no GDS, no whole sign-off, no power and IR analysis, and no flat timing with the partition, and the netlist checks have not run on final netlists.
+- Top routing. The top overflows at global routing on 1,901 edges, 784 of them in the 20 um square at (120, 100) um, the pocket west of the write buffer's two data macros that the read-buffer column closes. A soft blockage over the gap between those macros made it worse (1,798 edges, with 2,000 fewer cells at that stage). The floorplan of that corner is the next change. A run that went on past the overflow was stopped in hold repair at global routing (2,069 endpoints, worst -156.5 ps). The top therefore has no GDS, no whole sign-off, no power and IR analysis, and no flat timing with the partition, and the netlist checks have not run on final netlists.
 - Partition views. Until the second pass the views written from a routed database carried no wires, since the timer read no SPEF after extraction, so their clock-tree paths read 97 to 182 ps at SS against the 312 ps latency that the sign-off reads. `flow/iocb_tag/abstract.tcl` now reads the SPEF back. The top's tree in the second pass was hung by the views without wires, so the partition's registers see the clock later than the top's.
 - Timing. The partition misses setup by 87.6 ps at SS and hold by 4.8 ps at FF, and breaks the 60 ps clock slew (115.2 ps) and the 0.32 ns data slew (63 pins at SS). The top's setup after its tree is -358.4 ps (it repairs setup only at placement).
 - Mutants. The top's draw over both levels passes in CI (29 of 30, control 17 of 20), but the partition's own draw catches 20 of 30. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
