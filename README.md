@@ -6,6 +6,10 @@ The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for eac
 
 The picture is the top level after its clock tree, in the layout pass at commit c30b25e, drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit, among them about 17,000 hold buffers).
 
+![Partition after routing and fill](runs/iocb_tag_final.png)
+
+The second picture is `iocb_tag` after routing and fill in the second layout pass (RTL of commit 2b0f782), drawn by the same script: the five tag macros are dark, with the pin edge on the west side.
+
 ## State
 
 The design is not signed off. The RTL passes every bench run and reaches the read and write rates. The partition is routed with no router marker, reaches GDS, and passes its whole sign-off except timing, clock and data slew, the mutants of its own draw and the record. The top overflows at global routing (1,901 edges at the write buffer's macro pocket) and has no GDS and no whole sign-off. RTL freeze is not declared. Every miss is listed below and in `signoff/pending`.
