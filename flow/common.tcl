@@ -16,6 +16,11 @@ set level_modes [dict create \
 set modes [dict get $level_modes $level]
 set main_mode [lindex [dict keys $modes] 0]
 
+# Scan chains of each level by clock: scan port bits, lowest first
+set level_chains [dict create \
+  iocb_tag {clk {0 1 2 3}} \
+  iocb {clk {0 1 2 3 4 5 6 7} ring_clk {8}}]
+
 # Partition views for the top
 set tag_abstract build/iocb_tag/abstract
 

@@ -18,20 +18,30 @@ set top_signal_layer [expr {$level eq "iocb_tag" ? "M5" : "M7"}]
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
 set_global_routing_layer_adjustment M2 0.2
 
+# Take the tree's non-default rules off
+# With them, the router spent a round of ten extra iterations on each clock net whose rule it
+# dropped in turn, and had not finished after ten minutes.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route and judge the overflow before any repair
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 
-# Leave a few overflowed edges to the detailed router, and stop on more
+# Leave a few overflowed edges to the detailed router, and stop on more (OVERFLOW_LIMIT, 100)
 # The router can use the pins' own M4 tracks, which the global grid counts as blocked. A
 # route log without its congestion total stops the flow too.
 if {![regexp -line {^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
   error "global routing printed no congestion total"
 }
 puts "route: global overflow $overflow"
-if {$overflow > 100} {
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 100}]
+if {$overflow > $overflow_limit} {
   save_checkpoint route_global_congested
   error "global routing left $overflow overflow, see $reports/congestion.rpt"
 }
@@ -42,14 +52,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, setup and hold
-# The top repairs setup at the tree only. The partition's repair here took about 15 of its
+# The top repairs setup at placement and at the tree only. The partition's repair here took about 15 of its
 # 19 minutes at 30,000 cells, and the top has three times as many.
 release_clamps
 repair_design
 if {$level eq "iocb_tag"} {
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $delay_cells
 hold_clamps
 
 # Legalize the repair and route the nets that it changed
