@@ -52,7 +52,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, setup and hold
-# The top repairs setup at placement and at the tree only. The partition's repair here took about 15 of its
+# The top repairs setup at placement only. The partition's repair here took about 15 of its
 # 19 minutes at 30,000 cells, and the top has three times as many.
 release_clamps
 repair_design

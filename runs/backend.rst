@@ -490,8 +490,8 @@ function was defined, so they were empty and no change to the RTL, the SDC or
 which did not change what a finished stage had done, were rewritten by hand with an old
 date: the assertion guards in ``rtl/iocb_rbuf.sv`` and ``rtl/iocb_tracker_engine.sv``
 (assertions only, which synthesis drops), the removal of the unused blockage procedure from
-``flow/common.tcl`` and ``flow/place_global.tcl``, and the overflow limit in
-``flow/route_global.tcl``.
+``flow/common.tcl`` and ``flow/place_global.tcl``, and the overflow limit and a corrected
+comment in ``flow/route_global.tcl``.
 
 Partition to GDS
 ~~~~~~~~~~~~~~~~
