@@ -32,9 +32,12 @@ set data_height [macro_height $wbuf_data0]
 set mask_height [macro_height $wbuf_mask]
 set wbuf_east [expr {$tag_x - $channel_width}]
 set wbuf_x [expr {$wbuf_east - $data_width}]
-set data1_y [expr {($core_top - $data_height + $core_margin + $mask_height - $data_height) / 2.0}]
+# The two data macros abut, level with the read buffer's, so that the columns leave no pocket
+# With data1 centred between data0 and the mask, the 22 um gap above it was open only to the
+# channel, and the read-buffer cells placed there reached their macros' west pins over M6
+# alone: 784 of the 1,901 overflowed edges at global routing lay there.
 place_at $wbuf_data0 $wbuf_x [expr {$core_top - $data_height}] MY
-place_at $wbuf_data1 $wbuf_x $data1_y MY
+place_at $wbuf_data1 $wbuf_x [expr {$core_top - 2.0 * $data_height}] MY
 place_at $wbuf_mask [expr {$wbuf_east - [macro_width $wbuf_mask]}] $core_margin MY
 
 # Read buffer column back to back with it, facing west toward the AXI and CHI logic
