@@ -62,8 +62,13 @@ set axi_right [expr {$wbuf_east - [macro_width $wbuf_mask] - 1.0}]
 set chi_right [expr {$rbuf_x - 1.0}]
 set_io_pin_constraint -pin_names [ports_matching {axi_*} {}] -region bottom:$core_margin-$axi_right
 set_io_pin_constraint -pin_names [ports_matching {chi_*} {}] -region top:$core_margin-$chi_right
-set west_names [ports_matching {clk ring_clk rst_n ring_rst_n scan_* test_mode ring_* disp_in*} {}]
+set west_names [ports_matching {ring_clk rst_n ring_rst_n scan_* test_mode ring_* disp_in*} {}]
 set_io_pin_constraint -pin_names $west_names -region left:*
+
+# The clock south in the always-on channel, beside the partition's clock pin
+# From the west edge the gated clock to the partition ran 155 um from its gate, and the
+# partition's registers saw the clock 100 ps after the top's.
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$wbuf_east + 5.0}]-[expr {$tag_x - 5.0}]
 
 # Display outputs east on M6, over the partition
 # Each bit leaves the channel's second stage on M6 and crosses the partition unbuffered,
@@ -79,7 +84,7 @@ foreach name $disp_outputs {
 }
 
 # Check that every port has a side
-set placed_names [concat [ports_matching {axi_* chi_*} {}] $west_names $disp_outputs]
+set placed_names [concat [ports_matching {axi_* chi_*} {}] $west_names clk $disp_outputs]
 set unplaced [ports_matching {*} $placed_names]
 if {[llength $unplaced]} {
   error "ports with no side: [lrange $unplaced 0 9]"

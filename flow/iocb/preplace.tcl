@@ -51,6 +51,13 @@ foreach iterm [$tag getITerms] {
 }
 puts "preplace: $clamps clamp gates beside the partition's outputs"
 
+# Place the tag clock gate beside the partition's clock pin, west of the clamp columns
+# Left to the placer, it went beside its enable and scan-enable drivers in the west, and its
+# gated clock crossed the core unbuffered to the partition.
+set tag_gate [[ord::get_db_block] findInst u_tag_clock_gate.u_icg]
+place_beside $tag_gate [expr {$tag_x - 7.0}] [pin_y [$tag findITerm clk]]
+puts "preplace: tag clock gate beside the partition's clock pin"
+
 # Find the pass-through registers by their RTL names, whose brackets odb escapes
 set block [ord::get_db_block]
 set first_stage {}
