@@ -254,9 +254,13 @@ Pins
      - ``axi_*``
      - 725
      - 1,514 on M5
+   * - South, in the always-on channel
+     - ``clk``
+     - 1
+     - one pin on M5
    * - West
-     - ``disp_in``, ``ring_*``, clocks, resets, scan and test
-     - 420
+     - ``disp_in``, ``ring_*``, ``ring_clk``, resets, scan and test
+     - 419
      - 136.35 / 0.096 = 1,420 on M4
    * - East
      - ``disp_out``
@@ -267,7 +271,7 @@ Pins
      - 1,345
      - 136.35 / 0.096 = 1,420 on M4
 
-The top's north and south pins stay off the partition's span. The partition's 1,345 pins are its declared ports, ``clk``, ``rst_n`` and the scan ports included, and they take 95% of its west edge with 75 sites to spare. The merge moves one beat a cycle and takes 857 of those pins, which keeps the count under the edge. A whole-line merge would need about 2,100 pins and does not fit.
+The top's north and south pins stay off the partition's span. ``clk`` enters at the south end of the always-on channel, beside the partition's clock pin and the tag clock gate, so that the gated clock to the partition is short and can lead the top's registers by the partition's own insertion delay. The partition's 1,345 pins are its declared ports, ``clk``, ``rst_n`` and the scan ports included, and they take 95% of its west edge with 75 sites to spare. The merge moves one beat a cycle and takes 857 of those pins, which keeps the count under the edge. A whole-line merge would need about 2,100 pins and does not fit.
 
 The display bus registers its first stage at the west edge and its second in the always-on channel. From there each bit runs unbuffered on M6 over ``iocb_tag`` to its east pin, about 73 um, because no always-on cell may sit in the tag region. ``iocb_tag`` therefore routes its signals on M2 to M5 and leaves M6 and M7 free, apart from the supply vias that the top drops onto its M5 straps.
 
