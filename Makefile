@@ -114,7 +114,7 @@ build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,
 build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl flow/scan_order.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,clock tree $(1),build/$(1)/logs/cts.log,env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
+build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl flow/clock_pins.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,global routing $(1),build/$(1)/logs/route_global.log,env LEVEL=$(1) $$(OPENROAD) flow/route_global.tcl)
 
 build/$(1)/route_detail/$(1).odb: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)

@@ -70,6 +70,14 @@ hold_clamps
 # It prints no congestion total and writes no report, so its overflow is not judged here;
 # the detailed route's markers and the sign-off's routing check judge the result.
 global_route -start_incremental
+if {$level eq "iocb"} {
+  # Pull repair buffers off the macros and the partition first
+  # At the top, repair_design put four buffers on long wires where no row lies within the
+  # legalizer's reach, and detailed placement stopped (DPL-0036). The partition's
+  # legalization here passed without it, and its stage is left as it was.
+  source flow/clock_pins.tcl
+  pull_off_macros
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 10 \
   -allow_congestion
