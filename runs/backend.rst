@@ -568,3 +568,132 @@ wires estimated from placement, and the partition's final netlist and SPEF at ``
 (``runs/flat_timing_trial.txt``). It is no sign-off figure, since the top is not routed.
 Setup missed by 418.3 ps at SS in tag_on and tag_off, and hold by 9.5 ps at FF on 24
 endpoints, all inside the partition, 4.7 ps worse than the partition's own sign-off read.
+
+Third layout pass
+-----------------
+
+This pass took the top from a new floorplan to GDS on the partition's routed layout of the
+second pass and its views with wires (``cts: iocb_tag insertion 261.2 ps``). The RTL is that
+of commit befcc1e (the second pass's RTL with its assertion guards). Logs are in
+``build/iocb/logs`` of each run; the figures below are the tools' own lines.
+
+Write-buffer pocket
+~~~~~~~~~~~~~~~~~~~
+
+In the second pass the write buffer's second data macro stood midway between its first data
+macro and the mask register file, which left a 22 um gap above it, closed to the west by the
+read buffer's column. The placer put 2,442 cells there (48% of the gap's area), 284 of them
+read-buffer cells whose macros' pins face west, so their nets crossed the read buffer's
+macros on M6, the only horizontal layer over a macro. 784 of the 1,901 overflowed edges lay in
+that square. Commit 9179cff stacks the two data macros level with the read buffer's, as the
+architecture's single column has them, and leaves the open rows south of both columns::
+
+    M4              743855        416474           55.99%             2 /  0 / 22
+    M6              712665        295368           41.45%             3 /  0 / 118
+    Total          4752357       2017153           42.45%             7 /  5 / 156
+    route: global overflow 156
+
+That was run A below. The 156 edges lie at the pin edges: the partition's west edge (x 180
+um), the write buffer's east edge (x 150 to 160 um) and the read buffer's west edge (x 90 um),
+at most 3 on an edge. Run B, with the clock port moved, overflowed on 214 edges, 161 of them
+on M6, again at most 3 on an edge, and went on to the detailed router with
+``OVERFLOW_LIMIT=300``.
+
+Tag clock
+~~~~~~~~~
+
+With the corrected views, the top's tree in that floorplan (run A) put the partition's clock
+161.0 ps ahead of the registers' mean where 261.2 ps was asked::
+
+    cts: mean register clock arrival 459.0 ps
+    cts: round 8, 7 pins hung, worst 155.1 ps off its target
+    cts: u_tag/clk                                arrival  298.0 ps, 161.0 ps ahead of the registers' mean (261.2 asked)
+
+The tag clock gate stood at (26.6, 27.3) um, beside the drivers of its enable and scan
+enable in the west, where the placer had left it. Its gated clock ran 155 um unbuffered to
+the partition's pin, with a slew of 433 ps there, so the partition's registers saw the clock
+about 100 ps after the top's. Commit e37ecab puts ``clk`` on the south edge in the always-on
+channel and preplaces the gate beside the partition's clock pin (run B)::
+
+    cts: mean register clock arrival 468.1 ps
+    cts: u_tag/clk                                arrival  194.0 ps, 274.6 ps ahead of the registers' mean (261.2 asked)
+
+Run A's global route was stopped in repair (setup -373.2 ps, hold -191.5 ps before repair),
+and run B went on to GDS.
+
+================================ ================= ============== ===============
+After the top's tree             Setup WNS (ps)    Setup TNS (ps) Hold buffers
+================================ ================= ============== ===============
+A, gate in the west              -265.8            -196,409.6     3,272
+B, gate beside the partition     -312.6            -150,125.4     3,452
+================================ ================= ============== ===============
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Of the 400 worst setup endpoints after the tree, 285 in run A and 195 in run B are clock
+gates' enables. In run B the worst is a tracker enable whose gate sees the clock at 230.5 ps
+against 502.1 ps at the launching register::
+
+    502.1  u_tracker.srsp_valid$_SDFF_PN0_/CLK
+    230.5  _137066_/CLK (ICGx1_ASAP7_75t_R)
+    -308.9 slack (VIOLATED)
+
+That gate hangs on a leaf of the main tree (``clknet_leaf_52_clk``) and drives a branch of
+its own, a BUFx16f and four BUFx12f, before its 42 registers, so its registers see the clock
+about 270 ps after the gate does. The tree builder's latency balancing then inserted 96
+delay buffers (``CTS-0036``), and the registers' mean lies at 468.1 ps. The gates' early
+clock, not the logic, looks to be most of the top's setup miss; this was read from the
+worst paths and the tree's nets, not measured by a trial. A gate for each leaf cluster of registers, so
+that no gate drives a branch of its own, is the next change; it is not made in this pass.
+
+Legalization at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run B's first global route stopped after repair, which had put 934 buffers on 417 nets for
+slew and 409 hold buffers (hold -141.2 ps to +5.1 ps)::
+
+    [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+    [INFO DPL-0035]  wire21132
+    [INFO DPL-0035]  wire21571
+    [INFO DPL-0035]  wire21575
+    [INFO DPL-0035]  wire21569
+    [ERROR DPL-0036] Detailed placement failed.
+
+These are repair buffers on long wires, dropped where no row lies within the legalizer's
+reach. Commit b1dfda3 pulls such cells off the macros and the partition before legalizing,
+as the tree stage already does, at the top only. The partition's stage passed without it,
+so the stamp of ``flow/route_global.tcl`` was rewritten by hand with its old date, and the
+partition's routed layout stands.
+
+Partition ECO trial
+~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` is a timing and slew ECO on a routed database: it extracts the wires and
+reads them back at SS and FF, repairs slew, setup and hold, legalizes with every unchanged
+cell locked, and routes again from the incremental global route. It is not yet a stage of
+the Makefile. It was tried on a copy of the partition's routed database of the second pass,
+in a scratch folder on four threads, with the partition's build left as it was. Its first
+reading equals the sign-off's (setup -87.63 ps, hold -4.76 ps at FF, 63 pins over the
+0.32 ns slew limit at SS). Repair changed 149 cells: 6 slew buffers, 111 resized (94 by Vt),
+one buffer for setup and 45 hold buffers.
+
+The first trial stripped the wires of the 359 changed nets only. The router's first pass over
+the kept wires then reported 1,458,986 violations, and the session stopped on
+``checkConnectivity break`` errors. The second strips every signal net's wires (28,883) and
+routes from the incremental guides, six bounded passes, in about 55 minutes::
+
+    [INFO DRT-0199]   Number of violations = 12497.
+    [INFO DRT-0199]   Number of violations = 3719.
+    ...
+    [INFO DRT-0199]   Number of violations = 13.
+    eco: 13 router markers after detailed routing
+    eco: after the ECO, extracted
+    worst slack max -71.49
+    worst slack min 5.15
+    tns max -245.82
+
+Setup TNS fell from -2,782.5 to -245.8 ps, hold went from -4.8 to +5.2 ps, and 46 pins stay
+over the slew limit at SS (63 before), 22 of them the A2 inputs of one net at about 470 ps that
+repair did not buffer. The 13 markers need more passes. The trial was read from its own
+session, not from the sign-off; its database was not used further.

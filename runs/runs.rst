@@ -206,6 +206,26 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - not routed
      -
      - 85,036
+   * - Third layout pass, run A (macro pocket closed, tag clock gate in the west)
+     - ``iocb``
+     - clock tree, global routing (stopped in repair)
+     - -265.8 (tag_on) after the tree, -373.2 at global routing before repair
+     - -196,410 after the tree
+     - +10.0 after the tree, -191.5 at global routing before repair
+     - 156
+     - not routed
+     -
+     - 85,036
+   * - Third layout pass, run B (clock port in the channel, tag clock gate beside the partition)
+     - ``iocb``
+     - clock tree, global routing
+     - -312.6 (tag_on) after the tree, -499.2 at global routing before repair
+     - -150,125 after the tree
+     - +10.0 after the tree, -141.2 at global routing before repair
+     - 214
+     - see ``backend.rst``
+     -
+     - 85,036
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 

@@ -1,0 +1,140 @@
+# Timing and slew ECO on the routed database
+# Reads the routed stage with extracted wires at the slow and fast corners, repairs slew,
+# setup and hold, moves only the new and resized cells, and routes every signal net again
+# from the incremental global route. It writes
+# build/LEVEL/ECO_STAGE (default eco) from build/LEVEL/ECO_FROM (default route_detail).
+source flow/common.tcl
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_detail"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set eco_setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 5}]
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 6}]
+load_checkpoint $eco_from {slow fast}
+set clock_tree_built 1
+read_constraints $main_mode
+set_parasitics
+set_level_layers
+set_dont_use $dont_use_cells
+if {$level eq "iocb"} {
+  set_dont_touch [get_nets disp_out*]
+}
+set block [ord::get_db_block]
+file mkdir $out/$eco_stage
+
+# Extract the wires and read them back at both corners
+# The timer sees no extracted wire until the SPEF is read. One rules file serves both corners.
+define_process_corner -ext_model_index 0 X
+proc read_extracted {name} {
+  global out eco_stage level platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $out/$eco_stage/${level}_$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Each net's pins with their cells' masters and places
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set special [$net isSpecial]
+    if {$special} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+read_extracted before
+report_eco "routed, extracted"
+
+# Record the cells and the nets before repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_signatures]
+
+# Repair slew, setup and hold
+global_route -start_incremental
+release_clamps
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $delay_cells
+hold_clamps
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "eco: $changed new or resized cells, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Strip every signal net's wires and route them again from the incremental guides
+# A first trial stripped only the nets whose pins, cells or places changed: the router's
+# first pass over the kept wires then reported about 1.46 million violations and stopped on
+# broken connectivity. The nets that changed are counted for the record.
+set after [net_signatures]
+set changed_nets 0
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr changed_nets
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco: $changed_nets nets changed, wires stripped from $stripped nets"
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_stage.rpt -allow_congestion
+global_connect
+
+# Route the stripped nets and clear the markers
+detailed_route -output_drc $reports/route_drc_$eco_stage.rpt -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1
+if {[check_antennas -report_file $reports/antennas_$eco_stage.rpt]} {
+  error "antenna violations, see $reports/antennas_$eco_stage.rpt"
+}
+set violations 0
+if {[file exists $reports/route_drc_$eco_stage.rpt]} {
+  set stream [open $reports/route_drc_$eco_stage.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+puts "eco: $violations router markers after detailed routing"
+
+read_extracted after
+report_eco "after the ECO, extracted"
+save_checkpoint $eco_stage

@@ -32,6 +32,10 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, equiv, rtl, crossings, power 39.5 mW, IR 0.27% and more); slack, clocks, electrical, mutants (20 of 30 on the bench of that run) and record are open; five failed only on pending rows that nothing failed under any more, which are now removed | `signoff run signoff/iocb_tag.toml` on the second layout pass, `runs/signoff_iocb_tag.txt` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 
+## RTL freeze
+
+RTL freeze is declared at commit befcc1e. Both levels' layouts in the third layout pass are built from its RTL: their netlists were synthesized from the RTL of commit 2b0f782, and befcc1e adds only assertion guards, which synthesis drops. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Reports that already call for RTL changes, and are open at the freeze: the top's cell count over its ceiling, the tagged partial-write and missing-write rates under the plan, and design fault N2 (see Open items).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -77,6 +81,5 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - Cell counts. Both levels stay well over their plan (top 85,036 synthesized and 93,918 placed at its tree, over the ceiling of 68,000, against 34,000; partition 27,911 placed against 14,000, within its ceiling of 28,000). About one inverter follows each flop, since the kit's scan flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`.
-- RTL freeze is not declared, since the top's layout has not yet run to sign-off.
 - The exit test starts from a state loaded through the scan chains, not from power-up unknowns, from which the synthesized netlist goes unknown on `axi_bvalid` (gate-level pessimism on an unqualified tracker register).
 - The two register-file wrappers differ only in size and are not merged.
