@@ -239,8 +239,10 @@ proc partition_insertion_delay {liberty} {
 # Move cells that lie outside the core, or over a macro or the partition, to the nearest
 # free edge
 # The tree builder can drop a buffer over a block or past the die's edge, where the
-# legalizer finds no row within reach.
-proc pull_off_macros {} {
+# legalizer finds no row within reach. With strict set, a cell goes to the nearest edge
+# whose landing point lies in the core and over no block, since the nearest edge of one
+# macro can lie on a macro that abuts it.
+proc pull_off_macros {{strict 0}} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 3.0]
   set boxes {}
@@ -272,11 +274,45 @@ proc pull_off_macros {} {
         [list [expr {$right - $x}] [expr {$right + $margin}] $y] \
         [list [expr {$y - $bottom}] $x [expr {$bottom - $margin}]] \
         [list [expr {$top - $y}] $x [expr {$top + $margin}]]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+      set moves [lsort -integer -index 0 $moves]
+      lassign [lindex $moves 0] distance new_x new_y
+      if {$strict} {
+        foreach move $moves {
+          lassign $move distance try_x try_y
+          if {[free_point $try_x $try_y $boxes $core]} {
+            set new_x $try_x
+            set new_y $try_y
+            break
+          }
+        }
+      }
       $inst setLocation $new_x $new_y
       incr moved
       break
     }
   }
   puts "cts: $moved cells moved into the core and off the macros"
+}
+
+# Whether a point lies in the core and over no block
+proc free_point {x y boxes core} {
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Legalize, and reach up to 100 um for cells that find no site near them
+# A design that legalizes at once takes the first pass only.
+proc legalize_with_reach {label} {
+  if {[catch {detailed_placement} message]} {
+    puts "$label: legalization failed ($message), again with a reach of 100 um"
+    detailed_placement -max_displacement {100 100}
+  }
 }

@@ -70,15 +70,17 @@ hold_clamps
 # It prints no congestion total and writes no report, so its overflow is not judged here;
 # the detailed route's markers and the sign-off's routing check judge the result.
 global_route -start_incremental
+source flow/clock_pins.tcl
 if {$level eq "iocb"} {
-  # Pull repair buffers off the macros and the partition first
-  # At the top, repair_design put four buffers on long wires where no row lies within the
-  # legalizer's reach, and detailed placement stopped (DPL-0036). The partition's
-  # legalization here passed without it, and its stage is left as it was.
-  source flow/clock_pins.tcl
-  pull_off_macros
+  # Pull repair buffers off the macros and the partition first, each to the nearest edge
+  # that lies over no block, since the nearest edge of one macro can lie on the macro that
+  # abuts it
+  pull_off_macros 1
 }
-detailed_placement
+# At the top, repair_design put four buffers on long wires that the legalizer could not
+# place within its default reach (DPL-0036), with or without the cells pulled off the
+# macros. The partition's legalization here passed at the first try, so its stage stands.
+legalize_with_reach route
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 10 \
   -allow_congestion
 global_connect

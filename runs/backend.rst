@@ -697,3 +697,14 @@ Setup TNS fell from -2,782.5 to -245.8 ps, hold went from -4.8 to +5.2 ps, and 4
 over the slew limit at SS (63 before), 22 of them the A2 inputs of one net at about 470 ps that
 repair did not buffer. The 13 markers need more passes. The trial was read from its own
 session, not from the sign-off; its database was not used further.
+
+The next run stopped the same way: the cells were pulled off the macros (``cts: 220 cells
+moved into the core and off the macros``), and the same four buffers found no site. A test
+on the tree's database showed that the procedure can move a cell over one macro onto the
+macro that abuts it (from (127, 100) to (131.0, 100) um, inside the write buffer's column),
+though the legalizer placed such test cells from there. Where the four buffers lay was not
+read, since the failed session kept no database. The stage now pulls each cell to the
+nearest edge that lies over no block, and on a failed legalization tries again with a reach
+of 100 um, as the tree stage does. Both procedures stand in ``flow/clock_pins.tcl``, whose
+stamp was also rewritten by hand: the tree and abstract stages call the pulling procedure
+without the new option and do not call the second, so they run as before.
