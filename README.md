@@ -19,17 +19,17 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7, `runs/rtl_trials.rst` |
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
-| Bench runs passing | 11 of 11 | 11 of 11 | whole sign-off of `iocb_tag`, second layout pass, `runs/signoff_iocb_tag.txt` |
-| Line and branch coverage | at least 90% each | lines 99.5%, branches 99.1% (top, commit 70213d7), lines 99.7%, branches 99.7% (partition) | `signoff run --only coverage`; the partition's from its whole sign-off, second layout pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | `signoff run --only mutants` of each level on the bench of commit 3aebcdc, `runs/mutants_iocb_tag.rst` |
+| Bench runs passing | 11 of 11 | 11 of 11 | whole sign-off of `iocb_tag` at commit 9179cff, `runs/signoff_iocb_tag.txt` |
+| Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top, commit d7a30b7, `runs/signoff_iocb_part1.txt`), lines 99.7%, branches 99.7% (partition) | `signoff run --only coverage`; the partition's from its whole sign-off at commit 9179cff |
+| Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | the top's from `signoff run --only mutants` at commit d7a30b7, the partition's from its whole sign-off at commit 9179cff, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
 | Placed cells, partition | plan 14,000, ceiling 28,000 | 27,911 (24,768 synthesized) | second layout pass, `scripts/layout_metrics.tcl` and sign-off |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -87.6 ps at SS and -4.8 ps at FF | whole sign-off of `iocb_tag`, second layout pass |
-| Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 1,901 edges | second layout pass, `runs/backend.rst` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -87.6 ps at SS and -4.8 ps at FF | whole sign-off of `iocb_tag` at commit 9179cff (layout of the second pass) |
+| Global routing overflow | 0 | `iocb_tag` 0 edges (second layout pass), `iocb` 214 edges (third layout pass, 1,901 in the second) | `runs/backend.rst` |
 | Router markers after detailed routing, `iocb_tag` | 0 | 0 after 9 passes (12,497 after the first) | second layout pass |
-| Hold buffers at the clock tree | | `iocb_tag` 1,205, `iocb` 3,292 (4,444 and 17,250 in the pass at c30b25e) | second layout pass, scan chains ordered by clock leaf |
-| Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, equiv, rtl, crossings, power 39.5 mW, IR 0.27% and more); slack, clocks, electrical, mutants (20 of 30 on the bench of that run) and record are open; five failed only on pending rows that nothing failed under any more, which are now removed | `signoff run signoff/iocb_tag.toml` on the second layout pass, `runs/signoff_iocb_tag.txt` |
+| Hold buffers at the clock tree | | `iocb_tag` 1,205 (second layout pass), `iocb` 3,452 (third layout pass; 4,444 and 17,250 in the pass at c30b25e) | scan chains ordered by clock leaf |
+| Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power, IR and more); slack, clocks and electrical are open; record failed only on its own pending row, which is now removed, and wrote `runs/signoff.csv` | `signoff run signoff/iocb_tag.toml --record` at commit 9179cff on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 
 ## RTL freeze
@@ -73,13 +73,14 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 
 ## Open items
 
-- Top routing. The top overflows at global routing on 1,901 edges, 784 of them in the 20 um square at (120, 100) um, the pocket west of the write buffer's two data macros that the read-buffer column closes. A soft blockage over the gap between those macros made it worse (1,798 edges, with 2,000 fewer cells at that stage). The floorplan of that corner is the next change. A run that went on past the overflow was stopped in hold repair at global routing (2,069 endpoints, worst -156.5 ps). The top therefore has no GDS, no whole sign-off, no power and IR analysis, and no flat timing with the partition, and the netlist checks have not run on final netlists.
-- Partition views. Until the second pass the views written from a routed database carried no wires, since the timer read no SPEF after extraction, so their clock-tree paths read 97 to 182 ps at SS against the 312 ps latency that the sign-off reads. `flow/iocb_tag/abstract.tcl` now reads the SPEF back. The top's tree in the second pass was hung by the views without wires, so the partition's registers see the clock later than the top's.
-- Timing. The partition misses setup by 87.6 ps at SS and hold by 4.8 ps at FF, and breaks the 60 ps clock slew (115.2 ps) and the 0.32 ns data slew (63 pins at SS). The top's setup after its tree is -358.4 ps (it repairs setup only at placement).
-- Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
-- `runs/signoff.csv` is not recorded, since no level is clean yet.
-- Cell counts. Both levels stay well over their plan (top 85,036 synthesized and 93,918 placed at its tree, over the ceiling of 68,000, against 34,000; partition 27,911 placed against 14,000, within its ceiling of 28,000). About one inverter follows each flop, since the kit's scan flops give only QN.
+- Top layout. The third layout pass closed the write buffer's macro pocket (global routing overflow 1,901 to 214 edges, left to the detailed router) and moved `clk` to the south edge of the always-on channel with the tag clock gate beside the partition's clock pin (partition clock lead 274.6 ps against 261.2 asked, where 161.0 was reached before). See `runs/backend.rst`, Third layout pass.
+- Top timing. After its tree the top misses setup by 312.6 ps (TNS -150,125 ps) in tag_on at SS, by 411.1 ps after global routing. Of the 400 worst endpoints, 195 are clock-gate enables: each gate drives a branch of its own and sees the clock about 270 ps before its registers. A gate for each leaf cluster, or gates hung late on the tree, is the next change. The top still repairs setup only at placement.
+- Partition timing. The partition misses setup by 87.6 ps at SS and hold by 4.8 ps at FF, and breaks the 60 ps clock slew (115.2 ps, on gated branches whose level-3 buffers stand about 30 um from their registers) and the 0.32 ns data slew (63 pins at SS). `flow/eco.tcl`, tried on a copy, cut setup TNS from -2,782.5 to -245.8 ps and fixed hold, left 46 slew pins and 13 router markers; it is not yet a stage of the flow.
+- Cell counts. Both levels stay well over their plan (top 85,036 synthesized and 93,918 placed at its tree in the second pass, over the ceiling of 68,000, against 34,000; partition 27,911 placed against 14,000, within its ceiling of 28,000). About one inverter follows each flop, since the kit's scan flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. Neither is traced.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`.
+- Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
 - The exit test starts from a state loaded through the scan chains, not from power-up unknowns, from which the synthesized netlist goes unknown on `axi_bvalid` (gate-level pessimism on an unqualified tracker register).
-- The two register-file wrappers differ only in size and are not merged.
+- Repeated code not yet merged: the two register-file wrappers; the hold repair with the delay cells freed in `flow/cts.tcl`, `flow/route_global.tcl` and `flow/eco.tcl`; the session set-up of `flow/route_global.tcl` and `flow/eco.tcl`; the end-of-chain rule of `flow/scan_order.tcl` and `flow/scan_stitch.tcl`; the legalization retry in `flow/cts.tcl` and `flow/clock_pins.tcl`. Merging them changes the content stamps of finished stages, so it waits for the next layout pass of both levels.
+- A comment in `flow/iocb/floorplan.tcl` still names the clocks among the west-edge ports; the lines below it put `clk` south. Mending it restarts the top from its floorplan.
+- CI takes about 45 minutes, over the 20 aimed at; most of it is the top's placement.
