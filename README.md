@@ -12,7 +12,7 @@ The second picture is `iocb_tag` after routing and fill in the second layout pas
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates. The partition is routed with no router marker, reaches GDS, and passes its whole sign-off except timing, clock and data slew, the mutants of its own draw and the record. The top overflows at global routing (1,901 edges at the write buffer's macro pocket) and has no GDS and no whole sign-off. RTL freeze is not declared. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates; RTL freeze is declared at commit befcc1e. The partition is routed with no router marker, reaches GDS, and passes its whole sign-off except setup and hold, clock and data slew (SIGNOFF OPEN once its record row is gone). The top reaches global routing with 214 overflowed edges and is in detailed routing in the third layout pass; its bench, coverage and mutant checks pass. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
