@@ -2,9 +2,9 @@
 
 The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for each I/O cluster. It takes AXI4 traffic from the I/O fabric with 4-bit allocation tags on every 16-byte granule, checks device tags against the allocation tags held in memory, merges byte-masked partial writes into the fetched line and its tags, and issues credited CHI-style traffic to the coherent interconnect. The tag engine (`iocb_tag`) is a hardened partition on its own supply, VDD_TAG, which the SoC removes when software runs without tagging; the bridge then carries untagged traffic. A 288-bit display bus passes through in exactly two cycles, and a register ring node on `ring_clk` runs the tag power sequence and a march BIST of all 11 SRAM macros. The target is ASAP7 at 1.1 GHz (clk 0.909 ns at SS, 0.63 V, 100 C).
 
-![Top level after its clock tree](runs/iocb_cts.png)
+![Top level after routing and fill](runs/iocb_final.png)
 
-The picture is the top level after its clock tree, in the layout pass at commit c30b25e, drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the buffer macros are dark, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit, among them about 17,000 hold buffers).
+The picture is the top level after detailed routing and fill in the third layout pass (commit d7a30b7), drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps, fill and cells outside a named unit).
 
 ![Partition after routing and fill](runs/iocb_tag_final.png)
 
