@@ -385,8 +385,8 @@ Not run or not reached in the development run: detailed routing to the end, fill
 the final netlist, the partition's views from its routed database (the top was built
 against the views from its tree stage), the layout pictures of the final stage, and
 sign-off of timing and layout. The picture ``iocb_tag_route_global.png`` shows the
-partition at global routing in the development run, and ``iocb_cts.png`` the top after
-its tree in main's pass at commit c30b25e.
+partition at global routing in the development run. The picture of the top after its tree
+in main's pass at commit c30b25e was replaced by ``iocb_final.png`` of the third pass.
 ``signoff run signoff/iocb_tag.toml --early build/iocb_tag/route_global/iocb_tag.odb``
 passed placement (taps), exceptions, constrained and sdc.
 
