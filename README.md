@@ -12,7 +12,7 @@ The second picture is `iocb_tag` after routing and fill in the second layout pas
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates; RTL freeze is declared at commit befcc1e. The partition is routed with no router marker, reaches GDS, and passes its whole sign-off except setup and hold, clock and data slew (SIGNOFF OPEN once its record row is gone). The top reaches global routing with 214 overflowed edges and is in detailed routing in the third layout pass; its bench, coverage and mutant checks pass. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates; RTL freeze is declared at commit befcc1e. The partition is routed with no router marker, reaches GDS, and its last whole sign-off failed only on setup and hold, clock and data slew, and on its own record row, which is now removed. The top reaches GDS in the third layout pass with 1,843 router markers left, misses setup by 517.7 ps and hold by 55.5 ps, and breaks the slew limit on 829 pins; its sign-off ran in four parts (`runs/signoff_iocb.txt`), not as one whole run: design, bench, coverage, mutants, rtl, gatesim, equiv, crossings, macros, power, parasitics, corners, placement, grid and size pass; slack, electrical, structure, lvs and routing fail; ir failed on stale bump points; clocks, exceptions, constrained, sdc and drc were stopped unfinished. The netlist checks on the final netlists pass scan shift (all 17 chains) and the exit test; BIST was stopped unfinished. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
 | Bench runs passing | 11 of 11 | 11 of 11 | whole sign-off of `iocb_tag` at commit 9179cff, `runs/signoff_iocb_tag.txt` |
-| Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top, commit d7a30b7, `runs/signoff_iocb_part1.txt`), lines 99.7%, branches 99.7% (partition) | `signoff run --only coverage`; the partition's from its whole sign-off at commit 9179cff |
+| Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top, commit d7a30b7, `runs/signoff_iocb.txt`), lines 99.7%, branches 99.7% (partition) | `signoff run --only coverage`; the partition's from its whole sign-off at commit 9179cff |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | the top's from `signoff run --only mutants` at commit d7a30b7, the partition's from its whole sign-off at commit 9179cff, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 34,000 placed, ceiling 68,000 | 85,036 | synthesis at commit 70213d7 (73,530 at c30b25e) |
 | Placed cells, partition | plan 14,000, ceiling 28,000 | 27,911 (24,768 synthesized) | second layout pass, `scripts/layout_metrics.tcl` and sign-off |
@@ -30,6 +30,9 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Router markers after detailed routing, `iocb_tag` | 0 | 0 after 9 passes (12,497 after the first) | second layout pass |
 | Hold buffers at the clock tree | | `iocb_tag` 1,205 (second layout pass), `iocb` 3,452 (third layout pass; 4,444 and 17,250 in the pass at c30b25e) | scan chains ordered by clock leaf |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power, IR and more); slack, clocks and electrical are open; record failed only on its own pending row, which is now removed, and wrote `runs/signoff.csv` | `signoff run signoff/iocb_tag.toml --record` at commit 9179cff on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
+| Router markers after detailed routing, `iocb` | 0 | 1,843 after 5 passes (73,185 after the first) | third layout pass, `runs/backend.rst` |
+| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -517.7 ps at SS, -55.5 ps at FF | sign-off slack check at commit d7a30b7, third layout pass, `runs/signoff_iocb.txt` |
+| Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 (unit bench of the partition) | not yet measured at the top |
 
 ## RTL freeze
@@ -73,6 +76,7 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 
 ## Open items
 
+- Top sign-off. No whole run of the top has been made; the checks ran in four parts and five of them did not finish (`runs/signoff_iocb.txt`). 1,843 router markers (139 shorts) remain, so routing, lvs and drc need more detailed-routing passes or a rerouting ECO. The top's 16 constant outputs and 49 unread inputs need [[allow]] entries with their reasons. `flow/iocb/bumps.toml` is regenerated from the new grid and the ir check has not run on it. BIST on the final netlist was stopped unfinished.
 - Top layout. The third layout pass closed the write buffer's macro pocket (global routing overflow 1,901 to 214 edges, left to the detailed router) and moved `clk` to the south edge of the always-on channel with the tag clock gate beside the partition's clock pin (partition clock lead 274.6 ps against 261.2 asked, where 161.0 was reached before). See `runs/backend.rst`, Third layout pass.
 - Top timing. After its tree the top misses setup by 312.6 ps (TNS -150,125 ps) in tag_on at SS, by 411.1 ps after global routing. Of the 400 worst endpoints, 195 are clock-gate enables: each gate drives a branch of its own and sees the clock about 270 ps before its registers. A gate for each leaf cluster, or gates hung late on the tree, is the next change. The top still repairs setup only at placement.
 - Partition timing. The partition misses setup by 87.6 ps at SS and hold by 4.8 ps at FF, and breaks the 60 ps clock slew (115.2 ps, on gated branches whose level-3 buffers stand about 30 um from their registers) and the 0.32 ns data slew (63 pins at SS). `flow/eco.tcl`, tried on a copy, cut setup TNS from -2,782.5 to -245.8 ps and fixed hold, left 46 slew pins and 13 router markers; it is not yet a stage of the flow.
