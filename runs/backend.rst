@@ -710,8 +710,9 @@ stamp was also rewritten by hand: the tree and abstract stages call the pulling 
 without the new option and do not call the second, so they run as before.
 
 With both, the third run's legalization passed at the first try (``Total Placement
-Failures: 0``, largest move 8.6 um), so the four buffers had been moved onto an abutting
-macro. Global routing then took 3,395 s on 14 threads, most of it in repair. After the
+Failures: 0``, largest move 8.6 um) and the retry was not needed, so the pull to an edge over
+no block is what cleared them: most likely the four buffers had been moved onto an abutting
+macro, though their places were never read. Global routing then took 3,395 s on 14 threads, most of it in repair. After the
 incremental route the stage read setup -411.1 ps (TNS -368,556 ps) and hold -51.0 ps, where
 hold repair had reached +5.1 ps before the new buffers were routed.
 

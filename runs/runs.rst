@@ -1,7 +1,7 @@
 Run table
 =========
 
-Each row is one run that reached the stage named. Timing is setup and hold WNS and setup TNS at the slow corner with 5% OCV and 27 ps uncertainty, in the main mode of the level, from the flow's own report after that stage. Cell counts are from synthesis (``synth_stat.txt``), before port, hold and clock buffers. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Each row is one run that reached the stage named. Timing is setup and hold WNS and setup TNS at the slow corner with 5% OCV and 27 ps uncertainty, in the main mode of the level, from the flow's own report after that stage. Cell counts are from synthesis (``synth_stat.txt``), before port, hold and clock buffers. Overflow counts are from global routing and DRC counts are the detailed router's markers; the later rows reached them.
 
 .. list-table::
    :header-rows: 1
@@ -216,14 +216,14 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - not routed
      -
      - 85,036
-   * - Third layout pass, run B (clock port in the channel, tag clock gate beside the partition)
+   * - Third layout pass, run B (clock port in the channel, tag clock gate beside the partition), commit d7a30b7
      - ``iocb``
-     - clock tree, global routing
-     - -312.6 (tag_on) after the tree, -499.2 at global routing before repair
-     - -150,125 after the tree
-     - +10.0 after the tree, -141.2 at global routing before repair
+     - detailed routing, fill and GDS
+     - -312.6 (tag_on) after the tree, -411.1 after global routing, -517.7 final (extracted)
+     - -150,125 after the tree, -612,867 final
+     - +10.0 after the tree, -51.0 after global routing, -55.5 final at FF
      - 214
-     - see ``backend.rst``
+     - 1,843 router markers after five passes
      -
      - 85,036
 

@@ -87,4 +87,5 @@ CI runs the partition's early sign-off on its synthesized netlist, since CI take
 - The exit test starts from a state loaded through the scan chains, not from power-up unknowns, from which the synthesized netlist goes unknown on `axi_bvalid` (gate-level pessimism on an unqualified tracker register).
 - Repeated code not yet merged: the two register-file wrappers; the hold repair with the delay cells freed in `flow/cts.tcl`, `flow/route_global.tcl` and `flow/eco.tcl`; the session set-up of `flow/route_global.tcl` and `flow/eco.tcl`; the end-of-chain rule of `flow/scan_order.tcl` and `flow/scan_stitch.tcl`; the legalization retry in `flow/cts.tcl` and `flow/clock_pins.tcl`. Merging them changes the content stamps of finished stages, so it waits for the next layout pass of both levels.
 - A comment in `flow/iocb/floorplan.tcl` still names the clocks among the west-edge ports; the lines below it put `clk` south. Mending it restarts the top from its floorplan.
+- Layout metrics (`make layout-metrics`: SLVT share, placed cells, utilisation, insertion delay and skew) and the tag-check latency were not measured on the top's final database of the third pass; the top's placed-cell figure is still the second pass's 93,918 at its tree.
 - CI takes about 45 minutes, over the 20 aimed at; most of it is the top's placement.
