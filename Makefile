@@ -130,7 +130,7 @@ build/$(1)/eco_repair/$(1).odb: build/$(1)/route_detail/$(1).odb $$(call flow,fl
 
 # The ECO's nets are routed in a session of their own, which keeps the router's patches
 build/$(1)/eco/$(1).odb: build/$(1)/eco_repair/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)
-	$$(call run,eco routing $(1),build/$(1)/logs/eco_route.log,env LEVEL=$(1) ROUTE_FROM=eco_repair ROUTE_TO=eco ROUTE_ITERATIONS=6 $$(OPENROAD) flow/route_detail.tcl)
+	$$(call run,eco routing $(1),build/$(1)/logs/eco_route.log,env LEVEL=$(1) ROUTE_FROM=eco_repair ROUTE_TO=eco ROUTE_ITERATIONS=16 $$(OPENROAD) flow/route_detail.tcl)
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/eco/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
 	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) $$(OPENROAD) flow/final.tcl)

@@ -80,6 +80,82 @@ set pin_y [expr {min(max([$pin_box yMin], [$core yMin] + $margin), [$core yMax] 
 $port_buffer setLocation $pin_x $pin_y
 $port_buffer setPlacementStatus PLACED
 
+# Clone each clock gate that drives more registers than one leaf holds
+# A gate with about 70 registers stood above a subtree of two buffer levels, which the builder
+# balanced by clocking the gate about 145 ps before the registers that launch its enable: the
+# fifth layout pass's worst partition endpoint was such an enable (setup -29.7 ps at SS). Each
+# clone takes the same clock, enable and test enable and a share of the registers, cut by place
+# across the longer side of the group, so that each gate drives one leaf and is clocked later.
+proc place_groups {places count} {
+  if {$count <= 1} {
+    return [list $places]
+  }
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set places [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $places]
+  set near_count [expr {$count / 2}]
+  set cut [expr {round([llength $places] * double($near_count) / $count)}]
+  return [concat [place_groups [lrange $places 0 [expr {$cut - 1}]] $near_count] \
+    [place_groups [lrange $places $cut end] [expr {$count - $near_count}]]]
+}
+
+proc group_centre {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $group {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  return [list [ord::microns_to_dbu [expr {$sum_x / [llength $group]}]] \
+    [ord::microns_to_dbu [expr {$sum_y / [llength $group]}]]]
+}
+
+proc clone_wide_gates {limit} {
+  set block [ord::get_db_block]
+  set gates 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_tag_clock_gate.u_icg"} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set places {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend places [concat [iterm_location $iterm] [list $iterm]]
+      }
+    }
+    set count [expr {([llength $places] + $limit - 1) / $limit}]
+    if {$count <= 1} continue
+    set groups [place_groups $places $count]
+    $inst setLocation {*}[group_centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block [$output getName]_clone$index]
+      $net setSigType [$output getSigType]
+      [$clone findITerm GCLK] connect $net
+      foreach place $group {
+        set sink [lindex $place 2]
+        $sink disconnect
+        $sink connect $net
+      }
+      $clone setLocation {*}[group_centre $group]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr gates
+  }
+  puts "cts: $gates clock gates over $limit registers cloned, $clones clones"
+}
+clone_wide_gates 16
+
 # Size each clock gate by its fan-out
 # ICGx1 behind a subtree of buffers led its own registers by about 100 ps.
 foreach inst [$block getInsts] {
@@ -113,6 +189,7 @@ set_propagated_clock [all_clocks]
 proc split_wide_leaves {limit} {
   set block [ord::get_db_block]
   set split 0
+  set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set driver ""
@@ -144,7 +221,19 @@ proc split_wide_leaves {limit} {
     set ys [lmap place $places {lindex $place 1}]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$dx + $dy <= $limit} continue
+    if {$dx + $dy <= $limit} {
+      # A narrow leaf whose driver stands apart from it: the driver moves to the sinks' centre
+      # In the fifth layout pass one leaf of 17 registers spanned 53.4 um with its driver and
+      # missed the clock slew at TT (85.9 ps) while its sinks alone spanned under the limit.
+      lassign [iterm_location $driver] driver_x driver_y
+      set wide_x [expr {max($driver_x, [tcl::mathfunc::max {*}$xs]) - min($driver_x, [tcl::mathfunc::min {*}$xs])}]
+      set wide_y [expr {max($driver_y, [tcl::mathfunc::max {*}$ys]) - min($driver_y, [tcl::mathfunc::min {*}$ys])}]
+      if {$wide_x + $wide_y > $limit} {
+        $cell setLocation {*}[group_centre $places]
+        incr moved
+      }
+      continue
+    }
     set axis [expr {$dx >= $dy ? 0 : 1}]
     set places [lsort -real -index $axis $places]
     set half [expr {[llength $places] / 2}]
@@ -186,7 +275,7 @@ proc split_wide_leaves {limit} {
     $cell setLocation [ord::microns_to_dbu [expr {$sum_x / $half}]] [ord::microns_to_dbu [expr {$sum_y / $half}]]
     incr split
   }
-  puts "cts: $split leaves wider than $limit um split in two"
+  puts "cts: $split leaves wider than $limit um split in two, $moved drivers moved to their leaves"
   return $split
 }
 # A half may still be too wide, so split again, three rounds at most

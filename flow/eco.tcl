@@ -66,15 +66,23 @@ foreach inst [$block getInsts] {
 }
 set before [net_signatures]
 
-# Repair slew, setup and hold
+# Repair slew, setup and hold, then slew again
+# In the fifth layout pass the partition's ECO read +0.5 ps of setup slack after repair, and
+# the sign-off -29.7 ps on the same layout once every net had been routed again; the setup
+# margin covers that gap. Slew was repaired without margin and before the hold buffers went
+# in, and the sign-off found 11 pins up to 13.8 ps over the 0.32 ns limit, one of them a hold
+# buffer's: slew is repaired with a margin, and again after hold repair.
+set eco_setup_margin 15
+set eco_slew_margin 10
 global_route -start_incremental
 release_clamps
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $delay_cells
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_clamps
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
