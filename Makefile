@@ -97,6 +97,11 @@ bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 	$(call run,bumps iocb,$(TOP)/logs/bumps.log,env LEVEL=iocb $(OPENROAD) flow/iocb/bumps.tcl)
 
 # Stages common to both levels
+# Levels whose fill stage takes the detailed route without the ECO round (make ECO_SKIP=iocb)
+# A trial switch: the ECO strips and routes every net again, about two hours at the top.
+ECO_SKIP ?=
+final_from = $(if $(filter $(1),$(ECO_SKIP)),route_detail,eco)
+
 define level_stages
 build/$(1)/tap/$(1).odb: build/$(1)/pdn/$(1).odb $$(call flow,flow/tapcell.tcl) $$(FLOW_COMMON)
 	$$(call run,tapcell $(1),build/$(1)/logs/tap.log,env LEVEL=$(1) $$(OPENROAD) flow/tapcell.tcl)
@@ -132,8 +137,8 @@ build/$(1)/eco_repair/$(1).odb: build/$(1)/route_detail/$(1).odb $$(call flow,fl
 build/$(1)/eco/$(1).odb: build/$(1)/eco_repair/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)
 	$$(call run,eco routing $(1),build/$(1)/logs/eco_route.log,env LEVEL=$(1) ROUTE_FROM=eco_repair ROUTE_TO=eco ROUTE_ITERATIONS=6 $$(OPENROAD) flow/route_detail.tcl)
 
-build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/eco/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
-	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) $$(OPENROAD) flow/final.tcl)
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/$$(call final_from,$(1))/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
+	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) FINAL_FROM=$$(call final_from,$(1)) $$(OPENROAD) flow/final.tcl)
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(call flow,flow/gds.sh) $$(FLOW_COMMON)
 	$$(call run,gds $(1),build/$(1)/logs/gds.log,bash flow/gds.sh $(1))

@@ -1,6 +1,7 @@
 # Fill and hand-off files
 source flow/common.tcl
-load_checkpoint eco
+# The ECO's database, or the detailed route's where the Makefile skips the ECO round
+load_checkpoint [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 
 # Fill every row gap, decaps first, in each threshold flavour
 # The filler must match its neighbours' threshold implant (DPL-0050 with RVT alone).
