@@ -98,7 +98,6 @@ bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 
 # Stages common to both levels
 # Levels whose fill stage takes the detailed route without the ECO round (make ECO_SKIP=iocb)
-# A trial switch: the ECO strips and routes every net again, about two hours at the top.
 ECO_SKIP ?=
 final_from = $(if $(filter $(1),$(ECO_SKIP)),route_detail,eco)
 
@@ -127,15 +126,9 @@ build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.
 build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/route_global.tcl flow/clock_pins.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,global routing $(1),build/$(1)/logs/route_global.log,env LEVEL=$(1) $$(OPENROAD) flow/route_global.tcl)
 
-build/$(1)/route_detail/$(1).odb: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)
-	$$(call run,detailed routing $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) $$(OPENROAD) flow/route_detail.tcl)
-
-build/$(1)/eco_repair/$(1).odb: build/$(1)/route_detail/$(1).odb $$(call flow,flow/eco.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
-	$$(call run,eco $(1),build/$(1)/logs/eco.log,env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl)
-
-# The ECO's nets are routed in a session of their own, which keeps the router's patches
-build/$(1)/eco/$(1).odb: build/$(1)/eco_repair/$(1).odb $$(call flow,flow/route_detail.tcl) $$(FLOW_COMMON)
-	$$(call run,eco routing $(1),build/$(1)/logs/eco_route.log,env LEVEL=$(1) ROUTE_FROM=eco_repair ROUTE_TO=eco ROUTE_ITERATIONS=16 $$(OPENROAD) flow/route_detail.tcl)
+# Detailed routing and the ECO in one session, or the route alone for a level in ECO_SKIP
+build/$(1)/route_detail/$(1).odb $$(if $$(filter $(1),$$(ECO_SKIP)),,build/$(1)/eco/$(1).odb) &: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl flow/eco.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
+	$$(call run,detailed routing and ECO $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) ECO=$$(if $$(filter $(1),$$(ECO_SKIP)),0,1) $$(OPENROAD) flow/route_detail.tcl)
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/$$(call final_from,$(1))/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
 	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) FINAL_FROM=$$(call final_from,$(1)) $$(OPENROAD) flow/final.tcl)

@@ -1,10 +1,6 @@
-# Timing and slew ECO on the routed database
-source flow/common.tcl
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_detail"}]
-# The repaired database, which the Makefile routes in a session of its own
-set eco_stage eco_repair
+# Timing and slew ECO on the routed database, sourced by flow/route_detail.tcl
+set eco_stage eco
 set eco_setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 5}]
-load_checkpoint $eco_from {slow fast}
 set clock_tree_built 1
 read_constraints $main_mode
 # Time the shift paths as well, so that hold repair covers the scan links
@@ -106,30 +102,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Strip every signal net's wires and route them again from the incremental guides
-# Routing only the nets whose pins, cells or places changed left the router's first pass
-# with 587,924 markers at 30% on the partition (1.46 million in an earlier trial), over the
-# kept wires, and 606,916 when routed in a session of its own. Stripped and routed in a
-# session of its own, every net routed to 5 markers with the router's patches in place.
-# The nets that changed are counted for the record.
+# Strip the nets whose pins, cells or places changed
 set after [net_signatures]
 set changed_nets 0
-set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     incr changed_nets
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: $changed_nets nets changed, wires stripped from $stripped nets"
+puts "eco: $changed_nets nets changed and stripped"
 global_route -end_incremental -congestion_report_file $reports/congestion_$eco_stage.rpt -allow_congestion
 global_connect
-
-# The stripped nets are routed by flow/route_detail.tcl in a session of its own
-save_checkpoint $eco_stage
