@@ -309,10 +309,19 @@ proc free_point {x y boxes core} {
 }
 
 # Legalize, and reach up to 100 um for cells that find no site near them
-# A design that legalizes at once takes the first pass only.
+# A design that legalizes at once takes the first pass only. Before the second pass, each
+# tree buffer that stands outside the core is named.
 proc legalize_with_reach {label} {
   if {[catch {detailed_placement} message]} {
     puts "$label: legalization failed ($message), again with a reach of 100 um"
+    set core [[ord::get_db_block] getCoreArea]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        puts "$label: [$inst getName] outside the core at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      }
+    }
     detailed_placement -max_displacement {100 100}
   }
 }

@@ -21,6 +21,25 @@ set level_chains [dict create \
   iocb_tag {clk {0 1 2 3}} \
   iocb {clk {0 1 2 3 4 5 6 7} ring_clk {8}}]
 
+# Move the last flop that is no synchronizer stage to a chain's end
+# A chain ending on a synchronizer stage would take that stage's output to a port as well as to
+# the next stage. A chain is a list of flops, or of lists that begin with one.
+proc chain_end_off_synchronizer {order label} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![regexp {(_sync|\.u_ring_reset_clk|\.u_reset_ring)\.} [[lindex $order $index 0] getName]]} break
+  }
+  if {$index < 0} {
+    error "$label: every flop of a chain is a synchronizer stage"
+  }
+  if {$index != $last} {
+    set moved [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $moved
+  }
+  return $order
+}
+
 # Partition views for the top
 set tag_abstract build/iocb_tag/abstract
 
@@ -168,6 +187,32 @@ proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Load a checkpoint with its clock tree for repair at both corners
+# The shift paths are timed as well, so that hold repair covers the scan links. The worst hold
+# misses of the third layout pass were links between tree branches.
+proc load_tree_checkpoint {stage} {
+  global clock_tree_built main_mode dont_use_cells level
+  load_checkpoint $stage {slow fast}
+  set clock_tree_built 1
+  read_constraints $main_mode
+  free_scan_enable
+  set_parasitics
+  set_level_layers
+  set_dont_use $dont_use_cells
+  if {$level eq "iocb"} {
+    set_dont_touch [get_nets disp_out*]
+  }
+}
+
+# Repair hold at the fast corner with the delay cells freed for this repair only
+# Each delay cell gives about 34 ps at FF where BUFx2 gives 13.
+proc repair_hold {margin buffer_percent} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
 }
 
 # Clamp gates: released for repair, then back on the cell that the RTL instantiates

@@ -388,19 +388,7 @@ order_scan_by_leaf [dict get $level_chains $level] $reports/scan_chains.txt
 
 # Legalize the tree buffers, reaching further if a buffer finds no site near it
 pull_off_macros
-if {[catch {detailed_placement} message]} {
-  puts "cts: legalization failed ($message), again with a reach of 100 um"
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      set inside [[ord::get_db_block] getCoreArea]
-      if {$x < [$inside xMin] || $x > [$inside xMax] || $y < [$inside yMin] || $y > [$inside yMax]} {
-        puts "cts: [$inst getName] outside the core at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
-      }
-    }
-  }
-  detailed_placement -max_displacement {100 100}
-}
+legalize_with_reach cts
 global_connect
 estimate_parasitics -placement
 report_clock_skew
@@ -420,11 +408,7 @@ report_worst_slack -min
 set hold_margin 10
 release_clamps
 repair_timing -setup -repair_tns 100 -max_passes 10
-# Free the delay cells for hold repair only, since each gives about 34 ps at FF where BUFx2 gives 13
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $delay_cells
+repair_hold $hold_margin 30
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -4,18 +4,7 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_de
 # The repaired database, which the Makefile routes in a session of its own
 set eco_stage eco_repair
 set eco_setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 5}]
-load_checkpoint $eco_from {slow fast}
-set clock_tree_built 1
-read_constraints $main_mode
-# Time the shift paths as well, so that hold repair covers the scan links
-# The worst hold misses of the third layout pass were links between tree branches.
-free_scan_enable
-set_parasitics
-set_level_layers
-set_dont_use $dont_use_cells
-if {$level eq "iocb"} {
-  set_dont_touch [get_nets disp_out*]
-}
+load_tree_checkpoint $eco_from
 set block [ord::get_db_block]
 file mkdir $out/$eco_stage
 
@@ -78,10 +67,7 @@ global_route -start_incremental
 release_clamps
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use $delay_cells
+repair_hold 5 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_clamps
 

@@ -1,17 +1,6 @@
 # Global routing
 source flow/common.tcl
-load_checkpoint cts {slow fast}
-set clock_tree_built 1
-read_constraints $main_mode
-# Time the shift paths as well, so that hold repair covers the scan links
-# The worst hold misses of the third layout pass were links between tree branches.
-free_scan_enable
-set_parasitics
-set_level_layers
-set_dont_use $dont_use_cells
-if {$level eq "iocb"} {
-  set_dont_touch [get_nets disp_out*]
-}
+load_tree_checkpoint cts
 
 # Leave a share of the pin layers' tracks to the detailed router
 # With 0.45 on M2 and 0.35 on M3, and with 0.25 on every layer, the partition's router
@@ -65,10 +54,7 @@ report_worst_slack -min
 release_clamps
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_dont_use $delay_cells
+repair_hold 5 30
 hold_clamps
 
 # Legalize the repair and route the nets that it changed

@@ -124,23 +124,6 @@ proc leaf_order {flops} {
   return [list $order [dict size $leaves]]
 }
 
-# Move a synchronizer stage off a chain's end
-proc chain_end_off_synchronizer {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![regexp {(_sync|\.u_ring_reset_clk|\.u_reset_ring)\.} [[lindex $order $index] getName]]} break
-  }
-  if {$index < 0} {
-    error "scan order: every flop of a chain is a synchronizer stage"
-  }
-  if {$index != $last} {
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
-  }
-  return $order
-}
-
 # Count the links whose flops sit on different leaves
 proc leaf_crossings {chain} {
   set crossings 0
@@ -211,7 +194,7 @@ proc order_scan_by_leaf {chains report_file} {
     set after 0
     foreach chain $traced {
       lassign $chain bit head length output
-      set members [chain_end_off_synchronizer [lrange $order $start [expr {$start + $length - 1}]]]
+      set members [chain_end_off_synchronizer [lrange $order $start [expr {$start + $length - 1}]] "scan order"]
       incr start $length
       incr after [leaf_crossings $members]
       set net $head

@@ -47,8 +47,6 @@ proc center {inst} {
 }
 
 # Sort the scan flops by clock
-# A synchronizer's stages are marked so that no chain ends on one of them: its output would
-# then reach a port as well as the next stage.
 set flops [dict create]
 set edges [dict create]
 set unknown 0
@@ -62,8 +60,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
-  set synchronizer [regexp {(_sync|\.u_ring_reset_clk|\.u_reset_ring)\.} [$inst getName]]
-  dict lappend flops $clock [list $inst $x $y $synchronizer]
+  dict lappend flops $clock [list $inst $x $y]
   dict incr edges "$clock $edge"
 }
 if {$unknown} {
@@ -179,19 +176,7 @@ proc order_chain {members} {
     set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
     set order [concat $order [lsort -integer $direction -index 1 $row]]
   }
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![lindex $order $index 3]} break
-  }
-  if {$index < 0} {
-    error "stitch: every flop of a chain is a synchronizer stage"
-  }
-  if {$index != $last} {
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
-  }
-  return $order
+  return [chain_end_off_synchronizer $order stitch]
 }
 
 # Stitch each clock's flops into its chains by location

@@ -14,39 +14,14 @@ done
 mkdir -p build
 scratch=$(mktemp -d build/ir_partition_feed_test.XXXXXX)
 trap 'rm -rf "$scratch"' EXIT
-failed=0
-passed=0
+source tests/case_runner.sh
 
-# Run the check and expect a verdict and every given line of its output
-expect() {
-  local name=$1 verdict=$2
-  shift 2
-  local lines=()
-  while [[ $1 != -- ]]; do
-    lines+=("$1")
-    shift
-  done
+# Run the check with a case's options, each output in a folder of its own
+run_case() {
+  local name=$1
   shift
-  echo "case $name: expecting $verdict"
-  (openroad -python -no_splash -exit scripts/ir_partition_feed.py --odb "$database" --bumps "$bumps" \
-    --signoff-ir "$signoff_ir" --partition-report "$partition_report" --out "$scratch/$name" "$@") \
-    > "$scratch/$name.log" 2>&1
-  local status=$?
-  if [[ $verdict == pass && $status -ne 0 ]] || [[ $verdict == fail && $status -eq 0 ]]; then
-    echo "  wrong verdict, exit $status"
-    tail -5 "$scratch/$name.log"
-    failed=$((failed + 1))
-    return
-  fi
-  for line in "${lines[@]}"; do
-    if ! grep -q -- "$line" "$scratch/$name.log"; then
-      echo "  missing line: $line"
-      failed=$((failed + 1))
-      return
-    fi
-    echo "  $(grep -m1 -- "$line" "$scratch/$name.log")"
-  done
-  passed=$((passed + 1))
+  openroad -python -no_splash -exit scripts/ir_partition_feed.py --odb "$database" --bumps "$bumps" \
+    --signoff-ir "$signoff_ir" --partition-report "$partition_report" --out "$scratch/$name" "$@"
 }
 
 # Clean inputs
@@ -110,5 +85,4 @@ PYTHON
 openroad -python -no_splash -exit "$scratch/cut.py" > "$scratch/cut_write.log" 2>&1 || { echo "could not write the cut database"; tail -5 "$scratch/cut_write.log"; exit 1; }
 expect pin_cut_off fail "^FAIL  *1 of [0-9]* pin shapes have no path to a feed point" -- --odb "$scratch/cut.odb"
 
-echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+finish_cases

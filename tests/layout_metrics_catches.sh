@@ -10,37 +10,12 @@ done
 scratch=$(mktemp -d build/layout_metrics_test.XXXXXX)
 trap 'rm -rf "$scratch"' EXIT
 openroad="openroad -no_init -threads 2 -exit"
-failed=0
-passed=0
+source tests/case_runner.sh
 
-# Run the metrics and expect a verdict and every given line of their output
-expect() {
-  local name=$1 verdict=$2
-  shift 2
-  local lines=()
-  while [[ $1 != -- ]]; do
-    lines+=("$1")
-    shift
-  done
+# Run the metrics with a case's settings
+run_case() {
   shift
-  echo "case $name: expecting $verdict"
-  env THREADS=2 "$@" $openroad scripts/layout_metrics.tcl > "$scratch/$name.log" 2>&1
-  local status=$?
-  if [[ $verdict == pass && $status -ne 0 ]] || [[ $verdict == fail && $status -eq 0 ]]; then
-    echo "  wrong verdict, exit $status"
-    tail -5 "$scratch/$name.log"
-    failed=$((failed + 1))
-    return
-  fi
-  for line in "${lines[@]}"; do
-    if ! grep -q -- "$line" "$scratch/$name.log"; then
-      echo "  missing line: $line"
-      failed=$((failed + 1))
-      return
-    fi
-    echo "  $(grep -m1 -- "$line" "$scratch/$name.log")"
-  done
-  passed=$((passed + 1))
+  env THREADS=2 "$@" $openroad scripts/layout_metrics.tcl
 }
 
 # Clean checkpoint: every figure is measured and the SLVT share passes. Its placed cells
@@ -119,5 +94,4 @@ $openroad "$scratch/open.tcl" > "$scratch/open_write.log" 2>&1 || { echo "could 
 expect open_macro_clock fail "^FAIL  *4 of 5 macros clocked by clk" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/open_clock.odb
 expect unplaced_cell fail "^FAIL  *1 cells are not placed" -- LEVEL=iocb_tag STAGE=cts DATABASE=$scratch/unplaced.odb
 
-echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+finish_cases
