@@ -121,6 +121,6 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
 - The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passes on the synthesized netlists (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. It has not been run on final netlists of this RTL, because no layout has been built from it. On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
-- Repeated code not yet merged: the two register-file wrappers; the hold repair with the delay cells freed in `flow/cts.tcl`, `flow/route_global.tcl` and `flow/eco.tcl`; the session set-up of `flow/route_global.tcl` and `flow/eco.tcl`; the end-of-chain rule of `flow/scan_order.tcl` and `flow/scan_stitch.tcl`; the legalization retry in `flow/cts.tcl` and `flow/clock_pins.tcl`. Merging them changes the content stamps of finished stages; the fifth pass rebuilt both levels without merging them, to keep its flow as the fourth pass's apart from its named changes, so the merge still waits. The case runner of `tests/layout_metrics_catches.sh` is repeated in `tests/ir_partition_feed_catches.sh` and is not yet shared.
+- Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice.
 - The tag-check latency is the shortest latency seen on each side; the probe does not tell contention apart, so the spread above 5 cycles (`runs/checks_final.txt`) is not judged. It matches a result to the last lookup of its slot or entry, so a second lookup of a slot before the first one's result would be timed from the second.
 - CI takes 32 to 37 minutes on four threads (2,236 s at commit 53baddc; the run at commit 0a74bfe passed 9 of 9 steps and ended 1,913 s after it started, with the mutants the longest step), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads. The flow is no longer the longest part (916 s).
