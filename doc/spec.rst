@@ -502,6 +502,8 @@ Synthesis gates every enabled group of four or more flops with an ICG cell, 52 i
 
 The builder's delay for the ungated registers is coarse, in steps of one delay buffer, about 19 ps at SS. At the top of the fourth layout pass it overshot by two steps: the 4,346 ungated registers came 37.5 ps after the 10,845 gated ones on average, and the port registers, most of them ungated, up to 61.6 ps from the mean. The flow takes out the delay buffer nearest the ungated registers while they trail the gated ones by more than half a step.
 
+A gate with more registers than one leaf holds stood above a subtree of its own, two buffer levels deep for the partition's gates of about 70 registers, and the builder then clocked the gate about 145 ps ahead of its registers. In the fifth layout pass the partition's worst endpoint was such a gate's enable (setup -29.7 ps at SS). The flow therefore clones each gate that drives more than 16 registers before the tree is built. The clones share the gate's clock, enable and test enable, and the registers are cut between them by place, across the longer side of the group, so that each clone drives about one leaf. In the partition's sixth layout pass 51 of the 52 gates were cloned into 184 gates, and at the tree the gates led their own registers by 66.5 to 103.2 ps (73.3 ps on average).
+
 That lead comes off every enable path. An enable launched at the mean must reach its gate 909 - 27 - 85 = 797 ps later, less the gate's setup. The enable logic of the tracker's response and snoop queues is the deepest, and if it cannot meet that figure, its enable must come from a register.
 
 Resets
