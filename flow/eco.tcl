@@ -1,21 +1,7 @@
-# Timing and slew ECO on the routed database
-source flow/common.tcl
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_detail"}]
-# The repaired database, which the Makefile routes in a session of its own
-set eco_stage eco_repair
+# Timing and slew ECO on the routed database, sourced by flow/route_detail.tcl
+set eco_stage eco
 set eco_setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 5}]
-load_checkpoint $eco_from {slow fast}
-set clock_tree_built 1
-read_constraints $main_mode
-# Time the shift paths as well, so that hold repair covers the scan links
-# The worst hold misses of the third layout pass were links between tree branches.
-free_scan_enable
-set_parasitics
-set_level_layers
-set_dont_use $dont_use_cells
-if {$level eq "iocb"} {
-  set_dont_touch [get_nets disp_out*]
-}
+time_with_tree
 set block [ord::get_db_block]
 file mkdir $out/$eco_stage
 
@@ -66,15 +52,20 @@ foreach inst [$block getInsts] {
 }
 set before [net_signatures]
 
-# Repair slew, setup and hold
+# Repair slew, setup and hold, then slew again
+# In the fifth layout pass the partition's ECO read +0.5 ps of setup slack after repair, and
+# the sign-off -29.7 ps on the same layout once every net had been routed again; the setup
+# margin covers that gap. Slew was repaired without margin and before the hold buffers went
+# in, and the sign-off found 11 pins up to 13.8 ps over the 0.32 ns limit, one of them a hold
+# buffer's: slew is repaired with a margin, and again after hold repair.
+set eco_setup_margin 15
+set eco_slew_margin 10
 global_route -start_incremental
 release_clamps
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use $delay_cells
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+repair_hold 5 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_clamps
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
@@ -98,30 +89,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Strip every signal net's wires and route them again from the incremental guides
-# Routing only the nets whose pins, cells or places changed left the router's first pass
-# with 587,924 markers at 30% on the partition (1.46 million in an earlier trial), over the
-# kept wires, and 606,916 when routed in a session of its own. Stripped and routed in a
-# session of its own, every net routed to 5 markers with the router's patches in place.
-# The nets that changed are counted for the record.
+# Strip the nets whose pins, cells or places changed
 set after [net_signatures]
 set changed_nets 0
-set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     incr changed_nets
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: $changed_nets nets changed, wires stripped from $stripped nets"
+puts "eco: $changed_nets nets changed and stripped"
 global_route -end_incremental -congestion_report_file $reports/congestion_$eco_stage.rpt -allow_congestion
 global_connect
-
-# The stripped nets are routed by flow/route_detail.tcl in a session of its own
-save_checkpoint $eco_stage
