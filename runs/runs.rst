@@ -288,14 +288,24 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 23,869
    * - Fifth layout pass, top (RTL with C1)
      - ``iocb``
-     - clock tree, global routing; detailed routing stopped in its second pass
-     - -68.6 (tag_on) after the tree, -82.6 after global routing and repair (flow estimate)
-     - -7,513.7 after global routing
-     - +10.0 after the tree, -9.3 after global routing
+     - clock tree, global routing, detailed routing (run again alone), fill and GDS with no ECO round; sign-off checks with ``--only``
+     - -68.6 (tag_on) after the tree, -82.6 after global routing and repair (flow estimate); -128.4 at SS in the sign-off
+     - -7,513.7 after global routing; -66,850 in the sign-off
+     - +10.0 after the tree, -9.3 after global routing; -4.9 at FF in the sign-off
      - 0
-     - 56,133 after the first pass; stopped at 60% of the second (33,578)
+     - 56,133 after the first pass, 583 after the fifth (the first attempt was stopped at 60% of the second)
      - 77% of the core after the tree
      - 85,851
+   * - Sixth layout pass, partition (flow of commits e65187a to fe97d08: gate clones, ECO in the route's session)
+     - ``iocb_tag``
+     - clock tree, global routing, detailed routing and ECO in one session, fill, GDS, views, whole sign-off
+     - +1.0 after the tree, -74.3 after global routing and repair (flow estimate); -11.3 at SS in the sign-off
+     - -1,021.2 after global routing
+     - +10.0 after the tree, -0.7 after global routing; +4.4 at FF in the sign-off
+     - 0
+     - 13,626 after the first of five passes, 28 after the fifth; 31 after the ECO's sixteen
+     -
+     - 23,869
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 

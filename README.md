@@ -4,15 +4,15 @@ The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for eac
 
 ![Top level after routing and fill](runs/iocb_final.png)
 
-The picture is the top level after detailed routing and fill in the third layout pass (commit d7a30b7), drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps, fill and cells outside a named unit).
+The picture is the top level after detailed routing and fill in the fifth layout pass (flow of commit aa565e5, routed with no ECO round), drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps, fill and cells outside a named unit).
 
 ![Partition after routing and fill](runs/iocb_tag_final.png)
 
-The second picture is `iocb_tag` after routing, its ECO and fill in the fifth layout pass (flow of commit bbb1a46, sign-off run at commit 0a74bfe), drawn by the same script: the five tag macros are dark, with the pin edge on the west side and the two keep-out gaps between the west column's macros.
+The second picture is `iocb_tag` after routing, its ECO and fill in the sixth layout pass (flow of commit fe97d08), drawn by the same script: the five tag macros are dark, with the pin edge on the west side and the two keep-out gaps between the west column's macros.
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The fifth layout pass (`runs/backend.rst`, Fifth layout pass) splits the clock tree's wide leaves, trims the delay buffers ahead of the ungated registers, bounds the scan enable by the shift period in the flow's sessions, and routes the ECO in a session of its own, which cured the fourth pass's 14,554 minimum-area markers. The partition went to GDS and its whole sign-off run ends SIGNOFF OPEN with 23 checks passed (`runs/signoff_iocb_tag_fifth_pass.txt`): setup misses by 29.7 ps at SS on 40 endpoints, the worst a clock-gate enable, with hold met everywhere; 11 pins exceed the slew limit by at most 13.8 ps; clock slew is 85.9 ps at TT against 60 on one leaf of 17 pins, and two port registers are 1 to 5 ps outside their skew limit; routing and lvs fail only on the router's 7 markers at one macro's pin edge. The top was rebuilt from a new synthesis with C1: at its tree the spread is 80.8 ps (136.3 before) and the port registers are within 33.3 ps of the mean (61.6), and global routing left no overflow, but its detailed route was stopped to free memory for the partition's ECO, so it has no GDS in this pass and its recorded sign-off is still the third pass's (`runs/signoff_iocb.txt`, SIGNOFF OPEN, 21 checks pass). Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The sixth layout pass (`runs/backend.rst`, Sixth layout pass) rebuilt the partition from its placement with clock gates cloned by place, so that each drives about one leaf, and with the ECO run in the detailed route's own session, where the router reroutes only the changed nets and keeps its patches. In the partition's whole sign-off of that pass (`runs/signoff_iocb_tag_sixth_pass.txt`) setup misses by 11.3 ps at SS on 10 endpoints (29.7 ps on 40 in the fifth pass; the clock-gate enables now pass), hold is met everywhere, port-register skew passes, clock slew reads 71.6 ps at TT on one pin, 15 pins exceed the slew limit by at most 32.3 ps, and routing and lvs fail on the ECO route's 31 markers, again at one macro's pin edge. That run ends SIGNOFF OPEN with 23 checks passed (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more), its figures in `runs/signoff.csv`. The top of the fifth pass was routed alone on the machine (583 router markers after five passes, 1,843 in the third pass) and filled with no ECO round; its sign-off checks, run with `--only` (`runs/signoff_iocb_fifth_pass.txt`), read setup -128.4 ps and hold -4.9 ps (-517.7 and -55.5 ps in the third pass), 138 slew pins (829), 73 shorts (139), and static drops of 3.417% on VDD, 3.690% on VSS and 2.133% on VDD_TAG against 2.0%. Its recorded whole run is still the third pass's (`runs/signoff_iocb.txt`). The exit test fails on the top's final netlist, with the AXI slave's B queue unknown during the tagged traffic before the isolation. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,21 +25,22 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
 | Placed cells, partition | plan 26,900, ceiling 28,000 | 27,772 (23,869 synthesized) | fifth layout pass, whole sign-off run at commit 0a74bfe |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -29.7 ps at SS (40 endpoints) and hold met in every corner (+2.6 ps at FF); fourth pass -27.2 ps on 12 | whole sign-off run of `iocb_tag` at commit 0a74bfe on the fifth pass's layout, `runs/signoff_iocb_tag_fifth_pass.txt` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -11.3 ps at SS (10 endpoints) and hold met in every corner; fifth pass -29.7 ps on 40 | whole sign-off run of `iocb_tag` on the sixth pass's layout, `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
-| Router markers after detailed routing, `iocb_tag` | 0 | 37 after 4 passes (13,127 after the first), 7 after the ECO's route of six passes | fifth layout pass, `runs/backend.rst` |
-| Hold buffers at the clock tree | | `iocb_tag` 1,185, `iocb` 2,613 (fifth layout pass, scan links included; 1,168 and 2,999 in the fourth, 1,205 and 3,452 in the third) | `runs/backend.rst`, Fifth layout pass |
+| Router markers after detailed routing, `iocb_tag` | 0 | 28 after 5 passes (13,626 after the first), 31 after the ECO's route of sixteen passes in the route's session | sixth layout pass, `runs/backend.rst` |
+| Hold buffers at the clock tree | | `iocb_tag` 1,123 (sixth layout pass), `iocb` 2,613 (fifth; scan links included; 1,168 and 2,999 in the fourth, 1,205 and 3,452 in the third) | `runs/backend.rst`, Sixth and Fifth layout passes |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power 39.51 mW, IR, record and more); slack, clocks and electrical are open | `signoff run signoff/iocb_tag.toml` at commit d92fae4 on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Whole sign-off, `iocb_tag`, fifth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, drc, rtl, equiv, power 39.72 mW, ir 0.245% and more); routing, lvs, slack, clocks and electrical open | `signoff run signoff/iocb_tag.toml --record` at commit 0a74bfe, `runs/signoff_iocb_tag_fifth_pass.txt` |
+| Whole sign-off, `iocb_tag`, sixth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more); routing and lvs (one M4 short at `u_way1`'s pin edge), slack (-11.3 ps), clocks (one pin at 71.6 ps) and electrical (15 slew pins) open | `signoff run signoff/iocb_tag.toml --record` at commit 7c95c2b (flow of commit fe97d08), `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Whole sign-off, `iocb` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (bench 15 of 15, coverage, mutants, gatesim, rtl, equiv, structure, crossings, power 128.89 mW, sdc, constrained, exceptions, goals and more); routing, ir, drc, lvs, slack, clocks, electrical and levels are open | `signoff run signoff/iocb.toml --record` at commit 8472ed0 on run B of the third layout pass, `runs/signoff_iocb.txt` |
 | Power, peak and full-rate windows | peak signed off | top 128.89 mW (peak), 128.82 mW (full-rate reads and full-line writes); partition 39.51 and 39.05 mW | whole runs above, and `--only power` with the window from [vars], `runs/signoff_iocb.txt` |
-| Static IR drop, `iocb` | at most 2.0% | VDD 4.39%, VSS 5.43%, VDD_TAG 3.15% (lumped load); signoff 1.6d on the same layout: VDD and VSS alike, VDD_TAG 0 mV with none of the partition's current drawn | whole sign-off of `iocb` at commit 8472ed0; `--only ir` with signoff 1.6d at commit 47d9f32 |
+| Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% with the partition's current drawn over its area; third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` on the fifth pass's final database |
 | Static IR drop, VDD_TAG at the partition's pins | at most 2.0% with the partition's own | 1.549% on the top's grid (10.84 mV worst, 5.53 mV mean), 1.809% with the partition's 0.260% | `scripts/ir_partition_feed.py` on the final database of the third layout pass, `runs/ir_partition_feed.rst` |
 | Placed cells, top level | plan 94,100, ceiling 68,000 | 95,175 | final database of run B, `scripts/layout_metrics.tcl`, `runs/checks_final.txt` |
 | Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 440.3 ps mean, 80.8 ps spread, port registers up to 33.3 ps from the mean, partition clock 282.6 ps ahead (285.7 asked), at the tree with estimated wires (fourth pass 409.2, 136.3 and 61.6 ps); third pass's final database 505.5 ps and 256.3 ps | fifth layout pass, `runs/backend.rst` |
-| Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 306.8 ps and 62.2 ps at the tree (estimated); 287.0 ps mean arrival and 74.6 ps skew in the sign-off (extracted) | fifth layout pass, whole sign-off run at commit 0a74bfe |
-| Router markers after detailed routing, `iocb` | 0 | 1,843 after 5 passes (73,185 after the first) | third layout pass, `runs/backend.rst` |
-| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -517.7 ps at SS, -55.5 ps at FF | whole sign-off of `iocb` at commit 8472ed0, third layout pass, `runs/signoff_iocb.txt` |
+| Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 287.4 ps and 65.4 ps at the tree (estimated), gates 73.3 ps ahead of their registers on average | sixth layout pass, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb` | 0 | 583 after 5 passes (56,133 after the first), 534 of them south-west of the buffer macros' block; third pass 1,843 | fifth layout pass, `runs/backend.rst` |
+| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -128.4 ps at SS (2,199 endpoints), -4.9 ps at FF (4 scan links), with no ECO round; third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 on reads (4,031 of 4,773 lookups) and on writes (shortest of 10,113) | `scripts/tag_latency.sh` on the RTL, every bench test, commit 1fbf90c, `runs/checks_final.txt` |
 
@@ -110,16 +111,17 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 
 ## Open items
 
-- Top. The fifth pass's top (RTL with C1) reached global routing with no overflow; after repair there the flow's estimate reads setup -82.6 ps and hold -9.3 ps, with 117 of the 400 worst endpoints clock-gate enables and the worst a scan output that the functional modes give half a period of output delay although nothing reads it outside shift mode. Its detailed route (35 to 37 GB on 8 threads) was stopped in its second pass so that the partition's ECO could route, since both together overran the machine's 48 GB. Its sign-off, flat timing and netlist checks on final netlists are still those of the third pass. Next: route, ECO and whole sign-off, on the partition's new views (280.0 ps of insertion against the 285.7 ps that its tree was hung against).
+- Top. The fifth pass's top was routed alone on 8 threads in 13,182 s (peak 38.2 GB) and filled with no ECO round (`make ECO_SKIP=iocb`), since the ECO of that flow is a second full route. 534 of its 583 router markers lie at x 80 to 100 um and y 20 to 80 um, south-west of the buffer macros' block, where the routes between the west logic and the east of the die pass under the block; the cells there fill 47 to 65% of each 20 um bin, no more than elsewhere, and the congestion map of that corner has not been read. Its sign-off checks (`--only`, no function checks, no record row) miss setup by 128.4 ps at SS on 2,199 endpoints, the worst launched by `u_regs.clamp_close` (411 of the failing endpoints start there; the register changes only within the tag power sequence, so a multicycle exception with a bench assertion is a candidate, not written), hold by 4.9 ps at FF on 4 scan links, and slew on 138 pins. Routing passes 4 of its 33 items on the router's markers; the clocks and drc checks had not ended when the run was stopped after 1 h 58 min, so they have no verdict for this pass. Next: the gate clones and the ECO in the route's session at the top, which hold its route and its ECO in one session of about 45 GB (an estimate from the partition's 16.2 GB peak against 12.6 GB for its route).
 - Top clock tree. The spread is 80.8 ps and the port registers are within 33.3 ps of the mean at the tree, but the mean is 440.3 ps against the 420 aimed at, and the gates' clock pins arrive between 123.6 and 408.2 ps, so the gated registers spread from 396.8 to 477.6 ps.
-- Partition. The fifth pass's whole sign-off misses setup by 29.7 ps at SS on 40 endpoints, the worst a clock-gate enable whose gate sees the clock 145 ps before its launching register; 11 slew pins by at most 13.8 ps (the ECO repairs slew before its hold buffers, with no margin); clock slew 85.9 ps at TT on one leaf below a gate that the tree stage did not split (53.4 um with its driver; the stage judges the sinks' span alone); port-register skew 1 to 5 ps over 45.5 ps on one or two registers; and the router's 7 markers at `u_way1`'s pin edge, which routing and lvs both find. 27,772 placed cells against the plan's 26,900.
-- ECO stage. It strips and routes every signal net in a session of its own (1,913 s for the partition on 12 threads). Routing only the changed nets failed in either session (587,924 and 606,916 markers at 30% of the first pass), so at the top the ECO costs another full detailed route.
-- IR drop. The fifth pass's grid (M8 and M9 of 1.8 um on a 5 um pitch, 28 bump sites in seven columns) is not yet judged at the top. signoff 1.6d reads 0 mV on VDD_TAG because it draws none of the partition's current; the row stays a tool row, and `scripts/ir_partition_feed.py` stands in.
+- Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
+- ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). The fifth pass's strip of every net in a new session had left 7 markers in 1,913 s. The ECO in the route's session has not yet run at the top.
+- IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). signoff 1.6d now draws the partition's current over its whole area (36,582 of 46,486 grid segments carry more than 1 uA), so the VDD_TAG row is a design miss and no longer a tool row; `scripts/ir_partition_feed.py` stays as a cross-check and was not rerun on this layout.
 - Cell counts. The specification's plan is now the synthesized count plus the growth in placement of the last layout pass: 94,100 placed at the top, over the ceiling of 68,000 in its limits, and 26,900 in the partition, within its 28,000. The last layouts placed 95,175 and 27,911, from syntheses before commit 7531858, which moved the inverters behind flops out of unit outputs (`runs/flow_trials.rst`, Inverters behind flops and lone buffers). Inverters still follow copied flops and the top's outputs, since the kit's flops give only QN.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. A probe in the workload run (`tests/rate_probe.sv`, specification, Measured limits) traces the missing stream to the partition's park of 8 write lookups: 5.6 in use, new lookups held for park room in about half the cycles, 23 of the 32 tracker entries waiting on their lookup; about 16 entries would be needed. The partial writes are held by the write-back queue (23.1 of 24 in use, each held 48 cycles against 45 planned) with TXREQ at 0.967 flits a cycle and idle in 3.5% of cycles; why both request sources are empty in those cycles was not traced. Neither limit was changed.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`. No failing test could be made for it: a sweep of a tag-line snoop across the window between a partial write's check and its commit, at round trips of 32 and 100 cycles, with a checked read and a checked partial write right after the B response, passed every check (the sweep is not committed). The pin's read stall and the lookup's overlay of pending tags appear to close the window at the AXI port; that the home sees new data before its tags stays a weakness.
 - Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
-- The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passes on the synthesized netlists (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. It has not been run on final netlists of this RTL, because no layout has been built from it. On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
+- Exit test on final netlists. On the fifth pass's top with the partition's fifth pass (`scripts/netlist_checks.sh final`), the scan shift of all 17 chains and BIST of all 11 memories pass (BIST done at cycle 17,295), and the exit test fails: at cycle 1,392, during the tagged traffic before the isolation, `axi_bvalid` goes unknown with 40 registers of the AXI slave's B queue unknown. It fails the same way with the partition's synthesized netlist, so the cause is in the top's final netlist. Not traced.
+- The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passes on the synthesized netlists (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. On the fifth pass's final netlists it fails (item above). On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice.
 - The tag-check latency is the shortest latency seen on each side; the probe does not tell contention apart, so the spread above 5 cycles (`runs/checks_final.txt`) is not judged. It matches a result to the last lookup of its slot or entry, so a second lookup of a slot before the first one's result would be timed from the second.
