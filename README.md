@@ -125,4 +125,4 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice.
 - The tag-check latency is the shortest latency seen on each side; the probe does not tell contention apart, so the spread above 5 cycles (`runs/checks_final.txt`) is not judged. It matches a result to the last lookup of its slot or entry, so a second lookup of a slot before the first one's result would be timed from the second.
-- CI takes 32 to 37 minutes on four threads (2,236 s at commit 53baddc; the run at commit 0a74bfe passed 9 of 9 steps and ended 1,913 s after it started, with the mutants the longest step), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads. The flow is no longer the longest part (916 s).
+- CI takes 32 to 37 minutes on four threads (2,236 s at commit 53baddc; the run at commit 0a74bfe passed 9 of 9 steps and ended 1,913 s after it started, and the run at commit f00b720, on a clean clone with an empty HOME, passed 9 of 9 and ended 2,056 s after it started, with the mutants the longest step), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads. The flow is no longer the longest part (916 s).
