@@ -23,24 +23,24 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top); lines 99.7%, branches 99.7% (partition) | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
-| Placed cells, partition | plan 26,900, ceiling 28,000 | 27,772 (23,869 synthesized) | fifth layout pass, whole sign-off run at commit 0a74bfe |
+| Placed cells, partition | plan 26,900, ceiling 28,000 | 28,068 (23,869 synthesized), over the ceiling; fifth pass 27,772 | sixth layout pass, whole sign-off run at commit 7c95c2b |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -11.3 ps at SS (10 endpoints) and hold met in every corner; fifth pass -29.7 ps on 40 | whole sign-off run of `iocb_tag` on the sixth pass's layout, `runs/signoff_iocb_tag_sixth_pass.txt` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -11.3 ps at SS (10 endpoints) and hold met in every corner; fifth pass -29.7 ps on 40 | whole sign-off run of `iocb_tag` at commit 7c95c2b on the sixth pass's layout, `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
-| Router markers after detailed routing, `iocb_tag` | 0 | 28 after 5 passes (13,626 after the first), 31 after the ECO's route of sixteen passes in the route's session | sixth layout pass, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb_tag` | 0 | 28 after 5 passes (13,626 after the first), 31 after the ECO's route of sixteen passes in the route's session | sixth layout pass, flow of commit fe97d08, `runs/backend.rst` |
 | Hold buffers at the clock tree | | `iocb_tag` 1,123 (sixth layout pass), `iocb` 2,613 (fifth; scan links included; 1,168 and 2,999 in the fourth, 1,205 and 3,452 in the third) | `runs/backend.rst`, Sixth and Fifth layout passes |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power 39.51 mW, IR, record and more); slack, clocks and electrical are open | `signoff run signoff/iocb_tag.toml` at commit d92fae4 on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Whole sign-off, `iocb_tag`, fifth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, drc, rtl, equiv, power 39.72 mW, ir 0.245% and more); routing, lvs, slack, clocks and electrical open | `signoff run signoff/iocb_tag.toml --record` at commit 0a74bfe, `runs/signoff_iocb_tag_fifth_pass.txt` |
 | Whole sign-off, `iocb_tag`, sixth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more); routing and lvs (one M4 short at `u_way1`'s pin edge), slack (-11.3 ps), clocks (one pin at 71.6 ps) and electrical (15 slew pins) open | `signoff run signoff/iocb_tag.toml --record` at commit 7c95c2b (flow of commit fe97d08), `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Whole sign-off, `iocb` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (bench 15 of 15, coverage, mutants, gatesim, rtl, equiv, structure, crossings, power 128.89 mW, sdc, constrained, exceptions, goals and more); routing, ir, drc, lvs, slack, clocks, electrical and levels are open | `signoff run signoff/iocb.toml --record` at commit 8472ed0 on run B of the third layout pass, `runs/signoff_iocb.txt` |
 | Power, peak and full-rate windows | peak signed off | top 128.89 mW (peak), 128.82 mW (full-rate reads and full-line writes); partition 39.51 and 39.05 mW | whole runs above, and `--only power` with the window from [vars], `runs/signoff_iocb.txt` |
-| Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% with the partition's current drawn over its area; third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` on the fifth pass's final database |
+| Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% with the partition's current drawn over its area; third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Static IR drop, VDD_TAG at the partition's pins | at most 2.0% with the partition's own | 1.549% on the top's grid (10.84 mV worst, 5.53 mV mean), 1.809% with the partition's 0.260% | `scripts/ir_partition_feed.py` on the final database of the third layout pass, `runs/ir_partition_feed.rst` |
 | Placed cells, top level | plan 94,100, ceiling 68,000 | 95,175 | final database of run B, `scripts/layout_metrics.tcl`, `runs/checks_final.txt` |
-| Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 440.3 ps mean, 80.8 ps spread, port registers up to 33.3 ps from the mean, partition clock 282.6 ps ahead (285.7 asked), at the tree with estimated wires (fourth pass 409.2, 136.3 and 61.6 ps); third pass's final database 505.5 ps and 256.3 ps | fifth layout pass, `runs/backend.rst` |
-| Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 287.4 ps and 65.4 ps at the tree (estimated), gates 73.3 ps ahead of their registers on average | sixth layout pass, `runs/backend.rst` |
-| Router markers after detailed routing, `iocb` | 0 | 583 after 5 passes (56,133 after the first), 534 of them south-west of the buffer macros' block; third pass 1,843 | fifth layout pass, `runs/backend.rst` |
-| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -128.4 ps at SS (2,199 endpoints), -4.9 ps at FF (4 scan links), with no ECO round; third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
+| Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 440.3 ps mean, 80.8 ps spread, port registers up to 33.3 ps from the mean, partition clock 282.6 ps ahead (285.7 asked), at the tree with estimated wires (fourth pass 409.2, 136.3 and 61.6 ps); third pass's final database 505.5 ps and 256.3 ps | fifth layout pass, flow of commit bbb1a46, `runs/backend.rst` |
+| Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 287.4 ps and 65.4 ps at the tree (estimated), gates 73.3 ps ahead of their registers on average | sixth layout pass, flow of commit fe97d08, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb` | 0 | 583 after 5 passes (56,133 after the first), 534 of them south-west of the buffer macros' block; third pass 1,843 | fifth layout pass, flow of commit aa565e5, `runs/backend.rst` |
+| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -128.4 ps at SS (2,199 endpoints), -4.9 ps at FF (4 scan links), with no ECO round; third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 on reads (4,031 of 4,773 lookups) and on writes (shortest of 10,113) | `scripts/tag_latency.sh` on the RTL, every bench test, commit 1fbf90c, `runs/checks_final.txt` |
 
@@ -116,7 +116,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
 - ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). The fifth pass's strip of every net in a new session had left 7 markers in 1,913 s. The ECO in the route's session has not yet run at the top.
 - IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). signoff 1.6d now draws the partition's current over its whole area (36,582 of 46,486 grid segments carry more than 1 uA), so the VDD_TAG row is a design miss and no longer a tool row; `scripts/ir_partition_feed.py` stays as a cross-check and was not rerun on this layout.
-- Cell counts. The specification's plan is now the synthesized count plus the growth in placement of the last layout pass: 94,100 placed at the top, over the ceiling of 68,000 in its limits, and 26,900 in the partition, within its 28,000. The last layouts placed 95,175 and 27,911, from syntheses before commit 7531858, which moved the inverters behind flops out of unit outputs (`runs/flow_trials.rst`, Inverters behind flops and lone buffers). Inverters still follow copied flops and the top's outputs, since the kit's flops give only QN.
+- Cell counts. The specification's plan is now the synthesized count plus the growth in placement of the last layout pass: 94,100 placed at the top, over the ceiling of 68,000 in its limits, and 26,900 in the partition, within its 28,000. The last layouts placed 95,175 and 27,911, from syntheses before commit 7531858, which moved the inverters behind flops out of unit outputs (`runs/flow_trials.rst`, Inverters behind flops and lone buffers). Inverters still follow copied flops and the top's outputs, since the kit's flops give only QN. The partition's sixth pass placed 28,068 cells, over its ceiling of 28,000: the tree stage's 132 gate clones and the ECO's 53 hold buffers came on top of the fifth pass's 27,772. The top's fifth pass has not been counted by `scripts/layout_metrics.tcl`.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. A probe in the workload run (`tests/rate_probe.sv`, specification, Measured limits) traces the missing stream to the partition's park of 8 write lookups: 5.6 in use, new lookups held for park room in about half the cycles, 23 of the 32 tracker entries waiting on their lookup; about 16 entries would be needed. The partial writes are held by the write-back queue (23.1 of 24 in use, each held 48 cycles against 45 planned) with TXREQ at 0.967 flits a cycle and idle in 3.5% of cycles; why both request sources are empty in those cycles was not traced. Neither limit was changed.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`. No failing test could be made for it: a sweep of a tag-line snoop across the window between a partial write's check and its commit, at round trips of 32 and 100 cycles, with a checked read and a checked partial write right after the B response, passed every check (the sweep is not committed). The pin's read stall and the lookup's overlay of pending tags appear to close the window at the AXI port; that the home sees new data before its tags stays a weakness.
 - Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
