@@ -23,15 +23,16 @@ create_power_domain PD_TAG -elements {u_tag} -supply {primary SS_TAG}
 # Isolation of the tag outputs
 # The clamps are AND2 and OR2 gates instantiated in u_iso, in always-on rows, so no cell is
 # inserted for these strategies. Their enables are the clamp-close register of u_regs gated
-# with test_mode, which keeps the clamps open in test.
+# with test_mode, which keeps the clamps open in test. Repair may size a clamp up and change its
+# threshold flavour, so each strategy names its gate's whole family.
 set_isolation ISO_TAG_LOW -domain PD_TAG -applies_to outputs \
   -clamp_value 0 -location parent -isolation_supply SS_AON \
   -isolation_signal u_iso/clamp_open -isolation_sense low
 set_isolation ISO_TAG_HIGH -domain PD_TAG -elements {u_tag/idle u_tag/flush_done u_tag/bist_fail} \
   -clamp_value 1 -location parent -isolation_supply SS_AON \
   -isolation_signal u_iso/clamp_active -isolation_sense high
-use_interface_cell CLAMP_LOW -domain PD_TAG -strategy ISO_TAG_LOW -lib_cells {AND2x2_ASAP7_75t_R}
-use_interface_cell CLAMP_HIGH -domain PD_TAG -strategy ISO_TAG_HIGH -lib_cells {OR2x2_ASAP7_75t_R}
+use_interface_cell CLAMP_LOW -domain PD_TAG -strategy ISO_TAG_LOW -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}
+use_interface_cell CLAMP_HIGH -domain PD_TAG -strategy ISO_TAG_HIGH -lib_cells {OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL OR2x4_ASAP7_75t_R OR2x4_ASAP7_75t_L OR2x4_ASAP7_75t_SL OR2x6_ASAP7_75t_R OR2x6_ASAP7_75t_L OR2x6_ASAP7_75t_SL}
 
 # Supply states
 add_power_state SS_AON \

@@ -279,9 +279,9 @@ The UPF is ``constraints/iocb.upf`` and follows IEEE 1801 (UPF 2.1). It describe
    * - Domains
      - PD_AON on SS_AON, which holds the scope of ``iocb``, and PD_TAG on SS_TAG, whose only element is ``u_tag``
    * - Isolation ISO_TAG_LOW
-     - Every output of PD_TAG not named below clamps to 0, in the parent, enabled while ``u_iso/clamp_open`` is low, by AND2x2_ASAP7_75t_R cells
+     - Every output of PD_TAG not named below clamps to 0, in the parent, enabled while ``u_iso/clamp_open`` is low, by AND2 cells (x2 in the RTL; repair may size them up to x6 in any threshold flavour)
    * - Isolation ISO_TAG_HIGH
-     - ``u_tag/idle``, ``u_tag/flush_done`` and ``u_tag/bist_fail`` clamp to 1, in the parent, enabled while ``u_iso/clamp_active`` is high, by OR2x2_ASAP7_75t_R cells
+     - ``u_tag/idle``, ``u_tag/flush_done`` and ``u_tag/bist_fail`` clamp to 1, in the parent, enabled while ``u_iso/clamp_active`` is high, by OR2 cells (x2 in the RTL; repair may size them up to x6 in any threshold flavour)
    * - Supply states
      - SS_AON ON, SS_TAG ON and OFF (corrupt), at 0.70 V nominal
    * - Block states

@@ -220,13 +220,16 @@ proc repair_hold {margin buffer_percent} {
   set_dont_use $delay_cells
 }
 
-# Clamp gates: released for repair, then back on the cell that the RTL instantiates
-# Repair refuses to touch a dont_touch pin, and it must buffer the clamp-enable nets.
+# Clamp gates: released for repair, then kept as they are
+# Repair refuses to touch a dont_touch pin, and it must buffer the clamp-enable nets. A clamp
+# keeps the drive that repair gave it: swapped back to the x2 gate of the RTL, a clamp drove its
+# 27 to 41 fF output at up to 0.34 ns of slew on the top's worst setup and output paths in the
+# fifth layout pass. Any other master goes back to the RTL's gate.
 proc clamp_gates {} {
   set clamps {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^u_iso\..*u_clamp_(and|or)$} [$inst getName] -> kind]} {
-      lappend clamps [list $inst [string toupper $kind]2x2_ASAP7_75t_R]
+      lappend clamps [list $inst [string toupper $kind]2]
     }
   }
   return $clamps
@@ -240,11 +243,10 @@ proc release_clamps {} {
 
 proc hold_clamps {} {
   foreach clamp [clamp_gates] {
-    lassign $clamp inst master_name
-    set master [[ord::get_db] findMaster $master_name]
-    if {[$inst getMaster] ne $master} {
+    lassign $clamp inst kind
+    if {![regexp "^${kind}x(2|4|6)_ASAP7_75t_(R|L|SL)\$" [[$inst getMaster] getName]]} {
       puts "clamps: [$inst getName] back from [[$inst getMaster] getName]"
-      $inst swapMaster $master
+      $inst swapMaster [[ord::get_db] findMaster ${kind}x2_ASAP7_75t_R]
     }
     $inst setDoNotTouch 1
   }

@@ -467,11 +467,14 @@ dict for {domain properties} [dict get $upf_objects domain] {
         }
         set clamp [$load getInst]
         set master [[$clamp getMaster] getName]
-        if {$master ni [dict get $lib_cell_of $strategy] || [[$load getMTerm] getName] ne "A"} {
-          finding "output $pin reaches [$clamp getName]/[[$load getMTerm] getName] ($master), not a clamp of $strategy"
+        # Take either input as the data pin, since repair swaps the pins of a two-input gate
+        set data_pin [[$load getMTerm] getName]
+        if {$master ni [dict get $lib_cell_of $strategy] || $data_pin ni {A B}} {
+          finding "output $pin reaches [$clamp getName]/$data_pin ($master), not a clamp of $strategy"
           continue
         }
-        set enable [net_source [[$clamp findITerm B] getNet]]
+        set enable_pin [expr {$data_pin eq "A" ? "B" : "A"}]
+        set enable [net_source [[$clamp findITerm $enable_pin] getNet]]
         if {$enable ne $signal_net} {
           finding "clamp [$clamp getName] of $pin is enabled by [$enable getName], not by the signal of $strategy"
           continue

@@ -44,6 +44,7 @@ expect fail missing_port "$(broken missing_port 's/u_tag\/flush_done/u_tag\/flus
 expect fail unknown_command "$(broken unknown_command 's/^upf_version 2.1/upf_version 2.1\nset_retention RET_TAG -domain PD_TAG/')"
 expect fail unknown_option "$(broken unknown_option 's/-clamp_value 1/-clamp_value 1 -clamp_strength weak/')"
 expect fail unbalanced_brace "$(broken unbalanced_brace 's/-elements {u_tag}/-elements {u_tag/')"
+expect fail wrong_clamp_cell "$(broken wrong_clamp_cell 's/-strategy ISO_TAG_LOW -lib_cells {[^}]*}/-strategy ISO_TAG_LOW -lib_cells {AND3x1_ASAP7_75t_R}/')"
 expect fail missing_file "$work/absent.upf"
 
 if [ $failures -ne 0 ]; then
