@@ -86,6 +86,9 @@ $port_buffer setPlacementStatus PLACED
 # fifth layout pass's worst partition endpoint was such an enable (setup -29.7 ps at SS). Each
 # clone takes the same clock, enable and test enable and a share of the registers, cut by place
 # across the longer side of the group, so that each gate drives one leaf and is clocked later.
+# A group is cut at its widest gap where that exceeds 20 um: in the top's sixth pass a clone
+# took registers on both sides of the buffer macros, and its subtree's root net crossed them
+# on M6 where global routing overflowed.
 proc place_groups {places count} {
   if {$count <= 1} {
     return [list $places]
@@ -94,9 +97,24 @@ proc place_groups {places count} {
   set ys [lmap place $places {lindex $place 1}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set places [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $places]
-  set near_count [expr {$count / 2}]
-  set cut [expr {round([llength $places] * double($near_count) / $count)}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set places [lsort -real -index $axis $places]
+  set widest 0.0
+  set widest_at 0
+  for {set index 1} {$index < [llength $places]} {incr index} {
+    set gap [expr {[lindex $places $index $axis] - [lindex $places [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_at $index
+    }
+  }
+  if {$widest > 20.0} {
+    set cut $widest_at
+    set near_count [expr {min($count - 1, max(1, round($count * double($cut) / [llength $places])))}]
+  } else {
+    set near_count [expr {$count / 2}]
+    set cut [expr {round([llength $places] * double($near_count) / $count)}]
+  }
   return [concat [place_groups [lrange $places 0 [expr {$cut - 1}]] $near_count] \
     [place_groups [lrange $places $cut end] [expr {$count - $near_count}]]]
 }
