@@ -24,9 +24,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Route and judge the overflow before any repair
+# With ten extra iterations the top's sixth pass left 3 and 4 overflowed M6 edges over the
+# buffer macros' west edge and north end, one track over each.
 pin_access
 utl::teeStringBegin
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 
 # Stop on any overflow (OVERFLOW_LIMIT, 0), and on a route log without its congestion total
