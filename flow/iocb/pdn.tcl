@@ -52,7 +52,7 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # Each register file draws about 7.6 mW through M4 pin shapes across a macro only 6.1 or
 # 8.4 um wide, which the core's M5 on its 5.4 um pitch met with one strap of each net. Straps
 # of 0.216 um on a 1.44 um pitch give each net four to six straps over a register file, two
-# cuts onto every pin shape and a stack of eight by three cuts at every M8 strap.
+# bar cuts onto every pin shape and a stack of eight by three cuts at every M8 strap.
 define_pdn_grid -name registers -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid registers -layer M5 -width 0.216 -spacing 0.504 -pitch 1.44 -offset 0.5 -nets {VDD VSS} -snap_to_grid

@@ -115,7 +115,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Top clock tree. The spread is 80.8 ps and the port registers are within 33.3 ps of the mean at the tree, but the mean is 440.3 ps against the 420 aimed at, and the gates' clock pins arrive between 123.6 and 408.2 ps, so the gated registers spread from 396.8 to 477.6 ps.
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
 - ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). The fifth pass's strip of every net in a new session had left 7 markers in 1,913 s. The ECO in the route's session has not yet run at the top.
-- IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). signoff 1.6d now draws the partition's current over its whole area (36,582 of 46,486 grid segments carry more than 1 uA), so the VDD_TAG row is a design miss and no longer a tool row; `scripts/ir_partition_feed.py` stays as a cross-check and was not rerun on this layout.
+- IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). signoff 1.6d now draws the partition's current over its whole area (36,582 of 46,486 grid segments carry more than 1 uA), so the VDD_TAG row is a design miss and no longer a tool row; `scripts/ir_partition_feed.py` stays as a cross-check and was not rerun on this layout. The network that PSM solves, written from the same database, still joins the partition's whole load to the middle of its 43 M5 pins, so those 36,582 segments are the mesh that feeds that row (`runs/ir_breakdown.rst`). The payload register file's own pin connection (one M5 strap of each net, 22 cuts) took 15.8 of the 23.9 mV on VDD, and the fifth pass's M8 and M9 straps stand 0.7 um apart against the deck's 1 um. The grid of commit 5560083 gives the register files M5 straps of their own and keeps the straps 1 um apart; estimated on the fifth pass's placed database it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG, and it is not yet built into a layout.
 - Cell counts. The specification's plan is now the synthesized count plus the growth in placement of the last layout pass: 94,100 placed at the top, over the ceiling of 68,000 in its limits, and 26,900 in the partition, within its 28,000. The last layouts placed 95,175 and 27,911, from syntheses before commit 7531858, which moved the inverters behind flops out of unit outputs (`runs/flow_trials.rst`, Inverters behind flops and lone buffers). Inverters still follow copied flops and the top's outputs, since the kit's flops give only QN. The partition's sixth pass placed 28,068 cells, over its ceiling of 28,000: the tree stage's 132 gate clones and the ECO's 53 hold buffers came on top of the fifth pass's 27,772. The top's fifth pass has not been counted by `scripts/layout_metrics.tcl`.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. A probe in the workload run (`tests/rate_probe.sv`, specification, Measured limits) traces the missing stream to the partition's park of 8 write lookups: 5.6 in use, new lookups held for park room in about half the cycles, 23 of the 32 tracker entries waiting on their lookup; about 16 entries would be needed. The partial writes are held by the write-back queue (23.1 of 24 in use, each held 48 cycles against 45 planned) with TXREQ at 0.967 flits a cycle and idle in 3.5% of cycles; why both request sources are empty in those cycles was not traced. Neither limit was changed.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`. No failing test could be made for it: a sweep of a tag-line snoop across the window between a partial write's check and its commit, at round trips of 32 and 100 cycles, with a checked read and a checked partial write right after the B response, passed every check (the sweep is not committed). The pin's read stall and the lookup's overlay of pending tags appear to close the window at the AXI port; that the home sees new data before its tags stays a weakness.
