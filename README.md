@@ -34,7 +34,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Whole sign-off, `iocb_tag`, sixth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more); routing and lvs (one M4 short at `u_way1`'s pin edge), slack (-11.3 ps), clocks (one pin at 71.6 ps) and electrical (15 slew pins) open | `signoff run signoff/iocb_tag.toml --record` at commit 7c95c2b (flow of commit fe97d08), `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Whole sign-off, `iocb` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (bench 15 of 15, coverage, mutants, gatesim, rtl, equiv, structure, crossings, power 128.89 mW, sdc, constrained, exceptions, goals and more); routing, ir, drc, lvs, slack, clocks, electrical and levels are open | `signoff run signoff/iocb.toml --record` at commit 8472ed0 on run B of the third layout pass, `runs/signoff_iocb.txt` |
 | Power, peak and full-rate windows | peak signed off | top 128.89 mW (peak), 128.82 mW (full-rate reads and full-line writes); partition 39.51 and 39.05 mW | whole runs above, and `--only power` with the window from [vars], `runs/signoff_iocb.txt` |
-| Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% with the partition's current drawn over its area; third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
+| Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% (the partition's load joined at the middle of each of its 43 M5 pins); third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Static IR drop, VDD_TAG at the partition's pins | at most 2.0% with the partition's own | 1.549% on the top's grid (10.84 mV worst, 5.53 mV mean), 1.809% with the partition's 0.260% | `scripts/ir_partition_feed.py` on the final database of the third layout pass, `runs/ir_partition_feed.rst` |
 | Placed cells, top level | plan 94,100, ceiling 68,000 | 95,175 | final database of run B, `scripts/layout_metrics.tcl`, `runs/checks_final.txt` |
 | Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 440.3 ps mean, 80.8 ps spread, port registers up to 33.3 ps from the mean, partition clock 282.6 ps ahead (285.7 asked), at the tree with estimated wires (fourth pass 409.2, 136.3 and 61.6 ps); third pass's final database 505.5 ps and 256.3 ps | fifth layout pass, flow of commit bbb1a46, `runs/backend.rst` |
