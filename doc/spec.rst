@@ -513,6 +513,8 @@ Resets
 
 The flags and counts of table entries are reset even where a valid bit qualifies every use of them: the read buffer's position flags and current line, the tracker's path flags, fetch slots and held snoop line, the write response queue's line counts and flags, and the register address of ``iocb_regs``. Synthesis does not keep the order in which the valid bit masks them, so from power-up an unknown flag reached ``axi_rvalid`` and ``axi_bvalid`` in four-state simulation of the synthesized netlist.
 
+No ASAP7 flop has a reset pin, so synthesis keeps every synchronous reset as the last gate ahead of its flop, an AND2 for a reset to 0 and an OR2 for a reset to 1. Folded into the next-state logic by ABC, a reset can come out as a term such as q & ~q, which is 0 in silicon but unknown in four-state simulation, and 10 of the B queue's line counts kept their power-up value through reset that way.
+
 Registers that would otherwise load in every cycle load only with their valid bit, and queues shift up only an entry that holds a transfer, so that no loaded register takes the unknown value of an entry that has not been loaded since power-up. This covers the tracker's completion fields and release index, the read buffer's fetch report, the link's snoop queue and TXRSP flit, and the ring node's queue and output register.
 
 The tag domain is reset by ``TAG_CTRL.TAG_RESET``, a ``clk`` register that only ``rst_n`` resets, and only while the tag clock runs. What each reset clears, and its minimum length, are given in the IOCB interface, section Clocks, resets and test. The lengths follow from the synchronizers.

@@ -51,6 +51,12 @@ opt -purge
 # is tied low here and moved to scan_en when the scan flops are swapped in.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
+# Keep each synchronous reset as the last gate ahead of its flop
+# Folded into the next-state logic by ABC, a reset left 10 entries of the AXI slave's B queue
+# unknown through reset in four-state simulation (bit 2 of bq_lines, as q & ~q).
+techmap -map +/techmap.v -map flow/sync_reset_map.v
+select -assert-none t:\$_SDFF*
+
 # Map flops on LVT
 set dont_use_args {}
 foreach pattern $dont_use_cells {
