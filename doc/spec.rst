@@ -885,7 +885,7 @@ Scan chains stay within one power domain and one clock.
      - PD_TAG
      - Tag clock
 
-Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists.
+Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists. Each chain that a level stitches leaves through an AND2 with ``test_mode``, so that outside test its port stays low, as the RTL ties it, and does not show the data flop at the chain's end.
 
 The march BIST controller runs on ``clk`` and is started and read from the ring. March C- makes 10 accesses to each address, and the 11 memories hold 4 x 256 + 256 + 4 x 64 + 64 + 32 = 1,632 addresses, so a full run takes about 16,300 cycles, 15 us, at one access a cycle. The tag memories are tested only with the tag domain on. ``iocb_tag`` registers the BIST controls at its edge, so its five memories run one cycle behind the controller, and their fail flags settle one cycle later than those of the always-on memories. The controller's four drain cycles cover that cycle.
 

@@ -20,7 +20,7 @@ proc scan_sinks {net} {
         set pin [[$iterm getMTerm] getName]
         if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
           lappend sinks $iterm
-        } elseif {[regexp {^scan_out_[0-9]+_buffer$} [$inst getName]]} {
+        } elseif {[regexp {^scan_out_[0-9]+_gate$} [$inst getName]]} {
           lappend sinks $iterm
         } elseif {[regexp {^(BUF|HB)} $master]} {
           lappend buffers $inst
@@ -36,7 +36,7 @@ proc scan_sinks {net} {
   return [list $sinks $buffers]
 }
 
-# Trace one chain from its input buffer to its output buffer
+# Trace one chain from its input buffer to its output gate
 proc trace_chain {bit} {
   set block [ord::get_db_block]
   set input [$block findInst "scan_in_${bit}_buffer"]

@@ -5,6 +5,7 @@ load_checkpoint place_global
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 set chains [dict get $level_chains $level]
 
@@ -95,18 +96,25 @@ proc scan_input {bit} {
   return $chain_net
 }
 
-# Drive a scan output port from a chain's last flop through a new buffer
-# The RTL ties the port low, so its tie cell or the buffer behind it is cut off first.
+# Drive a scan output port from a chain's last flop through an AND2 with test_mode
+# The RTL ties the port low, so its tie cell or the buffer behind it is cut off first. The gate
+# keeps the port low outside test, as the tie did. Most chains end on a data flop without reset,
+# which would otherwise show on the port, unknown from power-up in four-state simulation.
 proc scan_output {bit net} {
-  global block buffer_master
+  global block gate_master
   set bterm [$block findBTerm "scan_out\[$bit\]"]
   set old_net [$bterm getNet]
   set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
   $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${bit}_buffer"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  place_at_port $buffer $bterm
+  set gate [odb::dbInst_create $block $gate_master "scan_out_${bit}_gate"]
+  [$gate findITerm A] connect $net
+  set mode [$block findBTerm test_mode]
+  if {[$mode getNet] eq "NULL"} {
+    $mode connect [odb::dbNet_create $block test_mode]
+  }
+  [$gate findITerm B] connect [$mode getNet]
+  [$gate findITerm Y] connect $port_net
+  place_at_port $gate $bterm
   if {$old_net ne "NULL"} {
     remove_dead_driver $old_net
   }

@@ -415,8 +415,8 @@ if {$stage in {floorplan pdn tap}} {
 }
 
 # Scan chains: trace each from its scan_in port through buffers and scan flops to its scan_out
-# A stitched chain stays on one clock. The top's chains 9 to 12 run through the partition, and
-# leave it through one clamp gate each.
+# A stitched chain stays on one clock and reaches its port through a gate with test_mode. The
+# top's chains 9 to 12 run through the partition, and leave it through one clamp gate each.
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} $master]
 }
@@ -450,7 +450,7 @@ proc chain_sinks {net {depth 0}} {
       lappend sinks [list flop $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend sinks [list block $inst $pin]
-    } elseif {[is_repeater $master] || ([string match AND2* $master] && [string match *u_iso* [$inst getName]])} {
+    } elseif {[is_repeater $master] || ([string match AND2* $master] && [regexp {u_iso|^scan_out_[0-9]+_gate$} [$inst getName]])} {
       lappend sinks {*}[chain_sinks [repeater_output $inst] [expr {$depth + 1}]]
     }
   }
