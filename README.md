@@ -12,7 +12,7 @@ The second picture is `iocb_tag` after routing, its ECO and fill in the sixth la
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The sixth layout pass (`runs/backend.rst`, Sixth layout pass) rebuilt the partition from its placement with clock gates cloned by place, so that each drives about one leaf, and with the ECO run in the detailed route's own session, where the router reroutes only the changed nets and keeps its patches. In the partition's whole sign-off of that pass (`runs/signoff_iocb_tag_sixth_pass.txt`) setup misses by 11.3 ps at SS on 10 endpoints (29.7 ps on 40 in the fifth pass; the clock-gate enables now pass), hold is met everywhere, port-register skew passes, clock slew reads 71.6 ps at TT on one pin, 15 pins exceed the slew limit by at most 32.3 ps, and routing and lvs fail on the ECO route's 31 markers, again at one macro's pin edge. That run ends SIGNOFF OPEN with 23 checks passed (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more), its figures in `runs/signoff.csv`. The top of the fifth pass was routed alone on the machine (583 router markers after five passes, 1,843 in the third pass) and filled with no ECO round; its sign-off checks, run with `--only` (`runs/signoff_iocb_fifth_pass.txt`), read setup -128.4 ps and hold -4.9 ps (-517.7 and -55.5 ps in the third pass), 138 slew pins (829), 73 shorts (139), and static drops of 3.417% on VDD, 3.690% on VSS and 2.133% on VDD_TAG against 2.0%. Its recorded whole run is still the third pass's (`runs/signoff_iocb.txt`). The exit test fails on the top's final netlist, with the AXI slave's B queue unknown during the tagged traffic before the isolation. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The sixth layout pass (`runs/backend.rst`, Sixth layout pass) rebuilt the partition from its placement with clock gates cloned by place, so that each drives about one leaf, and with the ECO run in the detailed route's own session, where the router reroutes only the changed nets and keeps its patches. In the partition's whole sign-off of that pass (`runs/signoff_iocb_tag_sixth_pass.txt`) setup misses by 11.3 ps at SS on 10 endpoints (29.7 ps on 40 in the fifth pass; the clock-gate enables now pass), hold is met everywhere, port-register skew passes, clock slew reads 71.6 ps at TT on one pin, 15 pins exceed the slew limit by at most 32.3 ps, and routing and lvs fail on the ECO route's 31 markers, again at one macro's pin edge. That run ends SIGNOFF OPEN with 23 checks passed (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more), its figures in `runs/signoff.csv`. The top of the fifth pass was routed alone on the machine (583 router markers after five passes, 1,843 in the third pass) and filled with no ECO round; its sign-off checks, run with `--only` (`runs/signoff_iocb_fifth_pass.txt`), read setup -128.4 ps and hold -4.9 ps (-517.7 and -55.5 ps in the third pass), 138 slew pins (829), 73 shorts (139), and static drops of 3.417% on VDD, 3.690% on VSS and 2.133% on VDD_TAG against 2.0%. Its recorded whole run is still the third pass's (`runs/signoff_iocb.txt`). The exit test fails on the top's final netlist, with the AXI slave's B queue unknown during the tagged traffic before the isolation. Its causes lie in synthesis and the scan stitch, which have been changed since, and no layout of the changed flow has been built. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -120,9 +120,9 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. A probe in the workload run (`tests/rate_probe.sv`, specification, Measured limits) traces the missing stream to the partition's park of 8 write lookups: 5.6 in use, new lookups held for park room in about half the cycles, 23 of the 32 tracker entries waiting on their lookup; about 16 entries would be needed. The partial writes are held by the write-back queue (23.1 of 24 in use, each held 48 cycles against 45 planned) with TXREQ at 0.967 flits a cycle and idle in 3.5% of cycles; why both request sources are empty in those cycles was not traced. Neither limit was changed.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`. No failing test could be made for it: a sweep of a tag-line snoop across the window between a partial write's check and its commit, at round trips of 32 and 100 cycles, with a checked read and a checked partial write right after the B response, passed every check (the sweep is not committed). The pin's read stall and the lookup's overlay of pending tags appear to close the window at the AXI port; that the home sees new data before its tags stays a weakness.
 - Mutants. Both draws pass. The partition's own draw leaves three survivors (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
-- Exit test on final netlists. On the fifth pass's top with the partition's fifth pass (`scripts/netlist_checks.sh final`), the scan shift of all 17 chains and BIST of all 11 memories pass (BIST done at cycle 17,295), and the exit test fails: at cycle 1,392, during the tagged traffic before the isolation, `axi_bvalid` goes unknown with 40 registers of the AXI slave's B queue unknown. It fails the same way with the partition's synthesized netlist, so the cause is in the top's final netlist. Not traced.
-- The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passes on the synthesized netlists (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. On the fifth pass's final netlists it fails (item above). On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
+- Exit test on final netlists. On the fifth pass's top with the partition's fifth pass (`scripts/netlist_checks.sh final`), the scan shift of all 17 chains and BIST of all 11 memories pass (BIST done at cycle 17,295), and the exit test fails at cycle 1,392, during the tagged traffic before the isolation, with `axi_bvalid` unknown. The fifth pass's synthesized top fails the same way, so no layout stage brings it in (`runs/exit_test_trace.rst`). Synthesis had folded the reset of 10 of the B queue's line counts into logic that reads q & ~q, which keeps the power-up value through reset in four-state simulation, and behind that the scan stitch drove `scan_out[8:0]` from data flops without reset. Synthesis now keeps every synchronous reset as a kit gate ahead of its flop (87,658 cells at the top against 85,858, 23,588 in the partition against 23,874), and the stitch drives each scan output through an AND2 with `test_mode`. The exit test passes on the fixed synthesis of both levels and on a copy of the fifth pass's final netlist patched with both kinds of gate. No layout has been built from the fixed flow, so the exit test on a final netlist of that flow, its timing and its placed counts are still open.
+- The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passed on the synthesized netlists of commit 0802d6e (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. The synthesis of the fifth pass, which also has the changes of commit 7531858, failed until the reset fix (item above). On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
-- Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice.
+- Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
 - The tag-check latency is the shortest latency seen on each side; the probe does not tell contention apart, so the spread above 5 cycles (`runs/checks_final.txt`) is not judged. It matches a result to the last lookup of its slot or entry, so a second lookup of a slot before the first one's result would be timed from the second.
 - CI takes 32 to 37 minutes on four threads (2,236 s at commit 53baddc; the run at commit 0a74bfe passed 9 of 9 steps and ended 1,913 s after it started, and the run at commit f00b720, on a clean clone with an empty HOME, passed 9 of 9 and ended 2,056 s after it started, with the mutants the longest step), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads. The flow is no longer the longest part (916 s).
