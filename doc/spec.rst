@@ -513,6 +513,8 @@ Resets
 
 The flags and counts of table entries are reset even where a valid bit qualifies every use of them: the read buffer's position flags and current line, the tracker's path flags, fetch slots and held snoop line, the write response queue's line counts and flags, and the register address of ``iocb_regs``. Synthesis does not keep the order in which the valid bit masks them, so from power-up an unknown flag reached ``axi_rvalid`` and ``axi_bvalid`` in four-state simulation of the synthesized netlist.
 
+No ASAP7 flop has a reset pin, so synthesis keeps every synchronous reset as the last gate ahead of its flop, an AND2 for a reset to 0 and an OR2 for a reset to 1. Folded into the next-state logic by ABC, a reset can come out as a term such as q & ~q, which is 0 in silicon but unknown in four-state simulation, and 10 of the B queue's line counts kept their power-up value through reset that way.
+
 Registers that would otherwise load in every cycle load only with their valid bit, and queues shift up only an entry that holds a transfer, so that no loaded register takes the unknown value of an entry that has not been loaded since power-up. This covers the tracker's completion fields and release index, the read buffer's fetch report, the link's snoop queue and TXRSP flit, and the ring node's queue and output register.
 
 The tag domain is reset by ``TAG_CTRL.TAG_RESET``, a ``clk`` register that only ``rst_n`` resets, and only while the tag clock runs. What each reset clears, and its minimum length, are given in the IOCB interface, section Clocks, resets and test. The lengths follow from the synchronizers.
@@ -883,7 +885,7 @@ Scan chains stay within one power domain and one clock.
      - PD_TAG
      - Tag clock
 
-Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists.
+Because no chain mixes clocks, no lockup latch is needed, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate follows ``scan_en``, so the tag clock runs in shift whatever ``TAG_CTRL`` holds, and shift timing runs through the clamp and clock-gate logic. The tag chains leave through their clamps, which ``test_mode`` holds open. Shift runs at 100 MHz with both clocks at 10 ns. The chains are stitched by the flow after placement, and their lengths are recorded when scan exists. Each chain that a level stitches leaves through an AND2 with ``test_mode``, so that outside test its port stays low, as the RTL ties it, and does not show the data flop at the chain's end.
 
 The march BIST controller runs on ``clk`` and is started and read from the ring. March C- makes 10 accesses to each address, and the 11 memories hold 4 x 256 + 256 + 4 x 64 + 64 + 32 = 1,632 addresses, so a full run takes about 16,300 cycles, 15 us, at one access a cycle. The tag memories are tested only with the tag domain on. ``iocb_tag`` registers the BIST controls at its edge, so its five memories run one cycle behind the controller, and their fail flags settle one cycle later than those of the always-on memories. The controller's four drain cycles cover that cycle.
 
