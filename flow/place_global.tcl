@@ -30,7 +30,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set density [expr {min(0.95, $cell_area / ($core_area - $macro_area) + 0.10)}]
 puts [format "place: cells %.1f um2, macros %.1f um2, core %.1f um2, density %.2f" $cell_area $macro_area $core_area $density]
 
-global_placement -timing_driven -density $density
+# Spread the top's cells where the routes crowd
+# In the fifth and sixth layout passes 534 of 583 and 760 of 996 router markers lay at x 80 to
+# 120 um and y 20 to 80 um, below the read buffer's macros, where M4 and M6 ran at 64 to 85% of
+# their tracks in the routed layout. The partition routes without that mode.
+set placement_modes {-timing_driven}
+if {$level eq "iocb"} {
+  lappend placement_modes -routability_driven
+}
+global_placement {*}$placement_modes -density $density
 
 # Keep the display outputs unbuffered
 # Each bit runs from its second stage over the partition on M6, where no always-on cell may sit.
