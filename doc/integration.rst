@@ -221,46 +221,51 @@ Supplies and bumps
 
 The block contains no power switch and no retention. Both supplies are timed at the same corner, so no level shifter stands between them. M8 and M9 carry the grid, and the top's supply pins lie on M9.
 
-Bumps stand at a 40 um pitch with 16 um pads, in six columns of four sites over the block, alternating supply and ground. The two east columns (x = 206.07 and 246.07 um) lie over the tag region, and their supply sites carry VDD_TAG in place of VDD. The bump list below is that of ``flow/iocb/bumps.toml``, which the flow writes from the power grid (``make bumps``), and that file is the reference for your package.
+Bumps stand at a 40 um pitch with 16 um pads, in seven columns of four sites over the block, alternating supply and ground. The two east columns (x = 211.82 and 251.82 um) lie over the tag region, and their supply sites carry VDD_TAG in place of VDD. The bump list below is that of ``flow/iocb/bumps.toml``, which the flow writes from the power grid (``make bumps``), and that file is the reference for your package.
 
 .. list-table::
    :header-rows: 1
 
    * - Column x (um)
-     - y = 25.32 um
-     - y = 65.32 um
-     - y = 105.32 um
-     - y = 145.32 um
-   * - 46.07
+     - y = 27.48 um
+     - y = 67.48 um
+     - y = 107.48 um
+     - y = 147.48 um
+   * - 11.82
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 86.07
+   * - 51.82
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 126.07
+   * - 91.82
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 166.07
+   * - 131.82
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 206.07
+   * - 171.82
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 211.82
+     - VSS
+     - VDD_TAG
+     - VSS
+     - VDD_TAG
+   * - 251.82
      - VDD_TAG
      - VSS
      - VDD_TAG
      - VSS
-   * - 246.07
-     - VSS
-     - VDD_TAG
-     - VSS
-     - VDD_TAG
 
 The static drop of each supply is held to 3% at 1.25 times peak power, which is 2.4% at peak, with each bump fed under its pad. On VDD_TAG the drops of the two levels add, and 0.4% of the 2.4% is the partition's own. Your grid's share from the package to the bumps is not part of the block's figure.
 

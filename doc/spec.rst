@@ -862,7 +862,7 @@ The limit is 3% of static drop at 1.25 times peak power on each supply. Static d
 
 VDD exists only at the top and is held to the top's 2.0%, which leaves it 0.4% of margin. Peak is the workload's partial-write phase, with every line tag-checked, both ports at full rate and the pass-through toggling half its bits each cycle. The full-rate read and full-line write phase is measured too, and the window that draws more power is signed off.
 
-The grid carries signals on M1 to M7 and power on M8 and M9. The top has M1 and M2 rails, M5, M6 and M7 straps in the always-on area, and an M8 and M9 mesh over the whole die, which carries VDD_TAG and VSS over the partition and steps down to its M5 pins. Bumps stand at a 40 um pitch, alternating supply and ground, with two full columns over the tag region. With a single column, each VDD_TAG bump would carry about 5 mW and the top's share would not hold.
+The grid carries signals on M1 to M7 and power on M8 and M9. The top has M1 and M2 rails, M5, M6 and M7 straps in the always-on area, and an M8 and M9 mesh over the whole die, which carries VDD_TAG and VSS over the partition and steps down to its M5 pins. M8 straps are 1 um wide on a 4 um pitch and M9 straps 2 um on a 6 um pitch, each 1 um from the next, which the deck asks of metal that wide. The register files have M5 straps of their own on a 1.44 um pitch with a via stack at every M8 strap, since the core's M5 met each register file's supply pins with one strap of each net, which carried most of the drop (Static IR drop of the top level). Bumps stand at a 40 um pitch, alternating supply and ground, with two full columns over the tag region. With a single column, each VDD_TAG bump would carry about 5 mW and the top's share would not hold.
 
 Test
 ====

@@ -306,6 +306,36 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 13,626 after the first of five passes, 28 after the fifth; 31 after the ECO's sixteen
      -
      - 23,869
+   * - Sixth layout pass, top, first tree (gate clones, flow of commit 4790993; global routing with the clamps of commit 6691c94)
+     - ``iocb``
+     - clock tree, global routing stopped on overflow
+     - -29.2 (tag_on) after the tree and repair; -107.6 in the flow's report after it, with the clamps back on x2 gates
+     - -1,046.5 in the flow's report after the tree
+     - +10.0 after the tree
+     - 4 (M6, over the buffer macros' north end)
+     - not routed
+     -
+     - 85,851
+   * - Sixth layout pass, top, clone groups cut at gaps (commit 6782a3f)
+     - ``iocb``
+     - clock tree, global routing stopped on overflow
+     - -41.3 (tag_on) after the tree and repair; -47.6 in the flow's report after it
+     - -141.4 in the flow's report after the tree
+     - +10.0 after the tree, +3.1 in the flow's report
+     - 3 (M6, at the read buffer's west edge)
+     - not routed
+     - 78% of the core after the tree
+     - 85,851
+   * - Sixth layout pass, top, thirty congestion iterations (commit b916581)
+     - ``iocb``
+     - global routing, detailed routing and ECO in one session on 14 threads (the ECO's route stopped after its first pass), fill and GDS from the detailed route
+     - -53.0 (tag_on) after global routing and repair (flow estimate); -101.6 on the ECO's extraction of the routed layout
+     - -2,731.6 after global routing; -40,174 on the ECO's extraction
+     - -2.2 after global routing; -16.2 on the ECO's extraction
+     - 0
+     - 59,834 after the first pass, 996 after the fifth; 61,560 after the ECO route's first pass
+     - 79% of the core after global routing
+     - 85,851
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 

@@ -12,7 +12,7 @@ The second picture is `iocb_tag` after routing, its ECO and fill in the sixth la
 
 ## State
 
-The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The sixth layout pass (`runs/backend.rst`, Sixth layout pass) rebuilt the partition from its placement with clock gates cloned by place, so that each drives about one leaf, and with the ECO run in the detailed route's own session, where the router reroutes only the changed nets and keeps its patches. In the partition's whole sign-off of that pass (`runs/signoff_iocb_tag_sixth_pass.txt`) setup misses by 11.3 ps at SS on 10 endpoints (29.7 ps on 40 in the fifth pass; the clock-gate enables now pass), hold is met everywhere, port-register skew passes, clock slew reads 71.6 ps at TT on one pin, 15 pins exceed the slew limit by at most 32.3 ps, and routing and lvs fail on the ECO route's 31 markers, again at one macro's pin edge. That run ends SIGNOFF OPEN with 23 checks passed (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more), its figures in `runs/signoff.csv`. The top of the fifth pass was routed alone on the machine (583 router markers after five passes, 1,843 in the third pass) and filled with no ECO round; its sign-off checks, run with `--only` (`runs/signoff_iocb_fifth_pass.txt`), read setup -128.4 ps and hold -4.9 ps (-517.7 and -55.5 ps in the third pass), 138 slew pins (829), 73 shorts (139), and static drops of 3.417% on VDD, 3.690% on VSS and 2.133% on VDD_TAG against 2.0%. Its recorded whole run is still the third pass's (`runs/signoff_iocb.txt`). The exit test fails on the top's final netlist, with the AXI slave's B queue unknown during the tagged traffic before the isolation. Its causes lie in synthesis and the scan stitch, which have been changed since, and no layout of the changed flow has been built. Every miss is listed below and in `signoff/pending`.
+The design is not signed off. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset). The sixth layout pass (`runs/backend.rst`, Sixth layout pass) rebuilt the partition from its placement with clock gates cloned by place, so that each drives about one leaf, and with the ECO run in the detailed route's own session, where the router reroutes only the changed nets and keeps its patches. In the partition's whole sign-off of that pass (`runs/signoff_iocb_tag_sixth_pass.txt`) setup misses by 11.3 ps at SS on 10 endpoints (29.7 ps on 40 in the fifth pass; the clock-gate enables now pass), hold is met everywhere, port-register skew passes, clock slew reads 71.6 ps at TT on one pin, 15 pins exceed the slew limit by at most 32.3 ps, and routing and lvs fail on the ECO route's 31 markers, again at one macro's pin edge. That run ends SIGNOFF OPEN with 23 checks passed (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more), its figures in `runs/signoff.csv`. The top of the fifth pass was routed alone on the machine (583 router markers after five passes, 1,843 in the third pass) and filled with no ECO round; its sign-off checks, run with `--only` (`runs/signoff_iocb_fifth_pass.txt`), read setup -128.4 ps and hold -4.9 ps (-517.7 and -55.5 ps in the third pass), 138 slew pins (829), 73 shorts (139), and static drops of 3.417% on VDD, 3.690% on VSS and 2.133% on VDD_TAG against 2.0%. Its recorded whole run is still the third pass's (`runs/signoff_iocb.txt`). The sixth pass rebuilt the top from that placement with the clock gates cloned by place and the clamps keeping their repaired drive (`runs/backend.rst`, Sixth layout pass, Top): setup -53.0 ps and hold -2.2 ps after global routing with no overflow, and 996 router markers after five passes; its ECO's route started over on the whole layout and was stopped, so its final database is the detailed route's, and its sign-off checks had not ended at this commit. Since then the flow keeps each synchronous reset as a gate ahead of its flop, gates each scan output with `test_mode`, places the tag chains' scan ports beside the channel, builds the grid that the IR breakdown calls for (`runs/ir_breakdown.rst`) and places the top routability-driven; no routed layout of these changes exists yet. The exit test fails on the top's final netlist, with the AXI slave's B queue unknown during the tagged traffic before the isolation. Its causes lie in synthesis and the scan stitch, which have been changed since, and no layout of the changed flow has been built. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -11.3 ps at SS (10 endpoints) and hold met in every corner; fifth pass -29.7 ps on 40 | whole sign-off run of `iocb_tag` at commit 7c95c2b on the sixth pass's layout, `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
 | Router markers after detailed routing, `iocb_tag` | 0 | 28 after 5 passes (13,626 after the first), 31 after the ECO's route of sixteen passes in the route's session | sixth layout pass, flow of commit fe97d08, `runs/backend.rst` |
-| Hold buffers at the clock tree | | `iocb_tag` 1,123 (sixth layout pass), `iocb` 2,613 (fifth; scan links included; 1,168 and 2,999 in the fourth, 1,205 and 3,452 in the third) | `runs/backend.rst`, Sixth and Fifth layout passes |
+| Hold buffers at the clock tree | | `iocb_tag` 1,123 (sixth layout pass), `iocb` 2,237 (sixth; 2,613 in the fifth, 2,999 in the fourth, 3,452 in the third; scan links included) | `runs/backend.rst`, Sixth layout pass |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power 39.51 mW, IR, record and more); slack, clocks and electrical are open | `signoff run signoff/iocb_tag.toml` at commit d92fae4 on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Whole sign-off, `iocb_tag`, fifth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, drc, rtl, equiv, power 39.72 mW, ir 0.245% and more); routing, lvs, slack, clocks and electrical open | `signoff run signoff/iocb_tag.toml --record` at commit 0a74bfe, `runs/signoff_iocb_tag_fifth_pass.txt` |
 | Whole sign-off, `iocb_tag`, sixth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more); routing and lvs (one M4 short at `u_way1`'s pin edge), slack (-11.3 ps), clocks (one pin at 71.6 ps) and electrical (15 slew pins) open | `signoff run signoff/iocb_tag.toml --record` at commit 7c95c2b (flow of commit fe97d08), `runs/signoff_iocb_tag_sixth_pass.txt` |
@@ -37,9 +37,9 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% (the partition's load joined at the middle of each of its 43 M5 pins); third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Static IR drop, VDD_TAG at the partition's pins | at most 2.0% with the partition's own | 1.549% on the top's grid (10.84 mV worst, 5.53 mV mean), 1.809% with the partition's 0.260% | `scripts/ir_partition_feed.py` on the final database of the third layout pass, `runs/ir_partition_feed.rst` |
 | Placed cells, top level | plan 94,100, ceiling 68,000 | 95,175 | final database of run B, `scripts/layout_metrics.tcl`, `runs/checks_final.txt` |
-| Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 440.3 ps mean, 80.8 ps spread, port registers up to 33.3 ps from the mean, partition clock 282.6 ps ahead (285.7 asked), at the tree with estimated wires (fourth pass 409.2, 136.3 and 61.6 ps); third pass's final database 505.5 ps and 256.3 ps | fifth layout pass, flow of commit bbb1a46, `runs/backend.rst` |
+| Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 382.6 ps mean (ungated 378.8, gated 384.1 ps), partition clock 262.6 ps ahead (271.7 asked), by the tree stage's figures; spread and port registers not measured at this tree (fifth pass 440.3 ps, 80.8 ps, port registers within 33.3 ps) | sixth layout pass, flow of commit b916581, `runs/backend.rst` |
 | Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 287.4 ps and 65.4 ps at the tree (estimated), gates 73.3 ps ahead of their registers on average | sixth layout pass, flow of commit fe97d08, `runs/backend.rst` |
-| Router markers after detailed routing, `iocb` | 0 | 583 after 5 passes (56,133 after the first), 534 of them south-west of the buffer macros' block; third pass 1,843 | fifth layout pass, flow of commit aa565e5, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb` | 0 | 996 after 5 passes (59,834 after the first), 760 of them below the read buffer's macros; fifth pass 583, third pass 1,843 | sixth layout pass, flow of commit b916581, `runs/backend.rst` |
 | Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -128.4 ps at SS (2,199 endpoints), -4.9 ps at FF (4 scan links), with no ECO round; third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 on reads (4,031 of 4,773 lookups) and on writes (shortest of 10,113) | `scripts/tag_latency.sh` on the RTL, every bench test, commit 1fbf90c, `runs/checks_final.txt` |
@@ -111,11 +111,11 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 
 ## Open items
 
-- Top. The fifth pass's top was routed alone on 8 threads in 13,182 s (peak 38.2 GB) and filled with no ECO round (`make ECO_SKIP=iocb`), since the ECO of that flow is a second full route. 534 of its 583 router markers lie at x 80 to 100 um and y 20 to 80 um, south-west of the buffer macros' block, where the routes between the west logic and the east of the die pass under the block; the cells there fill 47 to 65% of each 20 um bin, no more than elsewhere, and the congestion map of that corner has not been read. Its sign-off checks (`--only`, no function checks, no record row) miss setup by 128.4 ps at SS on 2,199 endpoints, the worst launched by `u_regs.clamp_close` (411 of the failing endpoints start there; the register changes only within the tag power sequence, so a multicycle exception with a bench assertion is a candidate, not written), hold by 4.9 ps at FF on 4 scan links, and slew on 138 pins. Routing passes 4 of its 33 items on the router's markers; the clocks and drc checks had not ended when the run was stopped after 1 h 58 min, so they have no verdict for this pass. Next: the gate clones and the ECO in the route's session at the top, which hold its route and its ECO in one session of about 45 GB (an estimate from the partition's 16.2 GB peak against 12.6 GB for its route).
-- Top clock tree. The spread is 80.8 ps and the port registers are within 33.3 ps of the mean at the tree, but the mean is 440.3 ps against the 420 aimed at, and the gates' clock pins arrive between 123.6 and 408.2 ps, so the gated registers spread from 396.8 to 477.6 ps.
+- Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, into `build/signoff/iocb_sixth`) had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
+- Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
-- ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). The fifth pass's strip of every net in a new session had left 7 markers in 1,913 s. The ECO in the route's session has not yet run at the top.
-- IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). signoff 1.6d now draws the partition's current over its whole area (36,582 of 46,486 grid segments carry more than 1 uA), so the VDD_TAG row is a design miss and no longer a tool row; `scripts/ir_partition_feed.py` stays as a cross-check and was not rerun on this layout. The network that PSM solves, written from the same database, still joins the partition's whole load to the middle of its 43 M5 pins, so those 36,582 segments are the mesh that feeds that row (`runs/ir_breakdown.rst`). The payload register file's own pin connection (one M5 strap of each net, 22 cuts) took 15.8 of the 23.9 mV on VDD, and the fifth pass's M8 and M9 straps stand 0.7 um apart against the deck's 1 um. The grid of commit 5560083 gives the register files M5 straps of their own and keeps the straps 1 um apart; estimated on the fifth pass's placed database it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG, and it is not yet built into a layout.
+- ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). Measured on the top's fifth-pass routed database, the ECO's own session (extraction at both corners, timing and the first slew repair) holds 3.9 GB, so the top's route and ECO fit one session of about 41 GB. At the top the ECO's route of 5,148 changed nets started over on the whole layout: 61,560 markers after its first pass, as many as the first route's 59,834, so there it would cost a second full route of about two hours on 14 threads, and it was stopped after that pass. Why the partition's ECO route kept most of its work (5,415 markers after its first pass, 13,626 for its first route) and the top's did not has not been traced.
+- IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). The register file's own pin connection, one M5 strap of each net with 22 cuts, takes 15.8 of the 23.9 mV on VDD (`runs/ir_breakdown.rst`). The sign-off joins the partition's load to the middle of each of its 43 M5 supply pins (y 87.5 um); the 36,582 grid segments that carry current over the partition are the mesh that feeds those points, so the earlier reading that the load is drawn over the partition's whole area was wrong. The command spreads the load over the pins, so the VDD_TAG row stays a design row. The grid of commit 5560083 gives the register files M5 straps of their own, keeps the M8 and M9 straps 1 um apart as the deck wants (the fifth pass's 0.7 um gaps gave M8.S.8 and M9.S.8 markers), and sets the M8 offset so that a VDD_TAG and a VSS strap stand 1 um from the height at which the sign-off joins the partition's load. Estimated on the fifth pass's placement it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG. It is not yet built into a layout, and its pin access at the register files is untried. `scripts/ir_partition_feed.py` was not rerun.
 - Cell counts. The specification's plan is now the synthesized count plus the growth in placement of the last layout pass: 94,100 placed at the top, over the ceiling of 68,000 in its limits, and 26,900 in the partition, within its 28,000. The last layouts placed 95,175 and 27,911, from syntheses before commit 7531858, which moved the inverters behind flops out of unit outputs (`runs/flow_trials.rst`, Inverters behind flops and lone buffers). Inverters still follow copied flops and the top's outputs, since the kit's flops give only QN. The partition's sixth pass placed 28,068 cells, over its ceiling of 28,000: the tree stage's 132 gate clones and the ECO's 53 hold buffers came on top of the fifth pass's 27,772. The top's fifth pass has not been counted by `scripts/layout_metrics.tcl`.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. A probe in the workload run (`tests/rate_probe.sv`, specification, Measured limits) traces the missing stream to the partition's park of 8 write lookups: 5.6 in use, new lookups held for park room in about half the cycles, 23 of the 32 tracker entries waiting on their lookup; about 16 entries would be needed. The partial writes are held by the write-back queue (23.1 of 24 in use, each held 48 cycles against 45 planned) with TXREQ at 0.967 flits a cycle and idle in 3.5% of cycles; why both request sources are empty in those cycles was not traced. Neither limit was changed.
 - Design faults. N2 (a B response before the tag commit of a line whose tag line was snooped away) is open in `doc/design_review.rst`. No failing test could be made for it: a sweep of a tag-line snoop across the window between a partial write's check and its commit, at round trips of 32 and 100 cycles, with a checked read and a checked partial write right after the B response, passed every check (the sweep is not committed). The pin's read stall and the lookup's overlay of pending tags appear to close the window at the AXI port; that the home sees new data before its tags stays a weakness.
@@ -125,4 +125,4 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
 - The tag-check latency is the shortest latency seen on each side; the probe does not tell contention apart, so the spread above 5 cycles (`runs/checks_final.txt`) is not judged. It matches a result to the last lookup of its slot or entry, so a second lookup of a slot before the first one's result would be timed from the second.
-- CI takes 32 to 37 minutes on four threads (2,236 s at commit 53baddc; the run at commit 0a74bfe passed 9 of 9 steps and ended 1,913 s after it started, and the run at commit f00b720, on a clean clone with an empty HOME, passed 9 of 9 and ended 2,056 s after it started, with the mutants the longest step), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads. The flow is no longer the longest part (916 s).
+- CI takes 32 to 37 minutes on four threads (the run at commit 9f072cd, on a clean clone with an empty HOME and beside the top's detailed route, passed 9 of 9 steps and ended 2,242 s after it started, with the flow at 964 s and the top's early sign-off last), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads.
