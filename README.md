@@ -4,7 +4,7 @@ The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for eac
 
 ![Top level after routing and fill](runs/iocb_final.png)
 
-The picture is the top level after detailed routing and fill in the fifth layout pass (flow of commit aa565e5, routed with no ECO round), drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps, fill and cells outside a named unit).
+The picture is the top level after detailed routing and fill in the sixth layout pass (flow of commit b916581, filled from the detailed route, since its ECO's route was stopped), drawn by `scripts/layout_picture.py`: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps, fill and cells outside a named unit).
 
 ![Partition after routing and fill](runs/iocb_tag_final.png)
 
