@@ -40,7 +40,7 @@ The design is not signed off. The RTL passes every bench run and reaches the rea
 | Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 382.6 ps mean (ungated 378.8, gated 384.1 ps), partition clock 262.6 ps ahead (271.7 asked), by the tree stage's figures; spread and port registers not measured at this tree (fifth pass 440.3 ps, 80.8 ps, port registers within 33.3 ps) | sixth layout pass, flow of commit b916581, `runs/backend.rst` |
 | Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 287.4 ps and 65.4 ps at the tree (estimated), gates 73.3 ps ahead of their registers on average | sixth layout pass, flow of commit fe97d08, `runs/backend.rst` |
 | Router markers after detailed routing, `iocb` | 0 | 996 after 5 passes (59,834 after the first), 760 of them below the read buffer's macros; fifth pass 583, third pass 1,843 | sixth layout pass, flow of commit b916581, `runs/backend.rst` |
-| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -128.4 ps at SS (2,199 endpoints), -4.9 ps at FF (4 scan links), with no ECO round; third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
+| Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -101.6 ps at SS (1,640 endpoints), -16.2 ps at FF (167 endpoints), with no ECO in the final database; fifth pass -128.4 and -4.9 ps, third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` from commit 594b609 on the sixth pass's final database, `runs/signoff_iocb_sixth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 on reads (4,031 of 4,773 lookups) and on writes (shortest of 10,113) | `scripts/tag_latency.sh` on the RTL, every bench test, commit 1fbf90c, `runs/checks_final.txt` |
 
