@@ -34,8 +34,18 @@ foreach other [$block getNets] {
 }
 
 # Add the specification's macro power to each macro's own, and the partition's run to u_tag
-set macro_watts [dict create fakeram7_64x256 4.0e-3 fakeregfile_64x64 1.5e-3 fakeregfile_32x46 1.5e-3 \
-  iocb_tag [expr {$::env(PARTITION_MW) * 1e-3}]]
+# The macro figures are read from the top's limits, where the sign-off takes them.
+set macro_watts [dict create iocb_tag [expr {$::env(PARTITION_MW) * 1e-3}]]
+set stream [open signoff/iocb.limits.toml]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)\s*$} $line -> master milliwatts]} {
+    dict set macro_watts $master [expr {$milliwatts * 1e-3}]
+  }
+}
+close $stream
+if {[dict size $macro_watts] < 2} {
+  error "signoff/iocb.limits.toml gives no macro_mw figures"
+}
 
 # Read each instance's power from the sign-off's power run
 set watts [dict create]
