@@ -136,9 +136,10 @@ build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,flow/rout
 build/$(1)/route_detail/$(1).odb $$(if $$(filter $(1),$$(ECO_SKIP)),,build/$(1)/eco/$(1).odb) &: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl flow/eco.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,detailed routing and ECO $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) ECO=$$(if $$(filter $(1),$$(ECO_SKIP)),0,1) $$(OPENROAD) flow/route_detail.tcl)
 
-# The nets at the last markers routed again in a new session, with no cell moved
-build/$(1)/route_fix/$(1).odb: build/$(1)/$$(call final_from,$(1))/$(1).odb $$(call flow,flow/route_fix.tcl) $$(FLOW_COMMON)
-	$$(call run,route fix $(1),build/$(1)/logs/route_fix.log,env LEVEL=$(1) FIX_FROM=$$(call final_from,$(1)) $$(OPENROAD) flow/route_fix.tcl)
+# The nets at the last markers routed again in a new session, with no cell moved, and again
+# with the nets of any pin that the router finds without an access point
+build/$(1)/route_fix/$(1).odb: build/$(1)/$$(call final_from,$(1))/$(1).odb $$(call flow,flow/route_fix.tcl flow/route_fix.sh) $$(FLOW_COMMON)
+	$$(call run,route fix $(1),build/$(1)/logs/route_fix.log,bash flow/route_fix.sh $(1) $$(call final_from,$(1)))
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v &: build/$(1)/route_fix/$(1).odb $$(call flow,flow/final.tcl) $$(FLOW_COMMON)
 	$$(call run,fill $(1),build/$(1)/logs/final.log,env LEVEL=$(1) FINAL_FROM=route_fix $$(OPENROAD) flow/final.tcl)

@@ -44,7 +44,44 @@ foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
 if {[llength $missing]} {
   error "router report names nets that are not in the database: $missing"
 }
-puts "fix: $markers markers of stage $from on [llength $nets] signal nets"
+
+# Nets of pins that an earlier attempt's detailed route found without an access point
+# (DRT-1231, a pin on a net that was not stripped); flow/route_fix.sh lists them, one a line
+set access 0
+if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
+  set stream [open $::env(FIX_ACCESS_PINS)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set slash [string last / $name]
+    if {$slash < 1} {
+      error "no instance in the pin name $name"
+    }
+    # The router prints names as the database holds them, escapes and all, as in its report
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no connected pin $name"
+    }
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      error "the pin $name without an access point is on a supply net"
+    }
+    if {$net ni $nets} {
+      lappend nets $net
+      incr access
+    }
+  }
+}
+puts "fix: $markers markers of stage $from and $access more nets of pins without an access point, [llength $nets] signal nets in all"
 
 if {[llength $nets]} {
   # Strip the nets and route them globally again, then in detail

@@ -120,7 +120,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, `runs/signoff_iocb_sixth_pass.txt`) read setup -101.6 ps at SS on 1,640 endpoints (fifth pass -128.4 ps on 2,199), output setup -62.7 ps, hold -16.2 ps at FF on 167 endpoints, 435 slew pins (138) and 120 lvs shorts (73); ir erred on feed points of the next grid's bump file and was started again, routing passes 4 of its 32 items on the router's markers, and clocks had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
 - Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
 - Partition, seventh pass. Routing, lvs, drc and ir pass in its whole sign-off; electrical fails on the scan outputs' port buffers, which the stitch places since commit 2b8f68a (not yet in a signed-off layout); setup misses by 6.8 ps on one endpoint; hold misses by 17.35 ps at FF on `u_way0.u_ram/wd_in[5]`, which the ECO's hold repair had taken to +5.0 ps on wire-load models for its new nets before its route; port-register skew reads 63.9 ps at SS against 45.45. A second ECO round on the first round's routed extraction (commit 8828e2f, now `ECO_ROUNDS=2`) found that endpoint at -0.9 ps in a clean build and stopped on a resizer error in its slew repair; making the placement's estimate first, so that the ECO's new nets are not timed on wire-load models, crashed the incremental global route (commit 217d172). One round with setup repair unbuffered (commits 9079c86 and 49fa9b6) then stopped on RSZ-0074 as well in a fourth clean build, so the default flow now skips the partition's ECO too (`ECO_SKIP ?= iocb iocb_tag`; `make ECO_SKIP=iocb` runs it), and the partition's timing rests on the repair at global routing: that build's routed layout read setup -39.7 ps and hold -1.0 ps before the ECO. Why the resizer finds these nets' global routes reaching only some of their pins is open: a scratch run that brought the global routes up to date after each repair stopped on the same net as the fourth build. The wire-load timing of the ECO's new nets is open too.
-- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved. On the seventh pass's partition it took 11 markers on 5 nets to none in three passes (30 minutes on three threads). It has not been run at the top, where the sixth pass left 996 markers. In a fifth clean build (commit 01eaa32, no ECO) it stripped 14 nets at the partition's 23 markers and its detailed route stopped on DRT-1231 (`u_ctrl.fill_tline[66]$_DFFE_PP_/SE` without an access point, on a net that was not stripped), so the default flow does not yet reach GDS in a clean build; the stage does not yet strip such a pin's net and route again.
+- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved. On the seventh pass's partition it took 11 markers on 5 nets to none in three passes (30 minutes on three threads). It has not been run at the top, where the sixth pass left 996 markers. In a fifth clean build (commit 01eaa32, no ECO) it stripped 14 nets at the partition's 23 markers and its detailed route stopped on DRT-1231 (`u_ctrl.fill_tline[66]$_DFFE_PP_/SE` without an access point, on a net that was not stripped), so the stage now routes again in a new session with the net of each such pin stripped as well (`flow/route_fix.sh`, up to four attempts, each from the same database).
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
 - ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). Measured on the top's fifth-pass routed database, the ECO's own session (extraction at both corners, timing and the first slew repair) holds 3.9 GB, so the top's route and ECO fit one session of about 41 GB. At the top the ECO's route of 5,148 changed nets started over on the whole layout: 61,560 markers after its first pass, as many as the first route's 59,834, so there it would cost a second full route of about two hours on 14 threads, and it was stopped after that pass. Why the partition's ECO route kept most of its work (5,415 markers after its first pass, 13,626 for its first route) and the top's did not has not been traced.
 - IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). The register file's own pin connection, one M5 strap of each net with 22 cuts, takes 15.8 of the 23.9 mV on VDD (`runs/ir_breakdown.rst`). The sign-off joins the partition's load to the middle of each of its 43 M5 supply pins (y 87.5 um); the 36,582 grid segments that carry current over the partition are the mesh that feeds those points, so the earlier reading that the load is drawn over the partition's whole area was wrong. The command spreads the load over the pins, so the VDD_TAG row stays a design row. The grid of commit 5560083 gives the register files M5 straps of their own, keeps the M8 and M9 straps 1 um apart as the deck wants (the fifth pass's 0.7 um gaps gave M8.S.8 and M9.S.8 markers), and sets the M8 offset so that a VDD_TAG and a VSS strap stand 1 um from the height at which the sign-off joins the partition's load. Estimated on the fifth pass's placement it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG. It is not yet built into a layout, and its pin access at the register files is untried. `scripts/ir_partition_feed.py` was not rerun.
