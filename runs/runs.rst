@@ -403,7 +403,7 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - -16,427.5 after global routing and repair
      - +10.0 after the tree (2,448 hold buffers); -3.2 after global routing (513 more)
      - 0
-     - TOP_MARKERS
+     - 67,517 after the first pass (1 h 43 min on six threads, 34.8 GB at its peak); stopped in the second pass
      - 79% of the core after global routing
      - 87,658
 

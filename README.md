@@ -14,7 +14,7 @@ The second picture is `iocb_tag` after routing, its ECO, the route fix and fill 
 
 The design is not signed off at either level, and release 1.0 has not been made. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset).
 
-The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both levels from synthesis with the flow of commit da01fd1 (synchronous resets kept as gates, gated scan outputs, the tag chains' scan ports beside `clk`, the grid that the IR breakdown calls for, routability-driven placement of the top). The partition's route and ECO left 11 router markers at its memories' pin edges, and the new route fix stage (`flow/route_fix.tcl`), which routes the markers' nets again in a new session with no cell moved, left none. Its whole sign-off (`runs/signoff_iocb_tag_seventh_pass.txt`) ends SIGNOFF FAIL with 25 checks passed, routing, lvs, drc and ir among them: electrical fails only on the four scan outputs' missing port buffers, which the stitch now places (commit 2b8f68a); slack misses setup by 6.8 ps on one endpoint and hold by 17.35 ps at FF on one SRAM write-data input, which the ECO's own timing had passed before its route; and port-register skew reads 63.9 ps at SS against 45.45. The top's tree and global routing of this pass are worse than the sixth pass's: setup -87.1 ps after the tree and -108.9 ps after global routing and repair (sixth pass -41.3 and -53.0 ps), with 2,448 and 513 hold buffers, the worst path through a hold delay cell on a shared net into a memory whose clock leads by 87 ps against 40 asked. Its detailed route had not ended at this commit. The top's last routed layout is the sixth pass's (996 router markers, setup -101.6 ps and hold -16.2 ps in its sign-off checks, static drops of 3.42% on VDD and 3.70% on VSS against 2.0%).
+The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both levels from synthesis with the flow of commit da01fd1 (synchronous resets kept as gates, gated scan outputs, the tag chains' scan ports beside `clk`, the grid that the IR breakdown calls for, routability-driven placement of the top). The partition's route and ECO left 11 router markers at its memories' pin edges, and the new route fix stage (`flow/route_fix.tcl`), which routes the markers' nets again in a new session with no cell moved, left none. Its whole sign-off (`runs/signoff_iocb_tag_seventh_pass.txt`) ends SIGNOFF FAIL with 25 checks passed, routing, lvs, drc and ir among them: electrical fails only on the four scan outputs' missing port buffers, which the stitch now places (commit 2b8f68a); slack misses setup by 6.8 ps on one endpoint and hold by 17.35 ps at FF on one SRAM write-data input, which the ECO's own timing had passed before its route; and port-register skew reads 63.9 ps at SS against 45.45. The top's tree and global routing of this pass are worse than the sixth pass's: setup -87.1 ps after the tree and -108.9 ps after global routing and repair (sixth pass -41.3 and -53.0 ps), with 2,448 and 513 hold buffers, the worst path through a hold delay cell on a shared net into a memory whose clock leads by 87 ps against 40 asked. Its detailed route left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second, so this pass's top has no routed layout. The top's last routed layout is the sixth pass's (996 router markers, setup -101.6 ps and hold -16.2 ps in its sign-off checks, static drops of 3.42% on VDD and 3.70% on VSS against 2.0%).
 
 No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), so no release is named. Every miss is listed below and in `signoff/pending`.
 
@@ -116,7 +116,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 
 ## Open items
 
-- Top, seventh pass. Built from synthesis with routability-driven global placement (`runs/backend.rst`, Seventh layout pass, Top): setup -87.1 ps after the tree (sixth pass -41.3 ps) and -108.9 ps after global routing and repair (-53.0 ps), TNS -16,427.5 ps, hold -3.2 ps, with 2,448 hold buffers at the tree and 513 at global routing (2,237 and 119). By the placement's estimate the tree left -87.1 ps, and the global routes read -209.6 ps before repair, so the spread placement's longer routes cost much of it. The worst path carries a hold delay cell (129.9 ps at SS) on its launching register's net and ends at the payload register file, whose clock leads by 87 ps after the tree's repair against the 40 ps asked (the memories' leads rose from 0.7 to 59.3 ps before the repair to 65.0 to 94.2 ps after it, and the read buffer's data memories led by only 0.7 and 6.2 ps before it). Neither cause has been fixed. Its detailed route, with no ECO, had not ended at this commit. The top skips the ECO round by default (`ECO_SKIP ?= iocb iocb_tag` in the Makefile), since its sixth-pass ECO route began again over the whole layout, so the top has no repair on extracted wires; the route fix stage runs at both levels.
+- Top, seventh pass. Built from synthesis with routability-driven global placement (`runs/backend.rst`, Seventh layout pass, Top): setup -87.1 ps after the tree (sixth pass -41.3 ps) and -108.9 ps after global routing and repair (-53.0 ps), TNS -16,427.5 ps, hold -3.2 ps, with 2,448 hold buffers at the tree and 513 at global routing (2,237 and 119). By the placement's estimate the tree left -87.1 ps, and the global routes read -209.6 ps before repair, so the spread placement's longer routes cost much of it. The worst path carries a hold delay cell (129.9 ps at SS) on its launching register's net and ends at the payload register file, whose clock leads by 87 ps after the tree's repair against the 40 ps asked (the memories' leads rose from 0.7 to 59.3 ps before the repair to 65.0 to 94.2 ps after it, and the read buffer's data memories led by only 0.7 and 6.2 ps before it). Neither cause has been fixed. Its detailed route, with no ECO, left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second. The top skips the ECO round by default (`ECO_SKIP ?= iocb iocb_tag` in the Makefile), since its sixth-pass ECO route began again over the whole layout, so the top has no repair on extracted wires; the route fix stage runs at both levels.
 - Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, `runs/signoff_iocb_sixth_pass.txt`) read setup -101.6 ps at SS on 1,640 endpoints (fifth pass -128.4 ps on 2,199), output setup -62.7 ps, hold -16.2 ps at FF on 167 endpoints, 435 slew pins (138) and 120 lvs shorts (73); ir erred on feed points of the next grid's bump file and was started again, routing passes 4 of its 32 items on the router's markers, and clocks had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
 - Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
 - Partition, seventh pass. Routing, lvs, drc and ir pass in its whole sign-off; electrical fails on the scan outputs' port buffers, which the stitch places since commit 2b8f68a (not yet in a signed-off layout); setup misses by 6.8 ps on one endpoint; hold misses by 17.35 ps at FF on `u_way0.u_ram/wd_in[5]`, which the ECO's hold repair had taken to +5.0 ps on wire-load models for its new nets before its route; port-register skew reads 63.9 ps at SS against 45.45. A second ECO round on the first round's routed extraction (commit 8828e2f, now `ECO_ROUNDS=2`) found that endpoint at -0.9 ps in a clean build and stopped on a resizer error in its slew repair; making the placement's estimate first, so that the ECO's new nets are not timed on wire-load models, crashed the incremental global route (commit 217d172). One round with setup repair unbuffered (commits 9079c86 and 49fa9b6) then stopped on RSZ-0074 as well in a fourth clean build, so the default flow now skips the partition's ECO too (`ECO_SKIP ?= iocb iocb_tag`; `make ECO_SKIP=iocb` runs it), and the partition's timing rests on the repair at global routing: that build's routed layout read setup -39.7 ps and hold -1.0 ps before the ECO. Why the resizer finds these nets' global routes reaching only some of their pins is open: a scratch run that brought the global routes up to date after each repair stopped on the same net as the fourth build. The wire-load timing of the ECO's new nets is open too.
