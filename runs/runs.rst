@@ -396,6 +396,26 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 23 after the first route's four passes; the route fix stripped 14 nets and stopped at 40% of its first pass
      -
      - 23,588
+   * - Release build of commit 3e1d94b, partition (clean clone, empty build folder, ``make signoff THREADS=8``, no ECO)
+     - ``iocb_tag``
+     - synthesis to GDS and abstracts; the route fix's second attempt, with the net of a pin without an access point stripped, routed
+     - -106.5 at global routing before repair, -17.7 after; -54.8 on the filled layout (flow's extraction and sign-off)
+     - -3,367.7 on the filled layout
+     - -4.3 on the filled layout (-4.25 at FF in the sign-off)
+     - 0
+     - 23 after the first route's four passes; 3 after the route fix (225 after its first pass)
+     - 54.7% (sign-off)
+     - 23,583 (27,355 placed)
+   * - Scratch: setup margin of 40 ps at global routing, on the release build's partition tree
+     - ``iocb_tag``
+     - global routing, detailed routing with no ECO, fill
+     - +41.0 after setup repair, -14.7 after hold repair and the incremental route; -15.7 on the filled layout (flow's extraction)
+     - -45.2 on the filled layout
+     - -7.2 on the filled layout
+     - 0
+     - 24 after four passes (no route fix)
+     -
+     - 23,583
    * - Seventh layout pass, top (flow of commit da01fd1; global routing of commit 76b9022)
      - ``iocb``
      - synthesis, routability-driven placement and tree on ten threads; global routing on six; detailed routing with no ECO on seven

@@ -41,10 +41,10 @@ iocb_tag,core_area_um2,15286.1
 iocb_tag,die_area_um2,15683.2
 iocb_tag,excepted_endpoints,0
 iocb_tag,exceptions,2
-iocb_tag,hold_slack_ns,-0.017352
+iocb_tag,hold_slack_ns,-0.00425
 iocb_tag,period_ns,0.909
 iocb_tag,power_mw,40.0853
-iocb_tag,setup_slack_ns,-0.006764
+iocb_tag,setup_slack_ns,-0.054834
 iocb_tag,synth_cells,23583
 iocb_tag,timed_endpoints,19646
 iocb_tag,wire_length_um,291114

@@ -16,7 +16,7 @@ The design is not signed off at either level, and release 1.0 has not been made.
 
 The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both levels from synthesis with the flow of commit da01fd1 (synchronous resets kept as gates, gated scan outputs, the tag chains' scan ports beside `clk`, the grid that the IR breakdown calls for, routability-driven placement of the top). The partition's route and ECO left 11 router markers at its memories' pin edges, and the new route fix stage (`flow/route_fix.tcl`), which routes the markers' nets again in a new session with no cell moved, left none. Its whole sign-off (`runs/signoff_iocb_tag_seventh_pass.txt`) ends SIGNOFF FAIL with 25 checks passed, routing, lvs, drc and ir among them: electrical fails only on the four scan outputs' missing port buffers, which the stitch now places (commit 2b8f68a); slack misses setup by 6.8 ps on one endpoint and hold by 17.35 ps at FF on one SRAM write-data input, which the ECO's own timing had passed before its route; and port-register skew reads 63.9 ps at SS against 45.45. The top's tree and global routing of this pass are worse than the sixth pass's: setup -87.1 ps after the tree and -108.9 ps after global routing and repair (sixth pass -41.3 and -53.0 ps), with 2,448 and 513 hold buffers, the worst path through a hold delay cell on a shared net into a memory whose clock leads by 87 ps against 40 asked. Its detailed route left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second, so this pass's top has no routed layout. The top's last routed layout is the sixth pass's (996 router markers, setup -101.6 ps and hold -16.2 ps in its sign-off checks, static drops of 3.42% on VDD and 3.70% on VSS against 2.0%).
 
-No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), so no release is named. Every miss is listed below and in `signoff/pending`.
+No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), The route fix now strips the net of such a pin too and routes again. A sixth clean build, of commit 3e1d94b, is the build meant for release 1.0 (`runs/backend.rst`, Release build of commit 3e1d94b): its partition reached GDS and abstracts, the first clean build of the default flow to do so, and the top's stages went on from there on twelve threads; at this commit the top is in detailed routing, so `make signoff` has not ended and no release is named. A sign-off of that partition, run beside the top's stages with its own output folder (`runs/signoff_iocb_tag_release_build.txt`), ends SIGNOFF FAIL with 23 checks passed (lvs, drc, ir, power 40.04 mW, bench, coverage, mutants, gatesim, equiv and more): setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF on one scan link, with no ECO; 3 router markers at a way memory's pin edge; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45. Two changes that scratch copies of this partition show to help are not in main's flow while that build runs: a second strip and route in the route fix (the 3 markers to none) and a 40 ps setup margin at global routing (setup -15.7 ps, TNS -45.2 ps, hold -7.2 ps on the routed layout). Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,16 +27,17 @@ No release build has completed. Four clean builds (`make signoff THREADS=8`, eac
 | Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top); lines 99.7%, branches 99.7% (partition) | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
-| Placed cells, partition | plan 26,900, ceiling 28,000 | 28,068 (23,869 synthesized), over the ceiling; fifth pass 27,772 | sixth layout pass, whole sign-off run at commit 7c95c2b |
+| Placed cells, partition | plan 26,900, ceiling 28,000 | 27,355 (23,583 synthesized), within the ceiling; sixth pass 28,068, fifth pass 27,772 | sign-off of the release build's partition (commit 3e1d94b, no ECO), `runs/signoff_iocb_tag_release_build.txt` |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
 | Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -6.8 ps at SS (1 endpoint), hold -17.35 ps at FF (1 endpoint, an SRAM write-data input); sixth pass -11.3 ps on 10 with hold met | whole sign-off of the seventh pass, `runs/signoff_iocb_tag_seventh_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
-| Router markers after detailed routing, `iocb_tag` | 0 | 0 after the route fix stage (11 after the first route's 4 passes and again after the ECO's route of sixteen, all at the memories' pin edges; 99, 22, 0 in the fix) | seventh layout pass, route fix of commit 130f335, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb_tag` | 0 | 3 after the route fix in the release build of commit 3e1d94b (23 after its first route; a second strip and route left none on a scratch copy); 0 after the route fix stage in the seventh pass (11 after the first route's 4 passes and again after the ECO's route of sixteen, all at the memories' pin edges; 99, 22, 0 in the fix) | seventh layout pass, route fix of commit 130f335, `runs/backend.rst` |
 | Hold buffers at the clock tree | | `iocb_tag` 1,129 (seventh layout pass; 1,123 in the sixth), `iocb` 2,448 (seventh; 2,237 in the sixth, 2,613 in the fifth, 3,452 in the third; scan links included) | `runs/backend.rst`, Seventh layout pass |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power 39.51 mW, IR, record and more); slack, clocks and electrical are open | `signoff run signoff/iocb_tag.toml` at commit d92fae4 on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Whole sign-off, `iocb_tag`, fifth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, drc, rtl, equiv, power 39.72 mW, ir 0.245% and more); routing, lvs, slack, clocks and electrical open | `signoff run signoff/iocb_tag.toml --record` at commit 0a74bfe, `runs/signoff_iocb_tag_fifth_pass.txt` |
 | Whole sign-off, `iocb_tag`, sixth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv, rtl, drc, power 40.34 mW, ir and more); routing and lvs (one M4 short at `u_way1`'s pin edge), slack (-11.3 ps), clocks (one pin at 71.6 ps) and electrical (15 slew pins) open | `signoff run signoff/iocb_tag.toml --record` at commit 7c95c2b (flow of commit fe97d08), `runs/signoff_iocb_tag_sixth_pass.txt` |
 | Whole sign-off, `iocb_tag`, seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (routing, lvs, drc, ir, power 40.09 mW, bench 14 of 14, coverage, mutants, gatesim 22 of 22, equiv and more); electrical fails on the scan outputs' port buffers (placed by the stitch since commit 2b8f68a); slack (-6.8 ps setup, -17.35 ps hold) and clocks (port skew 63.9 ps) open | `signoff run signoff/iocb_tag.toml --record` with the configuration of commit 91f9778, `runs/signoff_iocb_tag_seventh_pass.txt` |
+| Whole sign-off, `iocb_tag`, release build | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (lvs, drc, ir 0.249%, power 40.04 mW, bench 14 of 14, coverage, mutants, gatesim, equiv and more); routing (3 markers), electrical (slew on 7 clock-gate enable pins) and record fail, slack (setup -54.8 ps, hold -4.25 ps) and clocks (port skew 62.0 ps) open; the record was then renewed from this database | `signoff run signoff/iocb_tag.toml -j 3` on the partition of the clean build of commit 3e1d94b, `runs/signoff_iocb_tag_release_build.txt` |
 | Whole sign-off, `iocb` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (bench 15 of 15, coverage, mutants, gatesim, rtl, equiv, structure, crossings, power 128.89 mW, sdc, constrained, exceptions, goals and more); routing, ir, drc, lvs, slack, clocks, electrical and levels are open | `signoff run signoff/iocb.toml --record` at commit 8472ed0 on run B of the third layout pass, `runs/signoff_iocb.txt` |
 | Power, peak and full-rate windows | peak signed off | top 128.89 mW (peak), 128.82 mW (full-rate reads and full-line writes); partition 39.51 and 39.05 mW | whole runs above, and `--only power` with the window from [vars], `runs/signoff_iocb.txt` |
 | Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% (the partition's load joined at the middle of each of its 43 M5 pins); third pass VDD 4.39%, VSS 5.43% | `signoff run signoff/iocb.toml --only` started at commit aa565e5 on the fifth pass's final database, `runs/signoff_iocb_fifth_pass.txt` |
@@ -120,7 +121,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, `runs/signoff_iocb_sixth_pass.txt`) read setup -101.6 ps at SS on 1,640 endpoints (fifth pass -128.4 ps on 2,199), output setup -62.7 ps, hold -16.2 ps at FF on 167 endpoints, 435 slew pins (138) and 120 lvs shorts (73); ir erred on feed points of the next grid's bump file and was started again, routing passes 4 of its 32 items on the router's markers, and clocks had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
 - Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
 - Partition, seventh pass. Routing, lvs, drc and ir pass in its whole sign-off; electrical fails on the scan outputs' port buffers, which the stitch places since commit 2b8f68a (not yet in a signed-off layout); setup misses by 6.8 ps on one endpoint; hold misses by 17.35 ps at FF on `u_way0.u_ram/wd_in[5]`, which the ECO's hold repair had taken to +5.0 ps on wire-load models for its new nets before its route; port-register skew reads 63.9 ps at SS against 45.45. A second ECO round on the first round's routed extraction (commit 8828e2f, now `ECO_ROUNDS=2`) found that endpoint at -0.9 ps in a clean build and stopped on a resizer error in its slew repair; making the placement's estimate first, so that the ECO's new nets are not timed on wire-load models, crashed the incremental global route (commit 217d172). One round with setup repair unbuffered (commits 9079c86 and 49fa9b6) then stopped on RSZ-0074 as well in a fourth clean build, so the default flow now skips the partition's ECO too (`ECO_SKIP ?= iocb iocb_tag`; `make ECO_SKIP=iocb` runs it), and the partition's timing rests on the repair at global routing: that build's routed layout read setup -39.7 ps and hold -1.0 ps before the ECO. Why the resizer finds these nets' global routes reaching only some of their pins is open: a scratch run that brought the global routes up to date after each repair stopped on the same net as the fourth build. The wire-load timing of the ECO's new nets is open too.
-- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved. On the seventh pass's partition it took 11 markers on 5 nets to none in three passes (30 minutes on three threads). It has not been run at the top, where the sixth pass left 996 markers. In a fifth clean build (commit 01eaa32, no ECO) it stripped 14 nets at the partition's 23 markers and its detailed route stopped on DRT-1231 (`u_ctrl.fill_tline[66]$_DFFE_PP_/SE` without an access point, on a net that was not stripped), so the stage now routes again in a new session with the net of each such pin stripped as well (`flow/route_fix.sh`, up to four attempts, each from the same database).
+- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved. On the seventh pass's partition it took 11 markers on 5 nets to none in three passes (30 minutes on three threads). It has not been run at the top, where the sixth pass left 996 markers. In a fifth clean build (commit 01eaa32, no ECO) it stripped 14 nets at the partition's 23 markers and its detailed route stopped on DRT-1231 (`u_ctrl.fill_tline[66]$_DFFE_PP_/SE` without an access point, on a net that was not stripped), so the stage now routes again in a new session with the net of each such pin stripped as well (`flow/route_fix.sh`, up to four attempts, each from the same database). In the release build of commit 3e1d94b its second attempt routed the partition from 23 markers to 3, on two nets of `u_way0`'s read data at `u_way1`'s pin edge; on a scratch copy, stripping and routing those two nets again left none. That second round (commit 860a4f5) was taken back out of main until the release build is done, since that build had passed the stage.
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
 - ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). Measured on the top's fifth-pass routed database, the ECO's own session (extraction at both corners, timing and the first slew repair) holds 3.9 GB, so the top's route and ECO fit one session of about 41 GB. At the top the ECO's route of 5,148 changed nets started over on the whole layout: 61,560 markers after its first pass, as many as the first route's 59,834, so there it would cost a second full route of about two hours on 14 threads, and it was stopped after that pass. Why the partition's ECO route kept most of its work (5,415 markers after its first pass, 13,626 for its first route) and the top's did not has not been traced.
 - IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). The register file's own pin connection, one M5 strap of each net with 22 cuts, takes 15.8 of the 23.9 mV on VDD (`runs/ir_breakdown.rst`). The sign-off joins the partition's load to the middle of each of its 43 M5 supply pins (y 87.5 um); the 36,582 grid segments that carry current over the partition are the mesh that feeds those points, so the earlier reading that the load is drawn over the partition's whole area was wrong. The command spreads the load over the pins, so the VDD_TAG row stays a design row. The grid of commit 5560083 gives the register files M5 straps of their own, keeps the M8 and M9 straps 1 um apart as the deck wants (the fifth pass's 0.7 um gaps gave M8.S.8 and M9.S.8 markers), and sets the M8 offset so that a VDD_TAG and a VSS strap stand 1 um from the height at which the sign-off joins the partition's load. Estimated on the fifth pass's placement it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG. It is not yet built into a layout, and its pin access at the register files is untried. `scripts/ir_partition_feed.py` was not rerun.
