@@ -403,7 +403,7 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - -3,367.7 on the filled layout
      - -4.3 on the filled layout (-4.25 at FF in the sign-off)
      - 0
-     - 23 after the first route's four passes; 3 after the route fix (225 after its first pass)
+     - 11,323 after the first of five passes, 23 after the fifth; 3 after the route fix (225 after its first pass)
      - 54.7% (sign-off)
      - 23,583 (27,355 placed)
    * - Scratch: setup margin of 40 ps at global routing, on the release build's partition tree
@@ -413,9 +413,29 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - -45.2 on the filled layout
      - -7.2 on the filled layout
      - 0
-     - 24 after four passes (no route fix)
+     - 11,484 after the first of five passes, 24 after the fifth (no route fix)
      -
      - 23,583
+   * - Scratch: a second strip and route of the route fix's last marker nets, on the fifth clean build's partition (four threads)
+     - ``iocb_tag``
+     - route fix from the route fix's database (``FIX_FROM=route_fix``)
+     -
+     -
+     -
+     -
+     - 3 markers on 2 nets before; 27 after the first pass, 0 after the eighth
+     -
+     - 23,583
+   * - Release build of commit 3e1d94b, top (same build folder, ``make signoff THREADS=12``, no ECO)
+     - ``iocb``
+     - synthesis to detailed routing; the route fix was ended unfinished
+     - -41.4 after the tree and repair; -123.4 with the global routes before repair, -0.5 after it, -105.0 after the incremental route (flow's report, tag_on)
+     - -22,459 after global routing
+     - +10.0 after the tree (2,100 hold buffers); -26.3 after global routing (71 more)
+     - 0
+     - 66,703 after the first of five passes, 2,696 after the fifth
+     - 79% of the core after global routing
+     - 87,658
    * - Seventh layout pass, top (flow of commit da01fd1; global routing of commit 76b9022)
      - ``iocb``
      - synthesis, routability-driven placement and tree on ten threads; global routing on six; detailed routing with no ECO on seven

@@ -8,7 +8,7 @@ The picture is the top level after detailed routing and fill in the sixth layout
 
 ![Partition after routing and fill](runs/iocb_tag_final.png)
 
-The second picture is `iocb_tag` after routing, its ECO, the route fix and fill in the seventh layout pass (flow of commit da01fd1, route fix of commit 130f335), drawn by the same script: the five tag macros are dark, with the pin edge on the west side and the two keep-out gaps between the west column's macros.
+The second picture is `iocb_tag` after routing, the route fix and fill in the release build of commit 3e1d94b (no ECO; `runs/backend.rst`, Release build of commit 3e1d94b), drawn by the same script from that build's final DEF: the five tag macros are dark, the three way memories in the middle column with their pins on its east edge, and the two keep-out gaps between them.
 
 ## State
 
@@ -16,7 +16,7 @@ The design is not signed off at either level, and release 1.0 has not been made.
 
 The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both levels from synthesis with the flow of commit da01fd1 (synchronous resets kept as gates, gated scan outputs, the tag chains' scan ports beside `clk`, the grid that the IR breakdown calls for, routability-driven placement of the top). The partition's route and ECO left 11 router markers at its memories' pin edges, and the new route fix stage (`flow/route_fix.tcl`), which routes the markers' nets again in a new session with no cell moved, left none. Its whole sign-off (`runs/signoff_iocb_tag_seventh_pass.txt`) ends SIGNOFF FAIL with 25 checks passed, routing, lvs, drc and ir among them: electrical fails only on the four scan outputs' missing port buffers, which the stitch now places (commit 2b8f68a); slack misses setup by 6.8 ps on one endpoint and hold by 17.35 ps at FF on one SRAM write-data input, which the ECO's own timing had passed before its route; and port-register skew reads 63.9 ps at SS against 45.45. The top's tree and global routing of this pass are worse than the sixth pass's: setup -87.1 ps after the tree and -108.9 ps after global routing and repair (sixth pass -41.3 and -53.0 ps), with 2,448 and 513 hold buffers, the worst path through a hold delay cell on a shared net into a memory whose clock leads by 87 ps against 40 asked. Its detailed route left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second, so this pass's top has no routed layout. The top's last routed layout is the sixth pass's (996 router markers, setup -101.6 ps and hold -16.2 ps in its sign-off checks, static drops of 3.42% on VDD and 3.70% on VSS against 2.0%).
 
-No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), The route fix now strips the net of such a pin too and routes again. A sixth clean build, of commit 3e1d94b, is the build meant for release 1.0 (`runs/backend.rst`, Release build of commit 3e1d94b): its partition reached GDS and abstracts, the first clean build of the default flow to do so, and the top's stages went on from there on twelve threads; at this commit the top is routed (2,696 markers after four passes) and its route fix has not ended, so `make signoff` has not ended and no release is named. A sign-off of that partition, run beside the top's stages with its own output folder (`runs/signoff_iocb_tag_release_build.txt`), ends SIGNOFF FAIL with 23 checks passed (lvs, drc, ir, power 40.04 mW, bench, coverage, mutants, gatesim, equiv and more): setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF on one scan link, with no ECO; 3 router markers at a way memory's pin edge; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45. Two changes that scratch copies of this partition show to help are not in main's flow while that build runs: a second strip and route in the route fix (the 3 markers to none) and a 40 ps setup margin at global routing (setup -15.7 ps, TNS -45.2 ps, hold -7.2 ps on the routed layout). Every miss is listed below and in `signoff/pending`.
+No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), The route fix now strips the net of such a pin too and routes again. A sixth clean build, of commit 3e1d94b, is the build meant for release 1.0 (`runs/backend.rst`, Release build of commit 3e1d94b): its partition reached GDS and abstracts, the first clean build of the default flow to do so, and the top's stages went on from there on twelve threads; at this commit the top is routed (2,696 markers after five passes) and its route fix has not ended, so `make signoff` has not ended and no release is named. A sign-off of that partition, run beside the top's stages with its own output folder (`runs/signoff_iocb_tag_release_build.txt`), ends SIGNOFF FAIL with 23 checks passed (lvs, drc, ir, power 40.04 mW, bench, coverage, mutants, gatesim, equiv and more): setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF on one scan link, with no ECO; 3 router markers at a way memory's pin edge; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45. Two changes that scratch copies of this partition show to help are not in main's flow while that build runs: a second strip and route in the route fix (the 3 markers to none) and a 40 ps setup margin at global routing (setup -15.7 ps, TNS -45.2 ps, hold -7.2 ps on the routed layout). Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,9 +29,9 @@ No release build has completed. Four clean builds (`make signoff THREADS=8`, eac
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
 | Placed cells, partition | plan 26,900, ceiling 28,000 | 27,355 (23,583 synthesized), within the ceiling; sixth pass 28,068, fifth pass 27,772 | sign-off of the release build's partition (commit 3e1d94b, no ECO), `runs/signoff_iocb_tag_release_build.txt` |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -6.8 ps at SS (1 endpoint), hold -17.35 ps at FF (1 endpoint, an SRAM write-data input); sixth pass -11.3 ps on 10 with hold met | whole sign-off of the seventh pass, `runs/signoff_iocb_tag_seventh_pass.txt` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -54.8 ps at SS (252 endpoints), hold -4.25 ps at FF (1 scan link), no ECO; seventh pass, with one ECO round, -6.8 ps at SS (1 endpoint) and hold -17.35 ps at FF (an SRAM write-data input); sixth pass -11.3 ps on 10 with hold met | sign-off of the release build's partition (commit 3e1d94b), `runs/signoff_iocb_tag_release_build.txt`; whole sign-off of the seventh pass, `runs/signoff_iocb_tag_seventh_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
-| Router markers after detailed routing, `iocb_tag` | 0 | 3 after the route fix in the release build of commit 3e1d94b (23 after its first route; a second strip and route left none on a scratch copy); 0 after the route fix stage in the seventh pass (11 after the first route's 4 passes and again after the ECO's route of sixteen, all at the memories' pin edges; 99, 22, 0 in the fix) | seventh layout pass, route fix of commit 130f335, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb_tag` | 0 | 3 after the route fix in the release build of commit 3e1d94b (23 after its first route; a second strip and route left none on a scratch copy); 0 after the route fix stage in the seventh pass (11 after the first route's 4 passes and again after the ECO's route of sixteen, all at the memories' pin edges; 99, 22, 0 in the fix) | release build of commit 3e1d94b and its sign-off, `runs/signoff_iocb_tag_release_build.txt`; seventh layout pass, route fix of commit 130f335; `runs/backend.rst` |
 | Hold buffers at the clock tree | | `iocb_tag` 1,129 (seventh layout pass; 1,123 in the sixth), `iocb` 2,448 (seventh; 2,237 in the sixth, 2,613 in the fifth, 3,452 in the third; scan links included) | `runs/backend.rst`, Seventh layout pass |
 | Whole sign-off, `iocb_tag` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, structure, gatesim, bench, coverage, mutants, equiv, rtl, crossings, power 39.51 mW, IR, record and more); slack, clocks and electrical are open | `signoff run signoff/iocb_tag.toml` at commit d92fae4 on the partition's layout of the second pass, `runs/signoff_iocb_tag.txt` |
 | Whole sign-off, `iocb_tag`, fifth pass | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (bench 14 of 14, coverage, mutants, gatesim 22 of 22, drc, rtl, equiv, power 39.72 mW, ir 0.245% and more); routing, lvs, slack, clocks and electrical open | `signoff run signoff/iocb_tag.toml --record` at commit 0a74bfe, `runs/signoff_iocb_tag_fifth_pass.txt` |
@@ -45,7 +45,7 @@ No release build has completed. Four clean builds (`make signoff THREADS=8`, eac
 | Placed cells, top level | plan 94,100, ceiling 68,000 | 95,175 | final database of run B, `scripts/layout_metrics.tcl`, `runs/checks_final.txt` |
 | Clock insertion and skew, `iocb` clk | at most 420 ps and 80 ps at SS after the tree (specification, Clock tree) | 378.5 ps mean before the tree's repair (ungated 379.6, gated 378.0 ps), 401.3 ps after it; partition clock 298.4 ps ahead (284.9 asked) and 320.9 ps after repair; spread and port registers not measured (sixth pass 382.6 ps mean) | seventh layout pass, tree stage's figures, `runs/backend.rst` |
 | Clock insertion and skew, `iocb_tag` clk | at most 300 ps and 80 ps at SS after the tree | 285.7 ps mean at the tree; port-register skew 63.9 ps at SS in the sign-off against 45.45 (sixth pass 287.4 ps, port skew passed) | seventh layout pass, `runs/backend.rst` and `runs/signoff_iocb_tag_seventh_pass.txt` |
-| Router markers after detailed routing, `iocb` | 0 | 996 after 5 passes (59,834 after the first), 760 of them below the read buffer's macros; fifth pass 583, third pass 1,843 | sixth layout pass, flow of commit b916581, `runs/backend.rst` |
+| Router markers after detailed routing, `iocb` | 0 | 2,696 after 5 passes (66,703 after the first), 2,011 of them below the buffer macros, before its route fix; sixth pass 996 after 5 (59,834 after the first), 760 below the read buffer's macros; fifth pass 583, third pass 1,843 | detailed route of the release build of commit 3e1d94b; sixth layout pass, flow of commit b916581; `runs/backend.rst` |
 | Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -101.6 ps at SS (1,640 endpoints), -16.2 ps at FF (167 endpoints), with no ECO in the final database; fifth pass -128.4 and -4.9 ps, third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` from commit 594b609 on the sixth pass's final database, `runs/signoff_iocb_sixth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
 | Tag-check latency | at most 5 cycles | 5 on reads (4,031 of 4,773 lookups) and on writes (shortest of 10,113) | `scripts/tag_latency.sh` on the RTL, every bench test, commit 1fbf90c, `runs/checks_final.txt` |
@@ -117,7 +117,7 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 
 ## Open items
 
-- Top, release build of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b, Top). On twelve threads the tree left setup -41.4 ps with 2,100 hold buffers (seventh pass -87.1 ps, 2,448), the memories leading the registers by 3.4 to 67.5 ps against 40 asked and the partition's clock by 253.6 ps against 273.2. Global routing left no overflow; repair took setup from -123.4 to -0.5 ps and hold to +5.0 ps with 71 buffers, but after 314 cells were pulled off the macros and the changed nets routed again the flow's report read -105.0 ps (TNS -22,459 ps) and hold -26.3 ps. The worst paths start at port-tree registers that launch 68 ps after their gated captures, through placement buffers of up to 247 ps that did not move in that stage; the loss is not traced. Its detailed route, with no ECO, left 66,703 markers after its first pass (seventh pass 67,517) and 2,696 after its fourth (sixth pass 996 after five), 2,011 of them in the corner below the buffer macros where the earlier passes' markers lay, on 1,172 nets; the route fix stage that follows had not ended at this commit.
+- Top, release build of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b, Top). On twelve threads the tree left setup -41.4 ps with 2,100 hold buffers (seventh pass -87.1 ps, 2,448), the memories leading the registers by 3.4 to 67.5 ps against 40 asked and the partition's clock by 253.6 ps against 273.2. Global routing left no overflow; repair took setup from -123.4 to -0.5 ps and hold to +5.0 ps with 71 buffers, but after 314 cells were pulled off the macros and the changed nets routed again the flow's report read -105.0 ps (TNS -22,459 ps) and hold -26.3 ps. The worst paths start at port-tree registers that launch 68 ps after their gated captures, through placement buffers of up to 247 ps that did not move in that stage; the loss is not traced. Its detailed route, with no ECO, left 66,703 markers after its first pass (seventh pass 67,517) and 2,696 after its fifth (sixth pass 996 after five), 2,011 of them in the corner below the buffer macros where the earlier passes' markers lay, on 1,172 nets; the route fix stage that follows had not ended at this commit.
 - Top, seventh pass. Built from synthesis with routability-driven global placement (`runs/backend.rst`, Seventh layout pass, Top): setup -87.1 ps after the tree (sixth pass -41.3 ps) and -108.9 ps after global routing and repair (-53.0 ps), TNS -16,427.5 ps, hold -3.2 ps, with 2,448 hold buffers at the tree and 513 at global routing (2,237 and 119). By the placement's estimate the tree left -87.1 ps, and the global routes read -209.6 ps before repair, so the spread placement's longer routes cost much of it. The worst path carries a hold delay cell (129.9 ps at SS) on its launching register's net and ends at the payload register file, whose clock leads by 87 ps after the tree's repair against the 40 ps asked (the memories' leads rose from 0.7 to 59.3 ps before the repair to 65.0 to 94.2 ps after it, and the read buffer's data memories led by only 0.7 and 6.2 ps before it). Neither cause has been fixed. Its detailed route, with no ECO, left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second. The top skips the ECO round by default (`ECO_SKIP ?= iocb iocb_tag` in the Makefile), since its sixth-pass ECO route began again over the whole layout, so the top has no repair on extracted wires; the route fix stage runs at both levels.
 - Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, `runs/signoff_iocb_sixth_pass.txt`) read setup -101.6 ps at SS on 1,640 endpoints (fifth pass -128.4 ps on 2,199), output setup -62.7 ps, hold -16.2 ps at FF on 167 endpoints, 435 slew pins (138) and 120 lvs shorts (73); ir erred on feed points of the next grid's bump file and was started again, routing passes 4 of its 32 items on the router's markers, and clocks had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
 - Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
