@@ -14,44 +14,47 @@ load_checkpoint $from
 set_level_layers
 set block [ord::get_db_block]
 
-# The markers' nets; the report is written by the stage loaded, and its absence is an error
-set report $reports/route_drc_$from.rpt
-if {![file exists $report]} {
-  error "no router report $report of stage $from"
-}
-set stream [open $report]
-set text [read $stream]
-close $stream
-set markers [regexp -all -line {^\s*violation type:} $text]
-set nets {}
-set missing {}
-foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
+# The signal nets named by a router report; the report's absence is an error
+proc marker_nets {report} {
+  global block
+  if {![file exists $report]} {
+    error "no router report $report"
   }
-  if {$net eq "NULL"} {
-    if {$name ni $missing} {
-      lappend missing $name
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  set missing {}
+  foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
     }
-    continue
+    if {$net eq "NULL"} {
+      if {$name ni $missing} {
+        lappend missing $name
+      }
+      continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$net ni $nets} {
+      lappend nets $net
+    }
   }
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {$net ni $nets} {
-    lappend nets $net
+  if {[llength $missing]} {
+    error "router report $report names nets that are not in the database: $missing"
   }
-}
-if {[llength $missing]} {
-  error "router report names nets that are not in the database: $missing"
+  return [list [regexp -all -line {^\s*violation type:} $text] $nets]
 }
 
-# Nets of pins that an earlier attempt's detailed route found without an access point
+# The nets of pins that an earlier attempt's detailed route found without an access point
 # (DRT-1231, a pin on a net that was not stripped); flow/route_fix.sh lists them, one a line
-set access 0
-if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
-  set stream [open $::env(FIX_ACCESS_PINS)]
+proc access_nets {file} {
+  global block
+  set stream [open $file]
   set lines [split [read $stream] "\n"]
   close $stream
+  set nets {}
   foreach line $lines {
     set name [string trim $line]
     if {$name eq ""} continue
@@ -75,6 +78,37 @@ if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       error "the pin $name without an access point is on a supply net"
     }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Strip the nets and route them globally again, then in detail; returns the markers left
+proc strip_and_route {nets stage} {
+  global reports
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt -allow_congestion
+  route_and_count $stage 16
+  return [lindex [marker_nets $reports/route_drc_$stage.rpt] 0]
+}
+
+# Rounds: the first strips the loaded stage's marker nets and the access-point nets, each
+# later one the nets of the markers that the round before it left (FIX_ROUNDS, 2)
+# On the fifth clean build's partition, one round left 3 of 23 markers on 2 nets, both of
+# them on M4 at a way memory's pin edge, where one of the two had also stood before it; a
+# scratch run that stripped those 2 nets again and routed them, as the second round does,
+# left none after eight passes.
+set rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 2}]
+lassign [marker_nets $reports/route_drc_$from.rpt] markers nets
+set access 0
+if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
+  foreach net [access_nets $::env(FIX_ACCESS_PINS)] {
     if {$net ni $nets} {
       lappend nets $net
       incr access
@@ -83,18 +117,16 @@ if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
 }
 puts "fix: $markers markers of stage $from and $access more nets of pins without an access point, [llength $nets] signal nets in all"
 
-if {[llength $nets]} {
-  # Strip the nets and route them globally again, then in detail
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_route_fix.rpt -allow_congestion
-  route_and_count route_fix 16
-} else {
+set left $markers
+for {set round 1} {$round <= $rounds && [llength $nets]} {incr round} {
+  set stage [expr {$round == 1 ? "route_fix" : "route_fix_$round"}]
+  set left [strip_and_route $nets $stage]
+  puts "fix: round $round stripped [llength $nets] nets and left $left markers"
+  if {$left == 0} break
+  lassign [marker_nets $reports/route_drc_$stage.rpt] markers nets
+}
+if {![llength $nets] && $left == 0} {
   puts "route: 0 violations after detailed routing (route_fix)"
 }
+puts "fix: $left router markers left"
 save_checkpoint route_fix
