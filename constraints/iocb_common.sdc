@@ -77,3 +77,8 @@ set_timing_derate -late -net_delay 1.05
 set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Derate their setup and hold checks to 55 ps
+# Checks take -cell_check, not -cell_delay, and hold takes the early factor.
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only

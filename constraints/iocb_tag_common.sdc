@@ -32,5 +32,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Derate the tag memories twice as much, since their views are typical-only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# Their setup and hold checks take -cell_check, not -cell_delay, and hold takes the early
+# factor, so both factors of the check are 1.10 to give 55 ps setup and hold.
+set tag_memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $tag_memories
+set_timing_derate -late -cell_delay 1.10 $tag_memories
+set_timing_derate -early -cell_check 1.10 $tag_memories
+set_timing_derate -late -cell_check 1.10 $tag_memories

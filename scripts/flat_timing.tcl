@@ -307,6 +307,8 @@ if {$mode eq "shift"} {
 set tag_memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $tag_memories
 set_timing_derate -late -cell_delay 1.10 $tag_memories
+set_timing_derate -early -cell_check 1.10 $tag_memories
+set_timing_derate -late -cell_check 1.10 $tag_memories
 note "read [dict get $mode_files $mode], $translated hierarchical pins translated, tag memories derated by 10%"
 
 # Fail on any endpoint that no constraint reaches
