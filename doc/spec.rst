@@ -397,7 +397,7 @@ Pins
      - 1,345
      - 170.64 / 0.096 = 1,777 on M4
 
-The top's north and south pins stay off the partition's span. ``clk`` enters at the south end of the always-on channel, beside the partition's clock pin and the tag clock gate, so that the gated clock to the partition is short and can lead the top's registers by the partition's own insertion delay. The tag chains' scan ports (``scan_in[12:9]`` and ``scan_out[12:9]``) stand beside it, since each chain leaves the partition through its clamp in the channel; from the west edge the path to ``scan_out[9]`` ran 182 um. The partition's 1,345 pins are its declared ports, ``clk``, ``rst_n`` and the scan ports included, and they take 76% of its west edge. The merge moves one beat a cycle and takes 857 of those pins. A whole-line merge would need about 2,100 pins and would not fit.
+The top's north and south pins stay off the partition's span. ``clk`` enters at the south end of the always-on channel, beside the partition's clock pin and the tag clock gate, so that the gated clock to the partition is short and can lead the top's registers by the partition's own insertion delay. Every scan port stands on the west edge with the ring and test ports, the tag chains' too, although each of those leaves the partition through its clamp in the channel. Their paths from the clamps are long, but outside test the scan outputs are held low by ``test_mode``, and shift gives them 3 ns. The partition's 1,345 pins are its declared ports, ``clk``, ``rst_n`` and the scan ports included, and they take 76% of its west edge. The merge moves one beat a cycle and takes 857 of those pins. A whole-line merge would need about 2,100 pins and would not fit.
 
 The display bus registers its first stage at the west edge and its second in the always-on channel. From there each bit runs unbuffered on M6 over ``iocb_tag`` to its east pin, about 92 um, because no always-on cell may sit in the tag region. ``iocb_tag`` therefore routes its signals on M2 to M5 and leaves M6 and M7 free, apart from the supply vias that the top drops onto its M5 straps.
 

@@ -186,8 +186,7 @@ proc pin_side {bterm} {
 if {$level eq "iocb_tag"} {
   set pin_rules {* {west M4}}
 } else {
-  set pin_rules {axi_* {south M5} chi_* {north M5} clk {south M5} {scan_*\[9\]} {south M5} {scan_*\[1[0-2]\]} {south M5} \
-    disp_out* {east M6} * {west M4}}
+  set pin_rules {axi_* {south M5} chi_* {north M5} clk {south M5} disp_out* {east M6} * {west M4}}
 }
 set pin_count 0
 set misplaced 0

@@ -75,22 +75,13 @@ set axi_right [expr {$wbuf_east - [macro_width $wbuf_mask] - 1.0}]
 set chi_right [expr {$rbuf_x - 1.0}]
 set_io_pin_constraint -pin_names [ports_matching {axi_*} {}] -region bottom:$core_margin-$axi_right
 set_io_pin_constraint -pin_names [ports_matching {chi_*} {}] -region top:$core_margin-$chi_right
-set tag_scan_names {}
-foreach bit {9 10 11 12} {
-  lappend tag_scan_names "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-set west_names [ports_matching {ring_clk rst_n ring_rst_n scan_* test_mode ring_* disp_in*} $tag_scan_names]
+set west_names [ports_matching {ring_clk rst_n ring_rst_n scan_* test_mode ring_* disp_in*} {}]
 set_io_pin_constraint -pin_names $west_names -region left:*
 
 # The clock south in the always-on channel, beside the partition's clock pin
 # From the west edge the gated clock to the partition ran 155 um from its gate, and the
 # partition's registers saw the clock 100 ps after the top's.
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$wbuf_east + 5.0}]-[expr {$tag_x - 5.0}]
-
-# The tag chains' scan ports beside it, at their clamps
-# From the west edge, scan_out[9] left its clamp in the channel for a port 182 um away, and
-# missed its output budget by 121.8 ps at SS in the fifth layout pass.
-set_io_pin_constraint -pin_names $tag_scan_names -region bottom:[expr {$wbuf_east + 5.0}]-[expr {$tag_x - 5.0}]
 
 # Display outputs east on M6, over the partition
 # Each bit leaves the channel's second stage on M6 and crosses the partition unbuffered,
@@ -106,7 +97,7 @@ foreach name $disp_outputs {
 }
 
 # Check that every port has a side
-set placed_names [concat [ports_matching {axi_* chi_*} {}] $west_names clk $tag_scan_names $disp_outputs]
+set placed_names [concat [ports_matching {axi_* chi_*} {}] $west_names clk $disp_outputs]
 set unplaced [ports_matching {*} $placed_names]
 if {[llength $unplaced]} {
   error "ports with no side: [lrange $unplaced 0 9]"
