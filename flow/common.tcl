@@ -217,10 +217,10 @@ proc load_tree_checkpoint {stage} {
 
 # Repair hold at the fast corner with the delay cells freed for this repair only
 # Each delay cell gives about 34 ps at FF where BUFx2 gives 13.
-proc repair_hold {margin buffer_percent} {
+proc repair_hold {margin buffer_percent {setup_margin 0}} {
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
   set_dont_use $delay_cells
 }
 

@@ -53,10 +53,14 @@ report_worst_slack -min
 # Slew and capacitance keep a 20% margin, since extracted wires came out heavier than the
 # global routes: the top's routed layout left 829 pins over the slew limit at SS, most on
 # nets of 70 to 100 um that repair here had passed.
+# Setup is repaired to a 40 ps margin, which the detailed route and extraction take back: on
+# the partition of the clean build of commit 3e1d94b, routed with no ECO, the margin gave
+# setup -15.7 ps (TNS -45.2 ps) on the extracted layout against -54.8 ps without it.
 release_clamps
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_hold 5 30
+set setup_margin 40
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_hold 5 30 $setup_margin
 # Slew again after the hold buffers, which load the nets that they split
 # On the sixth pass's top checkpoint at this stage, 215 pins were still over the slew limit
 # at the global routes' estimate after hold repair; a second repair_design there left 38,
