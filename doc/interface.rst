@@ -59,7 +59,9 @@ A reset of one domain alone does the following.
 - ``rst_n`` alone returns the bridge to its state after power-up: tagging disabled, clamps closed, tag clock stopped, tag reset held, no transaction in flight and no link credit held or granted. Transactions in flight are dropped without a response, so the AXI master and the interconnect must be reset with it. The ring node keeps forwarding packets. A register access in flight is dropped without a response, unless its response leaves the ring node within eight rising edges of ``ring_clk`` after ``rst_n`` falls, which is the time the reset takes to reach the ring side of the handshake.
 - ``ring_rst_n`` alone resets the ring node and drops a register access in flight, without a response. Every ``clk`` register keeps its value, so tagging and traffic go on unchanged.
 
-No port accepts a transfer while the logic behind it is in reset. The internal reset follows ``rst_n`` through three register stages, and the port signals are driven from registers, so the ports are quiet from the fourth rising edge of ``clk`` with ``rst_n`` low. From then until the third rising edge of ``clk`` after ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, ``axi_bvalid``, ``axi_rvalid`` and every ``chi_*_flitv`` are low, and no ``chi_*_lcrdv`` is pulsed. Likewise ``ring_in_ready`` and ``ring_out_valid`` are low from the fourth rising edge of ``ring_clk`` with ``ring_rst_n`` low until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The first transfer can therefore be accepted on the fourth edge after the release.
+No port accepts a transfer while the logic behind it is in reset. The internal reset follows ``rst_n`` through three register stages, and the port signals are driven from registers, so the ports are quiet from the fourth rising edge of ``clk`` with ``rst_n`` low. From then through the fourth rising edge of ``clk`` after ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, ``axi_bvalid``, ``axi_rvalid`` and every ``chi_*_flitv`` are low, and no ``chi_*_lcrdv`` is pulsed, so the first transfer on a ``clk`` port can be accepted on the fifth edge after the release. ``ring_in_ready`` and ``ring_out_valid`` are low from the fourth rising edge of ``ring_clk`` with ``ring_rst_n`` low until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, so the first ring transfer can be accepted on the fourth edge after the release.
+
+A register request to this node that arrives while ``rst_n`` is low waits in the ring node and is answered after the release. The packets behind it are forwarded meanwhile.
 
 AXI4 slave
 ----------
@@ -182,6 +184,8 @@ Flit formats
      - 311
      - opcode 4, txnid 8, data ID 1, state 2, data 256, byte enable 32, tag 8
 
+The state field encodes I as 0, SC as 1, UC as 2 and UD as 3. The home grants SC to ReadTagShared and UC to ReadTagUnique. The bridge sends I in every response and data flit, and does not read the state of CompData for a data line.
+
 Data-line addresses are aligned to 64 bytes and tag-line addresses to 256 bytes. The data ID is the beat of the line. The tag field of a data beat holds the allocation tags of its two granules in the order of ``axi_ruser``. On a tag-line data beat, bits 63 to 0 of the data hold the tag word, with the tag of granule *g* of the block at bits 4g+3 to 4g.
 
 .. list-table::
@@ -292,8 +296,8 @@ Transactions
 The home must meet the following rules.
 
 - The two beats of a data line come in order on consecutive cycles.
-- The home sends no snoop for a line while a ReadUnique, ReadTagShared or ReadTagUnique of the bridge for that line is waiting for its data.
-- After the home sends CompDBIDResp for a WriteBackFull, it sends no snoop for that line until it has received the write-back's data.
+- After a ReadUnique, ReadTagShared or ReadTagUnique of the bridge, the home sends no snoop for that line from the request until the cycle after its last data beat.
+- After the home sends CompDBIDResp for a WriteBackFull or a WriteBackTag, it sends no snoop for that line until it has received the write-back's data.
 - Tags change at the home only through WriteBackTag. The tag field of CompData carries the tags as the home holds them.
 - The home serves the requests of one data line in the order in which they arrive on TXREQ. A ReadOnce that arrives after a write request of its line returns data that contains that write.
 - The home fills the tag field of CompData only from a tag line that no snoop or write-back of it is changing, that is, not from a SnpTagUnique until its response has arrived, and not from a WriteBackTag until its data has arrived.
@@ -357,31 +361,31 @@ The ring carries 46-bit packets under a valid/ready handshake on ``ring_clk``. T
    * - 0x02
      - ``TAG_STATUS``
      - read
-     - bit 0 CLAMPS_CLOSED, bit 1 DIR_INIT_DONE, bit 2 TAG_IDLE, bit 3 FLUSH_BUSY, bit 4 TAGGING, bit 5 SNOOP_ALWAYS_ON
+     - bit 0 CLAMPS_CLOSED, bit 1 DIR_INIT_DONE, bit 2 TAG_IDLE, bit 3 FLUSH_BUSY, bit 4 TAGGING, bit 5 SNOOP_ALWAYS_ON. TAG_IDLE is 1 while no line in flight, tag-line snoop or tag transaction needs the tag domain. TAGGING reads 0 as soon as TAG_ENABLE is cleared
    * - 0x03
      - ``BIST_CTRL``
      - read, write
-     - bits 10 to 0 memory select, bit 16 START (reads 0)
+     - bits 10 to 0 memory select, bit 16 START (reads 0). A START written while BUSY reads 1 is ignored, and the run goes on with the memories that it started with
    * - 0x04
      - ``BIST_STATUS``
      - read
-     - bits 10 to 0 fail per memory, bit 16 BUSY, bit 17 DONE
+     - bits 10 to 0 fail per memory, bit 16 BUSY, bit 17 DONE. The fail flags are those of the memories that the last run selected, and 0 for the others
    * - 0x05
      - ``READ_LINES``
      - read, write clears
-     - Lines taken from read bursts
+     - Lines taken from read bursts. An error read burst counts one line for every two beats or fewer
    * - 0x06
      - ``WRITE_LINES``
      - read, write clears
-     - Lines taken from write bursts
+     - Lines taken from write bursts. Error write bursts are not counted
    * - 0x07
      - ``CHECK_FAILS``
      - read, write clears
      - Lines with a failed tag check
 
-Every register is a ``clk`` register reset by ``rst_n`` alone. The ring node reaches them through a handshake that either reset clears on both sides. Reads of other addresses return zero and writes to them are ignored.
+Every register is a ``clk`` register reset by ``rst_n`` alone. The ring node reaches them through a handshake that either reset clears on both sides, and it serves the requests to this node one at a time, in the order in which they arrive. Reads of other addresses return zero and writes to them are ignored. Bits that the table does not list read 0 and ignore writes.
 
-BIST memory numbers are 0 to 3 the tag ways, 4 the tag directory, 5 and 6 the write buffer's beat 0 and beat 1, 7 the write-buffer mask, 8 and 9 the read buffer's beat 0 and beat 1, and 10 the tracker payload. A march C- runs over each selected memory in turn while traffic is stopped. Select memories 0 to 4 only with the tag domain on, clocked, out of reset and with its clamps open, because a closed clamp reports a fail for each of them.
+BIST memory numbers are 0 to 3 the tag ways, 4 the tag directory, 5 and 6 the write buffer's beat 0 and beat 1, 7 the write-buffer mask, 8 and 9 the read buffer's beat 0 and beat 1, and 10 the tracker payload. A march C- runs over each selected memory in turn while traffic is stopped. Select memories 0 to 4 only with the tag domain on, clocked, out of reset and with its clamps open. A run that selects memories 0 to 4 with the clamps closed reports each of them failing. The march rewrites the tag ways and the directory, so run memories 0 to 4 only in the turn-on sequence, after DIR_INIT_DONE reads 1 and before TAG_ENABLE is set, and then repeat the tag reset (steps 1 to 4) before setting TAG_ENABLE.
 
 Tag power sequence
 ~~~~~~~~~~~~~~~~~~
@@ -402,6 +406,8 @@ To turn tagging off, you take these steps.
 4. Clear TAG_CLOCK_ON and set TAG_RESET. The SoC may then remove VDD_TAG.
 
 Snoops stay with the always-on responder from the close until TAG_ENABLE is next set with DIR_INIT_DONE read as 1.
+
+Setting CLAMP_OPEN again before CLAMPS_CLOSED reads 1 withdraws the close. Once CLAMPS_CLOSED reads 1, turn the domain on again only by the whole turn-on sequence, with its tag reset.
 
 Tag partition
 -------------
