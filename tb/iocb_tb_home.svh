@@ -11,6 +11,7 @@
     int order;
     bit granted;
     bit cancel;
+    bit cancel_allowed;
     bit [1:0] beats_seen;
     bit [511:0] data;
     bit [63:0] enables;
@@ -26,6 +27,7 @@
     longint sent;
     bit expect_data;
     bit allow_data;
+    bit crossing;
     bit [1:0] beats_seen;
     bit agent_write;
     bit [511:0] agent_data;
@@ -75,6 +77,7 @@
   int home_wb_granted[line_t];
   int home_hold[block_t];
   bit home_crossed[block_t];
+  bit home_tag_cancel_due[block_t];
   int home_tag_wb[block_t];
 
   // credits
@@ -100,9 +103,16 @@
   // hold tag-fill data back, so that fills return on consecutive cycles once released
   bit home_fill_hold = 1'b0;
 
+  // hold the grant of the next tag write-back, and snoop its tag line while it waits
+  bit home_wb_tag_snoop_armed = 1'b0;
+  int home_wb_tag_snoop_delay = 2;
+  int home_wb_tag_grant_delay = 150;
+  block_t home_wb_tag_snoop_block;
+
   // statistics
   longint home_requests[16];
   longint home_cancels = 0;
+  longint home_tag_cancels = 0;
   longint home_snoop_data_lines = 0;
   longint home_snoop_data_tags = 0;
   longint home_snoops_sent = 0;
@@ -188,6 +198,7 @@
     home_wb_granted.delete();
     home_hold.delete();
     home_crossed.delete();
+    home_tag_cancel_due.delete();
     home_tag_wb.delete();
     home_txreq_held = 0;
     home_txrsp_held = 0;
@@ -200,6 +211,7 @@
     home_rxsnp_credits = 0;
     home_fetch_snoop_armed = 1'b0;
     home_fetch_tag_snoop_armed = 1'b0;
+    home_wb_tag_snoop_armed = 1'b0;
     home_txreq_credit_hold = 1'b0;
     home_txdat_credit_hold = 1'b0;
     home_fill_hold = 1'b0;
@@ -326,6 +338,7 @@
         end
         home_hold[r.block] = HOLD_FILLING;
         home_crossed[r.block] = 1'b0;
+        home_tag_cancel_due[r.block] = 1'b0;
         home_fills[r.block] = fills_of(r.block) + 1;
         home_reads[flit.txnid] = r;
         home_dat_queue.push_back(r);
@@ -342,12 +355,27 @@
           home_hold[r.block] = HOLD_NONE;
         end else if (home_crossed.exists(r.block) && home_crossed[r.block]) begin
           home_crossed[r.block] = 1'b0;
+          r.cancel = home_tag_cancel_due.exists(r.block) && home_tag_cancel_due[r.block];
+          home_tag_cancel_due[r.block] = 1'b0;
         end else begin
           fail($sformatf("assertion: WriteBackTag of tag line %010h, which the bridge does not hold unique (state %0d)",
                          flit.address, hold_of(r.block)));
         end
         home_tag_wb[r.block] = tag_wb_of(r.block) + 1;
         home_tag_losses[r.block] = tag_losses_of(r.block) + 1;
+        if (home_wb_tag_snoop_armed) begin
+          home_snoop s;
+          s = new();
+          s.opcode = SNP_TAG_UNIQUE;
+          s.block = r.block;
+          s.address = {r.block, 8'd0};
+          s.not_before = cycle + home_wb_tag_snoop_delay;
+          s.crossing = 1'b1;
+          home_snoop_queue.push_back(s);
+          r.ready = cycle + home_wb_tag_grant_delay;
+          home_wb_tag_snoop_block = r.block;
+          home_wb_tag_snoop_armed = 1'b0;
+        end
         home_writes[flit.txnid] = r;
         home_rsp_queue.push_back(r);
         home_block_writes[r.block].push_back(r.order);
@@ -429,8 +457,11 @@
     if (flit.state != STATE_I) begin
       fail($sformatf("SnpResp for %010h in state %0d, not I", s.address, flit.state));
     end
-    if (s.expect_data) begin
+    if (s.expect_data && s.opcode == SNP_UNIQUE) begin
       fail($sformatf("SnpResp for line %010h, which the bridge owns for a partial write (expected SnpRespData)", s.address));
+    end
+    if (s.expect_data && s.opcode == SNP_TAG_UNIQUE) begin
+      fail($sformatf("SnpResp for tag line %010h, whose dirty word waits in a WriteBackTag (expected SnpRespData)", s.address));
     end
     home_snoop_done(s);
   endfunction
@@ -486,18 +517,29 @@
             end
           end
           default: begin
-            if (flit.opcode != DAT_COPY_BACK) begin
+            if (w.cancel && flit.opcode != DAT_WRITE_CANCEL) begin
+              fail($sformatf("assertion: WriteBackTag of tag line %010h sends data opcode %0d after a snoop took its word (expected WriteDataCancel)",
+                             w.address, flit.opcode));
+            end
+            if (!w.cancel && flit.opcode != DAT_COPY_BACK && !(w.cancel_allowed && flit.opcode == DAT_WRITE_CANCEL)) begin
               fail($sformatf("WriteBackTag txnid %02h answered with data opcode %0d", flit.txnid, flit.opcode));
             end
-            if (flit.enables != 32'h000000ff) begin
+            if (flit.opcode == DAT_COPY_BACK && flit.enables != 32'h000000ff) begin
               fail($sformatf("WriteBackTag of %010h with byte enables %08h", w.address, flit.enables));
+            end
+            if (flit.opcode == DAT_WRITE_CANCEL && flit.enables != '0) begin
+              fail($sformatf("WriteDataCancel of tag line %010h with byte enables %08h", w.address, flit.enables));
             end
           end
         endcase
         w.data[256*flit.dataid +: 256] = flit.data;
         w.enables[32*flit.dataid +: 32] = flit.enables;
         if (w.opcode == REQ_WRITE_BACK_TAG) begin
-          home_tags[w.block] = flit.data[63:0];
+          if (flit.opcode == DAT_WRITE_CANCEL) begin
+            home_tag_cancels++;
+          end else begin
+            home_tags[w.block] = flit.data[63:0];
+          end
           home_write_done(w);
         end else if (w.beats_seen == 2'b11) begin
           // A wrong cancel or data after a lost line has been reported; the line is then taken as given up or written.
@@ -550,6 +592,22 @@
           end
           home_tags[s.block] = flit.data[63:0];
           home_snoop_data_tags++;
+          // A write-back of the word that this answer gave up must cancel if its grant had not been sent,
+          // and may cancel if the grant was on its way. One that crossed the snoop and has not arrived yet
+          // must cancel too.
+          if (home_crossed.exists(s.block) && home_crossed[s.block]) begin
+            home_tag_cancel_due[s.block] = 1'b1;
+          end
+          foreach (home_writes[txnid]) begin
+            if (home_writes[txnid].opcode == REQ_WRITE_BACK_TAG && home_writes[txnid].block == s.block &&
+                home_writes[txnid].beats_seen == 2'b00) begin
+              if (home_writes[txnid].granted) begin
+                home_writes[txnid].cancel_allowed = 1'b1;
+              end else begin
+                home_writes[txnid].cancel = 1'b1;
+              end
+            end
+          end
           home_snoop_done(s);
         end
       end
@@ -569,7 +627,16 @@
     if (s.opcode == SNP_UNIQUE) begin
       return own_of(s.line) != OWN_FETCHING && wb_granted_of(s.line) == 0;
     end
-    return hold_of(s.block) != HOLD_FILLING && tag_wb_of(s.block) == 0;
+    return hold_of(s.block) != HOLD_FILLING && (tag_wb_of(s.block) == 0 || s.crossing);
+  endfunction
+
+  function automatic bit tag_wb_waiting(block_t block);
+    foreach (home_writes[txnid]) begin
+      if (home_writes[txnid].opcode == REQ_WRITE_BACK_TAG && home_writes[txnid].block == block && !home_writes[txnid].granted) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic home_snoop home_pick_snoop();
@@ -618,6 +685,10 @@
       s.allow_data = hold_of(s.block) == HOLD_UNIQUE;
       if (s.allow_data) begin
         home_crossed[s.block] = 1'b1;
+      end
+      if (s.crossing && tag_wb_waiting(s.block)) begin
+        s.allow_data = 1'b1;
+        s.expect_data = 1'b1;
       end
       home_hold[s.block] = HOLD_NONE;
       home_tag_losses[s.block] = tag_losses_of(s.block) + 1;

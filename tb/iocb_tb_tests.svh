@@ -1247,6 +1247,105 @@
     finish_test();
   endtask
 
+  // the bridge's word of a block as the model has it
+  function automatic bit [63:0] model_word(block_t block);
+    bit [63:0] word;
+    word = '0;
+    for (int index = 0; index < 4; index++) begin
+      line_t line;
+      line = {block, index[1:0]};
+      word = put_line_tags(word, line, model.latest(line).tags);
+    end
+    return word;
+  endfunction
+
+  // another agent stores new tags in a block at the home
+  function automatic void agent_tag_write(block_t block, bit [63:0] word);
+    home_tags[block] = word;
+    for (int index = 0; index < 4; index++) begin
+      line_t line;
+      line_state_t state;
+      line = {block, index[1:0]};
+      state = model.latest(line);
+      state.tags = line_tags(word, line);
+      model.versions[line].push_back(state);
+      model.commit(line, model.newest(line));
+    end
+  endfunction
+
+  // A WriteBackTag waits 150 cycles for its grant while a snoop takes its tag line, and the agent that
+  // took the line stores new tags before the grant. The write-back data must then be WriteDataCancel.
+  task automatic test_cancel();
+    bit [39:0] base;
+    bit [39:0] address;
+    block_t victim;
+    bit [63:0] dirty_word;
+    bit [63:0] agent_word;
+    longint write_backs_before;
+    longint snoop_words_before;
+    longint cancels_before;
+    int waited;
+    watchdog_cycles = 30000;
+    bring_up(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      say($sformatf("cancel: round %0d, dirty four tag lines of set %02h", round, 8'h60 + round));
+      base = 40'h00_9000_6000 + 40'(round * 32'h100);
+      for (int way = 0; way < 4; way++) begin
+        address = base + (40'(way) << 16);
+        void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_FULL, current_tag(address) + 4'(way + 1)));
+      end
+      wait_axi_idle(4000);
+
+      say("cancel: a fifth block evicts a dirty line, its grant held while its tag line is snooped");
+      write_backs_before = home_requests[REQ_WRITE_BACK_TAG];
+      snoop_words_before = home_snoop_data_tags;
+      cancels_before = home_tag_cancels;
+      home_wb_tag_snoop_armed = 1'b1;
+      address = base + (40'd4 << 16);
+      void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_FULL, current_tag(address) + 4'h5));
+      for (waited = 0; waited < 1000 && home_requests[REQ_WRITE_BACK_TAG] == write_backs_before; waited++) begin
+        @(posedge clk);
+      end
+      if (home_requests[REQ_WRITE_BACK_TAG] == write_backs_before) begin
+        fail("stimulus: the fifth block of the set sent no WriteBackTag");
+        break;
+      end
+      victim = home_wb_tag_snoop_block;
+      dirty_word = model_word(victim);
+      for (waited = 0; waited < 200 && home_snoop_data_tags == snoop_words_before &&
+           (home_snoop_queue.size() > 0 || home_snoops.size() > 0); waited++) begin
+        @(posedge clk);
+      end
+      if (home_snoop_data_tags == snoop_words_before) begin
+        fail($sformatf("snoop of tag line %010h, whose WriteBackTag waits for its grant, got no SnpRespData", {victim, 8'd0}));
+      end else if (home_word(victim) != dirty_word) begin
+        fail($sformatf("SnpRespData of tag line %010h carries %016h, the dirty word is %016h", {victim, 8'd0},
+                       home_word(victim), dirty_word));
+      end
+      agent_word = dirty_word ^ {2'd0, rand32(), 30'd0} ^ 64'h1111_0000_0000_1111;
+      agent_tag_write(victim, agent_word);
+      say($sformatf("cancel: tag line %010h answered with %016h, the agent stores %016h", {victim, 8'd0}, dirty_word, agent_word));
+
+      wait_axi_idle(4000);
+      wait_home_idle(1000);
+      if (home_tag_cancels != cancels_before + 1) begin
+        fail($sformatf("tag line %010h: %0d WriteDataCancel beats for its WriteBackTag, expected 1", {victim, 8'd0},
+                       home_tag_cancels - cancels_before));
+      end
+      if (home_word(victim) != agent_word) begin
+        fail($sformatf("tag line %010h holds %016h at the home after the write-back, the agent stored %016h", {victim, 8'd0},
+                       home_word(victim), agent_word));
+      end
+      for (int index = 0; index < 4; index++) begin
+        axi_burst b;
+        b = read_burst({victim, index[1:0], 6'd0}, 1, 1'b0, 4'h0);
+        wait_burst(b, 4000);
+      end
+    end
+    say($sformatf("cancel: %0d WriteBackTag cancelled of %0d sent", home_tag_cancels, home_requests[REQ_WRITE_BACK_TAG]));
+    finish_test();
+  endtask
+
   // tag mismatches, error bursts and the line counters
   task automatic test_errors();
     int deep_polls;
@@ -1410,6 +1509,7 @@
       "cache": test_cache();
       "tag_order": test_tag_order();
       "snoops": test_snoops();
+      "cancel": test_cancel();
       "errors": test_errors();
       "bist": test_bist();
       "random": test_random();
