@@ -258,7 +258,7 @@ Data-line addresses are aligned to 64 bytes and tag-line addresses to 256 bytes.
    * - TXDAT
      - 5
      - WriteDataCancel
-     - Data of a WriteBackFull whose line was lost to a snoop, byte enables zero
+     - Data of a WriteBackFull or WriteBackTag whose line was lost to a snoop, byte enables zero
 
 Transaction IDs
 ~~~~~~~~~~~~~~~

@@ -563,7 +563,7 @@ module iocb_chi_link
   assign tag_beat.data_id = 1'b0;
   assign tag_beat.state = STATE_I;
   assign tag_beat.data = {192'd0, tdat_data};
-  assign tag_beat.strb = 32'h0000_00ff;
+  assign tag_beat.strb = (tdat_opcode == DAT_WRITE_CANCEL) ? 32'h0000_0000 : 32'h0000_00ff;
   assign tag_beat.tag = 8'd0;
 
   assign txdat_next = dat_valid ? tracker_beat : tag_beat;

@@ -702,9 +702,9 @@ module iocb_rbuf
   end
 
   // Keep the word of a tag-line write-back until its data leaves. A word that a snoop took
-  // first is stale and is not given to reads.
-  assign wbt_data = tdat_seen_q & (tdat_opcode_q == DAT_COPY_BACK);
-  assign wbt_apply = wbt_data & wbt_open[tdat_index_q] & ~wbt_stale[tdat_index_q];
+  // first is stale and is not given to reads, and its write-back closes with WriteDataCancel.
+  assign wbt_data = tdat_seen_q & ((tdat_opcode_q == DAT_COPY_BACK) | (tdat_opcode_q == DAT_WRITE_CANCEL));
+  assign wbt_apply = wbt_data & (tdat_opcode_q == DAT_COPY_BACK) & wbt_open[tdat_index_q] & ~wbt_stale[tdat_index_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -755,8 +755,8 @@ module iocb_tag_ctrl
         end
 
         // a snoop takes an arrived line or the word of a write-back whose data has not left; a write-back
-        // not yet requested is dropped, and one already requested still sends its data, since the home
-        // expects the data of every write-back it granted
+        // not yet requested is dropped, and one already requested sends WriteDataCancel after its grant,
+        // so that the home keeps the tags that the snooping agent may have written since
         if (is_snoop & (arrived_cur[entry] | wb_cur[entry])) begin
           fill_taken[entry] <= 1'b1;
         end
@@ -871,7 +871,7 @@ module iocb_tag_ctrl
         tdat_txnid <= snoop_data_txnid;
         tdat_data <= snoop_data_word;
       end else if (wb_load) begin
-        tdat_opcode <= DAT_COPY_BACK;
+        tdat_opcode <= fill_taken[wb_data_index] ? DAT_WRITE_CANCEL : DAT_COPY_BACK;
         tdat_txnid <= TXNID_TAG_WB + {5'd0, wb_data_index};
         tdat_data <= entry_word;
         tdat_fill_index <= wb_data_index;
