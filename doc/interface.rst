@@ -291,7 +291,7 @@ Transactions
 - A read sends ReadOnce. The home returns two CompData beats, data ID 0 then 1, on consecutive cycles, each with the current allocation tags of its granules.
 - A full-line write sends WriteUniqueFull and, after CompDBIDResp, two NonCopyBackWrData beats with every byte enable set. A partial write with tagging disabled does the same with WriteUniquePtl and the strobes as byte enables. The tag field of write data is zero and never updates tags.
 - A partial write with tagging enabled sends ReadUnique, which returns the line with ownership. The bridge then sends WriteBackFull and, after CompDBIDResp, two CopyBackWrData beats of the merged line with every byte enable set.
-- A tag fill sends ReadTagShared for a check alone or ReadTagUnique for a tag update, and the home returns one CompData beat. A dirty tag line leaves by WriteBackTag and, after CompDBIDResp, one CopyBackWrData beat with byte enables 0x000000FF. Clean tag lines are dropped without a message.
+- A tag fill sends ReadTagShared for a check alone or ReadTagUnique for a tag update, and the home returns one CompData beat. A dirty tag line leaves by WriteBackTag and, after CompDBIDResp, one CopyBackWrData beat with byte enables 0x000000FF. If a snoop took the line while the WriteBackTag waited for its grant, that beat is WriteDataCancel with byte enables zero. Clean tag lines are dropped without a message.
 
 The home must meet the following rules.
 
@@ -324,7 +324,7 @@ The bridge answers every snoop, gives up the line, and never makes a snoop wait 
      - SnpResp
    * - SnpTagUnique
      - The tag line dirty
-     - SnpRespData, one beat with the tag word
+     - SnpRespData, one beat with the tag word. If the line's WriteBackTag still waits for its grant, its data becomes one WriteDataCancel beat.
    * - SnpTagUnique
      - Any, with the clamps closed or the tag domain not yet enabled after a restore
      - SnpResp from the always-on responder
