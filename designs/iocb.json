@@ -81,7 +81,9 @@
       "+test=errors",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=credits",
+      "+test=check_fails"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,9 @@
   int home_credit_gap_pct = 0;
   bit home_txreq_credit_hold = 1'b0;
   bit home_txdat_credit_hold = 1'b0;
+  int home_txreq_credits = 15;
+  int home_txrsp_credits = 15;
+  int home_txdat_credits = 15;
   int home_snoop_permille = 0;
   int home_tag_snoop_pct = 50;
   int home_tag_snoop_bound = 0;
@@ -87,6 +90,13 @@
   int home_rxdat_credits = 0;
   int home_rxrsp_credits = 0;
   int home_rxsnp_credits = 0;
+
+  // Edges from the home sampling a TXDAT flit to the bridge sampling its credit. At 1 the credit
+  // pulses at once; later returns wait in home_txdat_due until their cycle.
+  int home_txdat_credit_delay = 1;
+  longint home_txdat_due[$];
+
+  initial void'($value$plusargs("txdat_credit_delay=%d", home_txdat_credit_delay));
 
   // directed snoops on the fetch of a partial write
   bit home_fetch_snoop_armed = 1'b0;
@@ -192,9 +202,10 @@
     home_txreq_held = 0;
     home_txrsp_held = 0;
     home_txdat_held = 0;
-    home_txreq_owed = 15;
-    home_txrsp_owed = 15;
-    home_txdat_owed = 15;
+    home_txreq_owed = home_txreq_credits;
+    home_txrsp_owed = home_txrsp_credits;
+    home_txdat_owed = home_txdat_credits;
+    home_txdat_due.delete();
     home_rxdat_credits = 0;
     home_rxrsp_credits = 0;
     home_rxsnp_credits = 0;
@@ -814,6 +825,9 @@
             home_txdat_held--;
           end
           home_txdat_owed++;
+          if (home_txdat_credit_delay > 1) begin
+            home_txdat_due.push_back(cycle + home_txdat_credit_delay - 1);
+          end
           home_data_in(chi_txdat_flit);
         end
         if (chi_rxdat_lcrdv) begin
@@ -850,7 +864,10 @@
           home_txrsp_held++;
         end
         chi_txrsp_lcrdv <= pulse;
-        pulse = home_txdat_owed > 0 && !home_txdat_credit_hold && !chance(home_credit_gap_pct);
+        while (home_txdat_due.size() > 0 && home_txdat_due[0] <= cycle) begin
+          void'(home_txdat_due.pop_front());
+        end
+        pulse = home_txdat_owed > home_txdat_due.size() && !home_txdat_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txdat_owed--;
           home_txdat_held++;

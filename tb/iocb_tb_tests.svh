@@ -1389,6 +1389,174 @@
     finish_test();
   endtask
 
+  // writes that the home has granted and whose data it still waits for
+  function automatic int writes_waiting_for_data();
+    int count;
+    count = 0;
+    foreach (home_writes[txnid]) begin
+      if (home_writes[txnid].granted) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // reset the bridge with the home granting the given transmit credits
+  task automatic credit_bring_up(int txreq, int txrsp, int txdat, bit tagging);
+    home_txreq_credits = txreq;
+    home_txrsp_credits = txrsp;
+    home_txdat_credits = txdat;
+    say($sformatf("credits: reset with %0d TXREQ, %0d TXRSP and %0d TXDAT credits, tagging %0b", txreq, txrsp, txdat, tagging));
+    bring_up(tagging);
+  endtask
+
+  // Issue bursts to eight blocks of one tag set and to 24 other lines, half each.
+  task automatic set_and_lines_traffic(int cycles);
+    for (int index = 0; index < cycles; index++) begin
+      @(posedge clk);
+      if (clk_up_now()) begin
+        for (int write = 0; write < 2; write++) begin
+          if ((write == 1 ? writes_open() : reads_open()) < 6 && chance(30)) begin
+            if (chance(50)) begin
+              gen_base = 40'h00_4000_0000;
+              gen_set_blocks = 8;
+            end else begin
+              gen_base = 40'h00_4100_1000;
+              gen_set_blocks = 0;
+              gen_lines = 24;
+            end
+            gen_burst(write[0]);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Stop the traffic and wait for it. A phase that hung leaves its state to the next reset.
+  task automatic credit_drain(string phase);
+    int errors_before;
+    errors_before = errors;
+    gen_on = 1'b0;
+    home_snoop_permille = 0;
+    wait_axi_idle(10000);
+    wait_home_idle(5000);
+    if (errors != errors_before) begin
+      say($sformatf("credits: %s hung with %0d AXI writes and %0d reads outstanding, %0d granted writes waiting for data, the bridge holding %0d TXDAT credits",
+                    phase, writes_open(), reads_open(), writes_waiting_for_data(), home_txdat_held));
+      return;
+    end
+    if (tag_domain_open) begin
+      tag_power_off();
+      wait_home_idle(5000);
+    end
+    compare_memory(1'b1, 1'b1);
+    say($sformatf("credits: %s done, %0d R beats and %0d write bursts checked so far", phase, count_read_beats, count_write_bursts));
+  endtask
+
+  // transmit channels with one and two credits
+  task automatic test_credits();
+    axi_burst b;
+    bit [39:0] address;
+    watchdog_cycles = 150000;
+
+    say("credits: one TXDAT credit, one full-line write with tagging off");
+    credit_bring_up(15, 15, 1, 1'b0);
+    address = 40'h00_3000_0000;
+    b = write_burst(address, 1, 1'b0, 1'b0, 4'h0, STROBE_FULL, 4'h0);
+    wait_burst(b, 5000);
+    say($sformatf("credits: home holds %0d granted writes waiting for data", writes_waiting_for_data()));
+
+    say("credits: one TXDAT credit, full and partial writes read back");
+    for (int index = 0; index < 16; index++) begin
+      void'(write_burst(address + 40'(64 * index), 1, 1'b0, 1'b0, 4'h0, index % 2 == 0 ? STROBE_FULL : STROBE_PARTIAL, 4'h0));
+      void'(read_burst(address + 40'(64 * index), 1, 1'b0, 4'h0));
+    end
+    credit_drain("one TXDAT credit");
+
+    say("credits: two TXDAT credits, tagged traffic on one tag set and 24 lines, snoops of both kinds");
+    credit_bring_up(15, 15, 2, 1'b1);
+    home_round_trip = 32;
+    gen_len_max = 3;
+    gen_check_pct = 60;
+    gen_update_pct = 50;
+    gen_mismatch_pct = 10;
+    gen_partial_pct = 50;
+    gen_error_pct = 0;
+    home_snoop_permille = 20;
+    home_tag_snoop_pct = 50;
+    set_and_lines_traffic(3000);
+    credit_drain("two TXDAT credits");
+
+    say("credits: one TXREQ and one TXRSP credit, random tagged traffic with snoops");
+    credit_bring_up(1, 1, 15, 1'b1);
+    start_random_traffic();
+    gen_update_pct = 30;
+    home_snoop_permille = 20;
+    wait_cycles(2500);
+    credit_drain("one TXREQ and one TXRSP credit");
+
+    say("credits: two TXREQ, two TXRSP and one TXDAT credit, random tagged traffic with snoops");
+    credit_bring_up(2, 2, 1, 1'b1);
+    start_random_traffic();
+    gen_update_pct = 30;
+    home_snoop_permille = 20;
+    wait_cycles(2500);
+    finish_test();
+  endtask
+
+  // compare the line counters with the bench's count
+  task automatic expect_line_counters(string what, longint planned_fails);
+    if (count_check_fails != planned_fails) begin
+      fail($sformatf("stimulus: %s gave %0d failing lines, planned %0d", what, count_check_fails, planned_fails));
+    end
+    reg_expect(REG_READ_LINES, '1, 32'(count_read_lines), {what, ": READ_LINES"});
+    reg_expect(REG_WRITE_LINES, '1, 32'(count_write_lines), {what, ": WRITE_LINES"});
+    reg_expect(REG_CHECK_FAILS, '1, 32'(count_check_fails), {what, ": CHECK_FAILS"});
+    say($sformatf("check fails: %s, %0d read lines, %0d write lines, %0d failing lines", what, count_read_lines,
+                  count_write_lines, count_check_fails));
+  endtask
+
+  // failing read and write lines that finish in the same cycles
+  task automatic test_check_fails();
+    axi_burst b;
+    bit [39:0] address;
+    watchdog_cycles = 40000;
+    bring_up(1'b1);
+    address = 40'h00_5000_0000;
+
+    say("check fails: store allocation tag 3 on eight lines");
+    b = write_burst(address, 15, 1'b0, 1'b1, 4'h0, STROBE_NONE, 4'h3);
+    wait_burst(b, 4000);
+    reg_write(REG_READ_LINES, 32'h0);
+    reg_write(REG_WRITE_LINES, 32'h0);
+    reg_write(REG_CHECK_FAILS, 32'h0);
+    count_read_lines = 0;
+    count_write_lines = 0;
+    count_check_fails = 0;
+
+    say("check fails: four checked reads, then four checked writes, with device tag 4, one burst at a time");
+    for (int index = 0; index < 4; index++) begin
+      b = read_burst(address, 15, 1'b1, 4'h4);
+      wait_burst(b, 4000);
+    end
+    for (int index = 0; index < 4; index++) begin
+      b = write_burst(address, 15, 1'b1, 1'b0, 4'h4, STROBE_FULL, 4'h0);
+      wait_burst(b, 4000);
+    end
+    expect_line_counters("bursts one at a time", 64);
+
+    say("check fails: six checked writes and six checked reads in alternation, round trip 20");
+    home_round_trip = 20;
+    for (int index = 0; index < 6; index++) begin
+      void'(write_burst(address, 15, 1'b1, 1'b0, 4'h4, STROBE_FULL, 4'h0));
+      void'(read_burst(address, 15, 1'b1, 4'h4));
+    end
+    wait_axi_idle(8000);
+    expect_line_counters("reads and writes together", 160);
+    home_round_trip = 32;
+    finish_test();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1413,6 +1581,8 @@
       "errors": test_errors();
       "bist": test_bist();
       "random": test_random();
+      "credits": test_credits();
+      "check_fails": test_check_fails();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
