@@ -198,9 +198,18 @@ module iocb_chi_link
   logic                 tag_send;
   logic                 tag_waiting;
   logic                 txdat_lcrdv_q;
-  logic [3:0]           dat_free;
-  logic [3:0]           dat_free_next;
-  logic                 dat_free_three;
+  logic signed [4:0]    dat_free;
+  logic signed [4:0]    dat_free_next;
+  logic                 dat_free_one;
+  logic                 dat_free_two;
+  logic [3:0]           dat_held;
+  logic                 dat_credit_now;
+  logic                 beat_send;
+  logic                 beat_waiting;
+  logic                 waiting_send;
+  logic                 dat_send;
+  dat_flit_t            waiting_beat;
+  dat_flit_t            other_beat;
 
   // register the receive channels at the ports
   always_ff @(posedge clk) begin
@@ -525,28 +534,49 @@ module iocb_chi_link
     end
   end
 
-  // count unreserved TXDAT credits, two taken by each tracker reservation
-  assign dat_free_next = dat_free + {3'd0, txdat_lcrdv_q} - {2'd0, dat_reserve, 1'b0} - {3'd0, tag_send};
+  // Count unreserved TXDAT credits, two taken by each tracker reservation. A
+  // reservation needs only one free credit, so that a home with a single credit
+  // still gets whole lines. The count then falls to -1, and the line's last
+  // beat may have to wait for a credit.
+  assign dat_free_next = dat_free + {4'd0, txdat_lcrdv_q} - {3'd0, dat_reserve, 1'b0} - {4'd0, tag_send};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txdat_lcrdv_q <= 1'b0;
-      dat_free <= 4'd0;
+      dat_free <= 5'sd0;
       dat_credit_ok <= 1'b0;
-      dat_free_three <= 1'b0;
+      dat_free_one <= 1'b0;
+      dat_free_two <= 1'b0;
     end else begin
       txdat_lcrdv_q <= chi_txdat_lcrdv;
       dat_free <= dat_free_next;
-      dat_credit_ok <= dat_free_next >= 4'd2 & !tag_waiting;
-      dat_free_three <= dat_free_next >= 4'd3;
+      dat_credit_ok <= dat_free_next >= 5'sd1 & !tag_waiting;
+      dat_free_one <= dat_free_next >= 5'sd1;
+      dat_free_two <= dat_free_next >= 5'sd2;
     end
   end
 
-  // Send tag beats in cycles without a tracker beat. While a tag beat waits,
-  // the tracker reserves no more credits, so that its stream leaves a gap.
-  // Three free credits cover a reservation in the same cycle, so that the
-  // tracker's load decision stays out of this path.
-  assign tdat_ready = ~dat_valid & dat_free_three;
+  // count the credits held, for a beat that arrives without one
+  assign dat_credit_now = dat_held != 4'd0 | txdat_lcrdv_q;
+  assign beat_send = dat_valid & dat_credit_now;
+  assign waiting_send = beat_waiting & dat_credit_now;
+  assign dat_send = beat_send | waiting_send | tag_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dat_held <= 4'd0;
+      beat_waiting <= 1'b0;
+    end else begin
+      dat_held <= dat_held + {3'd0, txdat_lcrdv_q} - {3'd0, dat_send};
+      beat_waiting <= (dat_valid | beat_waiting) & !dat_credit_now;
+    end
+  end
+
+  // Send tag beats in cycles without a tracker beat. A tag beat takes one free
+  // credit, or two while the tracker may reserve in the same cycle, so that the
+  // tracker's load decision stays out of this path. While a tag beat waits, the
+  // tracker reserves no more credits, so that its stream leaves a gap.
+  assign tdat_ready = ~dat_valid & ~beat_waiting & (dat_free_two | (dat_free_one & ~dat_credit_ok));
   assign tag_send = tdat_valid & tdat_ready;
   assign tag_waiting = tdat_valid & ~tag_send;
 
@@ -566,13 +596,17 @@ module iocb_chi_link
   assign tag_beat.strb = 32'h0000_00ff;
   assign tag_beat.tag = 8'd0;
 
-  assign txdat_next = dat_valid ? tracker_beat : tag_beat;
+  // A beat without a credit stays in the flit register with its valid low. No
+  // other beat is due until it leaves, because the free count is then -1.
+  assign waiting_beat = chi_txdat_flit;
+  assign other_beat = beat_waiting ? waiting_beat : tag_beat;
+  assign txdat_next = dat_valid ? tracker_beat : other_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chi_txdat_flitv <= 1'b0;
     end else begin
-      chi_txdat_flitv <= dat_valid | tag_send;
+      chi_txdat_flitv <= dat_send;
     end
   end
 
@@ -582,6 +616,6 @@ module iocb_chi_link
 
   assign busy = rxrsp_valid_q | rxdat_valid_q | rxsnp_valid_q | snoop_valid[0] | responder_valid
                 | grant_count != 4'd0
-                | chi_txreq_flitv | chi_txrsp_flitv | chi_txdat_flitv;
+                | chi_txreq_flitv | chi_txrsp_flitv | chi_txdat_flitv | beat_waiting;
 
 endmodule
