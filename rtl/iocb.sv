@@ -412,7 +412,8 @@ module iocb
     .bist_fail       (bist_result),
     .read_line_event (rd_req_valid & rd_req_ready),
     .write_line_event(wq_valid & wq_ready),
-    .check_fail_event(rbuf_check_fail | tracker_check_fail)
+    .read_fail_event (rbuf_check_fail),
+    .write_fail_event(tracker_check_fail)
   );
 
   // tag domain is idle when nothing waits on it

@@ -37,7 +37,8 @@ module iocb_regs
   // event counts
   input  logic        read_line_event,
   input  logic        write_line_event,
-  input  logic        check_fail_event
+  input  logic        read_fail_event,
+  input  logic        write_fail_event
 );
 
   localparam logic [31:0] ID_VALUE = 32'h10CB_0001;
@@ -96,7 +97,8 @@ module iocb_regs
   logic [31:0] bist_status_value;
   logic        read_line_q;
   logic        write_line_q;
-  logic        check_fail_q;
+  logic        read_fail_q;
+  logic        write_fail_q;
   logic [31:0] read_lines;
   logic [31:0] write_lines;
   logic [31:0] check_fails;
@@ -296,14 +298,16 @@ module iocb_regs
     if (!rst_n) begin
       read_line_q <= 1'b0;
       write_line_q <= 1'b0;
-      check_fail_q <= 1'b0;
+      read_fail_q <= 1'b0;
+      write_fail_q <= 1'b0;
       read_lines <= 32'd0;
       write_lines <= 32'd0;
       check_fails <= 32'd0;
     end else begin
       read_line_q <= read_line_event;
       write_line_q <= write_line_event;
-      check_fail_q <= check_fail_event;
+      read_fail_q <= read_fail_event;
+      write_fail_q <= write_fail_event;
       if (write_strobe & (clk_addr == ADDR_READ_LINES)) begin
         read_lines <= 32'd0;
       end else if (read_line_q) begin
@@ -316,8 +320,8 @@ module iocb_regs
       end
       if (write_strobe & (clk_addr == ADDR_CHECK_FAILS)) begin
         check_fails <= 32'd0;
-      end else if (check_fail_q) begin
-        check_fails <= check_fails + 32'd1;
+      end else if (read_fail_q | write_fail_q) begin
+        check_fails <= check_fails + {31'd0, read_fail_q} + {31'd0, write_fail_q};
       end
     end
   end
