@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Tag-check latency of the RTL, read and write side
 #   scripts/tag_latency.sh [OBJ_DIR] [TEST ...]     default: build/checks/tag_latency, every bench test
-# Builds the bench with tests/tag_latency_probe.sv bound into the read buffer and the tracker, runs
-# the tests, and adds up each side's latencies, from the edge at which the partition takes a lookup
-# to the edge at which the always-on side takes its result. The specification bounds the check at
-# five cycles without contention; the probe cannot tell contention apart, so the bound is held to
-# the shortest latency seen on each side, and the spread above it is printed. BOUND changes the
-# bound (tests/tag_latency_catches.sh sets it below what the design reaches).
+# Builds the bench with tests/tag_latency_probe.sv bound into the top, runs the tests, and adds up
+# each side's latencies from the edge at which the AXI slave registers the address (AR or AW) to the
+# edge at which the always-on side registers the check's result, by round trip. A lookup counts as
+# without contention when the bridge and the partition were idle as its address was registered, no
+# other address, snoop or tag-line request came before its result, it is the first line of its
+# burst, and a read's result is a hit. The largest such latency of each side is held to BOUND (5).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 obj=${1:-build/checks/tag_latency}
