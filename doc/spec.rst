@@ -585,7 +585,7 @@ The write buffer's mask register file holds the strobes of both beats of each li
 Tag check
 ---------
 
-The check takes five cycles from the registered AXI address to the registered result, and its last cycle holds only the clamp.
+The check is a pipeline of five cycles from a lookup register in the always-on domain to the registered result, and its last cycle holds only the clamp. On a read the lookup register is ``lookup_out`` in ``iocb_rbuf``, which loads one cycle after the line's first CompData beat has been registered. On a write it is the tracker's ``wr_lookup_*`` register, which loads after the write line queue and the tracker's match and allocation stages.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +595,7 @@ The check takes five cycles from the registered AXI address to the registered re
      - Work
      - Limiting path
    * - 1
-     - AXI address register to the ``iocb_tag`` input register at its west edge
+     - Lookup register of the read buffer or the tracker to the ``iocb_tag`` input register at its west edge
      - Wire from the always-on logic across the channel
    * - 2
      - Input register to the address pins of all five tag macros
@@ -610,7 +610,58 @@ The check takes five cycles from the registered AXI address to the registered re
      - Output register, clamp gate, result register in the always-on domain
      - Wire to the read buffer or tracker through one AND or OR gate
 
-The clamp adds a gate to every result, which the other four cycles could not absorb, so cycle 5 carries nothing else. A lookup held back by a macro cycle of higher priority counts as contention and is outside the 5-cycle bound.
+The clamp adds a gate to every result, which the other four cycles could not absorb, so cycle 5 carries nothing else.
+
+The target is at most 5 cycles without contention from the registered AXI address to the registered result. The address registers are ``arq_addr`` for a read and ``awq_addr`` for a write in ``iocb_axi_slave``. The design misses the target on both sides, because a read's lookup waits for the downstream round trip R and a write's lookup waits for the line's W beats and the tracker's stages. The table gives the latency without contention from the edge that loads the address register to the edge that loads the result register, measured with ``scripts/tag_latency.sh`` over every bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 14 18 20 18
+
+   * - Side
+     - R
+     - Lookups
+     - Cycles (target 5)
+     - Address to data
+     - Data to input register
+     - Input register to result
+   * - Read
+     - 32
+     - 116
+     - 43
+     - 37
+     - 2
+     - 4
+   * - Read
+     - 60
+     - 6
+     - 71
+     - 65
+     - 2
+     - 4
+   * - Read
+     - 80
+     - 8
+     - 91
+     - 85
+     - 2
+     - 4
+   * - Write
+     - 32
+     - 40
+     - 10 to 11
+     - 2 to 3
+     - 4
+     - 4
+   * - Write
+     - 100
+     - 4
+     - 11
+     - 3
+     - 4
+     - 4
+
+The data is the line's first CompData beat registered in the read buffer, or its last W beat registered in the AXI slave (2 cycles for a one-beat line, 3 for two beats). A read without contention therefore takes R + 11 cycles. A lookup counts as without contention when the bridge and the partition were idle as its address was registered, no other address, snoop or tag-line request arrived before its result, it is the first line of its burst, and a read's result is a hit. Over every lookup at R = 32, contention and misses included, reads took 43 to 133 cycles (median 73) and writes 10 to 990 cycles (median 61).
 
 Tag cache
 ---------
