@@ -78,6 +78,7 @@
       "+test=cache",
       "+test=tag_order",
       "+test=snoops",
+      "+test=snoop_order",
       "+test=errors",
       "+test=bist",
       "+test=random +seed=1",

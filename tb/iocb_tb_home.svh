@@ -50,6 +50,7 @@
   int home_snoop_permille = 0;
   int home_tag_snoop_pct = 50;
   int home_tag_snoop_bound = 0;
+  bit home_tag_snoop_holds_reads = 1'b0;
 
   // memory of data and allocation tags
   bit [511:0] home_data[line_t];
@@ -216,7 +217,8 @@
     end
   endfunction
 
-  // A read waits for every write to its line or tag line that arrived before it.
+  // A read waits for every write to its line or tag line that arrived before it, and with the switch set
+  // also for the answer of a tag-line snoop of its block.
   function automatic bit home_blocked(home_request r);
     int orders[$];
     if ((r.opcode == REQ_READ_ONCE || r.opcode == REQ_READ_UNIQUE) && home_line_writes.exists(r.line)) begin
@@ -231,6 +233,13 @@
       orders = home_block_writes[r.block];
       foreach (orders[index]) begin
         if (orders[index] < r.order) begin
+          return 1'b1;
+        end
+      end
+    end
+    if (home_tag_snoop_holds_reads) begin
+      foreach (home_snoops[txnid]) begin
+        if (home_snoops[txnid].opcode == SNP_TAG_UNIQUE && home_snoops[txnid].block == r.block) begin
           return 1'b1;
         end
       end

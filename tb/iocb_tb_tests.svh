@@ -1247,6 +1247,78 @@
     finish_test();
   endtask
 
+  // tag-line snoops of a few busy blocks, answered behind write data, then a close
+  task automatic test_snoop_order();
+    bit [39:0] lines[40];
+    bit [39:0] address;
+    longint answers;
+    watchdog_cycles = 30000;
+    bring_up(1'b1);
+    home_round_trip = 20;
+
+    // place 40 lines in 30 blocks, the first ten blocks with two lines
+    for (int index = 0; index < 40; index++) begin
+      int block;
+      block = index < 30 ? index : index - 30;
+      lines[index] = 40'h00_5ba4_8000 + 40'(256 * block) + 40'(64 * ((block + (index < 30 ? 0 : 2)) % 4));
+    end
+
+    // TXDAT credits come back in 4 of every 40 cycles, so SnpRespData waits behind write data while
+    // later snoops are answered on TXRSP. The home serves no read of a block, data or tag line, while a
+    // tag-line snoop of that block is unanswered, as the home rules of the IOCB interface ask for CompData.
+    say("snoop order: tag updates and short tagged reads of 40 lines, SnpTagUnique of their blocks at 0.08 a cycle");
+    home_tag_snoop_pct = 100;
+    home_snoop_permille = 80;
+    home_tag_snoop_holds_reads = 1'b1;
+    for (int step = 0; step < 2000; step++) begin
+      @(posedge clk);
+      home_txdat_credit_hold = step % 40 < 36;
+      if (writes_open() < 16) begin
+        address = lines[randint(0, 39)];
+        void'(write_burst(address, 1, 1'b0, 1'b1, 4'h0, STROBE_FULL, 4'(randint(0, 15))));
+      end
+      if (reads_open() < 8 && chance(25)) begin
+        address = lines[randint(0, 39)];
+        if (chance(50)) begin
+          address = address + 40'd32;
+          void'(read_burst(address, 0, chance(50), current_tag(address)));
+        end else begin
+          void'(read_burst(address, 1, chance(50), current_tag(address)));
+        end
+      end
+    end
+    answers = home_snoops_sent - home_snoop_data_tags;
+    say($sformatf("snoop order: %0d snoops sent, %0d answered with the tag word", home_snoops_sent, home_snoop_data_tags));
+    if (home_snoop_data_tags < 20 || answers < 20) begin
+      fail($sformatf("stimulus: only %0d SnpRespData and %0d other snoops", home_snoop_data_tags, answers));
+    end
+
+    say("snoop order: no more snoops, every transaction must finish");
+    home_txdat_credit_hold = 1'b0;
+    home_snoop_permille = 0;
+    wait_axi_idle(2000);
+    wait_home_idle(1000);
+
+    say("snoop order: turn tagging off, the clamps must close");
+    mark_in_flight_either();
+    bench_tag_mode = TAGS_EITHER;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON | CTRL_CLAMP_OPEN);
+    bench_tag_mode = TAGS_OFF;
+    reg_write(REG_TAG_CTRL, CTRL_CLOCK_ON);
+    reg_poll(REG_TAG_STATUS, STATUS_CLAMPS_CLOSED, STATUS_CLAMPS_CLOSED, 40, "clamps closing after the snoops");
+    reg_expect(REG_TAG_STATUS, STATUS_TAG_IDLE | STATUS_FLUSH_BUSY | STATUS_TAGGING | STATUS_SNOOP_ALWAYS_ON,
+               STATUS_TAG_IDLE | STATUS_SNOOP_ALWAYS_ON, "TAG_STATUS after the close");
+    reg_write(REG_TAG_CTRL, CTRL_RESET);
+    tag_domain_open = 1'b0;
+
+    // end a failed run here rather than wait out the drain of finish_test
+    if (errors > 0) begin
+      end_run();
+    end else begin
+      finish_test();
+    end
+  endtask
+
   // tag mismatches, error bursts and the line counters
   task automatic test_errors();
     int deep_polls;
@@ -1410,6 +1482,7 @@
       "cache": test_cache();
       "tag_order": test_tag_order();
       "snoops": test_snoops();
+      "snoop_order": test_snoop_order();
       "errors": test_errors();
       "bist": test_bist();
       "random": test_random();
