@@ -648,6 +648,8 @@ Lookups that wait on a fill are parked in 8 entries and replayed when the fill l
 
 Snoops, installs, pending-word writes and flush steps share the lookup pipeline's macro cycle. The word kept from the read is the one that the op needs: the hit way's for a lookup or a snoop, the target way's for an install, and the first dirty way's for a flush step. The partition's tag-line requests and data beats leave from output registers that load only when empty, so each of the two ports carries at most one transfer every two cycles. Tag fills and write-backs come at most once for each 256-byte block, so this rate is not a limit.
 
+Tag-line snoops are answered one at a time. A snoop enters the pipeline only after the answer of the one before has left the partition, SnpResp from its response register or SnpRespData from the data output register, so the answers reach the link in the order in which the partition took the snoops and never two in one cycle. The read buffer pairs each answer with its oldest unanswered snoop and relies on this order.
+
 Tracker match
 -------------
 

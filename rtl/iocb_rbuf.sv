@@ -119,8 +119,9 @@ module iocb_rbuf
   localparam int RESULTS = 8;
   localparam int RESULT_W = 3;
 
-  // The partition answers tag-line snoops one at a time in the order it takes them, and
-  // holds at most two, so four entries never fill.
+  // The partition issues a tag-line snoop only after the answer of the one before has left for
+  // the link, so answers arrive one at a time, in the order the snoops were taken. It holds at
+  // most two, so four entries never fill.
   localparam int SNOOPS = 4;
   localparam int SNOOP_W = 2;
 
@@ -695,9 +696,12 @@ module iocb_rbuf
     end
   end
 
+  // keep the snoop queue in step with the answers
   always_comb begin
     if (rst_n && reset_seen) begin
       assert (!snoop_take || !snoop_held[snoop_wr_ptr]);
+      assert (!(resp_taken_q && tdat_taken_q && tdat_opcode_q == DAT_SNP_RESP_DATA));
+      assert (!(resp_taken_q || (tdat_taken_q && tdat_opcode_q == DAT_SNP_RESP_DATA)) || snoop_held[snoop_rd_ptr]);
     end
   end
 

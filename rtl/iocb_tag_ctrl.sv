@@ -354,11 +354,14 @@ module iocb_tag_ctrl
   assign snoop_accept = tsnp_valid & tsnp_ready;
   assign snoop_valid_next = (snoop_valid & ~(mnt_go & snoop_issue)) | snoop_accept;
 
-  // decide a cycle ahead whether the held snoop may issue: one snoop at a time, with both of its response
-  // registers free, so that the macro request comes straight from registers
+  // Decide a cycle ahead whether the held snoop may issue, so that the macro request comes straight from
+  // registers. A snoop issues only once the answer of the one before has left for the link, SnpRespData in
+  // the TXDAT output register included, so that answers reach the link one at a time and in the order the
+  // snoops were taken, as the read buffer counts them. The TXDAT term also holds in the cycle in which the
+  // link takes the beat, which keeps tdat_ready out of this path.
   assign snoop_in_flight_next = (mnt_go & snoop_issue) | (p2_valid & (p2_kind == K_SNOOP));
   assign snoop_resp_next = (is_snoop & ~snoop_dirty) | (tsnp_resp_valid & ~tsnp_resp_ready);
-  assign snoop_data_next = (is_snoop & snoop_dirty) | (snoop_data_valid & tdat_valid);
+  assign snoop_data_next = (is_snoop & snoop_dirty) | snoop_data_valid | (tdat_valid & (tdat_opcode == DAT_SNP_RESP_DATA));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
