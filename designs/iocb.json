@@ -78,13 +78,11 @@
       "+test=cache",
       "+test=tag_order",
       "+test=snoops",
-      "+test=cancel",
+      "+test=corners",
       "+test=errors",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=credits",
-      "+test=check_fails"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
