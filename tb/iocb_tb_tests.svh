@@ -1729,6 +1729,8 @@
   endtask
 
   initial begin
+    string parts[$];
+    string part;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_link = $test$plusargs("trace");
@@ -1741,24 +1743,37 @@
     end
     @(posedge clk);
     say($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
-    case (test_name)
-      "workload": test_workload();
-      "power": test_power();
-      "resets": test_resets();
-      "same_line": test_same_line();
-      "cache": test_cache();
-      "tag_order": test_tag_order();
-      "snoops": test_snoops();
-      "cancel": test_cancel();
-      "snoop_order": test_snoop_order();
-      "errors": test_errors();
-      "bist": test_bist();
-      "random": test_random();
-      "credits": test_credits();
-      "check_fails": test_check_fails();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        end_run();
-      end
-    endcase
+    // The link and register corner cases share one run, since the bench allows twelve. Each
+    // part starts from its own reset and keeps its own watchdog, and the credit test, whose
+    // credit counts stay set, comes last.
+    if (test_name == "corners") begin
+      parts = '{"cancel", "check_fails", "snoop_order", "credits"};
+    end else begin
+      parts = '{test_name};
+    end
+    foreach (parts[index]) begin
+      part = parts[index];
+      more_tests = index < parts.size() - 1;
+      watchdog_base = cycle;
+      case (part)
+        "workload": test_workload();
+        "power": test_power();
+        "resets": test_resets();
+        "same_line": test_same_line();
+        "cache": test_cache();
+        "tag_order": test_tag_order();
+        "snoops": test_snoops();
+        "cancel": test_cancel();
+        "snoop_order": test_snoop_order();
+        "errors": test_errors();
+        "bist": test_bist();
+        "random": test_random();
+        "credits": test_credits();
+        "check_fails": test_check_fails();
+        default: begin
+          fail($sformatf("unknown test %s", part));
+          end_run();
+        end
+      endcase
+    end
   end

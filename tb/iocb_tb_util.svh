@@ -38,6 +38,9 @@
   longint cycle = 0;
   longint ring_cycle = 0;
   longint watchdog_cycles = 200000;
+  // a run of several tests counts each one's watchdog from its own start and ends only after the last
+  longint watchdog_base = 0;
+  bit more_tests = 1'b0;
   int errors = 0;
   int max_errors = 20;
   bit garbage = 1'b0;
@@ -171,6 +174,10 @@
   endfunction
 
   task automatic end_run();
+    if (more_tests) begin
+      say($sformatf("%s: part done after %0d cycles, %0d errors so far", test_name, cycle, errors));
+      return;
+    end
     if (reset_faults_low + reset_faults_released + ring_reset_faults > 0) begin
       say($sformatf("reset window: %0d edges with a port active while rst_n was low (latest at edge %0d), %0d within three edges of its release, %0d in the ring reset window",
                     reset_faults_low, reset_fault_latest_low_edge, reset_faults_released, ring_reset_faults));
@@ -192,7 +199,7 @@
 
   // stop a run that hangs
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_base > watchdog_cycles) begin
       $display("ERROR at %0.3f ns: watchdog after %0d cycles in %s", $realtime, cycle, test_name);
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH FAIL: watchdog");
