@@ -602,6 +602,13 @@ module iocb_chi_link
   assign other_beat = beat_waiting ? waiting_beat : tag_beat;
   assign txdat_next = dat_valid ? tracker_beat : other_beat;
 
+  // check that no tracker beat comes while one waits for its credit
+  always_comb begin
+    if (rst_n) begin
+      assert (!(beat_waiting && dat_valid));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chi_txdat_flitv <= 1'b0;
