@@ -94,12 +94,22 @@
   int home_rxrsp_credits = 0;
   int home_rxsnp_credits = 0;
 
-  // Edges from the home sampling a TXDAT flit to the bridge sampling its credit. At 1 the credit
-  // pulses at once; later returns wait in home_txdat_due until their cycle.
+  // Edges from the home sampling a TXREQ or TXDAT flit to the bridge sampling its credit. At 1 the
+  // credit pulses at once; later returns wait in the due queue until their cycle.
+  int home_txreq_credit_delay = 1;
   int home_txdat_credit_delay = 1;
+  longint home_txreq_due[$];
   longint home_txdat_due[$];
 
+  initial void'($value$plusargs("txreq_credit_delay=%d", home_txreq_credit_delay));
   initial void'($value$plusargs("txdat_credit_delay=%d", home_txdat_credit_delay));
+
+  // Edges from the home sampling an RXDAT credit to the bridge sampling the beat that it carries. At 1
+  // the credit can carry the beat sent at the same edge; later credits wait in home_rxdat_due.
+  int home_rxdat_credit_use_delay = 1;
+  longint home_rxdat_due[$];
+
+  initial void'($value$plusargs("rxdat_credit_use_delay=%d", home_rxdat_credit_use_delay));
 
   // directed snoops on the fetch of a partial write
   bit home_fetch_snoop_armed = 1'b0;
@@ -216,8 +226,10 @@
     home_txreq_owed = home_txreq_credits;
     home_txrsp_owed = home_txrsp_credits;
     home_txdat_owed = home_txdat_credits;
+    home_txreq_due.delete();
     home_txdat_due.delete();
     home_rxdat_credits = 0;
+    home_rxdat_due.delete();
     home_rxrsp_credits = 0;
     home_rxsnp_credits = 0;
     home_fetch_snoop_armed = 1'b0;
@@ -734,7 +746,24 @@
     return null;
   endfunction
 
+  // RXDAT credits that can carry a beat sent at the edge of send_cycle
+  function automatic int home_rxdat_usable(longint send_cycle);
+    int pending;
+    pending = 0;
+    foreach (home_rxdat_due[index]) begin
+      if (home_rxdat_due[index] > send_cycle) begin
+        pending++;
+      end
+    end
+    return home_rxdat_credits - pending;
+  endfunction
+
+  // A data line's second beat goes out at the next edge, so its credit need only be usable then.
   function automatic home_request home_pick_dat();
+    bit now_one;
+    bit next_two;
+    now_one = home_rxdat_usable(cycle) >= 1;
+    next_two = home_rxdat_usable(cycle + 1) >= 2;
     foreach (home_dat_queue[index]) begin
       home_request r;
       bit tag_line;
@@ -743,7 +772,7 @@
       if (tag_line && home_fill_hold) begin
         continue;
       end
-      if (r.ready <= cycle + 1 && !home_blocked(r) && home_rxdat_credits >= (tag_line ? 1 : 2)) begin
+      if (r.ready <= cycle + 1 && !home_blocked(r) && now_one && (tag_line || next_two)) begin
         home_dat_queue.delete(index);
         return r;
       end
@@ -878,6 +907,9 @@
             home_txreq_held--;
           end
           home_txreq_owed++;
+          if (home_txreq_credit_delay > 1) begin
+            home_txreq_due.push_back(cycle + home_txreq_credit_delay - 1);
+          end
           home_request_in(chi_txreq_flit);
         end
         if (chi_txrsp_flitv) begin
@@ -903,6 +935,9 @@
         end
         if (chi_rxdat_lcrdv) begin
           home_rxdat_credits++;
+          if (home_rxdat_credit_use_delay > 1) begin
+            home_rxdat_due.push_back(cycle + home_rxdat_credit_use_delay - 1);
+          end
           if (home_rxdat_credits > 15) begin
             fail("bridge granted more than 15 RXDAT credits");
           end
@@ -923,7 +958,10 @@
 
       if (clk_up_next()) begin
         // return credits
-        pulse = home_txreq_owed > 0 && !home_txreq_credit_hold && !chance(home_credit_gap_pct);
+        while (home_txreq_due.size() > 0 && home_txreq_due[0] <= cycle) begin
+          void'(home_txreq_due.pop_front());
+        end
+        pulse = home_txreq_owed > home_txreq_due.size() && !home_txreq_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txreq_owed--;
           home_txreq_held++;
@@ -972,6 +1010,10 @@
           chi_rxrsp_flitv <= 1'b0;
         end
 
+        // send data
+        while (home_rxdat_due.size() > 0 && home_rxdat_due[0] <= cycle) begin
+          void'(home_rxdat_due.pop_front());
+        end
         if (home_dat_second != null) begin
           chi_rxdat_flitv <= 1'b1;
           chi_rxdat_flit <= home_second_beat(home_dat_second);
