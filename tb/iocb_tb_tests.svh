@@ -1728,9 +1728,43 @@
     finish_test();
   endtask
 
+  // Run each test in a process of its own, started by its place in test_names
+  // The simulator inlines the tasks that a test calls into the process that calls it. With every
+  // test in one process, that process became one C++ function that took GCC about 45 minutes to
+  // compile; one process a test keeps each function to one test.
+  string test_names[14] = '{
+    "workload", "power", "resets", "same_line", "cache", "tag_order", "snoops", "cancel", "snoop_order",
+    "errors", "bist", "random", "credits", "check_fails"
+  };
+  int active_part = -1;
+  bit part_finished = 1'b0;
+
+  task automatic run_part(int number);
+    part_finished = 1'b0;
+    active_part = number;
+    wait (part_finished);
+    active_part = -1;
+  endtask
+
+  initial begin wait (active_part == 0); test_workload(); part_finished = 1'b1; end
+  initial begin wait (active_part == 1); test_power(); part_finished = 1'b1; end
+  initial begin wait (active_part == 2); test_resets(); part_finished = 1'b1; end
+  initial begin wait (active_part == 3); test_same_line(); part_finished = 1'b1; end
+  initial begin wait (active_part == 4); test_cache(); part_finished = 1'b1; end
+  initial begin wait (active_part == 5); test_tag_order(); part_finished = 1'b1; end
+  initial begin wait (active_part == 6); test_snoops(); part_finished = 1'b1; end
+  initial begin wait (active_part == 7); test_cancel(); part_finished = 1'b1; end
+  initial begin wait (active_part == 8); test_snoop_order(); part_finished = 1'b1; end
+  initial begin wait (active_part == 9); test_errors(); part_finished = 1'b1; end
+  initial begin wait (active_part == 10); test_bist(); part_finished = 1'b1; end
+  initial begin wait (active_part == 11); test_random(); part_finished = 1'b1; end
+  initial begin wait (active_part == 12); test_credits(); part_finished = 1'b1; end
+  initial begin wait (active_part == 13); test_check_fails(); part_finished = 1'b1; end
+
   initial begin
     string parts[$];
     string part;
+    int number;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_link = $test$plusargs("trace");
@@ -1755,25 +1789,16 @@
       part = parts[index];
       more_tests = index < parts.size() - 1;
       watchdog_base = cycle;
-      case (part)
-        "workload": test_workload();
-        "power": test_power();
-        "resets": test_resets();
-        "same_line": test_same_line();
-        "cache": test_cache();
-        "tag_order": test_tag_order();
-        "snoops": test_snoops();
-        "cancel": test_cancel();
-        "snoop_order": test_snoop_order();
-        "errors": test_errors();
-        "bist": test_bist();
-        "random": test_random();
-        "credits": test_credits();
-        "check_fails": test_check_fails();
-        default: begin
-          fail($sformatf("unknown test %s", part));
-          end_run();
+      number = -1;
+      foreach (test_names[known]) begin
+        if (test_names[known] == part) begin
+          number = known;
         end
-      endcase
+      end
+      if (number < 0) begin
+        fail($sformatf("unknown test %s", part));
+        end_run();
+      end
+      run_part(number);
     end
   end
