@@ -55,7 +55,9 @@
   int home_snoop_permille = 0;
   int home_tag_snoop_pct = 50;
   int home_tag_snoop_bound = 0;
-  bit home_tag_snoop_holds_reads = 1'b0;
+  // The home fills no tag field from a tag line whose snoop is unanswered (the home's rules in
+  // the IOCB interface, Transactions), so a read or tag fill of a block waits for that answer.
+  bit home_tag_snoop_holds_reads = 1'b1;
 
   // memory of data and allocation tags
   bit [511:0] home_data[line_t];
