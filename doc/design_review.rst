@@ -249,3 +249,23 @@ Each change below was made after the RTL freeze for the reason given. The change
        The subsection records two misses of the specification's own rates and changes no design, so it weakens no requirement. It leaves the text above it wrong in three places. The sizing table still gives the write-back queue a hold of 45 cycles and full rate up to R = 35, where the measured 48 cycles take all 24 entries at R = 32. Link load still says that a missing write stream runs at 444 lines per kcycle, which is only the link's bound. The table has no row for the park of 8 write lookups, which is the measured limit and needs about 16 entries at 444. Neither miss stands in ``signoff/pending`` with its figure, and the locked goals measure only the phase with the tag lines resident.
 
        Left open: why TXREQ has no request in 3.5% of the partial-write cycles, and any fix of either limit. Not read: ``tests/rate_probe.sv``. The probe run was not repeated.
+   * - C3
+     - ``iocb_tag_ctrl`` issues a tag-line snoop only once the answer of the one before has left for the link, SnpRespData in its TXDAT output register included. ``iocb_rbuf`` asserts that no SnpResp and SnpRespData are taken in one cycle and that every answer finds a held snoop.
+     - Bench test ``snoop_order`` (in the ``corners`` run): a SnpResp of a later snoop overtook the SnpRespData of an earlier one, so the read buffer credited the leaving word to the wrong block (wrong ``axi_ruser``), lost count of its snoop queue (reads that stopped, a close that never ended) and failed its entry assertion.
+     - Function (tag-checked reads), and the tag power sequence's close.
+     - Read: the hunks of both modules, and Tag cache, which now states the order. The mend makes the read buffer's in-order assumption true by construction instead of changing the queue, and costs a dirty snoop one cycle. Left open: the read buffer alone still relies on the partition's order, which only the assertions check, in simulation.
+   * - C4
+     - A WriteBackTag whose tag line a snoop took while it waited for its grant sends one WriteDataCancel beat with byte enables zero, and the read buffer closes its write-back entry on that beat.
+     - Bench test ``cancel`` (in the ``corners`` run): the write-back sent its old word with byte enables 0x000000FF after the grant and overwrote the tags that the snooping agent had written, against the Protocol models' rule CANCEL_LOST_TAG_WRITE_BACK.
+     - Function (tag coherence with the CPU).
+     - Read: the hunks in ``iocb_tag_ctrl``, ``iocb_chi_link`` and ``iocb_rbuf``, and the IOCB interface's Transactions and Snoops. WriteBackFull of data lines already cancelled so. The cancel beat keeps the word in its data field, where the data-line cancel sends zeros; the interface leaves the data of a cancel free.
+   * - C5
+     - The link reserves a line's two TXDAT credits with one credit free, holds a beat that finds no credit in its flit register with the valid low until a credit returns, and sends a tag beat with one free credit, or two while the tracker may reserve in the same cycle. An assertion holds that no tracker beat comes while one waits.
+     - Bench test ``credits`` (in the ``corners`` run): with one TXDAT credit no write's data went, and with two a waiting tag beat stopped the tracker.
+     - The IOCB interface's Downstream link (at most 15 credits, with no least number) and the integration notes' Ports and budgets ("A slower home lowers the rate and does not stop the bridge").
+     - Read: the hunk, and Link load, whose TXDAT sharing and credit loops were rewritten. The rates at 15 credits are unchanged (500.0 each way); the TXDAT loop that the home may take at full rate rose from 8 to 9 cycles. About 311 multiplexers more stand ahead of the TXDAT flit register, not yet timed in a layout.
+   * - C6
+     - ``iocb_regs`` takes a read-side and a write-side tag-check fail event and adds both to CHECK_FAILS.
+     - Bench test ``check_fails`` (in the ``corners`` run): failing read and write lines of one cycle counted once (144 against 160).
+     - Function (CHECK_FAILS counts "Lines with a failed tag check", IOCB interface, Register ring).
+     - Read: the hunks of ``iocb`` and ``iocb_regs``. READ_LINES and WRITE_LINES each have one source that fires at most once a cycle. A clear written in the cycle of an event still drops that event on all three counters, which the interface does not define.
