@@ -117,16 +117,33 @@ if {[info exists ::env(FIX_ACCESS_PINS)] && $::env(FIX_ACCESS_PINS) ne ""} {
 }
 puts "fix: $markers markers of stage $from and $access more nets of pins without an access point, [llength $nets] signal nets in all"
 
-set left $markers
+# Keep the round with the fewest markers
+# Each round is saved only when it leaves fewer markers than the best before it, and the
+# rounds stop at the first that does not. On a scratch build of commit 8219fc3 the partition's
+# first round left 9 of 18 markers and its second, on the nets of those 9, left 18.
+set best $markers
+set best_round 0
 for {set round 1} {$round <= $rounds && [llength $nets]} {incr round} {
   set stage [expr {$round == 1 ? "route_fix" : "route_fix_$round"}]
   set left [strip_and_route $nets $stage]
   puts "fix: round $round stripped [llength $nets] nets and left $left markers"
+  if {$round > 1 && $left >= $best} {
+    puts "fix: round $round left no fewer markers than round $best_round, so round $best_round stands"
+    break
+  }
+  set best $left
+  set best_round $round
+  save_checkpoint route_fix
+  if {[file exists $reports/route_drc_$stage.rpt]} {
+    file copy -force $reports/route_drc_$stage.rpt $reports/route_drc_route_fix_best.rpt
+  }
   if {$left == 0} break
   lassign [marker_nets $reports/route_drc_$stage.rpt] markers nets
 }
-if {![llength $nets] && $left == 0} {
+if {$best_round == 0} {
+  save_checkpoint route_fix
+}
+if {$best == 0} {
   puts "route: 0 violations after detailed routing (route_fix)"
 }
-puts "fix: $left router markers left"
-save_checkpoint route_fix
+puts "fix: $best router markers left in the saved database, from round $best_round"
