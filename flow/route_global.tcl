@@ -89,6 +89,30 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 global_connect
 check_placement -verbose
 
+# At the top, repair again on the new routes, and pull off and route again
+# The cells pulled off the macros lengthen their nets. On a scratch top of commit 8219fc3,
+# setup went from about -0.4 ps after repair to -138.7 ps (TNS -25,229 ps) once 363 cells were
+# pulled off, most of it on the BIST select into a read-buffer memory's write data; a second
+# repair with the same pull-off and route, which moved 27 cells, gave -43.1 ps (TNS -207.5 ps)
+# and hold +4.3 ps.
+if {$level eq "iocb"} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_tns
+  release_clamps
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_hold 5 30
+  hold_clamps
+  global_route -start_incremental
+  pull_off_macros 1
+  legalize_with_reach route
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_again.rpt \
+    -congestion_iterations 10 -allow_congestion
+  global_connect
+  check_placement -verbose
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
