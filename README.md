@@ -12,18 +12,20 @@ The second picture is `iocb_tag` after routing, the route fix and fill in the re
 
 ## State
 
-The design is not signed off at either level, and release 1.0 has not been made. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and one change has been made after it (C1 in `doc/design_review.rst`: resets that keep the always-on netlist known from power-up, so that the exit test starts from power-up and reset).
+The design is not signed off at either level, and release 1.0 has not been made. The RTL passes every bench run and reaches the read and write rates. RTL freeze is declared at commit befcc1e, and five changes have been made after it (C1 and C3 to C6 in `doc/design_review.rst`): resets that keep the always-on netlist known from power-up (C1), and four repairs of the snoop answers, the tag write-back, the TXDAT credits and CHECK_FAILS (C3 to C6).
 
 The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both levels from synthesis with the flow of commit da01fd1 (synchronous resets kept as gates, gated scan outputs, the tag chains' scan ports beside `clk`, the grid that the IR breakdown calls for, routability-driven placement of the top). The partition's route and ECO left 11 router markers at its memories' pin edges, and the new route fix stage (`flow/route_fix.tcl`), which routes the markers' nets again in a new session with no cell moved, left none. Its whole sign-off (`runs/signoff_iocb_tag_seventh_pass.txt`) ends SIGNOFF FAIL with 25 checks passed, routing, lvs, drc and ir among them: electrical fails only on the four scan outputs' missing port buffers, which the stitch now places (commit 2b8f68a); slack misses setup by 6.8 ps on one endpoint and hold by 17.35 ps at FF on one SRAM write-data input, which the ECO's own timing had passed before its route; and port-register skew reads 63.9 ps at SS against 45.45. The top's tree and global routing of this pass are worse than the sixth pass's: setup -87.1 ps after the tree and -108.9 ps after global routing and repair (sixth pass -41.3 and -53.0 ps), with 2,448 and 513 hold buffers, the worst path through a hold delay cell on a shared net into a memory whose clock leads by 87 ps against 40 asked. Its detailed route left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second, so this pass's top has no routed layout. The top's last routed layout is the sixth pass's (996 router markers, setup -101.6 ps and hold -16.2 ps in its sign-off checks, static drops of 3.42% on VDD and 3.70% on VSS against 2.0%).
 
-No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition): those of commits 91f9778, 9079c86 and 49fa9b6 on a resizer error (RSZ-0074) at different repairs, and that of commit 217d172, which made the placement's parasitic estimate first, on a crash in the incremental global route. The second build's second round had read the partition at setup +13.0 ps and hold -0.9 ps after the first round's route. The default flow now skips the ECO at both levels, and a fifth clean build, of commit 01eaa32, then stopped in the partition's route fix stage on DRT-1231 (Open items, Route fix stage), The route fix now strips the net of such a pin too and routes again. A sixth clean build, of commit 3e1d94b, is the build meant for release 1.0 (`runs/backend.rst`, Release build of commit 3e1d94b): its partition reached GDS and abstracts, the first clean build of the default flow to do so, and the top's stages went on from there on twelve threads; at this commit the top is routed (2,696 markers after five passes) and its route fix has not ended, so `make signoff` has not ended and no release is named. A sign-off of that partition, run beside the top's stages with its own output folder (`runs/signoff_iocb_tag_release_build.txt`), ends SIGNOFF FAIL with 23 checks passed (lvs, drc, ir, power 40.04 mW, bench, coverage, mutants, gatesim, equiv and more): setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF on one scan link, with no ECO; 3 router markers at a way memory's pin edge; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45. Two changes that scratch copies of this partition show to help are not in main's flow while that build runs: a second strip and route in the route fix (the 3 markers to none) and a 40 ps setup margin at global routing (setup -15.7 ps, TNS -45.2 ps, hold -7.2 ps on the routed layout). Every miss is listed below and in `signoff/pending`.
+No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition), so the default flow skips the ECO at both levels, and a fifth stopped in the partition's route fix on DRT-1231, which the route fix now handles. A sixth clean build, of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b), took the partition to GDS and abstracts and the top through its detailed route (2,696 markers after five passes), and its build folder was then lost with the machine before the top's route fix ended. Its partition's sign-off (`runs/signoff_iocb_tag_release_build.txt`) ends SIGNOFF FAIL with 23 checks passed: setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF, with no ECO; 3 router markers; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45.
+
+A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C3 to C6 of `doc/design_review.rst` (Changes after the RTL freeze), each shown by a bench test that failed before it: tag-line snoop answers in order, the WriteBackTag cancel, TXDAT with one or two credits, and CHECK_FAILS counting both sides (`runs/backend.rst`, Clean build of commit 7c3f18f). It adds to the flow of commit 3e1d94b the 10% derate of the typical-only memories' setup and hold checks, every scan port on the west edge, a 40 ps setup margin at global routing, which on a scratch partition gave +8.5 ps and hold +0.4 ps at global routing against -17.67 and -4.61 ps, the route fix in rounds that keeps its best round, and at the top a second repair after the pull-off, which on a scratch top took setup at global routing from -138.7 ps to -43.1 ps. BUILD_STATE_PLACEHOLDER Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7, `runs/rtl_trials.rst` |
-| Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 70213d7 |
-| Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 70213d7 |
-| Bench runs passing | 11 of 11 | 11 of 11 | whole sign-off of `iocb_tag` at commit d92fae4 and of `iocb` at commit 8472ed0 |
+| Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca (`scripts/bench.sh`); 70213d7, `runs/rtl_trials.rst` |
+| Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca |
+| Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 8db24ca |
+| Bench runs passing | 12 of 12 | 12 of 12 (the twelfth, `corners`, holds the tests of repairs C3 to C6) | `scripts/bench.sh` at commit 8db24ca; CI_BENCH_PLACEHOLDER |
 | Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top); lines 99.7%, branches 99.7% (partition) | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
@@ -118,11 +120,12 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 ## Open items
 
 - Top, release build of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b, Top). On twelve threads the tree left setup -41.4 ps with 2,100 hold buffers (seventh pass -87.1 ps, 2,448), the memories leading the registers by 3.4 to 67.5 ps against 40 asked and the partition's clock by 253.6 ps against 273.2. Global routing left no overflow; repair took setup from -123.4 to -0.5 ps and hold to +5.0 ps with 71 buffers, but after 314 cells were pulled off the macros and the changed nets routed again the flow's report read -105.0 ps (TNS -22,459 ps) and hold -26.3 ps. The worst paths start at port-tree registers that launch 68 ps after their gated captures, through placement buffers of up to 247 ps that did not move in that stage; the loss is not traced. Its detailed route, with no ECO, left 66,703 markers after its first pass (seventh pass 67,517) and 2,696 after its fifth (sixth pass 996 after five), 2,011 of them in the corner below the buffer macros where the earlier passes' markers lay, on 1,172 nets; the route fix stage that follows had not ended at this commit.
+- Top, global routing (`runs/backend.rst`, Scratch runs of commit 8219fc3). The loss after the pull-off is now traced: pulling 363 repair cells off the macros took setup from about -0.4 ps after repair to -138.7 ps (TNS -25,229 ps), and 264 of the 400 worst endpoints then started at `u_bist.bist_active`, 256 of them at `u_rbuf.u_data1.u_ram/wd_in`, through an INVx3 of 301.6 ps on the BIST select of that memory's 256 write-data multiplexers; 87 more started at `u_regs.clamp_close`. `bist_active` rises in the cycle of the first BIST write, so that path takes no multicycle exception. A second repair with its own pull-off and route, run on that database, gave -43.1 ps (TNS -207.5 ps) and hold +4.3 ps, and is now part of the top's global routing stage (commit 7c3f18f); no routed top has it yet.
 - Top, seventh pass. Built from synthesis with routability-driven global placement (`runs/backend.rst`, Seventh layout pass, Top): setup -87.1 ps after the tree (sixth pass -41.3 ps) and -108.9 ps after global routing and repair (-53.0 ps), TNS -16,427.5 ps, hold -3.2 ps, with 2,448 hold buffers at the tree and 513 at global routing (2,237 and 119). By the placement's estimate the tree left -87.1 ps, and the global routes read -209.6 ps before repair, so the spread placement's longer routes cost much of it. The worst path carries a hold delay cell (129.9 ps at SS) on its launching register's net and ends at the payload register file, whose clock leads by 87 ps after the tree's repair against the 40 ps asked (the memories' leads rose from 0.7 to 59.3 ps before the repair to 65.0 to 94.2 ps after it, and the read buffer's data memories led by only 0.7 and 6.2 ps before it). Neither cause has been fixed. Its detailed route, with no ECO, left 67,517 markers after its first pass (sixth pass 59,834) and was stopped in its second. The top skips the ECO round by default (`ECO_SKIP ?= iocb iocb_tag` in the Makefile), since its sixth-pass ECO route began again over the whole layout, so the top has no repair on extracted wires; the route fix stage runs at both levels.
 - Top. The sixth pass (`runs/backend.rst`, Sixth layout pass, Top) rebuilt the top from its fifth-pass placement: the tree clones every clock gate over 16 registers by place (154 gates into 440 clones, each clone group cut at its widest gap over 20 um), the clamps keep the drive that repair gives them, global routing takes thirty congestion iterations, and the ECO runs in the detailed route's session. At the tree setup reads -41.3 ps with 2,237 hold buffers (fifth pass -68.6 ps and 2,613), and after global routing and repair -53.0 and -2.2 ps with no overflow (-82.6 and -9.3 ps). Two earlier attempts of this pass stopped on 4 and 3 overflowed M6 edges over the buffer macros, one track over each. Its detailed route on 14 threads spent 2 h in the router (peak 40.8 GB) and left 996 markers after five passes (fifth pass 583), 760 of them in the corner below the read buffer's macros where the fifth pass's lay; the top's global placement is now routability-driven for that corner. The ECO in the route's session repaired setup from -101.6 to -38.5 ps, hold from -16.2 ps to +3.7 ps and slew on 196 nets by its own extraction, but its route of the 5,148 changed nets began again over the whole layout (61,560 markers after its first pass) and was stopped; fill and GDS were made from the detailed route (`make ECO_SKIP=iocb`), and its sign-off checks (`--only`, `runs/signoff_iocb_sixth_pass.txt`) read setup -101.6 ps at SS on 1,640 endpoints (fifth pass -128.4 ps on 2,199), output setup -62.7 ps, hold -16.2 ps at FF on 167 endpoints, 435 slew pins (138) and 120 lvs shorts (73); ir erred on feed points of the next grid's bump file and was started again, routing passes 4 of its 32 items on the router's markers, and clocks had not ended at this commit. The fifth pass's sign-off checks (`--only`, `runs/signoff_iocb_fifth_pass.txt`) missed setup by 128.4 ps at SS on 2,199 endpoints, hold by 4.9 ps at FF, and slew on 138 pins, with 583 router markers, most at x 80 to 100 um and y 20 to 80 um, where every horizontal layer runs at 64 to 85% of its tracks in the routed layout (the buffer macros block M2 to M4 above, so the west-east routes crowd M4 and M6 below them). Of the fifth pass's failing setup endpoints, 411 started at `u_regs.clamp_close` and its clamp paths; the clamps now keep their repaired drive, and no multicycle exception was written.
 - Top clock tree. The sixth pass's tree has a mean register insertion of 382.6 ps at SS (fifth pass 439.6 ps, 420 aimed at), ungated and gated registers at 378.8 and 384.1 ps, the SRAMs and register files 40.5 to 51.4 ps ahead of the registers (40 asked) and the partition's clock 262.6 ps ahead (271.7 asked), by the tree stage's own figures. The port registers' offset from the mean was not measured at this tree.
 - Partition, seventh pass. Routing, lvs, drc and ir pass in its whole sign-off; electrical fails on the scan outputs' port buffers, which the stitch places since commit 2b8f68a (not yet in a signed-off layout); setup misses by 6.8 ps on one endpoint; hold misses by 17.35 ps at FF on `u_way0.u_ram/wd_in[5]`, which the ECO's hold repair had taken to +5.0 ps on wire-load models for its new nets before its route; port-register skew reads 63.9 ps at SS against 45.45. A second ECO round on the first round's routed extraction (commit 8828e2f, now `ECO_ROUNDS=2`) found that endpoint at -0.9 ps in a clean build and stopped on a resizer error in its slew repair; making the placement's estimate first, so that the ECO's new nets are not timed on wire-load models, crashed the incremental global route (commit 217d172). One round with setup repair unbuffered (commits 9079c86 and 49fa9b6) then stopped on RSZ-0074 as well in a fourth clean build, so the default flow now skips the partition's ECO too (`ECO_SKIP ?= iocb iocb_tag`; `make ECO_SKIP=iocb` runs it), and the partition's timing rests on the repair at global routing: that build's routed layout read setup -39.7 ps and hold -1.0 ps before the ECO. Why the resizer finds these nets' global routes reaching only some of their pins is open: a scratch run that brought the global routes up to date after each repair stopped on the same net as the fourth build. The wire-load timing of the ECO's new nets is open too.
-- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved. On the seventh pass's partition it took 11 markers on 5 nets to none in three passes (30 minutes on three threads). It has not been run at the top, where the sixth pass left 996 markers. In a fifth clean build (commit 01eaa32, no ECO) it stripped 14 nets at the partition's 23 markers and its detailed route stopped on DRT-1231 (`u_ctrl.fill_tline[66]$_DFFE_PP_/SE` without an access point, on a net that was not stripped), so the stage now routes again in a new session with the net of each such pin stripped as well (`flow/route_fix.sh`, up to four attempts, each from the same database). In the release build of commit 3e1d94b its second attempt routed the partition from 23 markers to 3, on two nets of `u_way0`'s read data at `u_way1`'s pin edge; on a scratch copy, stripping and routing those two nets again left none. That second round (commit 860a4f5) was taken back out of main until the release build is done, since that build had passed the stage.
+- Route fix stage. `flow/route_fix.tcl` strips the signal nets named by the last router markers and routes them again in a new session, with no cell moved, and again with the net of each pin that the router finds without an access point (`flow/route_fix.sh`, up to four attempts). It then runs a second round on the nets of the markers left (`FIX_ROUNDS`, 2) and keeps the round with the fewest markers. In the release build of commit 3e1d94b one round took the partition from 23 markers to 3, and on a scratch copy a second round left none; on a scratch build of commit 8219fc3 the first round left 9 of 18 and the second 18, which the stage then saved, so it now keeps the best round (commit a57a6ba). It has not yet finished at the top.
 - Partition. The sixth pass's whole sign-off misses setup by 11.3 ps at SS on 10 endpoints, the worst `u_ctrl.snoop_issue` to an SRAM address input whose view is typical only; 15 slew pins by at most 32.3 ps although the ECO repaired slew with a 10% margin before and after its hold buffers; clock slew 71.6 ps at TT on one pin (`u_ctrl.treq_txnid[0]`), whose leaf was not read; and the ECO route's 31 markers, among them one short at `u_way1`'s pin edge, where the fifth pass's markers also lay. The tree's gate clones took the gates' lead over their registers from 98.0 to 73.3 ps on average, and the enables that failed in the fifth pass now pass; port-register skew passes at every corner.
 - ECO stage. It runs in the detailed route's session (`flow/route_detail.tcl` sources `flow/eco.tcl`): it repairs slew with a 10% margin, setup with a 15 ps margin, hold, and slew again, strips only the changed nets and calls the router again. In the partition the second route left 31 markers after sixteen passes in 1,481 s, its first pass taking 7 minutes as a full first pass does, and kept the router's patches (48,898 against 48,972). Measured on the top's fifth-pass routed database, the ECO's own session (extraction at both corners, timing and the first slew repair) holds 3.9 GB, so the top's route and ECO fit one session of about 41 GB. At the top the ECO's route of 5,148 changed nets started over on the whole layout: 61,560 markers after its first pass, as many as the first route's 59,834, so there it would cost a second full route of about two hours on 14 threads, and it was stopped after that pass. Why the partition's ECO route kept most of its work (5,415 markers after its first pass, 13,626 for its first route) and the top's did not has not been traced.
 - IR drop. On the fifth pass's top the static drops are 3.417% on VDD and 3.690% on VSS against 2.0%, both worst at the tracker's payload register file in the south-west corner (35.2, 10.7 um), and 2.133% on VDD_TAG at u_tag (204.1, 83.9 um). The register file's own pin connection, one M5 strap of each net with 22 cuts, takes 15.8 of the 23.9 mV on VDD (`runs/ir_breakdown.rst`). The sign-off joins the partition's load to the middle of each of its 43 M5 supply pins (y 87.5 um); the 36,582 grid segments that carry current over the partition are the mesh that feeds those points, so the earlier reading that the load is drawn over the partition's whole area was wrong. The command spreads the load over the pins, so the VDD_TAG row stays a design row. The grid of commit 5560083 gives the register files M5 straps of their own, keeps the M8 and M9 straps 1 um apart as the deck wants (the fifth pass's 0.7 um gaps gave M8.S.8 and M9.S.8 markers), and sets the M8 offset so that a VDD_TAG and a VSS strap stand 1 um from the height at which the sign-off joins the partition's load. Estimated on the fifth pass's placement it reads 1.625% on VDD, 1.916% on VSS and 1.896% on VDD_TAG. It is not yet built into a layout, and its pin access at the register files is untried. `scripts/ir_partition_feed.py` was not rerun.
@@ -135,4 +138,4 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
 - The tag-check latency misses its 5 cycles on both sides, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it would need the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made. Only lookups with no other request, snoop or tag-line request between their address and their result count as free of contention (130 reads and 44 writes over the bench), and the probe reads RTL signals by hierarchical name.
-- CI takes 32 to 37 minutes on four threads (the run at commit 91f9778, on a clean clone with an empty HOME and beside a release build on eight threads and two layout runs, passed 9 of 9 steps and ended 1,999 s after it started, with the flow at 831 s; the run at commit 9f072cd, beside the top's detailed route, ended after 2,242 s), over the 20 aimed at. Each of the four bench builds (the top's bench and coverage, the partition's coverage and the mutants' netlist) spends about 10 minutes compiling the testbench's largest C++ file on one thread, and the mutants' proofs and runs after their build took 978 s on two threads.
+- CI_ITEM_PLACEHOLDER
