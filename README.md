@@ -18,14 +18,14 @@ The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both lev
 
 No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition), so the default flow skips the ECO at both levels, and a fifth stopped in the partition's route fix on DRT-1231, which the route fix now handles. A sixth clean build, of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b), took the partition to GDS and abstracts and the top through its detailed route (2,696 markers after five passes), and its build folder was then lost with the machine before the top's route fix ended. Its partition's sign-off (`runs/signoff_iocb_tag_release_build.txt`) ends SIGNOFF FAIL with 23 checks passed: setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF, with no ECO; 3 router markers; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45.
 
-A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C3 to C6 of `doc/design_review.rst` (Changes after the RTL freeze), each shown by a bench test that failed before it: tag-line snoop answers in order, the WriteBackTag cancel, TXDAT with one or two credits, and CHECK_FAILS counting both sides (`runs/backend.rst`, Clean build of commit 7c3f18f). It adds to the flow of commit 3e1d94b the 10% derate of the typical-only memories' setup and hold checks, every scan port on the west edge, a 40 ps setup margin at global routing, which on a scratch partition gave +8.5 ps and hold +0.4 ps at global routing against -17.67 and -4.61 ps, the route fix in rounds that keeps its best round, and at the top a second repair after the pull-off, which on a scratch top took setup at global routing from -138.7 ps to -43.1 ps. BUILD_STATE_PLACEHOLDER Every miss is listed below and in `signoff/pending`.
+A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C3 to C6 of `doc/design_review.rst` (Changes after the RTL freeze), each shown by a bench test that failed before it: tag-line snoop answers in order, the WriteBackTag cancel, TXDAT with one or two credits, and CHECK_FAILS counting both sides (`runs/backend.rst`, Clean build of commit 7c3f18f). It adds to the flow of commit 3e1d94b the 10% derate of the typical-only memories' setup and hold checks, every scan port on the west edge, a 40 ps setup margin at global routing, with which a scratch partition's filled layout read setup -4.0 ps on one endpoint and hold +1.5 ps in the sign-off's slack check and passed every electrical and clock item (`runs/signoff_iocb_tag_scratch_8219fc3.txt`; release build of commit 3e1d94b: -54.8 ps on 252 endpoints, 7 slew pins, port skew 62.0 ps), the route fix in rounds that keeps its best round, and at the top a second repair after the pull-off, which on a scratch top took setup at global routing from -138.7 ps to -43.1 ps. BUILD_STATE_PLACEHOLDER Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca (`scripts/bench.sh`); 70213d7, `runs/rtl_trials.rst` |
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 8db24ca |
-| Bench runs passing | 12 of 12 | 12 of 12 (the twelfth, `corners`, holds the tests of repairs C3 to C6) | `scripts/bench.sh` at commit 8db24ca; CI_BENCH_PLACEHOLDER |
+| Bench runs passing | 12 of 12 | 12 of 12 (the twelfth, `corners`, holds the tests of repairs C3 to C6) | `scripts/bench.sh` at commit 8db24ca; `signoff run signoff/iocb.toml --only lock,design,bench` in CI at commit 753ae1b, 16 of 16 items |
 | Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top); lines 99.7%, branches 99.7% (partition) | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
@@ -94,19 +94,19 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 
 ## CI
 
-`bash .ci/run` takes four threads. The flow and its checks run one after another on one thread, the top's bench and coverage builds and then its early sign-off on a second, and the mutants on the other two. Every step fails when its check fails, and the run ends with the count of steps passed and failed. The run of commit 53baddc on a clean clone, with an empty build folder, took 2,236 s (37 minutes):
+`bash .ci/run` takes four threads. The flow and its checks run one after another on one thread, the top's bench and coverage builds and then its early sign-off on a second, and the mutants on the other two. Every step fails when its check fails, and the run ends with the count of steps passed and failed. The run of commit 753ae1b on a clean clone, with an empty build folder and an empty HOME, beside a layout build on eight threads and two scratch runs, passed 9 of 9 steps in 1,982 s (33 minutes):
 
 | Step | What it checks | Time |
 |---|---|---|
 | lock | The limit files against their locked copy (the timed clone had none beside it, so nothing was compared) | 1 s |
-| flow | Synthesis of both levels, `iocb_tag` through global placement, scan stitching and detailed placement, its early abstract, `iocb` through floorplan, grid, taps and scan swap, and `scripts/check_floorplan.tcl` on `iocb_tag` at detailed placement and on `iocb` at its scan swap | 916 s |
-| iocb_tag early sign-off | The partition's constraints in every mode and corner, and its taps, on its detailed placement | 202 s |
-| floorplan check fails on bad inputs | `tests/check_floorplan_catches.sh`, 10 cases | 80 s |
-| iocb_tag design and coverage | The partition's design file, and the line and branch coverage of its modules by the top's bench | 878 s |
-| iocb design and bench | The top's design file and its 11 bench runs, which test the partition where it stands | 699 s, beside the flow |
-| iocb coverage | The line and branch coverage of the RTL of both levels | 865 s, beside the flow |
-| iocb early sign-off | The top's constraints in every mode and corner, and its taps by the rows, on its scan-swapped database | 671 s, after the top's builds and the flow |
-| iocb mutants | The mutants drawn in the RTL of both levels, against the top's bench | 1,705 s, beside the flow |
+| flow | Synthesis of both levels, `iocb_tag` through global placement, scan stitching and detailed placement, its early abstract, `iocb` through floorplan, grid, taps and scan swap, and `scripts/check_floorplan.tcl` on `iocb_tag` at detailed placement and on `iocb` at its scan swap | 1,236 s |
+| iocb_tag early sign-off | The partition's constraints in every mode and corner, and its taps, on its detailed placement | 201 s |
+| floorplan check fails on bad inputs | `tests/check_floorplan_catches.sh`, 10 cases | 85 s |
+| iocb_tag design and coverage | The partition's design file, and the line and branch coverage of its modules by the top's bench | 329 s |
+| iocb design and bench | The top's design file and its 12 bench runs, which test the partition where it stands | 373 s, beside the flow |
+| iocb coverage | The line and branch coverage of the RTL of both levels | 509 s, beside the flow |
+| iocb early sign-off | The top's constraints in every mode and corner, and its taps by the rows, on its scan-swapped database | 1,090 s, after the top's builds and the flow |
+| iocb mutants | The mutants drawn in the RTL of both levels, against the top's bench | 1,625 s, beside the flow |
 
 The CI at commit 598ea85 took 45 to 55 minutes on twelve threads, 2,493 s of them in the flow, which placed the top. The present CI no longer checks these:
 
@@ -138,4 +138,4 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
 - The tag-check latency misses its 5 cycles on both sides, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it would need the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made. Only lookups with no other request, snoop or tag-line request between their address and their result count as free of contention (130 reads and 44 writes over the bench), and the probe reads RTL signals by hierarchical name.
-- CI_ITEM_PLACEHOLDER
+- CI takes about 33 minutes on four threads (commit 753ae1b, on a clean clone with an empty HOME, beside other runs), over the 20 aimed at. The mutants are the longest step (1,625 s). Each test of the bench now runs in a process of its own, so that no C++ function of the built bench holds every test: with one process the bench's largest file had grown to 15.5 MB and took GCC 44 minutes at -Os, and now the largest is 1.2 MB and `scripts/bench.sh` builds and runs all twelve runs in about 3 minutes on four threads.
