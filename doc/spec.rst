@@ -627,7 +627,7 @@ The target is at most 5 cycles without contention from the registered AXI addres
      - Input register to result
    * - Read
      - 32
-     - 116
+     - 120
      - 43
      - 37
      - 2
@@ -648,7 +648,7 @@ The target is at most 5 cycles without contention from the registered AXI addres
      - 4
    * - Write
      - 32
-     - 40
+     - 44
      - 10 to 11
      - 2 to 3
      - 4
@@ -661,7 +661,7 @@ The target is at most 5 cycles without contention from the registered AXI addres
      - 4
      - 4
 
-The data is the line's first CompData beat registered in the read buffer, or its last W beat registered in the AXI slave (2 cycles for a one-beat line, 3 for two beats). A read without contention therefore takes R + 11 cycles. A lookup counts as without contention when the bridge and the partition were idle as its address was registered, no other address, snoop or tag-line request arrived before its result, it is the first line of its burst, and a read's result is a hit. Over every lookup at R = 32, contention and misses included, reads took 43 to 133 cycles (median 73) and writes 10 to 990 cycles (median 61).
+The data is the line's first CompData beat registered in the read buffer, or its last W beat registered in the AXI slave (2 cycles for a one-beat line, 3 for two beats). A read without contention therefore takes R + 11 cycles. A lookup counts as without contention when the bridge and the partition were idle as its address was registered, no other address, snoop or tag-line request arrived before its result, it is the first line of its burst, and a read's result is a hit. Over every lookup at R = 32, contention and misses included, reads took 43 to 202 cycles (median 72) and writes 10 to 990 cycles (median 61).
 
 Tag cache
 ---------

@@ -50,7 +50,7 @@ A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C
 | Router markers after detailed routing, `iocb` | 0 | 2,696 after 5 passes (66,703 after the first), 2,011 of them below the buffer macros, before its route fix; sixth pass 996 after 5 (59,834 after the first), 760 below the read buffer's macros; fifth pass 583, third pass 1,843 | detailed route of the release build of commit 3e1d94b; sixth layout pass, flow of commit b916581; `runs/backend.rst` |
 | Setup and hold WNS, `iocb` tag_on, extracted | 0 ps | -101.6 ps at SS (1,640 endpoints), -16.2 ps at FF (167 endpoints), with no ECO in the final database; fifth pass -128.4 and -4.9 ps, third pass -517.7 and -55.5 ps | `signoff run signoff/iocb.toml --only` from commit 594b609 on the sixth pass's final database, `runs/signoff_iocb_sixth_pass.txt` |
 | Flat timing of both levels, final netlists and SPEFs | 0 ps | setup -517.7 ps at SS, hold -60.0 ps at FF (tag_on), 9 of 9 runs miss, `runs/flat_timing_final.txt` | `scripts/flat_timing.sh final`, third layout pass |
-| Tag-check latency, registered AXI address to registered result, without contention | at most 5 cycles | missed: reads 43 cycles at round trip 32 (R + 11; 116 lookups), writes 10 to 11 cycles (40 lookups) | `scripts/tag_latency.sh` on the RTL of commit 1c197a8, every bench test (IOCB specification, Tag check) |
+| Tag-check latency, registered AXI address to registered result, without contention | at most 5 cycles | missed: reads 43 cycles at round trip 32 (R + 11; 120 lookups), writes 10 to 11 cycles (44 lookups) | `scripts/tag_latency.sh` at commit f986fc3 (RTL of commit 3453047), every bench test (IOCB specification, Tag check) |
 
 ## RTL freeze
 
@@ -137,5 +137,5 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The exit test starts from power-up unknowns and reset since change C1 in `doc/design_review.rst`, made after the freeze. From power-up the synthesized netlist had gone unknown on `axi_rvalid` in the reset test and on `axi_bvalid` in the exit test, through the unreset flags and counts of unused table entries, which synthesis does not keep behind their valid bits. With C1 the exit test passed on the synthesized netlists of commit 0802d6e (`scripts/netlist_checks.sh synth`): 10,265 cycles isolated with no always-on register or output unknown. The synthesis of the fifth pass, which also has the changes of commit 7531858, failed until the reset fix (item above). On the RTL of commit 0802d6e the bench passes (`signoff run signoff/iocb.toml --only bench,coverage`: 15 of 15 items, lines 99.6%, branches 99.2%), the mutant draw passes (`--only mutants`: 29 of 30, 17 of 20 in control; survivors 6, 92, 103 and 106 have no better test yet) and `tests/netlist_sim_catches.sh` sees all four broken netlists fail. A register that no traffic has loaded since power-up (6,020 at the isolation, 4,716 at the restore) is not judged, so an unknown value that reached such a register from the tag domain would not be seen; the earlier start from values loaded through the scan chains judged every register.
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
-- The tag-check latency misses its 5 cycles on both sides, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it would need the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made. Only lookups with no other request, snoop or tag-line request between their address and their result count as free of contention (130 reads and 44 writes over the bench), and the probe reads RTL signals by hierarchical name.
+- The tag-check latency misses its 5 cycles on both sides, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it would need the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made. Only lookups with no other request, snoop or tag-line request between their address and their result count as free of contention (134 reads and 48 writes over the bench), and the probe reads RTL signals by hierarchical name.
 - CI takes about 33 minutes on four threads (commit 753ae1b, on a clean clone with an empty HOME, beside other runs), over the 20 aimed at. The mutants are the longest step (1,625 s). Each test of the bench now runs in a process of its own, so that no C++ function of the built bench holds every test: with one process the bench's largest file had grown to 15.5 MB and took GCC 44 minutes at -Os, and now the largest is 1.2 MB and `scripts/bench.sh` builds and runs all twelve runs in about 3 minutes on four threads.
