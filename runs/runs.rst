@@ -436,6 +436,36 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 66,703 after the first of five passes, 2,696 after the fifth
      - 79% of the core after global routing
      - 87,658
+   * - Scratch build of commit 8219fc3, partition (40 ps margin at global routing, 55 ps macro checks, route fix in rounds; four threads)
+     - ``iocb_tag``
+     - synthesis to GDS; stopped in its timing reports
+     - -103.0 at global routing before repair, +8.5 after (flow's report); -4.0 on the filled layout (sign-off's slack check, 1 of 9,392 endpoints)
+     - -4.0 on the filled layout
+     - +0.4 after global routing; +1.5 on the filled layout (sign-off, FF)
+     - 0
+     - 12,089 after the first of five passes, 18 after the fifth; 9 after the route fix's first round, 18 after its second, which the stage saved
+     -
+     -
+   * - Scratch build of commit 8219fc3, top (partition's abstracts from its tree stage; six threads)
+     - ``iocb``
+     - synthesis to global routing
+     - -74.1 after the tree and repair; -169.7 with the global routes before repair, about -0.4 after it, -138.7 after 363 cells were pulled off the macros (flow's report, tag_on)
+     - -25,229 after global routing
+     - +10.0 after the tree (2,336 hold buffers); -6.3 after global routing (318 more)
+     - 0
+     - not routed
+     -
+     -
+   * - Scratch: second repair on that top's global routing (the top's stage since commit 7c3f18f)
+     - ``iocb``
+     - global routing, repaired again, 27 more cells pulled off, routed again
+     - -43.1 (flow's estimate)
+     - -207.5
+     - +4.3 (172 more hold buffers)
+     - not judged
+     - not routed
+     -
+     -
    * - Seventh layout pass, top (flow of commit da01fd1; global routing of commit 76b9022)
      - ``iocb``
      - synthesis, routability-driven placement and tree on ten threads; global routing on six; detailed routing with no ECO on seven
