@@ -323,7 +323,7 @@ The block has 13 scan chains, each within one domain and one clock. Shift runs a
 
 Every scan port stands on the west edge.
 
-The memories are tested by a march C- BIST controller on ``clk``, started and read over the ring. ``BIST_CTRL`` (0x03) selects memories in bits 10 to 0 and starts the run with bit 16. ``BIST_STATUS`` (0x04) gives a fail flag per memory in bits 10 to 0, BUSY in bit 16 and DONE in bit 17. Memories 0 to 4 are the tag memories. Select them only with the tag domain on, clocked, out of reset and with its clamps open. A write of 0x107FF to ``BIST_CTRL`` tests all 11 memories, and 0x107E0 only the six always-on ones, which is the choice with the tag domain off. A full run takes about 16,300 cycles of ``clk``, with traffic stopped. Poll ``BIST_STATUS`` until DONE reads 1, then read the fail flags. On the final netlists of the third layout pass a run of all 11 memories took 16,510 cycles and ended with ``BIST_STATUS`` 0x20000, done with no fail.
+The memories are tested by a march C- BIST controller on ``clk``, started and read over the ring. ``BIST_CTRL`` (0x03) selects memories in bits 10 to 0 and starts the run with bit 16. ``BIST_STATUS`` (0x04) gives a fail flag per memory in bits 10 to 0, BUSY in bit 16 and DONE in bit 17. Memories 0 to 4 are the tag memories. Select them only inside the tag domain's turn-on sequence, after DIR_INIT_DONE reads 1 and before TAG_ENABLE is set, and repeat the tag reset afterwards, since the march rewrites the tag ways and the directory (IOCB interface, Register ring). A write of 0x107FF to ``BIST_CTRL`` tests all 11 memories, and 0x107E0 only the six always-on ones, which is the choice with the tag domain off. A full run takes about 16,300 cycles of ``clk``, with traffic stopped. Poll ``BIST_STATUS`` until DONE reads 1, then read the fail flags. On the final netlists of the third layout pass a run of all 11 memories took 16,510 cycles and ended with ``BIST_STATUS`` 0x20000, done with no fail.
 
 Views handed over
 -----------------
