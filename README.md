@@ -31,7 +31,7 @@ A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
 | Placed cells, partition | plan 26,900, ceiling 28,000 | 27,355 (23,583 synthesized), within the ceiling; sixth pass 28,068, fifth pass 27,772 | sign-off of the release build's partition (commit 3e1d94b, no ECO), `runs/signoff_iocb_tag_release_build.txt` |
 | Setup WNS after placement and repair, ideal clocks | about -45 ps | `iocb_tag` func +13.0 ps, `iocb` tag_on -21.9 ps | layout pass at c30b25e, `runs/backend.rst` |
-| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | -54.8 ps at SS (252 endpoints), hold -4.25 ps at FF (1 scan link), no ECO; seventh pass, with one ECO round, -6.8 ps at SS (1 endpoint) and hold -17.35 ps at FF (an SRAM write-data input); sixth pass -11.3 ps on 10 with hold met | sign-off of the release build's partition (commit 3e1d94b), `runs/signoff_iocb_tag_release_build.txt`; whole sign-off of the seventh pass, `runs/signoff_iocb_tag_seventh_pass.txt` |
+| Setup and hold WNS, `iocb_tag` func, extracted | 0 ps | scratch build of commit 8219fc3 (40 ps margin at global routing, 55 ps macro checks): -4.0 ps at SS (1 endpoint), hold +1.5 ps at FF, `runs/signoff_iocb_tag_scratch_8219fc3.txt`; release build of commit 3e1d94b: -54.8 ps at SS (252 endpoints), hold -4.25 ps at FF (1 scan link), no ECO; seventh pass, with one ECO round, -6.8 ps at SS (1 endpoint) and hold -17.35 ps at FF (an SRAM write-data input); sixth pass -11.3 ps on 10 with hold met | sign-off of the release build's partition (commit 3e1d94b), `runs/signoff_iocb_tag_release_build.txt`; whole sign-off of the seventh pass, `runs/signoff_iocb_tag_seventh_pass.txt` |
 | Global routing overflow | 0 | `iocb_tag` 0 edges, `iocb` 0 edges (fourth layout pass; 804 in the partition before its gap keep-outs, 172 at the top before M6 and M7 got their whole capacity, 214 at the top in the third pass) | `runs/backend.rst`, Fourth layout pass |
 | Router markers after detailed routing, `iocb_tag` | 0 | 3 after the route fix in the release build of commit 3e1d94b (23 after its first route; a second strip and route left none on a scratch copy); 0 after the route fix stage in the seventh pass (11 after the first route's 4 passes and again after the ECO's route of sixteen, all at the memories' pin edges; 99, 22, 0 in the fix) | release build of commit 3e1d94b and its sign-off, `runs/signoff_iocb_tag_release_build.txt`; seventh layout pass, route fix of commit 130f335; `runs/backend.rst` |
 | Hold buffers at the clock tree | | `iocb_tag` 1,129 (seventh layout pass; 1,123 in the sixth), `iocb` 2,448 (seventh; 2,237 in the sixth, 2,613 in the fifth, 3,452 in the third; scan links included) | `runs/backend.rst`, Seventh layout pass |
