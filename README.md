@@ -25,7 +25,7 @@ A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C
 | Read lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca (`scripts/bench.sh`); 70213d7, `runs/rtl_trials.rst` |
 | Write lines per kcycle, round trip 32 | at least 500 | 500.0 | bench `+test=workload` at commit 8db24ca |
 | Tagged partial writes per kcycle | 500 (plan) | 483.6 | bench `+test=workload` at commit 8db24ca |
-| Bench runs passing | 12 of 12 | 12 of 12 (the twelfth, `corners`, holds the tests of repairs C3 to C6) | `scripts/bench.sh` at commit 8db24ca; `signoff run signoff/iocb.toml --only lock,design,bench` in CI at commit 753ae1b, 16 of 16 items |
+| Bench runs passing | 12 of 12 | 12 of 12 (the twelfth, `corners`, holds the tests of repairs C3 to C6) | `scripts/bench.sh` at commit 8db24ca; `signoff run signoff/iocb.toml --only lock,design,bench` in CI at commits 753ae1b and 19ca6d4, 16 of 16 items |
 | Line and branch coverage | at least 90% each | lines 99.6%, branches 99.1% (top); lines 99.7%, branches 99.7% (partition) | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top's draw 29 of 30, 17 of 20 in control; partition's draw 27 of 30, 20 of 20 in control | whole sign-off of `iocb` at commit 8472ed0 and of `iocb_tag` at commit d92fae4, `runs/mutants_iocb_tag.rst` |
 | Synthesized cells, top level | plan 94,100 placed, ceiling 68,000 | 84,555 with 603 tie cells | synthesis at commit 735ce91 (83,954 at 7531858 with one tie cell of each kind) |
@@ -94,19 +94,19 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with rea
 
 ## CI
 
-`bash .ci/run` takes four threads. The flow and its checks run one after another on one thread, the top's bench and coverage builds and then its early sign-off on a second, and the mutants on the other two. Every step fails when its check fails, and the run ends with the count of steps passed and failed. The run of commit 753ae1b on a clean clone, with an empty build folder and an empty HOME, beside a layout build on eight threads and two scratch runs, passed 9 of 9 steps in 1,982 s (33 minutes):
+`bash .ci/run` takes four threads. The flow and its checks run one after another on one thread, the top's bench and coverage builds and then its early sign-off on a second, and the mutants on the other two. Every step fails when its check fails, and the run ends with the count of steps passed and failed. The run of commit 19ca6d4 on a clean clone, with an empty build folder and an empty HOME, beside a layout build on eight threads and a scratch route, passed 9 of 9 steps in 1,813 s (30 minutes):
 
 | Step | What it checks | Time |
 |---|---|---|
 | lock | The limit files against their locked copy (the timed clone had none beside it, so nothing was compared) | 1 s |
-| flow | Synthesis of both levels, `iocb_tag` through global placement, scan stitching and detailed placement, its early abstract, `iocb` through floorplan, grid, taps and scan swap, and `scripts/check_floorplan.tcl` on `iocb_tag` at detailed placement and on `iocb` at its scan swap | 1,236 s |
-| iocb_tag early sign-off | The partition's constraints in every mode and corner, and its taps, on its detailed placement | 201 s |
-| floorplan check fails on bad inputs | `tests/check_floorplan_catches.sh`, 10 cases | 85 s |
-| iocb_tag design and coverage | The partition's design file, and the line and branch coverage of its modules by the top's bench | 329 s |
-| iocb design and bench | The top's design file and its 12 bench runs, which test the partition where it stands | 373 s, beside the flow |
-| iocb coverage | The line and branch coverage of the RTL of both levels | 509 s, beside the flow |
-| iocb early sign-off | The top's constraints in every mode and corner, and its taps by the rows, on its scan-swapped database | 1,090 s, after the top's builds and the flow |
-| iocb mutants | The mutants drawn in the RTL of both levels, against the top's bench | 1,625 s, beside the flow |
+| flow | Synthesis of both levels, `iocb_tag` through global placement, scan stitching and detailed placement, its early abstract, `iocb` through floorplan, grid, taps and scan swap, and `scripts/check_floorplan.tcl` on `iocb_tag` at detailed placement and on `iocb` at its scan swap | 972 s |
+| iocb_tag early sign-off | The partition's constraints in every mode and corner, and its taps, on its detailed placement | 223 s |
+| floorplan check fails on bad inputs | `tests/check_floorplan_catches.sh`, 10 cases | 86 s |
+| iocb_tag design and coverage | The partition's design file, and the line and branch coverage of its modules by the top's bench | 391 s |
+| iocb design and bench | The top's design file and its 12 bench runs, which test the partition where it stands | 318 s, beside the flow |
+| iocb coverage | The line and branch coverage of the RTL of both levels | 382 s, beside the flow |
+| iocb early sign-off | The top's constraints in every mode and corner, and its taps by the rows, on its scan-swapped database | 1,108 s, after the top's builds and the flow |
+| iocb mutants | The mutants drawn in the RTL of both levels, against the top's bench | 1,467 s, beside the flow |
 
 The CI at commit 598ea85 took 45 to 55 minutes on twelve threads, 2,493 s of them in the flow, which placed the top. The present CI no longer checks these:
 
@@ -138,4 +138,4 @@ It now judges the partition's keep-outs on its detailed placement, where the old
 - The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it. The comparator is also synthesized into the partition, so it was left unchanged.
 - Repeated code. The hold repair with the delay cells freed (`repair_hold`), the session set-up of global routing and the ECO (`load_tree_checkpoint`) and the end-of-chain rule of scan stitching and scan ordering (`chain_end_off_synchronizer`) are now one proc each in `flow/common.tcl`. The tree stage uses the legalization retry of `flow/clock_pins.tcl`, and the catches tests of layout metrics and of the partition feed source `tests/case_runner.sh`. The merge was shown unchanged on the partition alone, on four threads. Its stages from scan stitching to global routing, rerun with the merged scripts, gave byte-identical databases up to the tree, an identical tree log, identical scan chain and congestion reports, and a global-route DEF identical to the unmerged flow's; the other logs differ only in thread counts and run times. The ECO, run from both versions on copies of one routed database, gave identical logs and byte-identical repaired databases. Both catches tests pass as before (13 and 11 cases). The retry's second pass, which no stage needed, was run from both versions on the tree's database with the first pass made to fail, and gave identical logs and DEF. The top and its dont_touch on the pass-through nets were not exercised. Still repeated: the two register-file wrappers (the RTL is frozen), the legalization steps that end placement repair and the tree stage, the one-line case runners of `tests/check_floorplan_catches.sh` and `tests/flat_timing_catches.sh`, and the opening lines of the two floorplan scripts. The other pairs that `duplicates` finds since commit 598ea85 are port lists, reset loops and print blocks of the same shape in the RTL and `tests/rate_probe.sv`, not logic written twice. The two enable templates of `flow/sync_reset_map.v` decode the cell type alike, and stay apart because they map to different flops.
 - The tag-check latency misses its 5 cycles on both sides, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it would need the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made. Only lookups with no other request, snoop or tag-line request between their address and their result count as free of contention (134 reads and 48 writes over the bench), and the probe reads RTL signals by hierarchical name.
-- CI takes about 33 minutes on four threads (commit 753ae1b, on a clean clone with an empty HOME, beside other runs), over the 20 aimed at. The mutants are the longest step (1,625 s). Each test of the bench now runs in a process of its own, so that no C++ function of the built bench holds every test: with one process the bench's largest file had grown to 15.5 MB and took GCC 44 minutes at -Os, and now the largest is 1.2 MB and `scripts/bench.sh` builds and runs all twelve runs in about 3 minutes on four threads.
+- CI takes about 30 minutes on four threads (commit 19ca6d4, on a clean clone with an empty HOME, beside other runs; 33 minutes at commit 753ae1b), over the 20 aimed at. The mutants are the longest step (1,467 s). Each test of the bench now runs in a process of its own, so that no C++ function of the built bench holds every test: with one process the bench's largest file had grown to 15.5 MB and took GCC 44 minutes at -Os, and now the largest is 1.2 MB and `scripts/bench.sh` builds and runs all twelve runs in about 3 minutes on four threads.
