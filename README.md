@@ -18,7 +18,7 @@ The seventh layout pass (`runs/backend.rst`, Seventh layout pass) built both lev
 
 No release build has completed. Four clean builds (`make signoff THREADS=8`, each in a new clone with an empty build folder) stopped in the partition's ECO (`runs/backend.rst`, Release builds of the partition), so the default flow skips the ECO at both levels, and a fifth stopped in the partition's route fix on DRT-1231, which the route fix now handles. A sixth clean build, of commit 3e1d94b (`runs/backend.rst`, Release build of commit 3e1d94b), took the partition to GDS and abstracts and the top through its detailed route (2,696 markers after five passes), and its build folder was then lost with the machine before the top's route fix ended. Its partition's sign-off (`runs/signoff_iocb_tag_release_build.txt`) ends SIGNOFF FAIL with 23 checks passed: setup -54.8 ps at SS on 252 endpoints and hold -4.25 ps at FF, with no ECO; 3 router markers; slew 0.361 ns on the scan-enable pins of 7 clock gates against 0.32; port-register skew 62.0 ps against 45.45.
 
-A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C3 to C6 of `doc/design_review.rst` (Changes after the RTL freeze), each shown by a bench test that failed before it: tag-line snoop answers in order, the WriteBackTag cancel, TXDAT with one or two credits, and CHECK_FAILS counting both sides (`runs/backend.rst`, Clean build of commit 7c3f18f). It adds to the flow of commit 3e1d94b the 10% derate of the typical-only memories' setup and hold checks, every scan port on the west edge, a 40 ps setup margin at global routing, with which a scratch partition's filled layout read setup -4.0 ps on one endpoint and hold +1.5 ps in the sign-off's slack check and passed every electrical and clock item (`runs/signoff_iocb_tag_scratch_8219fc3.txt`; release build of commit 3e1d94b: -54.8 ps on 252 endpoints, 7 slew pins, port skew 62.0 ps), the route fix in rounds that keeps its best round, and at the top a second repair after the pull-off, which on a scratch top took setup at global routing from -138.7 ps to -43.1 ps. At this commit its partition has been routed (14 markers after five passes, setup +16.8 ps and hold +5.6 ps at global routing by the flow's estimate) and is in its route fix, and neither level of it has a filled layout or a sign-off, so `make signoff` has not ended and no release is named. Every miss is listed below and in `signoff/pending`.
+A seventh clean build, of commit 7c3f18f, is the layout run of the RTL repairs C3 to C6 of `doc/design_review.rst` (Changes after the RTL freeze), each shown by a bench test that failed before it: tag-line snoop answers in order, the WriteBackTag cancel, TXDAT with one or two credits, and CHECK_FAILS counting both sides (`runs/backend.rst`, Clean build of commit 7c3f18f). It adds to the flow of commit 3e1d94b the 10% derate of the typical-only memories' setup and hold checks, every scan port on the west edge, a 40 ps setup margin at global routing, with which a scratch partition's filled layout read setup -4.0 ps on one endpoint and hold +1.5 ps in the sign-off's slack check and passed every electrical and clock item (`runs/signoff_iocb_tag_scratch_8219fc3.txt`; release build of commit 3e1d94b: -54.8 ps on 252 endpoints, 7 slew pins, port skew 62.0 ps), the route fix in rounds that keeps its best round, and at the top a second repair after the pull-off, which on a scratch top took setup at global routing from -138.7 ps to -43.1 ps. At this commit its partition has been routed (14 markers after five passes, setup +16.8 ps and hold +5.6 ps at global routing by the flow's estimate) and its route fix's first round left 2 of those 14 markers, with the second round unfinished at the session's stop, and neither level of it has a filled layout or a sign-off, so `make signoff` has not ended and no release is named. Every miss is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
