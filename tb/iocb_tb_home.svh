@@ -757,6 +757,13 @@
     return null;
   endfunction
 
+  // drop the credit cycles that have come
+  function automatic void drop_due(ref longint due[$]);
+    while (due.size() > 0 && due[0] <= cycle) begin
+      void'(due.pop_front());
+    end
+  endfunction
+
   // RXDAT credits that can carry a beat sent at the edge of send_cycle
   function automatic int home_rxdat_usable(longint send_cycle);
     int pending;
@@ -969,9 +976,7 @@
 
       if (clk_up_next()) begin
         // return credits
-        while (home_txreq_due.size() > 0 && home_txreq_due[0] <= cycle) begin
-          void'(home_txreq_due.pop_front());
-        end
+        drop_due(home_txreq_due);
         pulse = home_txreq_owed > home_txreq_due.size() && !home_txreq_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txreq_owed--;
@@ -984,9 +989,7 @@
           home_txrsp_held++;
         end
         chi_txrsp_lcrdv <= pulse;
-        while (home_txdat_due.size() > 0 && home_txdat_due[0] <= cycle) begin
-          void'(home_txdat_due.pop_front());
-        end
+        drop_due(home_txdat_due);
         pulse = home_txdat_owed > home_txdat_due.size() && !home_txdat_credit_hold && !chance(home_credit_gap_pct);
         if (pulse) begin
           home_txdat_owed--;
@@ -1022,9 +1025,7 @@
         end
 
         // send data
-        while (home_rxdat_due.size() > 0 && home_rxdat_due[0] <= cycle) begin
-          void'(home_rxdat_due.pop_front());
-        end
+        drop_due(home_rxdat_due);
         if (home_dat_second != null) begin
           chi_rxdat_flitv <= 1'b1;
           chi_rxdat_flit <= home_second_beat(home_dat_second);

@@ -1363,12 +1363,10 @@
     end
 
     // TXDAT credits come back in 4 of every 40 cycles, so SnpRespData waits behind write data while
-    // later snoops are answered on TXRSP. The home serves no read of a block, data or tag line, while a
-    // tag-line snoop of that block is unanswered, as the home rules of the IOCB interface ask for CompData.
+    // later snoops are answered on TXRSP.
     say("snoop order: tag updates and short tagged reads of 40 lines, SnpTagUnique of their blocks at 0.08 a cycle");
     home_tag_snoop_pct = 100;
     home_snoop_permille = 80;
-    home_tag_snoop_holds_reads = 1'b1;
     for (int step = 0; step < 2000; step++) begin
       @(posedge clk);
       home_txdat_credit_hold = step % 40 < 36;
