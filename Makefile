@@ -106,8 +106,6 @@ bumps: $(TOP)/pdn/iocb.odb $(call flow,flow/iocb/bumps.tcl)
 # the incremental global route. make ECO_SKIP=iocb runs the partition's ECO.
 ECO_SKIP ?= iocb iocb_tag
 
-# Global routing: a level's own script where it has one (the top), and its procedures
-route_global_script = $(or $(wildcard flow/$(1)/route_global.tcl),flow/route_global.tcl)
 final_from = $(if $(filter $(1),$(ECO_SKIP)),route_detail,eco)
 
 define level_stages
@@ -132,8 +130,6 @@ build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,
 build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl flow/scan_order.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,clock tree $(1),build/$(1)/logs/cts.log,env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/route_global/$(1).odb: build/$(1)/cts/$(1).odb $$(call flow,$$(call route_global_script,$(1)) $$(wildcard flow/$(1)/route_procs.tcl) flow/clock_pins.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
-	$$(call run,global routing $(1),build/$(1)/logs/route_global.log,env LEVEL=$(1) $$(OPENROAD) $$(call route_global_script,$(1)))
 
 # Detailed routing and the ECO in one session, or the route alone for a level in ECO_SKIP
 build/$(1)/route_detail/$(1).odb $$(if $$(filter $(1),$$(ECO_SKIP)),,build/$(1)/eco/$(1).odb) &: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl flow/eco.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
@@ -157,6 +153,20 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(call flow,flow/gds.sh) $
 endef
 $(eval $(call level_stages,iocb_tag))
 $(eval $(call level_stages,iocb))
+
+# Global routing of the partition
+$(TAG)/route_global/iocb_tag.odb: $(TAG)/cts/iocb_tag.odb $(call flow,flow/route_global.tcl flow/clock_pins.tcl) $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call run,global routing iocb_tag,$(TAG)/logs/route_global.log,env LEVEL=iocb_tag $(OPENROAD) flow/route_global.tcl)
+
+# Global routing of the top: the first route and the repair rounds, whose script saves its
+# result as route_global and which the rule moves to route_rounds, then a finishing repair that
+# adds no cell (flow/iocb/route_finish.tcl)
+$(TOP)/route_rounds/iocb.odb: $(TOP)/cts/iocb.odb $(call flow,flow/iocb/route_global.tcl flow/iocb/route_procs.tcl flow/clock_pins.tcl) $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call run,global routing iocb,$(TOP)/logs/route_global.log,env LEVEL=iocb $(OPENROAD) flow/iocb/route_global.tcl)
+	mkdir -p $(TOP)/route_rounds && mv $(TOP)/route_global/iocb.odb $(TOP)/route_rounds/iocb.odb
+
+$(TOP)/route_global/iocb.odb: $(TOP)/route_rounds/iocb.odb $(call flow,flow/iocb/route_finish.tcl flow/iocb/route_procs.tcl flow/clock_pins.tcl) $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call run,global routing finish iocb,$(TOP)/logs/route_finish.log,env LEVEL=iocb $(OPENROAD) flow/iocb/route_finish.tcl)
 
 # The top's tree and timing take the partition's timing views, by content, so that a partition
 # stage run again with the same result restarts nothing at the top
