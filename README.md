@@ -4,7 +4,7 @@ The IOCB is the memory-tagging I/O coherency bridge of a mobile SoC, one for eac
 
 ![Top level after global routing](runs/iocb_route_global.png)
 
-The picture is the top level after global routing in the clean build of commit 7c3f18f (`runs/backend.rst`, Clean build of commit 7c3f18f), drawn by `scripts/layout_picture.py` from that database: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit).
+The picture is the top level after global routing in the layout run of commit 2bb2bc0, routed globally at commit 9056d46 and finished by the stage of commit 4864fe7 (`runs/backend.rst`, Top global routing at commit 9056d46, finished at commit 4864fe7), drawn by `scripts/layout_picture.py` from a DEF that OpenROAD wrote from that database: the partition is the pale block in the east third, the four buffer macros stand as one dark block with the payload and mask register files below, and cells are coloured by unit (grey for buffers, taps and cells outside a named unit).
 
 ## State
 
