@@ -538,7 +538,7 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 87,599
    * - Layout run of commit 2bb2bc0, top's global routing at commit 9056d46 and its finishing stage at commit 4864fe7 (same folder, twelve threads)
      - ``iocb``
-     - global routing from the tree: first route, three repair rounds, finishing repair without buffers; detailed route (five passes, 9,165 s); route fix not ended
+     - global routing from the tree: first route, three repair rounds, finishing repair without buffers; detailed route (five passes, 9,165 s); route fix ended in its second attempt's first pass (22,653 markers at 90%)
      - -193.65 after the first route; -154.20, -131.10 and -86.14 after the three rounds' pull-offs; +8.42 after the finishing stage (stage's timing at SS)
      - -58,725.06 after the first route; 0.00 after the finishing stage
      - -29.03 after the first route; +2.99 after the finishing stage (FF)

@@ -98,7 +98,7 @@ CI does not place the top, so the top's global placement, stitching and detailed
 
 ## Open items
 
-- Top layout. The layout run's top is routed globally (setup +8.42 ps and hold +2.99 ps by the stage's timing, not yet by the flow's report or sign-off); its detailed route (9,165 s on twelve threads, up to 39.6 GB, so nothing large may run beside it) left 4,146 markers, and its route fix, route ECO, fill and sign-off have not ended; the route fix reads about 38 GB as well; the exit test and BIST on its final netlists and `make views` have not run. Any edit of `flow/route_global.tcl` also reruns the signed-off partition from its global routing. The top skips the ECO stage (`ECO_SKIP ?= iocb iocb_tag`), since four clean builds stopped in it. The route ECO stage after the route fix repairs setup by threshold swaps, slew, and hold below 0 ps on extracted wires; its hold step has run only on a copy of the partition (`runs/backend.rst`, Hold repair in the route ECO on a copy of the partition).
+- Top layout. The layout run's top is routed globally (setup +8.42 ps and hold +2.99 ps by the stage's timing, not yet by the flow's report or sign-off); its detailed route (9,165 s on twelve threads, up to 39.6 GB, so nothing large may run beside it) left 4,146 markers, and its route fix, route ECO, fill and sign-off have not ended; the route fix, over the 1,931 nets of those markers, read about 38 GB, stopped twice on pins without an access point, and stood at 22,653 markers in its second attempt's first pass when the session's runs ended, so the markers may need more detailed-route passes or a lighter corner before the route fix can take them; the exit test and BIST on its final netlists and `make views` have not run. Any edit of `flow/route_global.tcl` also reruns the signed-off partition from its global routing. The top skips the ECO stage (`ECO_SKIP ?= iocb iocb_tag`), since four clean builds stopped in it. The route ECO stage after the route fix repairs setup by threshold swaps, slew, and hold below 0 ps on extracted wires; its hold step has run only on a copy of the partition (`runs/backend.rst`, Hold repair in the route ECO on a copy of the partition).
 - Top router markers. Every routed top left thousands of markers after its first pass and hundreds to thousands after five (2,696 in the release build of commit 3e1d94b; 4,146 in the layout run of commit 2bb2bc0, 3,592 of them at x 80 to 120 um and y 0 to 80 um), most of them in the corner below the buffer macros, and those markers gave the lvs shorts of every earlier top sign-off. There the read buffer's read-data nets leave their pins in the lowest 12 um of the memories' west edge and turn the corner to sinks under the buffer macros, across the west-east routes that pass under them (`runs/backend.rst`, Top pin-edge corner). A placement box that thinned the corner moved the load east under the macros and raised the die's count of crowded tiles by 11%, so it was not kept.
 - Top IR drop. The fifth layout pass read 3.417% on VDD and 3.690% on VSS against 2.0%, worst at the payload register file's pin connection (`runs/ir_breakdown.rst`), and 2.133% on VDD_TAG. The present grid gives the register files M5 straps of their own and was estimated at 1.625%, 1.916% and 1.896% on the fifth pass's placement. It has not been measured in a layout.
 - Top clock tree. The register mean reads 424.7 ps after the tree's repair in the layout run of commit 2bb2bc0, over the specification's 420 ps.
