@@ -130,7 +130,6 @@ build/$(1)/place_repair/$(1).odb: build/$(1)/place_detail/$(1).odb $$(call flow,
 build/$(1)/cts/$(1).odb: build/$(1)/place_repair/$(1).odb $$(call flow,flow/cts.tcl flow/clock_pins.tcl flow/scan_order.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,clock tree $(1),build/$(1)/logs/cts.log,env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl)
 
-
 # Detailed routing and the ECO in one session, or the route alone for a level in ECO_SKIP
 build/$(1)/route_detail/$(1).odb $$(if $$(filter $(1),$$(ECO_SKIP)),,build/$(1)/eco/$(1).odb) &: build/$(1)/route_global/$(1).odb $$(call flow,flow/route_detail.tcl flow/eco.tcl) $$(CONSTRAINTS) $$(FLOW_COMMON)
 	$$(call run,detailed routing and ECO $(1),build/$(1)/logs/route_detail.log,env LEVEL=$(1) ECO=$$(if $$(filter $(1),$$(ECO_SKIP)),0,1) $$(OPENROAD) flow/route_detail.tcl)

@@ -30,7 +30,7 @@ Every miss is listed below and in `signoff/pending`.
 | Router markers, `iocb_tag` | 0 | 0 | the same |
 | Static IR drop, `iocb_tag` | its share of the 2.0% | 0.30% (2.13 mV) | the same |
 | Power, `iocb_tag` | peak signed off | 40.16 mW | the same |
-| Setup and hold, `iocb` | 0 ps | -471.0 ps and -203.1 ps after global routing (flow's report, tag_on), +0.009 ps and +5.0 ps before the second repair round's pull-off; clean build of commit 7c3f18f -15.5 ps and -7.5 ps at the same stage; last sign-off of a routed top (sixth layout pass) -101.6 ps and -16.2 ps | layout run of commit 2bb2bc0; clean build of commit 7c3f18f; `runs/signoff_iocb_sixth_pass.txt` |
+| Setup and hold, `iocb` | 0 ps | +8.42 ps (SS) and +2.99 ps (FF) after global routing by the finishing stage's own timing (the flow's report and sign-off have not read this layout), -86.14 ps before that stage; earlier global routing of the same run at commit 2bb2bc0 -471.0 ps and -203.1 ps (flow's report, tag_on); clean build of commit 7c3f18f -15.5 ps and -7.5 ps at the same stage; last sign-off of a routed top (sixth layout pass) -101.6 ps and -16.2 ps | layout run of commit 2bb2bc0, routed globally at commit 9056d46 and finished at commit 4864fe7; clean build of commit 7c3f18f; `runs/signoff_iocb_sixth_pass.txt` |
 | Router markers, `iocb` | 0 | not yet routed in the layout run of commit 2bb2bc0; 68,885 after the first pass in the clean build of commit 7c3f18f, whose route was stopped in its second; 2,696 after five passes in the release build of commit 3e1d94b, 2,011 of them in the corner below the buffer macros | `runs/backend.rst` |
 | Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% (fifth layout pass); the present grid is not yet measured in a layout | `runs/signoff_iocb_fifth_pass.txt` |
 | Clock insertion, `iocb` clk, at SS after the tree | at most 420 ps (specification, Clock tree) | 424.7 ps register mean after the tree's repair | layout run of commit 2bb2bc0, tree stage |
