@@ -5,8 +5,11 @@ set_level_layers
 
 # Bound the first route's iterations
 # The partition's first iteration left about 23,000 markers, and each later one took tens of
-# minutes, so the route stops after four.
-route_and_count route_detail 4
+# minutes, so the route stops after four. The top's five passes left 77,154, 26,191, 23,120,
+# 6,718 and 4,146 markers, still falling by a third a pass, and a route fix in a new session
+# over the 1,931 nets of those 4,146 stood at 22,653 markers within its first pass, so the
+# top goes on in this session to iteration 16, and the router stops earlier once clean.
+route_and_count route_detail [expr {$level eq "iocb" ? 16 : 4}]
 save_checkpoint route_detail
 
 # Repair on extracted wires, then route the changed nets in this session
