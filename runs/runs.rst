@@ -546,6 +546,46 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 4,146 router markers after the detailed route (3,592 at x 80 to 120 um, y 0 to 80 um)
      -
      - 87,599 (synthesis); 101,158 instances after global routing
+   * - Rebuild of commit 8447255, partition (clean clone, four threads)
+     - ``iocb_tag``
+     - synthesis to GDS and the three timing views, whole sign-off (``signoff_iocb_tag_rebuild_8447255.txt``)
+     - +14.3 after global routing and repair; +4.6 in the final report and at SS in the sign-off
+     - 0.0 in the final report
+     - +1.1 in the final report (func); +2.9 at FF in the sign-off
+     - 0
+     - 11,511 after the first pass, 18 after the fifth, 0 after the route fix
+     -
+     - 23,225
+   * - Rebuild of commit 8447255, top (same clone, twelve threads)
+     - ``iocb``
+     - synthesis to global routing's second repair round; the session's runs ended in the third, and the folder was lost
+     - +0.01 after the tree; -193.65 after the first route; -157.66 and -199.17 after the first two rounds' pull-offs (stage's timing at SS)
+     - -58,725 after the first route
+     - +10.02 after the tree; -29.03 after the first route
+     - 0 (first route)
+     - not routed
+     -
+     - 87,599
+   * - Rebuild of commit 15bdefe, partition (clean clone, four threads)
+     - ``iocb_tag``
+     - synthesis to GDS and the three timing views, whole sign-off (``signoff_iocb_tag_rebuild_15bdefe.txt``)
+     - +14.3 after global routing and repair; +4.6 in the final report and at SS in the sign-off
+     - 0.0 in the final report
+     - +1.1 in the final report (func); +2.9 at FF in the sign-off
+     - 0
+     - 11,511 after the first pass, 18 after the fifth, 0 after the route fix
+     -
+     - 23,225
+   * - Rebuild of commit 15bdefe, top (same clone, twelve threads)
+     - ``iocb``
+     - synthesis to global routing and its finishing stage, the same figures as the layout run of commit 2bb2bc0 at each stage; detailed route with 16 iterations, ended by the session's end (16 iterations, 13,180 s); route fix not run
+     - +0.01 after the tree; -193.65 after the first route; -154.20, -131.10 and -86.14 after the rounds' pull-offs; +8.42 after the finishing stage (stage's timing at SS)
+     - -58,725.06 after the first route; 0.00 after the finishing stage
+     - +10.02 after the tree (237 hold buffers); -29.03 after the first route; +2.99 after the finishing stage (FF)
+     - 0 (first route)
+     - 77,154 after the first pass, 4,146 after the fifth, 187 after the sixteenth (179 at x 80 to 120 um, y 0 to 80 um)
+     -
+     - 87,599
 
 The CI run at commit 56da223 placed the top but failed the flow's floorplan and scan check, which reported 13,701 failures, nearly all of them scan flops whose enable hung on a repair buffer of ``scan_en`` that the check did not follow. Commit 9222b15 makes the check follow the enable's buffer tree.
 

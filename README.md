@@ -10,10 +10,11 @@ The picture is the top level after global routing in the layout run of commit 2b
 
 The partition `iocb_tag` is signed off: its whole sign-off ends in SIGNOFF PASS. The top `iocb` is not signed off, so the design is not, and release 1.0 has not been made.
 
-The current layout run is that of commit 2bb2bc0, which holds every RTL repair of `doc/design_review.rst` (C1 and C3 to C8), the clamp-enable copy beside the clamps among them, and the route ECO stage, which swaps cells on the worst setup paths to a faster threshold flavour of the same size, repairs slew on extracted wires and clears router markers left at macro pins. The partition's stages up to its route fix ran in a clone of commit a059d82, whose flow inputs for those stages are the same, and its route ECO and timing views at commit 1a29b7a; the top started from synthesis at commit 2bb2bc0 (`runs/backend.rst`, Layout run of commit 2bb2bc0).
+Main holds every RTL repair of `doc/design_review.rst` (C1 and C3 to C8), the 10% derate of the typical-only SRAM views on their setup and hold checks as well as on their arcs (`-cell_check 1.10`, early and late, in both levels' constraints and in the flat timing script), and every scan port of the tag chains on the west edge, with the floorplan check's pin rule as the requirements give it. The RTL and constraints have not changed since commit 2bb2bc0.
 
-- Partition. Routed, filled and run through the whole sign-off (`runs/signoff_iocb_tag_layout_2bb2bc0.txt`): SIGNOFF PASS with 28 checks passed. Setup +4.6 ps at SS, hold +2.9 ps at FF, no pin over the slew limit (worst 0.3089 ns), no router marker, port-register skew 25.2 ps against 45.45, and the gate-level runs pass 22 of 22.
-- Top. Built through detailed routing, which left 4,146 router markers after its five passes, 3,592 of them in the corner below and west of the buffer macros (`runs/backend.rst`, Top detailed route of that global routing); the route fix, route ECO, fill and sign-off have not ended. The tree met setup (+0.01 ps) and hold (+10.0 ps) with a register mean of 424.7 ps. The top's global-routing stage (`flow/iocb/route_global.tcl`) buffers the macros' long early clock wires, routes with no overflow (-193.65 ps before repair), and repairs in three rounds, each of which reached its margin before pulling the cells that it had placed over a block to the block edge that lengthens their nets least: setup then read -154.20, -131.10 and -86.14 ps. A finishing stage (`flow/iocb/route_finish.tcl`) repairs by sizing and threshold and pin swaps alone, so that no new cell lands over a block, and left setup at +8.42 ps, hold at +2.99 ps and TNS 0 by the stage's timing (`runs/backend.rst`, Top global routing at commit 9056d46, finished at commit 4864fe7). 54 nets still have guides that stray 50 um or more from their pins' box.
+- Partition. The layout run of commit 2bb2bc0 is signed off whole (`runs/signoff_iocb_tag_layout_2bb2bc0.txt`, SIGNOFF PASS with 28 checks): setup +4.6 ps at SS, hold +2.9 ps at FF, no pin over the slew limit (worst 0.3089 ns), no router marker, port-register skew 25.2 ps against 45.45, and the gate-level runs pass 22 of 22. Built again on four threads from clean clones of commit 8447255 and of commit 15bdefe, it gave the same netlist, slow view and LEF by SHA-256 and every stage figure that the layout run recorded, and the whole sign-off of the first rebuild passed again with 29 checks and the figures of `runs/signoff.csv` (`runs/signoff_iocb_tag_rebuild_8447255.txt`).
+- Top. No finished layout of the top holds the repairs above. The layout run of commit 2bb2bc0 reached the detailed route (4,146 router markers after five passes, 3,592 of them in the corner below and west of the buffer macros), and its route fix did not end; its build folder is gone, as is that of its rebuild from commit 8447255, which reached the tree. The current run builds the top again from synthesis, in a clean clone of commit 15bdefe (the flow of commit 8447255, whose detailed route goes on to iteration 16 at the top), on twelve threads (`runs/backend.rst`, Rebuild of commit 15bdefe): it gave the layout run's figures at every stage so far: 87,599 cells, placement repair +0.23 ps with TNS 0, the tree's setup +0.01 ps and hold +10.02 ps with 237 hold buffers, and global routing with no overflow, whose finishing stage left setup +8.42 ps, hold +2.99 ps and TNS 0 by its own timing. Its detailed route, with the new setting of 16 iterations, ran 16 iterations on twelve threads (13,180 s, up to 40.4 GB by the router's log): 77,154 markers after the first and 4,146 after the fifth, as in the layout run, then 3,169, 2,692, 2,277, 1,922, 1,512, 883, 534, 396, 346, 281, 250, 187; of the last 187, 179 lie at x 80 to 120 um and y 0 to 80 um, the corner below and west of the buffer macros, and 5 in the write buffer's channel. Its database is saved. No route fix, route ECO, fill, GDS or sign-off of this top exists, and the flow's report has not read it.
+- Last finished top layout. The sixth layout pass is the last top that was routed in detail, filled and streamed, and its sign-off ran with `--only` from a checkout of commit 594b609 (`runs/signoff_iocb_sixth_pass.txt`): setup -101.6 ps at SS, hold -16.2 ps at FF, 996 router markers and 120 lvs shorts. It holds none of the repairs above.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -24,18 +25,18 @@ Every miss is listed below and in `signoff/pending`.
 | Bench runs | 12 of 12 | 12 of 12 | `.ci/run` at commit da4ae84 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.3% (RTL of both levels); 99.7% and 99.4% (partition's modules) | `.ci/run` at commit da4ae84 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top's draw 96.7% and 85%; partition's draw 90% and 100% | `.ci/run` at commit da4ae84; the partition's sign-off in the layout run of commit 2bb2bc0, `runs/mutants_iocb_tag.rst` |
-| Synthesized cells | top ceiling 68,000 (plan 94,100 placed); partition ceiling 28,000 | top 87,599; partition 23,225 | layout run of commit 2bb2bc0 |
+| Synthesized cells | top ceiling 68,000 (plan 94,100 placed); partition ceiling 28,000 | top 87,599; partition 23,225 | layout run of commit 2bb2bc0 and the current run of commit 15bdefe (the same netlists) |
 | Setup and hold, `iocb_tag`, extracted | 0 ps | +4.6 ps at SS, +2.9 ps at FF | partition's sign-off in the layout run of commit 2bb2bc0 |
 | Slew, `iocb_tag` | 0.32 ns | no pin over, worst 0.3089 ns | the same |
 | Router markers, `iocb_tag` | 0 | 0 | the same |
 | Static IR drop, `iocb_tag` | its share of the 2.0% | 0.30% (2.13 mV) | the same |
 | Power, `iocb_tag` | peak signed off | 40.16 mW | the same |
-| Setup and hold, `iocb` | 0 ps | +8.42 ps (SS) and +2.99 ps (FF) after global routing by the finishing stage's own timing (the flow's report and sign-off have not read this layout), -86.14 ps before that stage; earlier global routing of the same run at commit 2bb2bc0 -471.0 ps and -203.1 ps (flow's report, tag_on); clean build of commit 7c3f18f -15.5 ps and -7.5 ps at the same stage; last sign-off of a routed top (sixth layout pass) -101.6 ps and -16.2 ps | layout run of commit 2bb2bc0, routed globally at commit 9056d46 and finished at commit 4864fe7; clean build of commit 7c3f18f; `runs/signoff_iocb_sixth_pass.txt` |
-| Router markers, `iocb` | 0 | not yet routed in the layout run of commit 2bb2bc0; 68,885 after the first pass in the clean build of commit 7c3f18f, whose route was stopped in its second; 2,696 after five passes in the release build of commit 3e1d94b, 2,011 of them in the corner below the buffer macros | `runs/backend.rst` |
+| Setup and hold, `iocb` | 0 ps | +8.42 ps (SS) and +2.99 ps (FF) after global routing, by the finishing stage's own timing (not yet routed in detail or signed off); last sign-off of a routed top (sixth layout pass, none of the repairs) -101.6 ps at SS and -16.2 ps at FF | current run of commit 15bdefe; `runs/signoff_iocb_sixth_pass.txt` |
+| Router markers, `iocb` | 0 | 187 after the current run's detailed route of 16 iterations, 179 of them in the corner below and west of the buffer macros (no route fix yet); 4,146 after five passes in the layout run of commit 2bb2bc0 (3,592 in the corner below and west of the buffer macros); 996 after five passes in the sixth layout pass, whose sign-off read 120 lvs shorts | current run of commit 15bdefe; `runs/backend.rst` |
 | Static IR drop, `iocb` | at most 2.0% | VDD 3.417%, VSS 3.690%, VDD_TAG 2.133% (fifth layout pass); the present grid is not yet measured in a layout | `runs/signoff_iocb_fifth_pass.txt` |
-| Clock insertion, `iocb` clk, at SS after the tree | at most 420 ps (specification, Clock tree) | 424.7 ps register mean after the tree's repair | layout run of commit 2bb2bc0, tree stage |
+| Clock insertion, `iocb` clk, at SS after the tree | at most 420 ps (specification, Clock tree) | 424.7 ps register mean after the tree's repair | layout run of commit 2bb2bc0 and its rebuilds of commits 8447255 and 15bdefe, tree stage |
 | Tag-check latency without contention | at most 5 cycles | reads 43 cycles at round trip 32 (R + 11), writes 10 to 11 | `scripts/tag_latency.sh` at commit 9841fb6 over every bench test (IOCB specification, Tag check) |
-| CI time | about 20 minutes | 1,395 s, 1,800 s, 1,474 s and about 1,800 s | `.ci/run` at commits da4ae84, 9adb58b, 162a89a and c3ec694, each on a clean clone with an empty HOME |
+| CI time | about 20 minutes | 1,016 s; 1,408 s held to three cores | `.ci/run` at commit 15bdefe on a clean checkout; at commit 8447255 on a clean clone with an empty HOME, beside a partition build |
 
 ## RTL freeze
 
@@ -98,11 +99,11 @@ CI does not place the top, so the top's global placement, stitching and detailed
 
 ## Open items
 
-- Top layout. The layout run's top is routed globally (setup +8.42 ps and hold +2.99 ps by the stage's timing, not yet by the flow's report or sign-off); its detailed route (9,165 s on twelve threads, up to 39.6 GB, so nothing large may run beside it) left 4,146 markers, and its route fix, route ECO, fill and sign-off have not ended; the route fix, over the 1,931 nets of those markers, read about 38 GB, stopped twice on pins without an access point, and stood at 22,653 markers in its second attempt's first pass when the session's runs ended, so the markers may need more detailed-route passes or a lighter corner before the route fix can take them; the exit test and BIST on its final netlists and `make views` have not run. Any edit of `flow/route_global.tcl` also reruns the signed-off partition from its global routing. The top skips the ECO stage (`ECO_SKIP ?= iocb iocb_tag`), since four clean builds stopped in it. The route ECO stage after the route fix repairs setup by threshold swaps, slew, and hold below 0 ps on extracted wires; its hold step has run only on a copy of the partition (`runs/backend.rst`, Hold repair in the route ECO on a copy of the partition).
+- Top layout. No finished layout of the top holds the repairs of C3 to C8, the check derate of the SRAM views or the scan ports on the west edge; the last finished top is the sixth layout pass, signed off in part from a checkout of commit 594b609. The current run of commit 15bdefe is routed in detail with 187 router markers left after 16 iterations (`runs/backend.rst`, Rebuild of commit 15bdefe); its route fix, route ECO, fill, GDS, the flow's final report, the top's sign-off, flat timing of both levels, the exit test and BIST on its final netlists and `make views` have not run. Its build folder holds the detailed route's database, from which `make route-iocb THREADS=12` goes on; where that folder is lost, both levels must be built again, which takes longer than one working session on this machine (in this run the partition took 84 minutes, the top from placement to the end of global routing about 2 hours, and its detailed route 219 minutes). The top's detailed route needs about 40 GB on twelve threads, so nothing large may run beside it. The top skips the ECO stage (`ECO_SKIP ?= iocb iocb_tag`), since four clean builds stopped in it; the route ECO stage after the route fix repairs setup by threshold swaps, slew, and hold below 0 ps on extracted wires, and its hold step has run only on a copy of the partition (`runs/backend.rst`, Hold repair in the route ECO on a copy of the partition). Any edit of `flow/route_global.tcl` also reruns the signed-off partition from its global routing.
 - Top router markers. Every routed top left thousands of markers after its first pass and hundreds to thousands after five (2,696 in the release build of commit 3e1d94b; 4,146 in the layout run of commit 2bb2bc0, 3,592 of them at x 80 to 120 um and y 0 to 80 um), most of them in the corner below the buffer macros, and those markers gave the lvs shorts of every earlier top sign-off. There the read buffer's read-data nets leave their pins in the lowest 12 um of the memories' west edge and turn the corner to sinks under the buffer macros, across the west-east routes that pass under them (`runs/backend.rst`, Top pin-edge corner). A placement box that thinned the corner moved the load east under the macros and raised the die's count of crowded tiles by 11%, so it was not kept.
 - Top IR drop. The fifth layout pass read 3.417% on VDD and 3.690% on VSS against 2.0%, worst at the payload register file's pin connection (`runs/ir_breakdown.rst`), and 2.133% on VDD_TAG. The present grid gives the register files M5 straps of their own and was estimated at 1.625%, 1.916% and 1.896% on the fifth pass's placement. It has not been measured in a layout.
-- Top clock tree. The register mean reads 424.7 ps after the tree's repair in the layout run of commit 2bb2bc0, over the specification's 420 ps.
-- Cell counts. The top synthesizes to 87,599 cells in the layout run of commit 2bb2bc0, over the ceiling of 68,000 in its limits; the specification's plan is 94,100 placed. The partition passes its size check in sign-off.
+- Top clock tree. The register mean reads 424.7 ps after the tree's repair, over the specification's 420 ps, in the layout run of commit 2bb2bc0 and in both of its rebuilds.
+- Cell counts. The top synthesizes to 87,599 cells, over the ceiling of 68,000 in its limits; the specification's plan is 94,100 placed. The partition passes its size check in sign-off.
 - Tag clamps in tag_off. The constraints disable each clamp's A to Y arc, and repair swaps a clamp's inputs where it gains, so on a swapped clamp tag_off times the data arc from the unpowered partition and not the enable. That is pessimistic only. The flow's reports accept the partition's four scan outputs at the top for this reason.
 - Tag-check latency. Reads take 43 cycles at round trip 32 and writes 10 to 11, against 5, because a read's lookup waits for the line's first CompData beat and a write's for its W beats and the tracker's match and allocation (IOCB specification, Tag check). Meeting it needs the lookup sent from the AXI address registers, with a result kept for every read position and dropped on a tag commit of the same tag line, which is a change of the read and write data flow that has not been made.
 - Rates. Tagged partial writes reach 483.6 lines per kcycle against the plan's 500, and the missing write stream 174.3 against 444. The missing stream is held by the partition's park of 8 write lookups (about 16 entries would be needed), the partial writes by the write-back queue (23.1 of 24 in use); neither limit was changed (specification, Measured limits).
@@ -110,5 +111,5 @@ CI does not place the top, so the top's global placement, stitching and detailed
 - Mutants. The top's draw leaves survivors 6, 92, 103 and 106 (`runs/mutants_iocb.rst`): two are equivalent (103 feeds only an OR that is 1 for every value, and 6 is never reached, since the tracker's commits come at least a cycle apart), and two change nothing unless the power sequence or the home's back-to-back RXDAT beats break the interface, so no test of the bench can catch them. The partition's draw leaves three (`runs/mutants_iocb_tag.rst`): two that no test can see, and one that only costs macro reads. `iocb_tag_pin` is kept out of the draw, because Yosys's reading of its variable-offset part-select writes fails the unmutated bench in the mutant build.
 - The exit test judges a register only once it has held a known value, so the 4,716 always-on registers that no traffic loads are never judged. The BIST fail flag of every memory wrapper has no reset and reads unknown from power-up until the first BIST run clears it.
 - Known weaknesses. `flow/route_global.tcl` still holds the top's old pull-off and second repair round, which no longer run, since the top routes with `flow/iocb/route_global.tcl`; that script repeats the partition stage's layer adjustments, rule removal and overflow judgement instead of sharing them, because editing the partition's script reruns its signed-off layout. The top's repair rounds still place slew and setup buffers on the straight line of nets that cross a block, and their pull-off moves those buffers to the block's edge at their own height, which leaves chains that run up and down the buffer macros' west edge (the worst output path after the rounds, to `chi_txdat_flit[226]`, has six such buffers); the finishing stage repairs timing by sizing but leaves those chains. The rounds' script saves its result as `route_global`, which the Makefile moves to `route_rounds`, and the finishing stage repeats the rounds' layer adjustments; the rounds' incremental routes allow congestion, so overflow is judged only after the finishing stage's route, whose stop on overflow has not been seen to fire. The partition's hold of +2.9 ps at FF was judged alone; `signoff help closing` notes hold inside a block reading 4 to 6 ps worse in flat timing at its top than alone, and this partition has not been timed flat inside a routed top. The bench's `test_names` list and its numbered per-test processes must stay in one order by hand, since Verilator miscompiles a string literal in a wait, and an unknown test name inside a multi-part run waits for the watchdog. The read buffer relies on the partition's answer order, which only assertions check. A CHECK_FAILS clear in the cycle of an event drops that event. A WriteBackTag cancel beat keeps the word in its data field. The reset flag that guards the RTL's assertions is written out in four modules (`iocb_rbuf`, `iocb_tracker_engine`, `iocb_chi_link`, `iocb_iso`), where one small module could serve. The home's transaction-ID check has never fired on a WriteDataCancel beat, and it counts a request in the same cycle as the earlier write's last beat as a reuse, which is stricter than the IOCB interface; the 15-credit case of part `id_reuse` caught the fault in the RTL before the mend in one `corners` run but in none of eight seeds alone. The route ECO's threshold swaps take the single best swap on the worst path at each step, weigh no leakage, and repeat `flow/eco.tcl`'s locking and net-signature loops.
-- CI took 1,395 s at commit da4ae84, 1,800 s at commit 9adb58b, 1,474 s at commit 162a89a (beside a twelve-thread top global route for part of its run) and about 1,800 s at commit c3ec694 (9 of 9 passed; held to three cores beside the top's twelve-thread route fix), over the 20 minutes aimed at; the flow step took 765 s, 1,030 s and 1,019 s, and the mutants are the longest step beside it.
+- CI time. `.ci/run` passed in 1,016 s at commit 15bdefe, within the 20 minutes aimed at, and passed 9 of 9 in 1,408 s at commit 8447255, held to three cores beside a partition build; earlier runs beside layout runs took up to 1,800 s. The mutants are the longest step beside the flow.
 - Release 1.0 and the v1.0 tag wait for a signed-off or, after three well-founded attempts at a target, best routed database of both levels.
