@@ -578,12 +578,12 @@ Each row is one run that reached the stage named. Timing is setup and hold WNS a
      - 23,225
    * - Rebuild of commit 15bdefe, top (same clone, twelve threads)
      - ``iocb``
-     - synthesis to global routing and its finishing stage, the same figures as the layout run of commit 2bb2bc0 at each stage; detailed route with 16 iterations, ended by the session's end (16 iterations, 13,180 s); route fix not run
+     - synthesis to global routing and its finishing stage, the same figures as the layout run of commit 2bb2bc0 at each stage; detailed route to its limit of 16 iterations (13,180 s); make ended before the route fix
      - +0.01 after the tree; -193.65 after the first route; -154.20, -131.10 and -86.14 after the rounds' pull-offs; +8.42 after the finishing stage (stage's timing at SS)
      - -58,725.06 after the first route; 0.00 after the finishing stage
      - +10.02 after the tree (237 hold buffers); -29.03 after the first route; +2.99 after the finishing stage (FF)
      - 0 (first route)
-     - 77,154 after the first pass, 4,146 after the fifth, 187 after the sixteenth (179 at x 80 to 120 um, y 0 to 80 um)
+     - 77,154 after the first pass, 4,146 after the fifth, 187 after the last (179 at x 80 to 120 um, y 0 to 80 um)
      -
      - 87,599
 

@@ -13,7 +13,7 @@ The partition `iocb_tag` is signed off: its whole sign-off ends in SIGNOFF PASS.
 Main holds every RTL repair of `doc/design_review.rst` (C1 and C3 to C8), the 10% derate of the typical-only SRAM views on their setup and hold checks as well as on their arcs (`-cell_check 1.10`, early and late, in both levels' constraints and in the flat timing script), and every scan port of the tag chains on the west edge, with the floorplan check's pin rule as the requirements give it. The RTL and constraints have not changed since commit 2bb2bc0.
 
 - Partition. The layout run of commit 2bb2bc0 is signed off whole (`runs/signoff_iocb_tag_layout_2bb2bc0.txt`, SIGNOFF PASS with 28 checks): setup +4.6 ps at SS, hold +2.9 ps at FF, no pin over the slew limit (worst 0.3089 ns), no router marker, port-register skew 25.2 ps against 45.45, and the gate-level runs pass 22 of 22. Built again on four threads from clean clones of commit 8447255 and of commit 15bdefe, it gave the same netlist, slow view and LEF by SHA-256 and every stage figure that the layout run recorded, and the whole sign-off of the first rebuild passed again with 29 checks and the figures of `runs/signoff.csv` (`runs/signoff_iocb_tag_rebuild_8447255.txt`).
-- Top. No finished layout of the top holds the repairs above. The layout run of commit 2bb2bc0 reached the detailed route (4,146 router markers after five passes, 3,592 of them in the corner below and west of the buffer macros), and its route fix did not end; its build folder is gone, as is that of its rebuild from commit 8447255, which reached the tree. The current run builds the top again from synthesis, in a clean clone of commit 15bdefe (the flow of commit 8447255, whose detailed route goes on to iteration 16 at the top), on twelve threads (`runs/backend.rst`, Rebuild of commit 15bdefe): it gave the layout run's figures at every stage so far: 87,599 cells, placement repair +0.23 ps with TNS 0, the tree's setup +0.01 ps and hold +10.02 ps with 237 hold buffers, and global routing with no overflow, whose finishing stage left setup +8.42 ps, hold +2.99 ps and TNS 0 by its own timing. Its detailed route, with the new setting of 16 iterations, ran 16 iterations on twelve threads (13,180 s, up to 40.4 GB by the router's log): 77,154 markers after the first and 4,146 after the fifth, as in the layout run, then 3,169, 2,692, 2,277, 1,922, 1,512, 883, 534, 396, 346, 281, 250, 187; of the last 187, 179 lie at x 80 to 120 um and y 0 to 80 um, the corner below and west of the buffer macros, and 5 in the write buffer's channel. Its database is saved. No route fix, route ECO, fill, GDS or sign-off of this top exists, and the flow's report has not read it.
+- Top. No finished layout of the top holds the repairs above. The layout run of commit 2bb2bc0 reached the detailed route (4,146 router markers after five passes, 3,592 of them in the corner below and west of the buffer macros), and its route fix did not end; its build folder is gone, as is that of its rebuild from commit 8447255, which reached the tree. The current run builds the top again from synthesis, in a clean clone of commit 15bdefe (the flow of commit 8447255, whose detailed route goes on to iteration 16 at the top), on twelve threads (`runs/backend.rst`, Rebuild of commit 15bdefe): it gave the layout run's figures at every stage so far: 87,599 cells, placement repair +0.23 ps with TNS 0, the tree's setup +0.01 ps and hold +10.02 ps with 237 hold buffers, and global routing with no overflow, whose finishing stage left setup +8.42 ps, hold +2.99 ps and TNS 0 by its own timing. Its detailed route, with the new setting of 16 iterations, ran to its limit of 16 iterations on twelve threads (13,180 s, 17 marker counts in its log, up to 40.4 GB by the router's log): 77,154 markers after the first and 4,146 after the fifth, as in the layout run, then 3,169, 2,692, 2,277, 1,922, 1,512, 883, 534, 396, 346, 281, 250, 187; of the last 187, 179 lie at x 80 to 120 um and y 0 to 80 um, the corner below and west of the buffer macros, and 5 in the write buffer's channel. Its database is saved. No route fix, route ECO, fill, GDS or sign-off of this top exists, and the flow's report has not read it.
 - Last finished top layout. The sixth layout pass is the last top that was routed in detail, filled and streamed, and its sign-off ran with `--only` from a checkout of commit 594b609 (`runs/signoff_iocb_sixth_pass.txt`): setup -101.6 ps at SS, hold -16.2 ps at FF, 996 router markers and 120 lvs shorts. It holds none of the repairs above.
 
 Every miss is listed below and in `signoff/pending`.
